@@ -1,0 +1,1 @@
+"""Cluj-CORR reference model."""

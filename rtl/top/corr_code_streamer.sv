@@ -1,0 +1,301 @@
+// Memory-code streamer
+
+module corr_code_streamer (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 hold,
+
+  // Lane requests
+  input  logic [7:0]           req_valid,
+  input  logic [7:0][3:0]      req_slot,
+  input  logic [7:0][3:0]      req_sat,
+  input  logic [7:0][7:0]      req_segment,
+
+  // Lane responses
+  output logic [7:0]           rsp_valid,
+  output logic [3:0]           rsp_slot,
+  output logic [31:0]          rsp_chips,
+
+  // Register bus, MEMCODE range
+  input  logic                 reg_request,
+  input  logic                 reg_write,
+  input  logic [15:0]          reg_address,
+  input  logic [31:0]          reg_write_data,
+  output logic                 reg_ack,
+  output logic [31:0]          reg_read_data,
+  output logic                 reg_error,
+
+  output logic                 idle
+);
+
+  typedef enum logic [2:0] {
+    LOAD_IDLE,
+    LOAD_DRAIN,
+    LOAD_READ,
+    LOAD_MERGE,
+    LOAD_WRITE
+  } load_state_t;
+
+  // Pending requests, one a lane
+  logic [7:0]       pending;
+  logic [7:0][3:0]  pending_slot;
+  logic [7:0][3:0]  pending_sat;
+  logic [7:0][7:0]  pending_segment;
+
+  // Arbiter
+  logic [2:0]       pointer;
+  logic [2:0]       grant;
+  logic             grant_valid;
+  logic [7:0]       rotated;
+  logic [2:0]       grant_offset;
+  logic             grant_enable;
+  logic [3:0]       grant_slot;
+  logic [3:0]       grant_sat;
+  logic [7:0]       grant_segment;
+
+  // Read pipeline
+  logic             read_valid;
+  logic [2:0]       read_lane;
+  logic [3:0]       read_slot;
+  logic [1:0]       read_bank;
+  logic [7:0]       read_row;
+  logic [1:0]       read_quarter;
+  logic             data_valid;
+  logic [2:0]       data_lane;
+  logic [3:0]       data_slot;
+  logic [1:0]       data_bank;
+  logic [1:0]       data_quarter;
+  logic [127:0]     data_row;
+
+  // Code load
+  load_state_t      load_state;
+  logic [5:0]       load_row;
+  logic [3:0]       load_sat;
+  logic             load_half;
+  logic [3:0][31:0] load_data;
+  logic [127:0]     load_merged;
+  logic [127:0]     load_old;
+  logic [7:0]       load_address;
+
+  // Macros
+  logic [3:0]         bank_enable;
+  logic               bank_write;
+  logic [7:0]         bank_address;
+  logic [127:0]       bank_write_data;
+  logic [3:0][127:0]  bank_read_data;
+
+  logic [4:0]       word;
+  logic             access;
+
+  // Take lane requests
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 8'd0;
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (req_valid[lane]) begin
+          pending[lane] <= 1'b1;
+        end else if (grant_enable && (grant == 3'(lane))) begin
+          pending[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (req_valid[lane]) begin
+        pending_slot[lane] <= req_slot[lane];
+        pending_sat[lane] <= req_sat[lane];
+        pending_segment[lane] <= req_segment[lane];
+      end
+    end
+  end
+
+  // Grant round-robin from the pointer
+  assign rotated = 8'({pending, pending} >> pointer);
+
+  always_comb begin
+    grant_offset = 3'd0;
+    grant_valid = 1'b0;
+    for (int k = 7; k >= 0; k--) begin
+      if (rotated[k]) begin
+        grant_offset = 3'(k);
+        grant_valid = 1'b1;
+      end
+    end
+  end
+
+  assign grant = pointer + grant_offset;
+
+  assign grant_enable = grant_valid && !hold && (load_state == LOAD_IDLE);
+  assign grant_slot = pending_slot[grant];
+  assign grant_sat = pending_sat[grant];
+  assign grant_segment = pending_segment[grant];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= 3'd0;
+      read_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      if (grant_enable) begin
+        pointer <= grant + 3'd1;
+      end
+      read_valid <= grant_enable;
+      data_valid <= read_valid;
+    end
+  end
+
+  // Address the row: macro sat[3:2], row {sat[1:0], segment[7:2]}
+  always_ff @(posedge clk) begin
+    if (grant_enable) begin
+      read_lane <= grant;
+      read_slot <= grant_slot;
+      read_bank <= grant_sat[3:2];
+      read_row <= {grant_sat[1:0], grant_segment[7:2]};
+      read_quarter <= grant_segment[1:0];
+    end
+    data_lane <= read_lane;
+    data_slot <= read_slot;
+    data_bank <= read_bank;
+    data_quarter <= read_quarter;
+  end
+
+  // Drive the macros
+  assign load_address = {load_sat[1:0], load_row};
+
+  always_comb begin
+    bank_enable = 4'd0;
+    bank_write = 1'b0;
+    bank_address = read_row;
+    if (read_valid) begin
+      bank_enable[read_bank] = 1'b1;
+    end else if ((load_state == LOAD_READ) || (load_state == LOAD_WRITE)) begin
+      bank_enable[load_sat[3:2]] = 1'b1;
+      bank_write = (load_state == LOAD_WRITE);
+      bank_address = load_address;
+    end
+  end
+
+  assign bank_write_data = load_merged;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    corr_sram_256x128 u_code_sram (
+      .clk        (clk),
+      .enable     (bank_enable[bank]),
+      .write      (bank_write),
+      .address    (bank_address),
+      .write_data (bank_write_data),
+      .read_data  (bank_read_data[bank])
+    );
+  end
+
+  // Cut the segment out of the row
+  assign data_row = bank_read_data[data_bank];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 8'd0;
+    end else begin
+      rsp_valid <= 8'd0;
+      if (data_valid) begin
+        rsp_valid[data_lane] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_valid) begin
+      rsp_slot <= data_slot;
+      rsp_chips[15:0] <= data_row[16 * data_quarter +: 16];
+      rsp_chips[31:16] <= data_row[64 + 16 * data_quarter +: 16];
+    end
+  end
+
+  // Registers 0x40 to 0x5F
+  assign word = reg_address[6:2];
+  assign access = reg_request && (reg_address[15:7] == 9'd0) && (reg_address[1:0] == 2'd0) && (word >= 5'h10) && (word <= 5'h14);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_state <= LOAD_IDLE;
+      load_row <= 6'd0;
+      load_sat <= 4'd0;
+      load_half <= 1'b0;
+      reg_ack <= 1'b0;
+      reg_error <= 1'b0;
+      reg_read_data <= 32'd0;
+    end else begin
+      reg_ack <= 1'b0;
+      reg_error <= 1'b0;
+      reg_read_data <= 32'd0;
+      if (reg_request && !access) begin
+        reg_ack <= 1'b1;
+        reg_error <= 1'b1;
+      end else if (access && !reg_write) begin
+        reg_ack <= 1'b1;
+        if (word == 5'h10) begin
+          reg_read_data <= {15'd0, load_half, 4'd0, load_sat, 2'd0, load_row};
+        end else begin
+          reg_read_data <= load_data[word[1:0] - 2'd1];
+        end
+      end else if (access && (word == 5'h10)) begin
+        reg_ack <= 1'b1;
+        load_row <= reg_write_data[5:0];
+        load_sat <= reg_write_data[11:8];
+        load_half <= reg_write_data[16];
+      end else if (access && (word != 5'h14)) begin
+        reg_ack <= 1'b1;
+      end
+
+      // Write DATA3, then read, merge and write the row half
+      case (load_state)
+        LOAD_IDLE: begin
+          if (access && reg_write && (word == 5'h14)) begin
+            load_state <= LOAD_DRAIN;
+          end
+        end
+        LOAD_DRAIN: begin
+          if (!read_valid) begin
+            load_state <= LOAD_READ;
+          end
+        end
+        LOAD_READ: begin
+          load_state <= LOAD_MERGE;
+        end
+        LOAD_MERGE: begin
+          load_state <= LOAD_WRITE;
+        end
+        LOAD_WRITE: begin
+          load_state <= LOAD_IDLE;
+          reg_ack <= 1'b1;
+        end
+        default: begin
+          load_state <= LOAD_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access && reg_write && (word >= 5'h11)) begin
+      load_data[word[1:0] - 2'd1] <= reg_write_data;
+    end
+  end
+
+  assign load_old = bank_read_data[load_sat[3:2]];
+
+  always_ff @(posedge clk) begin
+    if (load_state == LOAD_MERGE) begin
+      if (load_half) begin
+        load_merged <= {load_data[3], load_data[2], load_old[63:0]};
+      end else begin
+        load_merged <= {load_old[127:64], load_data[1], load_data[0]};
+      end
+    end
+  end
+
+  assign idle = !read_valid && !data_valid && (load_state == LOAD_IDLE);
+
+endmodule
