@@ -1,0 +1,1079 @@
+// Dump collector
+
+module corr_collector
+  import corr_collector_pkg::*;
+#(
+  parameter int TAPS = 6
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 hold,
+  output logic                 idle,
+
+  // Lane dumps after the staging flops
+  input  logic [7:0]           dump_valid,
+  input  logic [7:0][3:0]      dump_slot,
+  input  logic [7:0][2:0]      dump_tap,
+  input  logic [7:0][7:0]      dump_epoch,
+  input  logic [7:0][25:0]     dump_i,
+  input  logic [7:0][25:0]     dump_q,
+  output logic [7:0]           dump_accept,
+
+  // Register bus
+  input  logic                 reg_request,
+  input  logic                 reg_write,
+  input  logic [15:0]          reg_address,
+  input  logic [31:0]          reg_write_data,
+  output logic                 reg_ack,
+  output logic [31:0]          reg_read_data,
+  output logic                 reg_error,
+
+  // Decoder
+  output logic                 symbol_valid,
+  output logic [6:0]           symbol_channel,
+  output logic [15:0]          symbol_soft0,
+  output logic [15:0]          symbol_soft1,
+  input  logic                 decision_valid,
+  input  logic [6:0]           decision_channel,
+  input  logic                 decision_sign0,
+  input  logic                 decision_sign1,
+
+  // Secondary-code sync
+  output logic                 acq_valid,
+  output logic [6:0]           acq_channel,
+  output logic [31:0]          acq_prompt_i,
+  input  logic                 acq_done_valid,
+  input  logic [6:0]           acq_done_channel,
+  input  logic [6:0]           acq_done_phase,
+
+  // Result source
+  output logic                 result_valid,
+  output logic [127:0]         result_data,
+  input  logic                 result_ready,
+
+  // Pilot secondary codes for the sync unit
+  output logic [24:0]          code_e1_pilot,
+  output logic [99:0]          code_e5a_pilot,
+  output logic [99:0]          code_e5b_pilot
+);
+
+  localparam int LANES = 8;
+  localparam int SUMS = TAPS - 1;
+  localparam int PROMPT = (TAPS - 2) / 2;
+  localparam int BANKS = (TAPS <= 6) ? 4 : 6;
+  localparam int BANK_CHANNELS = 96 / BANKS;
+  localparam int BUFFER_ROWS = BANK_CHANNELS * SUMS;
+
+  localparam logic [2:0] KIND_PILOT = 3'd0;
+  localparam logic [2:0] KIND_DATA = 3'd1;
+  localparam logic [2:0] KIND_JOIN = 3'd2;
+  localparam logic [2:0] KIND_READOUT = 3'd3;
+  localparam logic [2:0] KIND_REGISTER = 3'd4;
+
+  localparam logic [1:0] BAND_E1 = 2'd0;
+  localparam logic [1:0] BAND_E5A = 2'd1;
+  localparam logic [1:0] BAND_E5B = 2'd2;
+
+  // The epoch count rides along for the testbench and is not used here
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0][7:0] unused_epoch;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign unused_epoch = dump_epoch;
+
+  // ---------------------------------------------------------------
+  // Registers and per-channel state
+
+  logic         channel_pending;
+  logic         channel_write;
+  logic [6:0]   channel_number;
+  logic [2:0]   channel_lane;
+  logic [3:0]   channel_slot;
+  logic [1:0]   channel_offset;
+  logic [29:0]  channel_data;
+  logic         channel_taken;
+  logic         channel_ack;
+  logic [31:0]  channel_read_data;
+  logic [24:0]  e1_pilot;
+  logic [19:0]  e5a_data;
+  logic [3:0]   e5b_data;
+  logic [99:0]  e5a_pilot;
+  logic [99:0]  e5b_pilot;
+  logic [2:0][16:0] band_config;
+  logic         overrun;
+
+  corr_collector_registers u_registers (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .reg_request       (reg_request),
+    .reg_write         (reg_write),
+    .reg_address       (reg_address),
+    .reg_write_data    (reg_write_data),
+    .reg_ack           (reg_ack),
+    .reg_read_data     (reg_read_data),
+    .reg_error         (reg_error),
+    .channel_pending   (channel_pending),
+    .channel_write     (channel_write),
+    .channel_number    (channel_number),
+    .channel_lane      (channel_lane),
+    .channel_slot      (channel_slot),
+    .channel_offset    (channel_offset),
+    .channel_data      (channel_data),
+    .channel_taken     (channel_taken),
+    .channel_ack       (channel_ack),
+    .channel_read_data (channel_read_data),
+    .e1_pilot          (e1_pilot),
+    .e5a_data          (e5a_data),
+    .e5b_data          (e5b_data),
+    .e5a_pilot         (e5a_pilot),
+    .e5b_pilot         (e5b_pilot),
+    .band_config       (band_config),
+    .overrun           (overrun)
+  );
+
+  logic [6:0]   s0_channel;
+  logic [2:0]   s0_lane;
+  logic [3:0]   s0_slot;
+  logic [6:0]   s1_channel;
+  logic [2:0]   s1_lane;
+  logic [29:0]  s1_write_data;
+  logic [1:0]   read_band;
+  logic         read_hard;
+  logic         read_acquisition;
+  logic         read_found;
+  logic [23:0]  read_rate;
+  logic [23:0]  read_phase;
+  logic [6:0]   read_pilot;
+  logic [4:0]   read_symbol;
+  logic         read_pair;
+  logic [5:0]   read_pairs;
+  logic [3:0]   read_interval;
+  logic [1:0][15:0] read_hold_i;
+  logic [1:0][15:0] read_hold_q;
+  logic [1:0]   read_sign;
+  logic [6:0]   s4_channel;
+  logic         s4_buffer;
+  logic [1:0]   state_band;
+  logic         state_hard;
+  logic         state_acquisition;
+  logic         state_found;
+  logic [23:0]  state_rate;
+  logic [23:0]  state_phase;
+  logic [6:0]   state_pilot;
+  logic [4:0]   state_symbol;
+  logic         state_pair;
+  logic [5:0]   state_pairs;
+  logic [3:0]   state_interval;
+  logic [1:0][15:0] state_hold_i;
+  logic [1:0][15:0] state_hold_q;
+  logic [1:0]   state_sign;
+
+  logic         write_channel_valid;
+  logic         write_ctrl;
+  logic         write_rate;
+  logic         write_state;
+  logic         write_epoch;
+  logic [6:0]   s2_channel;
+  logic [6:0]   s2_pilot;
+  logic [4:0]   s2_symbol;
+  logic         s2_half;
+  logic [5:0]   s2_pairs;
+  logic [3:0]   s2_next_interval;
+  logic         s2_acquisition;
+  logic         s2_found;
+  logic [29:0]  s2_write_data;
+  logic         s2_buffer;
+
+  logic         phase_valid;
+  logic [23:0]  phase_value;
+  logic         update_valid;
+  logic [6:0]   update_channel;
+  logic         update_half;
+  logic [15:0]  update_hold_i;
+  logic [15:0]  update_hold_q;
+  logic         update_wait;
+  logic         update_ready;
+
+  logic         join_take;
+  logic         join_valid;
+  logic [6:0]   join_channel;
+  logic [2:0]   join_lane;
+  logic [3:0]   join_slot;
+  logic         join_busy;
+
+  corr_collector_channels u_channels (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .read_lane           (s0_lane),
+    .read_slot           (s0_slot),
+    .read_band           (read_band),
+    .read_hard           (read_hard),
+    .read_acquisition    (read_acquisition),
+    .read_found          (read_found),
+    .read_rate           (read_rate),
+    .read_phase          (read_phase),
+    .read_pilot          (read_pilot),
+    .read_symbol         (read_symbol),
+    .read_pair           (read_pair),
+    .read_pairs          (read_pairs),
+    .read_interval       (read_interval),
+    .read_hold_i         (read_hold_i),
+    .read_hold_q         (read_hold_q),
+    .read_sign           (read_sign),
+    .write_channel_valid (write_channel_valid),
+    .write_channel       (s2_channel),
+    .write_ctrl          (write_ctrl),
+    .write_rate          (write_rate),
+    .write_state         (write_state),
+    .write_data          (s2_write_data),
+    .write_epoch         (write_epoch),
+    .epoch_pilot         (s2_pilot),
+    .epoch_symbol        (s2_symbol),
+    .epoch_pair          (s2_half),
+    .epoch_pairs         (s2_pairs),
+    .epoch_interval      (s2_next_interval),
+    .epoch_acquisition   (s2_acquisition),
+    .epoch_found         (s2_found),
+    .phase_valid         (phase_valid),
+    .phase_channel       (s4_channel),
+    .phase_value         (phase_value),
+    .update_valid        (update_valid),
+    .update_channel      (update_channel),
+    .update_half         (update_half),
+    .update_hold_i       (update_hold_i),
+    .update_hold_q       (update_hold_q),
+    .update_wait         (update_wait),
+    .update_ready        (update_ready),
+    .decision_valid      (decision_valid),
+    .decision_channel    (decision_channel),
+    .decision_sign0      (decision_sign0),
+    .decision_sign1      (decision_sign1),
+    .acq_done_valid      (acq_done_valid),
+    .acq_done_channel    (acq_done_channel),
+    .acq_done_phase      (acq_done_phase),
+    .join_take           (join_take),
+    .join_valid          (join_valid),
+    .join_channel        (join_channel),
+    .join_lane           (join_lane),
+    .join_slot           (join_slot),
+    .busy                (join_busy)
+  );
+
+  logic         close_valid;
+  logic         reuse_valid;
+  logic         read_valid;
+  logic [6:0]   read_channel;
+  logic [2:0]   read_lane;
+  logic [3:0]   read_slot;
+  logic         read_buffer;
+  logic [2:0]   read_index;
+  logic         read_taken;
+  logic         load_valid;
+  logic [127:0] load_data;
+
+  corr_collector_readout #(
+    .SUMS (SUMS)
+  ) u_readout (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .close_valid   (close_valid),
+    .close_channel (s4_channel),
+    .close_buffer  (s4_buffer),
+    .reuse_valid   (reuse_valid),
+    .reuse_channel (s2_channel),
+    .reuse_buffer  (s2_buffer),
+    .overrun       (overrun),
+    .read_valid    (read_valid),
+    .read_channel  (read_channel),
+    .read_lane     (read_lane),
+    .read_slot     (read_slot),
+    .read_buffer   (read_buffer),
+    .read_index    (read_index),
+    .read_taken    (read_taken),
+    .load_valid    (load_valid),
+    .load_data     (load_data),
+    .result_valid  (result_valid),
+    .result_data   (result_data),
+    .result_ready  (result_ready)
+  );
+
+  // ---------------------------------------------------------------
+  // Input buffers and selection
+
+  logic [LANES-1:0]       buffer_full;
+  logic [LANES-1:0][3:0]  buffer_slot;
+  logic [LANES-1:0][2:0]  buffer_tap;
+  logic [LANES-1:0][25:0] buffer_i;
+  logic [LANES-1:0][25:0] buffer_q;
+  logic [LANES-1:0]       lane_valid;
+  logic [LANES-1:0][3:0]  lane_slot;
+  logic [LANES-1:0][2:0]  lane_tap;
+  logic [LANES-1:0][25:0] lane_i;
+  logic [LANES-1:0][25:0] lane_q;
+  logic [LANES-1:0]       lane_ready;
+  logic [LANES-1:0]       lane_blocked;
+  logic [LANES-1:0]       lane_taken;
+  logic [LANES-1:0]       accept_owed;
+  logic [2:0]             pointer;
+  logic [2:0]             lane_grant;
+  logic                   lane_grant_valid;
+  logic                   bank_busy_valid;
+  logic [2:0]             bank_busy;
+  logic                   channel_eligible;
+  logic                   join_eligible;
+  logic                   read_eligible;
+
+  logic                   s0_valid;
+  logic [2:0]             s0_kind;
+  logic [2:0]             s0_index;
+  logic [25:0]            s0_i;
+  logic [25:0]            s0_q;
+  logic                   s0_buffer;
+  logic                   s0_write;
+  logic [1:0]             s0_offset;
+  logic [29:0]            s0_write_data;
+  logic                   s1_valid;
+  logic [2:0]             s1_kind;
+  logic [2:0]             s1_index;
+  logic [25:0]            s1_i;
+  logic [25:0]            s1_q;
+  logic                   s1_buffer;
+  logic                   s1_write;
+  logic [1:0]             s1_offset;
+
+  logic                   s2_valid;
+  logic [2:0]             s2_kind;
+  logic [2:0]             s2_lane;
+  logic [2:0]             s2_bank;
+  logic                   s3_valid;
+  logic [2:0]             s3_kind;
+  logic [6:0]             s3_channel;
+  logic [2:0]             s3_lane;
+  logic [2:0]             s3_bank;
+
+  // Present word of each lane: the buffer first, else the staging flop
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_valid[lane] = buffer_full[lane] || dump_valid[lane];
+      lane_slot[lane] = buffer_full[lane] ? buffer_slot[lane] : dump_slot[lane];
+      lane_tap[lane] = buffer_full[lane] ? buffer_tap[lane] : dump_tap[lane];
+      lane_i[lane] = buffer_full[lane] ? buffer_i[lane] : dump_i[lane];
+      lane_q[lane] = buffer_full[lane] ? buffer_q[lane] : dump_q[lane];
+    end
+  end
+
+  // An operation ahead of the add stage still has state writes to make
+  function automatic logic in_flight(input logic [6:0] channel, input logic valid0,
+                                     input logic [6:0] channel0, input logic valid1,
+                                     input logic [6:0] channel1, input logic valid2,
+                                     input logic [6:0] channel2, input logic valid3,
+                                     input logic [6:0] channel3);
+    in_flight = (valid0 && channel0 == channel) || (valid1 && channel1 == channel)
+                || (valid2 && channel2 == channel) || (valid3 && channel3 == channel);
+  endfunction
+
+  // Lanes behind a join, readout or register access of one of their channels
+  always_comb begin
+    lane_blocked = '0;
+    if (s0_valid && s0_kind >= KIND_JOIN) begin
+      lane_blocked[s0_lane] = 1'b1;
+    end
+    if (s1_valid && s1_kind >= KIND_JOIN) begin
+      lane_blocked[s1_lane] = 1'b1;
+    end
+    if (s2_valid && s2_kind >= KIND_JOIN) begin
+      lane_blocked[s2_lane] = 1'b1;
+    end
+    if (s3_valid && s3_kind >= KIND_JOIN) begin
+      lane_blocked[s3_lane] = 1'b1;
+    end
+  end
+
+  // The bank that stage one's operation will write when a new one reads
+  assign bank_busy_valid = s1_valid && (s1_kind == KIND_PILOT || s1_kind == KIND_JOIN);
+  assign bank_busy = bank_of(s1_channel);
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_ready[lane] = lane_valid[lane] && !lane_blocked[lane]
+                         && !(lane_tap[lane] != 3'(TAPS - 1) && bank_busy_valid
+                              && bank_of(7'(SLOTS * lane) + 7'(lane_slot[lane])) == bank_busy);
+    end
+  end
+
+  assign channel_eligible = channel_pending
+                            && !in_flight(channel_number, s0_valid, s0_channel, s1_valid,
+                                          s1_channel, s2_valid, s2_channel, s3_valid,
+                                          s3_channel);
+  assign join_eligible = join_valid
+                         && !in_flight(join_channel, s0_valid, s0_channel, s1_valid,
+                                       s1_channel, s2_valid, s2_channel, s3_valid,
+                                       s3_channel)
+                         && !(bank_busy_valid && bank_of(join_channel) == bank_busy);
+  assign read_eligible = read_valid
+                         && !in_flight(read_channel, s0_valid, s0_channel, s1_valid,
+                                       s1_channel, s2_valid, s2_channel, s3_valid,
+                                       s3_channel)
+                         && !(bank_busy_valid && bank_of(read_channel) == bank_busy);
+
+  // Round robin over the lanes
+  always_comb begin
+    lane_grant = pointer;
+    lane_grant_valid = 1'b0;
+    for (int offset = LANES - 1; offset >= 0; offset--) begin
+      if (lane_ready[(int'(pointer) + offset) % LANES]) begin
+        lane_grant = 3'((int'(pointer) + offset) % LANES);
+        lane_grant_valid = 1'b1;
+      end
+    end
+  end
+
+  // Register access first, then joins, readouts and lanes
+  assign channel_taken = channel_eligible;
+  assign join_take = join_eligible && !channel_eligible;
+  assign read_taken = read_eligible && !channel_eligible && !join_eligible;
+
+  always_comb begin
+    lane_taken = '0;
+    if (lane_grant_valid && !channel_eligible && !join_eligible && !read_eligible) begin
+      lane_taken[lane_grant] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else if (|lane_taken) begin
+      pointer <= lane_grant + 3'd1;
+    end
+  end
+
+  // Keep a word that was not taken on arrival
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n) begin
+        buffer_full[lane] <= 1'b0;
+      end else if (lane_taken[lane]) begin
+        buffer_full[lane] <= 1'b0;
+      end else if (dump_valid[lane]) begin
+        buffer_full[lane] <= 1'b1;
+      end
+      if (dump_valid[lane] && !buffer_full[lane]) begin
+        buffer_slot[lane] <= dump_slot[lane];
+        buffer_tap[lane] <= dump_tap[lane];
+        buffer_i[lane] <= dump_i[lane];
+        buffer_q[lane] <= dump_q[lane];
+      end
+    end
+  end
+
+  // Accept a taken word, later if the mode controller holds
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dump_accept <= '0;
+      accept_owed <= '0;
+    end else begin
+      dump_accept <= (accept_owed | lane_taken) & {LANES{!hold}};
+      accept_owed <= (accept_owed | lane_taken) & {LANES{hold}};
+    end
+  end
+
+  // Load the input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+    end else begin
+      s0_valid <= channel_taken || join_take || read_taken || |lane_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s0_buffer <= read_buffer;
+    s0_write <= channel_write;
+    s0_offset <= channel_offset;
+    s0_write_data <= channel_data;
+    s0_i <= lane_i[lane_grant];
+    s0_q <= lane_q[lane_grant];
+    if (channel_taken) begin
+      s0_kind <= KIND_REGISTER;
+      s0_channel <= channel_number;
+      s0_lane <= channel_lane;
+      s0_slot <= channel_slot;
+      s0_index <= '0;
+    end else if (join_take) begin
+      s0_kind <= KIND_JOIN;
+      s0_channel <= join_channel;
+      s0_lane <= join_lane;
+      s0_slot <= join_slot;
+      s0_index <= 3'(PROMPT);
+    end else if (read_taken) begin
+      s0_kind <= KIND_READOUT;
+      s0_channel <= read_channel;
+      s0_lane <= read_lane;
+      s0_slot <= read_slot;
+      s0_index <= read_index;
+    end else begin
+      s0_kind <= (lane_tap[lane_grant] == 3'(TAPS - 1)) ? KIND_DATA : KIND_PILOT;
+      s0_channel <= 7'(SLOTS * int'(lane_grant)) + 7'(lane_slot[lane_grant]);
+      s0_lane <= lane_grant;
+      s0_slot <= lane_slot[lane_grant];
+      s0_index <= lane_tap[lane_grant];
+    end
+  end
+
+  // Register the operation with its channel's state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= s0_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_kind <= s0_kind;
+    s1_channel <= s0_channel;
+    s1_lane <= s0_lane;
+    s1_index <= s0_index;
+    s1_i <= s0_i;
+    s1_q <= s0_q;
+    s1_buffer <= s0_buffer;
+    s1_write <= s0_write;
+    s1_offset <= s0_offset;
+    s1_write_data <= s0_write_data;
+    state_band <= read_band;
+    state_hard <= read_hard;
+    state_acquisition <= read_acquisition;
+    state_found <= read_found;
+    state_rate <= read_rate;
+    state_phase <= read_phase;
+    state_pilot <= read_pilot;
+    state_symbol <= read_symbol;
+    state_pair <= read_pair;
+    state_pairs <= read_pairs;
+    state_interval <= read_interval;
+    state_hold_i <= read_hold_i;
+    state_hold_q <= read_hold_q;
+    state_sign <= read_sign;
+  end
+
+  // ---------------------------------------------------------------
+  // Stage one: channel state, epoch advance, table and row
+
+  logic [1:0]  band;
+  logic [16:0] band_word;
+  logic [4:0]  symbol_last;
+  logic [1:0]  band_turn;
+  logic [3:0]  band_shift;
+  logic [5:0]  pairs_last;
+  logic [6:0]  pilot_last;
+  logic        symbol_end;
+  logic        pair_end;
+  logic        interval_end;
+  logic        advance;
+  logic [6:0]  epoch_pilot;
+  logic [4:0]  epoch_symbol;
+  logic        epoch_pair;
+  logic [5:0]  epoch_pairs;
+  logic [3:0]  epoch_interval;
+  logic        epoch_acquisition;
+  logic        epoch_found;
+  logic [6:0]  e_pilot;
+  logic [4:0]  e_symbol;
+  logic        e_pair;
+  logic [5:0]  e_pairs;
+  logic        e_buffer;
+  logic        e_acquisition;
+  logic        first;
+  logic        row_buffer;
+  logic [7:0]  row;
+  logic [3:0]  closed_interval;
+  logic [31:0] channel_read;
+
+  assign band = (state_band == 2'd3) ? BAND_E1 : state_band;
+  assign band_word = band_config[band];
+  assign {pairs_last, band_shift, band_turn, symbol_last} = band_word;
+  assign pilot_last = (band == BAND_E1) ? 7'd24 : 7'd99;
+
+  // Position of the epoch just ended
+  assign symbol_end = state_symbol >= symbol_last
+                      || (!state_acquisition && state_pilot >= pilot_last);
+  assign pair_end = symbol_end && state_pair;
+  assign interval_end = pair_end && state_pairs >= pairs_last;
+
+  // Tap 0 opens the next epoch
+  assign advance = s1_valid && s1_kind == KIND_PILOT && s1_index == 3'd0;
+  assign epoch_pilot = (state_pilot >= pilot_last) ? 7'd0 : state_pilot + 7'd1;
+  assign epoch_symbol = symbol_end ? 5'd0 : state_symbol + 5'd1;
+  assign epoch_pair = state_pair ^ symbol_end;
+  assign epoch_pairs = !pair_end ? state_pairs : interval_end ? 6'd0 : state_pairs + 6'd1;
+  assign epoch_interval = state_interval + 4'(interval_end);
+  assign epoch_acquisition = state_acquisition && !state_found;
+  assign epoch_found = state_found && !state_acquisition;
+
+  assign e_pilot = advance ? epoch_pilot : state_pilot;
+  assign e_symbol = advance ? epoch_symbol : state_symbol;
+  assign e_pair = advance ? epoch_pair : state_pair;
+  assign e_pairs = advance ? epoch_pairs : state_pairs;
+  assign e_buffer = advance ? epoch_interval[0] : state_interval[0];
+  assign e_acquisition = advance ? epoch_acquisition : state_acquisition;
+  assign first = e_pairs == 6'd0 && !e_pair && e_symbol == 5'd0;
+
+
+  always_comb begin
+    case (s1_offset)
+      2'd0: channel_read = {22'd0, state_found, state_acquisition, 3'd0, state_hard, 2'd0,
+                            state_band};
+      2'd1: channel_read = {8'd0, state_rate};
+      2'd2: channel_read = {8'd0, state_phase};
+      default: channel_read = {2'd0, state_pairs, state_interval, 3'd0, state_pair, 3'd0,
+                               state_symbol, 1'b0, state_pilot};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_ack <= 1'b0;
+      channel_read_data <= '0;
+    end else begin
+      channel_ack <= s1_valid && s1_kind == KIND_REGISTER;
+      channel_read_data <= (s1_valid && s1_kind == KIND_REGISTER && !s1_write) ? channel_read
+                                                                                : '0;
+    end
+  end
+
+  // Sum row of the operation
+  assign row_buffer = (s1_kind == KIND_READOUT) ? s1_buffer : e_buffer;
+  assign row = 8'(row_buffer ? BUFFER_ROWS : 0) + 8'(local_of(s1_channel) * SUMS)
+               + 8'(s1_index);
+  assign closed_interval = state_interval - 4'(state_interval[0] != s1_buffer);
+
+  // Stage two registers
+  logic [7:0]        s2_row;
+  logic              s2_first;
+  logic [2:0]        s2_index;
+  logic [1:0]        s2_band;
+  logic [1:0]        s2_turn;
+  logic [3:0]        s2_shift;
+  logic              s2_hard;
+  logic              s2_pair_end;
+  logic              s2_interval_end;
+  logic              s2_advance;
+  logic              s2_write;
+  logic [1:0]        s2_offset;
+  logic [3:0]        s2_interval;
+  logic [1:0][15:0]  s2_hold_i;
+  logic [1:0][15:0]  s2_hold_q;
+  logic [1:0]        s2_sign;
+  logic [23:0]       s2_rate;
+  logic [23:0]       s2_phase;
+  logic              s2_phase_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_kind <= s1_kind;
+    s2_channel <= s1_channel;
+    s2_lane <= s1_lane;
+    s2_bank <= bank_of(s1_channel);
+    s2_row <= row;
+    s2_first <= first;
+    s2_index <= s1_index;
+    s2_band <= band;
+    s2_pilot <= e_pilot;
+    s2_symbol <= e_symbol;
+    s2_acquisition <= e_acquisition;
+    s2_turn <= band_turn;
+    s2_shift <= band_shift;
+    s2_hard <= state_hard;
+    s2_half <= e_pair;
+    s2_pair_end <= pair_end;
+    s2_interval_end <= interval_end;
+    s2_buffer <= row_buffer;
+    s2_pairs <= e_pairs;
+    s2_next_interval <= epoch_interval;
+    s2_found <= epoch_found;
+    s2_advance <= advance;
+    s2_write <= s1_write;
+    s2_offset <= s1_offset;
+    s2_write_data <= s1_write_data;
+    s2_interval <= (s1_kind == KIND_READOUT) ? closed_interval : state_interval;
+    s2_hold_i <= state_hold_i;
+    s2_hold_q <= state_hold_q;
+    s2_sign <= state_sign;
+    s2_rate <= state_rate;
+    s2_phase <= (s1_kind == KIND_REGISTER) ? s1_write_data[23:0] : state_phase;
+    s2_phase_write <= s1_kind == KIND_REGISTER && s1_write && s1_offset == 2'd2;
+  end
+
+  // Write the new position and register values from stage two, which still precedes
+  // every later read of the channel
+  assign write_epoch = s2_valid && s2_advance;
+  assign write_channel_valid = write_epoch
+                               || (s2_valid && s2_kind == KIND_REGISTER && s2_write);
+  assign write_ctrl = !s2_advance && s2_offset == 2'd0;
+  assign write_rate = !s2_advance && s2_offset == 2'd1;
+  assign write_state = !s2_advance && s2_offset == 2'd3;
+  assign reuse_valid = write_epoch && s2_first;
+
+  // ---------------------------------------------------------------
+  // Rotator, stages one to three
+
+  logic signed [27:0] rotated_i;
+  logic signed [27:0] rotated_q;
+  logic signed [16:0] scaled_i;
+  logic signed [16:0] scaled_q;
+  logic [3:0]         s3_shift;
+
+  corr_aiding_rotator u_rotator (
+    .clk       (clk),
+    .dump_i    (s1_i),
+    .dump_q    (s1_q),
+    .angle     (state_phase[23:16]),
+    .shift     (s3_shift),
+    .rotated_i (rotated_i),
+    .rotated_q (rotated_q),
+    .scaled_i  (scaled_i),
+    .scaled_q  (scaled_q)
+  );
+
+  // ---------------------------------------------------------------
+  // Stage two: sum read, chips, join terms, aiding step
+
+  logic [BANKS-1:0]        bank_enable;
+  logic [BANKS-1:0]        bank_write;
+  logic [BANKS-1:0][7:0]   bank_address;
+  logic [BANKS-1:0][63:0]  bank_write_data;
+  logic [BANKS-1:0][63:0]  bank_read_data;
+  logic                    s2_reads;
+  logic                    pilot_chip;
+  logic                    data_chip;
+  logic                    sign0;
+  logic                    sign1;
+  logic signed [17:0]      join_i;
+  logic signed [17:0]      join_q;
+  logic signed [32:0]      step_high;
+  logic signed [29:0]      step_low;
+
+  assign s2_reads = s2_valid && (s2_kind == KIND_PILOT || s2_kind == KIND_JOIN
+                                 || s2_kind == KIND_READOUT);
+
+  always_comb begin
+    case (s2_band)
+      BAND_E5A: pilot_chip = s2_pilot < 7'd100 && e5a_pilot[s2_pilot];
+      BAND_E5B: pilot_chip = s2_pilot < 7'd100 && e5b_pilot[s2_pilot];
+      default: pilot_chip = s2_pilot < 7'd25 && e1_pilot[5'(s2_pilot)];
+    endcase
+    case (s2_band)
+      BAND_E5A: data_chip = s2_symbol < 5'd20 && e5a_data[s2_symbol];
+      BAND_E5B: data_chip = s2_symbol < 5'd4 && e5b_data[2'(s2_symbol)];
+      default: data_chip = 1'b0;
+    endcase
+  end
+
+  // Hard decision takes each symbol's own sign
+  assign sign0 = s2_hard ? s2_hold_i[0][15] : s2_sign[0];
+  assign sign1 = s2_hard ? s2_hold_i[1][15] : s2_sign[1];
+  assign join_i = signed_term(s2_hold_i[0], sign0) + signed_term(s2_hold_i[1], sign1);
+  assign join_q = signed_term(s2_hold_q[0], sign0) + signed_term(s2_hold_q[1], sign1);
+
+  // Rate times the band ratio (E1 65536, E5a 48940, E5b 50216), split at bit 8
+  always_comb begin
+    case (s2_band)
+      BAND_E5A: begin
+        step_high = 33'($signed(s2_rate) * 33'sd191);
+        step_low = 30'($signed(s2_rate) * 30'sd44);
+      end
+      BAND_E5B: begin
+        step_high = 33'($signed(s2_rate) * 33'sd196);
+        step_low = 30'($signed(s2_rate) * 30'sd40);
+      end
+      default: begin
+        step_high = 33'($signed(s2_rate) * 33'sd256);
+        step_low = '0;
+      end
+    endcase
+  end
+
+  // Stage three registers
+  logic [7:0]        s3_row;
+  logic              s3_first;
+  logic [2:0]        s3_index;
+  logic              s3_wipe;
+  logic              s3_acquisition;
+  logic [1:0]        s3_turn;
+  logic              s3_hard;
+  logic              s3_half;
+  logic              s3_restart;
+  logic              s3_pair_end;
+  logic              s3_interval_end;
+  logic              s3_buffer;
+  logic [3:0]        s3_interval;
+  logic [1:0][15:0]  s3_hold_i;
+  logic [1:0][15:0]  s3_hold_q;
+  logic signed [17:0] s3_join_i;
+  logic signed [17:0] s3_join_q;
+  logic signed [32:0] s3_step_high;
+  logic signed [29:0] s3_step_low;
+  logic [23:0]       s3_phase;
+  logic              s3_phase_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_kind <= s2_kind;
+    s3_channel <= s2_channel;
+    s3_lane <= s2_lane;
+    s3_bank <= s2_bank;
+    s3_row <= s2_row;
+    s3_first <= s2_first;
+    s3_index <= s2_index;
+    s3_wipe <= pilot_chip && !s2_acquisition;
+    s3_acquisition <= s2_acquisition;
+    s3_turn <= s2_turn ^ {data_chip, 1'b0};
+    s3_shift <= s2_shift;
+    s3_hard <= s2_hard;
+    s3_half <= s2_half;
+    s3_restart <= s2_symbol == 5'd0;
+    s3_pair_end <= s2_pair_end;
+    s3_interval_end <= s2_interval_end;
+    s3_buffer <= s2_buffer;
+    s3_interval <= s2_interval;
+    s3_hold_i <= s2_hold_i;
+    s3_hold_q <= s2_hold_q;
+    s3_join_i <= join_i;
+    s3_join_q <= join_q;
+    s3_step_high <= step_high;
+    s3_step_low <= step_low;
+    s3_phase <= s2_phase;
+    s3_phase_write <= s2_phase_write;
+  end
+
+  // ---------------------------------------------------------------
+  // Stage three: sum capture, join scale, aiding step
+
+  logic [63:0]       sum_read;
+  logic [31:0]       join_scaled_i;
+  logic [31:0]       join_scaled_q;
+  logic [23:0]       step;
+
+  assign sum_read = bank_read_data[s3_bank];
+  assign join_scaled_i = 32'($signed(s3_join_i)) << s3_shift;
+  assign join_scaled_q = 32'($signed(s3_join_q)) << s3_shift;
+  assign step = 24'(((42'(s3_step_high) <<< 8) + 42'(s3_step_low)) >>> 16);
+
+  // Add-stage registers
+  logic              s4_valid;
+  logic [2:0]        s4_kind;
+  logic [2:0]        s4_bank;
+  logic [7:0]        s4_row;
+  logic              s4_first;
+  logic [2:0]        s4_index;
+  logic              s4_wipe;
+  logic              s4_acquisition;
+  logic [1:0]        s4_turn;
+  logic              s4_hard;
+  logic              s4_half;
+  logic              s4_restart;
+  logic              s4_pair_end;
+  logic              s4_interval_end;
+  logic [3:0]        s4_interval;
+  logic [1:0][15:0]  s4_hold_i;
+  logic [1:0][15:0]  s4_hold_q;
+  logic [31:0]       s4_join_i;
+  logic [31:0]       s4_join_q;
+  logic [23:0]       s4_phase;
+  logic [23:0]       s4_step;
+  logic              s4_phase_write;
+  logic [63:0]       s4_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_kind <= s3_kind;
+    s4_channel <= s3_channel;
+    s4_bank <= s3_bank;
+    s4_row <= s3_row;
+    s4_first <= s3_first;
+    s4_index <= s3_index;
+    s4_wipe <= s3_wipe;
+    s4_acquisition <= s3_acquisition;
+    s4_turn <= s3_turn;
+    s4_hard <= s3_hard;
+    s4_half <= s3_half;
+    s4_restart <= s3_restart;
+    s4_pair_end <= s3_pair_end;
+    s4_interval_end <= s3_interval_end;
+    s4_buffer <= s3_buffer;
+    s4_interval <= s3_interval;
+    s4_hold_i <= s3_hold_i;
+    s4_hold_q <= s3_hold_q;
+    s4_join_i <= join_scaled_i;
+    s4_join_q <= join_scaled_q;
+    s4_phase <= s3_phase;
+    s4_step <= step;
+    s4_phase_write <= s3_phase_write;
+    s4_sum <= sum_read;
+  end
+
+  // ---------------------------------------------------------------
+  // Add stage: sums, holds, outputs
+
+  logic        add_pilot;
+  logic        add_join;
+  logic [31:0] base_i;
+  logic [31:0] base_q;
+  logic [31:0] term_i;
+  logic [31:0] term_q;
+  logic [31:0] total_i;
+  logic [31:0] total_q;
+  logic        add_data;
+  logic [15:0] hold_i;
+  logic [15:0] hold_q;
+  logic [15:0] next_hold_i;
+  logic [15:0] next_hold_q;
+
+  assign add_pilot = s4_valid && s4_kind == KIND_PILOT;
+  assign add_join = s4_valid && s4_kind == KIND_JOIN;
+  assign add_data = s4_valid && s4_kind == KIND_DATA;
+
+  // One adder serves the pilot sum and the join; the wipe folds into its carry
+  assign base_i = (add_pilot && s4_first) ? 32'd0 : s4_sum[63:32];
+  assign base_q = (add_pilot && s4_first) ? 32'd0 : s4_sum[31:0];
+  assign term_i = add_join ? s4_join_i : 32'(rotated_i) ^ {32{s4_wipe}};
+  assign term_q = add_join ? s4_join_q : 32'(rotated_q) ^ {32{s4_wipe}};
+  assign total_i = base_i + term_i + 32'(add_pilot && s4_wipe);
+  assign total_q = base_q + term_q + 32'(add_pilot && s4_wipe);
+
+  // Sum banks: reads from stage two, writes from the add stage
+  for (genvar k = 0; k < BANKS; k++) begin : g_bank
+    always_comb begin
+      bank_enable[k] = 1'b0;
+      bank_write[k] = 1'b0;
+      bank_address[k] = s2_row;
+      if ((add_pilot || add_join) && s4_bank == 3'(k)) begin
+        bank_enable[k] = 1'b1;
+        bank_write[k] = 1'b1;
+        bank_address[k] = s4_row;
+      end else if (s2_reads && s2_bank == 3'(k)) begin
+        bank_enable[k] = 1'b1;
+      end
+    end
+
+    assign bank_write_data[k] = {total_i, total_q};
+
+    corr_sram_256x64 u_sums (
+      .clk        (clk),
+      .enable     (bank_enable[k]),
+      .write      (bank_write[k]),
+      .address    (bank_address[k]),
+      .write_data (bank_write_data[k]),
+      .read_data  (bank_read_data[k])
+    );
+  end
+
+  // Data prompt into its hold
+  assign hold_i = s4_hold_i[s4_half];
+  assign hold_q = s4_hold_q[s4_half];
+
+  corr_data_hold u_hold (
+    .data_i  (scaled_i),
+    .data_q  (scaled_q),
+    .turn    (s4_turn),
+    .restart (s4_restart),
+    .hold_i  (hold_i),
+    .hold_q  (hold_q),
+    .next_i  (next_hold_i),
+    .next_q  (next_hold_q)
+  );
+
+  assign update_valid = add_data;
+  assign update_channel = s4_channel;
+  // AIDING_PHASE writes land here too, so the phase has one writer
+  assign phase_valid = add_data || (s4_valid && s4_kind == KIND_REGISTER && s4_phase_write);
+  assign phase_value = add_data ? s4_phase + s4_step : s4_phase;
+  assign update_half = s4_half;
+  assign update_hold_i = next_hold_i;
+  assign update_hold_q = next_hold_q;
+  assign update_wait = s4_pair_end && !s4_hard;
+  assign update_ready = s4_pair_end && s4_hard;
+
+  // Close the buffer after the interval's last join
+  assign close_valid = add_join && s4_interval_end;
+
+  // Readout word: kind 1, channel, sum index, interval count, I, Q
+  assign load_valid = s4_valid && s4_kind == KIND_READOUT;
+  assign load_data = {4'd1, s4_channel, s4_index, s4_interval, 46'd0, s4_sum};
+
+  // Symbol pairs to the decoder, prompts to the sync unit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbol_valid <= 1'b0;
+      acq_valid <= 1'b0;
+    end else begin
+      symbol_valid <= add_data && s4_pair_end;
+      acq_valid <= add_pilot && s4_acquisition && s4_index == 3'(PROMPT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    symbol_channel <= s4_channel;
+    symbol_soft0 <= s4_hold_i[0];
+    symbol_soft1 <= next_hold_i;
+    acq_channel <= s4_channel;
+    acq_prompt_i <= 32'(rotated_i);
+  end
+
+  // Nothing taken and not yet finished
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= !(|buffer_full) && !(|dump_valid) && !s0_valid && !s1_valid && !s2_valid && !s3_valid
+              && !s4_valid && !join_busy && !channel_pending;
+    end
+  end
+
+  assign code_e1_pilot = e1_pilot;
+  assign code_e5a_pilot = e5a_pilot;
+  assign code_e5b_pilot = e5b_pilot;
+
+  // ---------------------------------------------------------------
+  // Channel to bank and row
+
+  function automatic logic [2:0] bank_of(input logic [6:0] channel);
+    bank_of = 3'd0;
+    for (int k = 1; k < BANKS; k++) begin
+      if (channel >= 7'(BANK_CHANNELS * k)) begin
+        bank_of = 3'(k);
+      end
+    end
+  endfunction
+
+  function automatic logic [4:0] local_of(input logic [6:0] channel);
+    local_of = 5'(channel - 7'(BANK_CHANNELS * int'(bank_of(channel))));
+  endfunction
+
+  function automatic logic signed [17:0] signed_term(input logic [15:0] value,
+                                                     input logic negate);
+    signed_term = negate ? -18'($signed(value)) : 18'($signed(value));
+  endfunction
+
+endmodule

@@ -1,0 +1,155 @@
+// Closed-buffer readout and result register
+
+module corr_collector_readout
+  import corr_collector_pkg::*;
+#(
+  parameter int SUMS = 5
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Buffer closed after its last join
+  input  logic         close_valid,
+  input  logic [6:0]   close_channel,
+  input  logic         close_buffer,
+
+  // First epoch of an interval in a buffer
+  input  logic         reuse_valid,
+  input  logic [6:0]   reuse_channel,
+  input  logic         reuse_buffer,
+  output logic         overrun,
+
+  // Readout operations into the pipeline
+  output logic         read_valid,
+  output logic [6:0]   read_channel,
+  output logic [2:0]   read_lane,
+  output logic [3:0]   read_slot,
+  output logic         read_buffer,
+  output logic [2:0]   read_index,
+  input  logic         read_taken,
+
+  // Sum word from the add stage
+  input  logic         load_valid,
+  input  logic [127:0] load_data,
+
+  output logic         result_valid,
+  output logic [127:0] result_data,
+  input  logic         result_ready
+);
+
+  localparam int CHANNELS = 96;
+
+  logic [2*CHANNELS-1:0]    pending;
+  logic [2*CHANNELS-1:0]    pending_next;
+  logic [CHANNELS-1:0]      newer;
+  logic [CHANNELS-1:0]      closed;
+  logic                     active;
+  logic                     in_flight;
+  logic [6:0]               pick;
+  logic                     pick_buffer;
+  logic                     pick_valid;
+  logic                     start;
+
+  // Pick the lowest channel with a closed buffer, its older buffer first
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      closed[c] = pending[2 * c] || pending[2 * c + 1];
+    end
+  end
+
+  corr_first_set #(
+    .WIDTH (CHANNELS)
+  ) u_pick (
+    .request (closed),
+    .found   (pick_valid),
+    .index   (pick)
+  );
+
+  assign pick_buffer = (pending[{pick, 1'b0}] && pending[{pick, 1'b1}]) ? !newer[pick]
+                                                                       : pending[{pick, 1'b1}];
+
+  // Remember which buffer of each channel closed last
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newer <= '0;
+    end else if (close_valid) begin
+      newer[close_channel] <= close_buffer;
+    end
+  end
+
+  assign start = !active && pick_valid;
+
+  // Pending flags
+  always_comb begin
+    pending_next = pending;
+    overrun = 1'b0;
+    if (start) begin
+      pending_next[{pick, pick_buffer}] = 1'b0;
+    end
+    if (reuse_valid && pending[{reuse_channel, reuse_buffer}]) begin
+      pending_next[{reuse_channel, reuse_buffer}] = 1'b0;
+      overrun = 1'b1;
+    end
+    if (close_valid) begin
+      pending_next[{close_channel, close_buffer}] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      pending <= pending_next;
+    end
+  end
+
+  // Step through the sums of one buffer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      read_channel <= '0;
+      read_lane <= '0;
+      read_slot <= '0;
+      read_buffer <= 1'b0;
+      read_index <= '0;
+    end else if (start) begin
+      active <= 1'b1;
+      read_channel <= pick;
+      read_lane <= lane_of(pick);
+      read_slot <= slot_of(pick);
+      read_buffer <= pick_buffer;
+      read_index <= '0;
+    end else if (read_taken) begin
+      if (read_index == 3'(SUMS - 1)) begin
+        active <= 1'b0;
+      end
+      read_index <= read_index + 3'd1;
+    end
+  end
+
+  // Issue one sum at a time, only into a free result register
+  assign read_valid = active && !in_flight && !result_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= 1'b0;
+    end else if (read_taken) begin
+      in_flight <= 1'b1;
+    end else if (load_valid) begin
+      in_flight <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      result_data <= '0;
+    end else if (load_valid) begin
+      result_valid <= 1'b1;
+      result_data <= load_data;
+    end else if (result_ready) begin
+      result_valid <= 1'b0;
+    end
+  end
+
+endmodule
