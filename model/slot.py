@@ -2,9 +2,10 @@
 
 The model is exact at the lane ports when each configuration access falls in
 its slot's window between two turns, every code segment arrives before it is
-needed, and every dump is drained before the same slot's next epoch. Under
-`hold` it stays exact if the hold starts with no dump word waiting and no slot
-reaches an epoch until the held words have drained after the release.
+needed, no running memory-code slot is armed, and every dump is drained before
+the same slot's next epoch. Under `hold` it stays exact if the hold starts with
+no dump word waiting and no slot reaches an epoch until the held words have
+drained after the release.
 """
 
 from collections import namedtuple
@@ -64,11 +65,12 @@ def wipe(sample, stream, index):
 
 
 class Slot:
-    """Configuration and live state of one slot."""
+    """Frequency shadows and live state of one slot."""
 
     def __init__(self, taps):
         self.taps = taps
-        self.config = [0] * 16
+        self.carr_freq_shadow = 0
+        self.code_freq_shadow = 0
         self.armed = False
         self.running = False
         self.stopping = False
@@ -76,7 +78,6 @@ class Slot:
         self.underrun = False
         self.lost = 0
         self.epoch = 0
-        self.sat = 0
         self.pending = [False, False]
         self.valid = [False, False]
         self.buffer = [0, 0]
@@ -100,6 +101,7 @@ class Slot:
         self.source = 0
         self.stream = 0
         self.boc = 0
+        self.sat = 0
         self.data = [0, 0]
         self.pilot = [0, 0, 0]
         self.acc_i = [0] * self.taps
@@ -156,36 +158,65 @@ class Lane:
     # Configuration port
 
     def write(self, slot, register, value):
+        """A write to a setting or phase of a running slot is ignored."""
         value &= MASK32
         s = self.slots[slot]
         if register == CTRL:
-            s.config[CTRL] = value & 0xF1F
+            if not s.running:
+                s.source = (value >> 1) & 1
+                s.stream = (value >> 2) & 3
+                s.boc = (value >> 4) & 1
+                s.sat = (value >> 8) & 0xF
             if value & 1:
                 s.armed = True
                 s.stopping = False
-                s.sat = (value >> 8) & 0xF
-                if (value >> 1) & 1:
+                if s.source:
                     self._request(slot, 0, 0)
                     self._request(slot, 1, 1)
             else:
                 s.armed = False
                 s.stopping = s.running
+        elif register == CARR_FREQ:
+            s.carr_freq_shadow = value
+        elif register == CODE_FREQ:
+            s.code_freq_shadow = value
+        elif s.running:
+            return
+        elif register == CARR_PHASE:
+            s.carr_phase = value
+        elif register == CODE_PHASE:
+            s.code_phase = value
         elif register == CODE_LEN:
-            s.config[CODE_LEN] = value & 0x3FFF
-        elif register in (GOLD_R1, GOLD_R2_DATA, GOLD_R2_PILOT):
-            s.config[register] = value & 0x3FFF3FFF
+            s.code_len = value & 0x3FFF
+        elif register == GOLD_R1:
+            s.r1_taps, s.r1_start = value & 0x3FFF, (value >> 16) & 0x3FFF
+        elif register == GOLD_R2_DATA:
+            s.r2d_taps, s.r2d_start = value & 0x3FFF, (value >> 16) & 0x3FFF
+        elif register == GOLD_R2_PILOT:
+            s.r2p_taps, s.r2p_start = value & 0x3FFF, (value >> 16) & 0x3FFF
         elif register == SPACING:
-            s.config[SPACING] = value & 0xFF
-        elif register < STATUS:
-            s.config[register] = value
+            s.spacing = value & 0xFF
 
     def read(self, slot, register):
+        """Settings and phases read their live values, frequencies their shadows."""
         s = self.slots[slot]
-        if register == STATUS:
-            return s.status()
-        if register < STATUS:
-            return s.config[register]
-        return 0
+        if register == CTRL:
+            # Bit 0 equals the arm bit of the last CTRL write
+            arm = s.armed or (s.running and not s.stopping)
+            return int(arm) | s.source << 1 | s.stream << 2 | s.boc << 4 | s.sat << 8
+        values = {
+            CARR_FREQ: s.carr_freq_shadow,
+            CARR_PHASE: s.carr_phase,
+            CODE_FREQ: s.code_freq_shadow,
+            CODE_PHASE: s.code_phase,
+            CODE_LEN: s.code_len,
+            GOLD_R1: s.r1_start << 16 | s.r1_taps,
+            GOLD_R2_DATA: s.r2d_start << 16 | s.r2d_taps,
+            GOLD_R2_PILOT: s.r2p_start << 16 | s.r2p_taps,
+            SPACING: s.spacing,
+            STATUS: s.status(),
+        }
+        return values.get(register, 0)
 
     def hold(self, flag):
         """Stop (True) or resume (False) taking dump words, as the top's hold does."""
@@ -226,28 +257,14 @@ class Lane:
         return words
 
     def _start(self, s):
-        c = s.config
         s.armed = False
         s.running = True
         s.stopping = False
         s.underrun = False
         s.lost = 0
         s.epoch = 0
-        s.carr_phase = c[CARR_PHASE]
-        s.carr_freq = c[CARR_FREQ]
-        s.code_phase = c[CODE_PHASE]
-        s.code_freq = c[CODE_FREQ]
-        s.code_len = c[CODE_LEN]
-        s.r1_taps = c[GOLD_R1] & 0x3FFF
-        s.r1_start = c[GOLD_R1] >> 16
-        s.r2d_taps = c[GOLD_R2_DATA] & 0x3FFF
-        s.r2d_start = c[GOLD_R2_DATA] >> 16
-        s.r2p_taps = c[GOLD_R2_PILOT] & 0x3FFF
-        s.r2p_start = c[GOLD_R2_PILOT] >> 16
-        s.spacing = c[SPACING]
-        s.source = (c[CTRL] >> 1) & 1
-        s.stream = (c[CTRL] >> 2) & 3
-        s.boc = (c[CTRL] >> 4) & 1
+        s.carr_freq = s.carr_freq_shadow
+        s.code_freq = s.code_freq_shadow
         s.acc_i = [0] * self.taps
         s.acc_q = [0] * self.taps
 
@@ -339,8 +356,8 @@ class Lane:
         s.epoch = (s.epoch + 1) & 0xFF
         s.acc_i = [0] * self.taps
         s.acc_q = [0] * self.taps
-        s.carr_freq = s.config[CARR_FREQ]
-        s.code_freq = s.config[CODE_FREQ]
+        s.carr_freq = s.carr_freq_shadow
+        s.code_freq = s.code_freq_shadow
         if s.stopping:
             s.running = False
             s.stopping = False

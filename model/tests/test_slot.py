@@ -281,17 +281,84 @@ def test_start_rules():
     assert slot.signed(s.acc_i[2], 26) in (i, -i)
     assert lane.slots[4].acc_i == [0] * 6
 
-    # Phase and length writes wait for the next start
+    # A running slot ignores phase and length writes, and a restart keeps its values
     lane.write(2, CARR_PHASE, 0x8000_0000)
     lane.write(2, CODE_LEN, 20)
     lane.turn(sample)
-    assert s.carr_phase == 0x2000_0000
-    assert s.code_len == 10230
+    assert lane.read(2, CARR_PHASE) == 0x2000_0000
+    assert lane.read(2, CODE_LEN) == 10230
     lane.write(2, CTRL, 0x01)
     lane.turn(sample, sync=True)
-    assert s.carr_phase == 0x8000_0000
-    assert s.code_len == 20
+    assert s.carr_phase == 0x2000_0000
+    assert s.code_len == 10230
     assert s.epoch == 0
+
+    # A stopped slot takes the same writes at once
+    lane.write(4, CARR_PHASE, 0x8000_0000)
+    lane.write(4, CODE_LEN, 20)
+    assert lane.read(4, CARR_PHASE) == 0x8000_0000
+    assert lane.slots[4].code_len == 20
+
+
+def test_write_rules():
+    lane = Lane()
+    program_gold(lane, 8, [5] + GOLD["e5a_like"][1:], ctrl=0)
+    lane.write(8, CODE_FREQ, 1 << 28)
+    lane.write(8, CARR_FREQ, 0x0100_0000)
+    lane.write(8, CARR_PHASE, 0x1000_0000)
+    lane.write(8, SPACING, 0x40)
+    lane.write(8, CTRL, 0x01 | 1 << 2)
+    lane.turn(0, sync=True)
+    s = lane.slots[8]
+
+    # Settings and phases of a running slot keep their live values
+    lane.write(8, CARR_PHASE, 0x7000_0000)
+    lane.write(8, SPACING, 0x10)
+    lane.write(8, CODE_LEN, 9)
+    lane.write(8, GOLD_R1, 0)
+    lane.write(8, CTRL, 0x01 | 0x02 | 3 << 2 | 0x10 | 9 << 8)
+    assert lane.requests == []
+    assert lane.read(8, CARR_PHASE) == 0x1100_0000
+    assert lane.read(8, SPACING) == 0x40
+    assert lane.read(8, CODE_LEN) == 5
+    assert lane.read(8, GOLD_R1) == GOLD["e5a_like"][2] << 16 | GOLD["e5a_like"][1]
+    assert lane.read(8, CTRL) == 0x01 | 1 << 2
+
+    # Frequency writes go to the shadows and read back at once
+    lane.write(8, CARR_FREQ, 0x0200_0000)
+    assert lane.read(8, CARR_FREQ) == 0x0200_0000
+    assert s.carr_freq == 0x0100_0000
+
+    # CTRL bit 0 follows the last arm bit written
+    lane.write(8, CTRL, 0x00)
+    assert lane.read(8, CTRL) == 1 << 2
+    assert lane.read(8, STATUS) & 7 == 6
+    turns = 0
+    while lane.read(8, STATUS) & 2:
+        lane.turn(0)
+        turns += 1
+    print(f"stopped after {turns} turns, carrier {s.carr_phase:08x}")
+    assert s.carr_freq == 0x0200_0000
+
+    # Once stopped, every write goes straight into the live registers
+    lane.write(8, CARR_PHASE, 0x7000_0000)
+    lane.write(8, CTRL, 0x10 | 3 << 8)
+    assert lane.read(8, CARR_PHASE) == 0x7000_0000
+    assert lane.read(8, CTRL) == 0x10 | 3 << 8
+    assert (s.boc, s.sat, s.stream) == (1, 3, 0)
+
+
+def test_arm_while_running_keeps_satellite():
+    length = 40
+    data, pilot = memory_chips([length] + MEMORY["e1_like"][1:])
+    lane = Lane(memory_code=memory_source(data, pilot))
+    lane.write(1, CODE_LEN, length)
+    lane.write(1, CTRL, 0x03 | 6 << 8)
+    lane.turn(0, sync=True)
+    lane.write(1, CTRL, 0x01 | 2 << 8)
+    print(f"requests: {lane.requests}")
+    assert lane.requests[-2:] == [slot.Request(1, 6, 0), slot.Request(1, 6, 1)]
+    assert lane.read(1, CTRL) == 0x03 | 6 << 8
 
 
 def test_epoch_rules():

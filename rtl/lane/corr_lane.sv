@@ -65,19 +65,22 @@ module corr_lane #(
   logic                     accept_q;
 
   logic [11:0][31:0]        cfg_carr_freq;
-  logic [11:0][31:0]        cfg_carr_phase;
   logic [11:0][31:0]        cfg_code_freq;
-  logic [11:0][31:0]        cfg_code_phase;
-  logic [11:0][13:0]        cfg_code_len;
-  logic [11:0][83:0]        cfg_gold;
-  logic [11:0][7:0]         cfg_spacing;
-  logic [11:0]              cfg_source;
-  logic [11:0][1:0]         cfg_stream;
-  logic [11:0]              cfg_boc;
+  logic [11:0][9:0]         setting_write;
+  logic [31:0]              write_value;
+  logic [11:0]              sat_write;
   logic [11:0]              arm_write;
   logic [11:0]              stop_write;
-  logic                     arm_source;
-  logic [3:0]               arm_sat;
+  logic [11:0]              arm_request;
+
+  logic [11:0][31:0]        live_carr_phase;
+  logic [11:0][31:0]        live_code_phase;
+  logic [11:0][13:0]        live_code_len;
+  logic [11:0][83:0]        live_gold;
+  logic [11:0][7:0]         live_spacing;
+  logic [11:0]              live_source;
+  logic [11:0]              live_boc;
+  logic [11:0][3:0]         sat;
 
   logic [11:0]              armed;
   logic [11:0]              running;
@@ -87,8 +90,8 @@ module corr_lane #(
   logic [11:0]              dump_full;
 
   logic [11:0]              load;
+  logic [3:0]               load_slot;
   logic [3:0]               s0_slot;
-  logic [3:0]               s1_slot;
   logic                     s1_start;
   logic [3:0]               s1_steps;
   logic                     s2_valid;
@@ -204,38 +207,45 @@ module corr_lane #(
 
   // Configuration and run control
   corr_lane_cfg u_cfg (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .cfg_valid_q (cfg_valid_q),
-    .cfg_write_q (cfg_write_q),
-    .cfg_slot_q  (cfg_slot_q),
-    .cfg_addr_q  (cfg_addr_q),
-    .cfg_wdata_q (cfg_wdata_q),
-    .cfg_ack     (cfg_ack),
-    .cfg_rdata   (cfg_rdata),
-    .carr_freq   (cfg_carr_freq),
-    .carr_phase  (cfg_carr_phase),
-    .code_freq   (cfg_code_freq),
-    .code_phase  (cfg_code_phase),
-    .code_len    (cfg_code_len),
-    .gold        (cfg_gold),
-    .spacing     (cfg_spacing),
-    .source      (cfg_source),
-    .stream      (cfg_stream),
-    .boc         (cfg_boc),
-    .arm_write   (arm_write),
-    .stop_write  (stop_write),
-    .arm_source  (arm_source),
-    .arm_sat     (arm_sat),
-    .armed       (armed),
-    .running     (running),
-    .stopping    (stopping),
-    .dump_full   (dump_full),
-    .underrun    (underrun),
-    .epoch_count (epoch_count),
-    .lost_count  (lost_count)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .cfg_valid_q   (cfg_valid_q),
+    .cfg_write_q   (cfg_write_q),
+    .cfg_slot_q    (cfg_slot_q),
+    .cfg_addr_q    (cfg_addr_q),
+    .cfg_wdata_q   (cfg_wdata_q),
+    .cfg_ack       (cfg_ack),
+    .cfg_rdata     (cfg_rdata),
+    .carr_freq     (cfg_carr_freq),
+    .code_freq     (cfg_code_freq),
+    .setting_write (setting_write),
+    .write_value   (write_value),
+    .arm_write     (arm_write),
+    .stop_write    (stop_write),
+    .arm_request   (arm_request),
+    .carr_phase    (live_carr_phase),
+    .code_phase    (live_code_phase),
+    .code_len      (live_code_len),
+    .gold          (live_gold),
+    .spacing       (live_spacing),
+    .source        (live_source),
+    .stream        (stream),
+    .boc           (live_boc),
+    .sat           (sat),
+    .armed         (armed),
+    .running       (running),
+    .stopping      (stopping),
+    .dump_full     (dump_full),
+    .underrun      (underrun),
+    .epoch_count   (epoch_count),
+    .lost_count    (lost_count)
   );
+
+  // Satellite writes are CTRL writes to stopped slots
+  for (genvar s = 0; s < 12; s++) begin : g_sat_write
+    assign sat_write[s] = setting_write[s][0];
+  end
 
   corr_lane_control u_control (
     .clk         (clk),
@@ -257,24 +267,24 @@ module corr_lane #(
 
   // Wheel
   corr_lane_wheel u_wheel (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start_q  (start_q),
-    .sync_q   (sync_q),
-    .rate_q   (rate_q),
-    .skip_q   (skip_q),
-    .armed    (armed),
-    .running  (running),
-    .load     (load),
-    .s0_slot  (s0_slot),
-    .s1_slot  (s1_slot),
-    .s1_start (s1_start),
-    .s1_steps (s1_steps),
-    .s2_valid (s2_valid),
-    .s2_start (s2_start),
-    .s2_skip  (s2_skip),
-    .s3_valid (s3_valid),
-    .s3_slot  (s3_slot)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start_q   (start_q),
+    .sync_q    (sync_q),
+    .rate_q    (rate_q),
+    .skip_q    (skip_q),
+    .armed     (armed),
+    .running   (running),
+    .load      (load),
+    .load_slot (load_slot),
+    .s0_slot   (s0_slot),
+    .s1_start  (s1_start),
+    .s1_steps  (s1_steps),
+    .s2_valid  (s2_valid),
+    .s2_start  (s2_start),
+    .s2_skip   (s2_skip),
+    .s3_valid  (s3_valid),
+    .s3_slot   (s3_slot)
   );
 
   // Slot state
@@ -293,23 +303,24 @@ module corr_lane #(
     .wb_epoch_count (wb_epoch_count),
     .wb_gold        (wb_gold),
     .wb_window      (wb_window),
+    .setting_write  (setting_write),
+    .write_value    (write_value),
     .cfg_carr_freq  (cfg_carr_freq),
-    .cfg_carr_phase (cfg_carr_phase),
     .cfg_code_freq  (cfg_code_freq),
-    .cfg_code_phase (cfg_code_phase),
-    .cfg_code_len   (cfg_code_len),
-    .cfg_gold       (cfg_gold),
-    .cfg_spacing    (cfg_spacing),
-    .cfg_source     (cfg_source),
-    .cfg_stream     (cfg_stream),
-    .cfg_boc        (cfg_boc),
     .memory_bits    (memory_bits),
     .fetch_low      (fetch_low),
     .fetch_half     (fetch_half),
     .epoch_count    (epoch_count),
     .stream         (stream),
     .carr_index     (carr_index),
-    .s0_slot        (s0_slot),
+    .carr_phase     (live_carr_phase),
+    .code_phase     (live_code_phase),
+    .code_len       (live_code_len),
+    .gold_cfg       (live_gold),
+    .spacing        (live_spacing),
+    .source         (live_source),
+    .boc            (live_boc),
+    .load_slot      (load_slot),
     .rd_carr_phase  (rd_carr_phase),
     .rd_code_phase  (rd_code_phase),
     .rd_fetch       (rd_fetch),
@@ -385,9 +396,10 @@ module corr_lane #(
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .arm_write          (arm_write),
-    .arm_source         (arm_source),
-    .arm_sat            (arm_sat),
+    .arm_request        (arm_request),
+    .sat_write          (sat_write),
+    .sat_value          (write_value[11:8]),
+    .sat                (sat),
     .s3_request         (s3_request),
     .s3_slot            (s3_slot),
     .s3_request_half    (s3_request_half),
@@ -422,7 +434,7 @@ module corr_lane #(
   ) u_taps (
     .clk            (clk),
     .scan_en        (scan_en),
-    .s1_slot        (s1_slot),
+    .s0_slot        (s0_slot),
     .s1_wipe_i      (s1_wipe_i),
     .s1_wipe_q      (s1_wipe_q),
     .s1_wipe_negate (s1_wipe_negate),

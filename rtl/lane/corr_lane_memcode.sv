@@ -5,10 +5,11 @@ module corr_lane_memcode (
   input  logic             rst_n,
   input  logic             scan_en,
 
-  // Arm writes
-  input  logic [11:0]      arm_write,
-  input  logic             arm_source,
-  input  logic [3:0]       arm_sat,
+  // Arm requests and satellite writes
+  input  logic [11:0]      arm_request,
+  input  logic [11:0]      sat_write,
+  input  logic [3:0]       sat_value,
+  output logic [11:0][3:0] sat,
 
   // Segment changes from stage 3
   input  logic             s3_request,
@@ -36,7 +37,6 @@ module corr_lane_memcode (
   logic [11:0]       valid0;
   logic [11:0]       valid1;
   logic [11:0][7:0]  segment;
-  logic [11:0][3:0]  sat;
   logic              outstanding;
   logic              outstanding_half;
   logic              issue;
@@ -97,7 +97,7 @@ module corr_lane_memcode (
         pending1[s] <= 1'b0;
         valid0[s]   <= 1'b0;
         valid1[s]   <= 1'b0;
-      end else if (arm_write[s] && arm_source) begin
+      end else if (arm_request[s]) begin
         pending0[s] <= 1'b1;
         pending1[s] <= 1'b1;
         valid0[s]   <= 1'b0;
@@ -129,15 +129,21 @@ module corr_lane_memcode (
     end
 
     always_ff @(posedge clk) begin
-      if (arm_write[s] && arm_source) begin
+      if (arm_request[s]) begin
         segment[s] <= 8'd0;
       end else if (change_here) begin
         segment[s] <= s3_request_segment;
       end else if (issue_slot_here) begin
         segment[s] <= segment[s] + 8'd1;
       end
-      if (arm_write[s]) begin
-        sat[s] <= arm_sat;
+    end
+
+    // Satellite, a CTRL field written while the slot is stopped
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sat[s] <= 4'd0;
+      end else if (sat_write[s]) begin
+        sat[s] <= sat_value;
       end
     end
 

@@ -18,17 +18,13 @@ module corr_lane_state (
   input  logic [41:0]        wb_gold,
   input  logic [4:0]         wb_window,
 
-  // Configuration
+  // Configuration writes and frequency shadows
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0][9:0]   setting_write,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0]        write_value,
   input  logic [11:0][31:0]  cfg_carr_freq,
-  input  logic [11:0][31:0]  cfg_carr_phase,
   input  logic [11:0][31:0]  cfg_code_freq,
-  input  logic [11:0][31:0]  cfg_code_phase,
-  input  logic [11:0][13:0]  cfg_code_len,
-  input  logic [11:0][83:0]  cfg_gold,
-  input  logic [11:0][7:0]   cfg_spacing,
-  input  logic [11:0]        cfg_source,
-  input  logic [11:0][1:0]   cfg_stream,
-  input  logic [11:0]        cfg_boc,
   input  logic [11:0][7:0]   memory_bits,
 
   // Per-slot views
@@ -37,9 +33,16 @@ module corr_lane_state (
   output logic [11:0][7:0]   epoch_count,
   output logic [11:0][1:0]   stream,
   output logic [11:0][2:0]   carr_index,
+  output logic [11:0][31:0]  carr_phase,
+  output logic [11:0][31:0]  code_phase,
+  output logic [11:0][13:0]  code_len,
+  output logic [11:0][83:0]  gold_cfg,
+  output logic [11:0][7:0]   spacing,
+  output logic [11:0]        source,
+  output logic [11:0]        boc,
 
-  // Slot read: select in S0, data in S1
-  input  logic [3:0]         s0_slot,
+  // Slot read: select in the load stage, data in S1
+  input  logic [3:0]         load_slot,
   output logic [31:0]        rd_carr_phase,
   output logic [31:0]        rd_code_phase,
   output logic [13:0]        rd_fetch,
@@ -68,12 +71,19 @@ module corr_lane_state (
 
   for (genvar s = 0; s < 12; s++) begin : g_slot
     logic        write_back;
-    logic        phase_enable;
+    logic        position_enable;
     logic        freq_enable;
-    logic        phase_clk;
+    logic        carr_phase_clk;
+    logic        code_phase_clk;
+    logic        position_clk;
     logic        state_clk;
-    logic        config_clk;
     logic        freq_clk;
+    logic        ctrl_clk;
+    logic        code_len_clk;
+    logic        gold_r1_clk;
+    logic        gold_r2_data_clk;
+    logic        gold_r2_pilot_clk;
+    logic        spacing_clk;
     logic [31:0] carr_phase_q;
     logic [31:0] code_phase_q;
     logic [13:0] fetch_q;
@@ -82,7 +92,9 @@ module corr_lane_state (
     logic [41:0] gold_q;
     logic [4:0]  window_q;
     logic [13:0] code_len_q;
-    logic [83:0] gold_cfg_q;
+    logic [27:0] gold_r1_q;
+    logic [27:0] gold_r2_data_q;
+    logic [27:0] gold_r2_pilot_q;
     logic [7:0]  spacing_q;
     logic        source_q;
     logic [1:0]  stream_q;
@@ -90,16 +102,31 @@ module corr_lane_state (
     logic [31:0] carr_freq_q;
     logic [31:0] code_freq_q;
 
-    assign write_back   = s3_valid & (s3_slot == 4'(s));
-    assign phase_enable = write_back | load[s] | ~rst_n;
-    assign freq_enable  = (write_back & s3_epoch) | load[s];
+    assign write_back      = s3_valid & (s3_slot == 4'(s));
+    assign position_enable = write_back | load[s] | ~rst_n;
+    assign freq_enable     = (write_back & s3_epoch) | load[s];
 
-    // Gate each group by its own write condition
-    corr_clock_gate u_gate_phase (
+    // Gate each group by its own write condition. Write-back and configuration
+    // writes never meet, because a slot takes writes only while it is stopped.
+    corr_clock_gate u_gate_carr_phase (
       .clk         (clk),
-      .enable      (phase_enable),
+      .enable      (write_back | setting_write[s][2] | ~rst_n),
       .test_enable (scan_en),
-      .gated_clk   (phase_clk)
+      .gated_clk   (carr_phase_clk)
+    );
+
+    corr_clock_gate u_gate_code_phase (
+      .clk         (clk),
+      .enable      (write_back | setting_write[s][4] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (code_phase_clk)
+    );
+
+    corr_clock_gate u_gate_position (
+      .clk         (clk),
+      .enable      (position_enable),
+      .test_enable (scan_en),
+      .gated_clk   (position_clk)
     );
 
     corr_clock_gate u_gate_state (
@@ -109,13 +136,6 @@ module corr_lane_state (
       .gated_clk   (state_clk)
     );
 
-    corr_clock_gate u_gate_config (
-      .clk         (clk),
-      .enable      (load[s]),
-      .test_enable (scan_en),
-      .gated_clk   (config_clk)
-    );
-
     corr_clock_gate u_gate_freq (
       .clk         (clk),
       .enable      (freq_enable),
@@ -123,17 +143,64 @@ module corr_lane_state (
       .gated_clk   (freq_clk)
     );
 
-    // Phases, fetch index and epoch count: start values on a load
-    always_ff @(posedge phase_clk) begin
+    corr_clock_gate u_gate_ctrl (
+      .clk         (clk),
+      .enable      (setting_write[s][0] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (ctrl_clk)
+    );
+
+    corr_clock_gate u_gate_code_len (
+      .clk         (clk),
+      .enable      (setting_write[s][5] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (code_len_clk)
+    );
+
+    corr_clock_gate u_gate_gold_r1 (
+      .clk         (clk),
+      .enable      (setting_write[s][6] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (gold_r1_clk)
+    );
+
+    corr_clock_gate u_gate_gold_r2_data (
+      .clk         (clk),
+      .enable      (setting_write[s][7] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (gold_r2_data_clk)
+    );
+
+    corr_clock_gate u_gate_gold_r2_pilot (
+      .clk         (clk),
+      .enable      (setting_write[s][8] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (gold_r2_pilot_clk)
+    );
+
+    corr_clock_gate u_gate_spacing (
+      .clk         (clk),
+      .enable      (setting_write[s][9] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (spacing_clk)
+    );
+
+    // Phases: written while stopped, advanced while running
+    always_ff @(posedge carr_phase_clk) begin
+      carr_phase_q <= write_back ? wb_carr_phase : write_value;
+    end
+
+    always_ff @(posedge code_phase_clk) begin
+      code_phase_q <= write_back ? wb_code_phase : write_value;
+    end
+
+    // Fetch index and epoch count: start values on a load
+    always_ff @(posedge position_clk) begin
       if (load[s]) begin
-        carr_phase_q <= cfg_carr_phase[s];
-        code_phase_q <= cfg_code_phase[s];
         fetch_q      <= 14'd2;
         fetch_half_q <= 1'b0;
         epoch_q      <= 8'd0;
       end else begin
-        carr_phase_q <= wb_carr_phase;
-        code_phase_q <= wb_code_phase;
         fetch_q      <= wb_fetch;
         fetch_half_q <= wb_fetch_half;
         epoch_q      <= epoch_write;
@@ -146,20 +213,37 @@ module corr_lane_state (
       window_q <= wb_window;
     end
 
-    // Settings held for the run
-    always_ff @(posedge config_clk) begin
-      code_len_q <= cfg_code_len[s];
-      gold_cfg_q <= cfg_gold[s];
-      spacing_q  <= cfg_spacing[s];
-      source_q   <= cfg_source[s];
-      stream_q   <= cfg_stream[s];
-      boc_q      <= cfg_boc[s];
-    end
-
     // Frequencies from their shadows
     always_ff @(posedge freq_clk) begin
       carr_freq_q <= cfg_carr_freq[s];
       code_freq_q <= cfg_code_freq[s];
+    end
+
+    // Settings
+    always_ff @(posedge ctrl_clk) begin
+      source_q <= write_value[1];
+      stream_q <= write_value[3:2];
+      boc_q    <= write_value[4];
+    end
+
+    always_ff @(posedge code_len_clk) begin
+      code_len_q <= write_value[13:0];
+    end
+
+    always_ff @(posedge gold_r1_clk) begin
+      gold_r1_q <= {write_value[29:16], write_value[13:0]};
+    end
+
+    always_ff @(posedge gold_r2_data_clk) begin
+      gold_r2_data_q <= {write_value[29:16], write_value[13:0]};
+    end
+
+    always_ff @(posedge gold_r2_pilot_clk) begin
+      gold_r2_pilot_q <= {write_value[29:16], write_value[13:0]};
+    end
+
+    always_ff @(posedge spacing_clk) begin
+      spacing_q <= write_value[7:0];
     end
 
     assign fetch_low[s]   = fetch_q[3:0];
@@ -167,9 +251,16 @@ module corr_lane_state (
     assign epoch_count[s] = epoch_q;
     assign stream[s]      = stream_q;
     assign carr_index[s]  = carr_phase_q[31:29];
+    assign carr_phase[s]  = carr_phase_q;
+    assign code_phase[s]  = code_phase_q;
+    assign code_len[s]    = code_len_q;
+    assign gold_cfg[s]    = {gold_r2_pilot_q, gold_r2_data_q, gold_r1_q};
+    assign spacing[s]     = spacing_q;
+    assign source[s]      = source_q;
+    assign boc[s]         = boc_q;
 
     assign entries[s] = {carr_phase_q, code_phase_q, fetch_q, fetch_half_q, epoch_q,
-                         gold_q, window_q, code_len_q, gold_cfg_q, spacing_q, source_q,
+                         gold_q, window_q, code_len_q, gold_cfg[s], spacing_q, source_q,
                          boc_q, carr_freq_q, code_freq_q, memory_bits[s]};
   end
 
@@ -177,7 +268,7 @@ module corr_lane_state (
     .WIDTH (WIDTH)
   ) u_read (
     .clk     (clk),
-    .select  (s0_slot),
+    .select  (load_slot),
     .entries (entries),
     .data    (word)
   );

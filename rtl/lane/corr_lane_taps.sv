@@ -6,7 +6,7 @@ module corr_lane_taps #(
   input  logic                 clk,
   input  logic                 scan_en,
 
-  input  logic [3:0]           s1_slot,
+  input  logic [3:0]           s0_slot,
   input  logic [6:0]           s1_wipe_i,
   input  logic [6:0]           s1_wipe_q,
   input  logic                 s1_wipe_negate,
@@ -40,7 +40,7 @@ module corr_lane_taps #(
     .WIDTH (WIDTH)
   ) u_read (
     .clk     (clk),
-    .select  (s1_slot),
+    .select  (s0_slot),
     .entries (accumulators),
     .data    (stored)
   );

@@ -12,8 +12,8 @@ module corr_lane_wheel (
   input  logic [11:0] running,
 
   output logic [11:0] load,
+  output logic [3:0]  load_slot,
   output logic [3:0]  s0_slot,
-  output logic [3:0]  s1_slot,
   output logic        s1_start,
   output logic [3:0]  s1_steps,
   output logic        s2_valid,
@@ -29,7 +29,6 @@ module corr_lane_wheel (
   logic       turn_rate;
   logic [3:0] turn_skip;
   logic       load_valid;
-  logic [3:0] load_slot;
   logic       load_sync;
   logic       load_rate;
   logic [3:0] load_skip;
@@ -41,6 +40,7 @@ module corr_lane_wheel (
   logic       s0_skip;
   logic [3:0] s0_steps;
   logic       s1_valid;
+  logic [3:0] s1_slot;
   logic       s1_skip;
   logic [3:0] s2_slot;
 
