@@ -57,17 +57,17 @@ module corr_aiding_rotator (
   assign cosine_low = {1'b0, stage2_cosine[3:0]};
   assign sine_low = {1'b0, stage2_sine[3:0]};
 
-  // Form the partial sums of both products
+  // Form the partial sums of both products, the rounding constant in the low one
   always_ff @(posedge clk) begin
     stage3_i_high <= 33'(stage2_i * cosine_high) + 33'(stage2_q * sine_high);
-    stage3_i_low <= 33'(stage2_i * cosine_low) + 33'(stage2_q * sine_low);
+    stage3_i_low <= 33'(stage2_i * cosine_low) + 33'(stage2_q * sine_low) + 33'sd64;
     stage3_q_high <= 33'(stage2_q * cosine_high) - 33'(stage2_i * sine_high);
-    stage3_q_low <= 33'(stage2_q * cosine_low) - 33'(stage2_i * sine_low);
+    stage3_q_low <= 33'(stage2_q * cosine_low) - 33'(stage2_i * sine_low) + 33'sd64;
   end
 
-  // Combine, round half up, and scale the data prompt for its hold
-  assign sum_i = (37'(stage3_i_high) <<< 4) + 37'(stage3_i_low) + 37'sd64;
-  assign sum_q = (37'(stage3_q_high) <<< 4) + 37'(stage3_q_low) + 37'sd64;
+  // Combine, and scale the data prompt for its hold
+  assign sum_i = (37'(stage3_i_high) <<< 4) + 37'(stage3_i_low);
+  assign sum_q = (37'(stage3_q_high) <<< 4) + 37'(stage3_q_low);
   assign shifted_i = sum_i >>> (7 + shift);
   assign shifted_q = sum_q >>> (7 + shift);
 

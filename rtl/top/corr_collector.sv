@@ -3,10 +3,11 @@
 module corr_collector
   import corr_collector_pkg::*;
 #(
-  parameter int TAPS = 6
+  parameter int TAPS = corr_config_pkg::TAPS
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 hold,
   output logic                 idle,
 
@@ -132,9 +133,13 @@ module corr_collector
 
   logic [6:0]   s0_channel;
   logic [2:0]   s0_lane;
-  logic [3:0]   s0_slot;
+  logic [95:0]  s0_select;
+  logic [2:0]   take_lane;
+  logic [3:0]   take_slot;
   logic [6:0]   s1_channel;
   logic [2:0]   s1_lane;
+  logic [95:0]  s1_select;
+  logic [95:0]  s2_select;
   logic [29:0]  s1_write_data;
   logic [1:0]   read_band;
   logic         read_hard;
@@ -156,17 +161,14 @@ module corr_collector
   logic         state_hard;
   logic         state_acquisition;
   logic         state_found;
-  logic [23:0]  state_rate;
   logic [23:0]  state_phase;
   logic [6:0]   state_pilot;
   logic [4:0]   state_symbol;
   logic         state_pair;
   logic [5:0]   state_pairs;
   logic [3:0]   state_interval;
-  logic [1:0][15:0] state_hold_i;
-  logic [1:0][15:0] state_hold_q;
-  logic [1:0]   state_sign;
 
+  logic         acq_busy;
   logic         write_channel_valid;
   logic         write_ctrl;
   logic         write_rate;
@@ -182,7 +184,19 @@ module corr_collector
   logic         s2_found;
   logic [29:0]  s2_write_data;
   logic         s2_buffer;
+  logic [1:0]   s2_band_field;
+  logic         s2_hard;
 
+  logic         s5_data;
+  logic         s5_phase_valid;
+  logic [6:0]   s5_channel;
+  logic         s5_half;
+  logic         s5_pair_end;
+  logic         s5_hard;
+  logic [18:0]  s5_hold_i;
+  logic [18:0]  s5_hold_q;
+  logic [15:0]  s5_soft0;
+  logic [23:0]  s5_phase;
   logic         phase_valid;
   logic [23:0]  phase_value;
   logic         update_valid;
@@ -203,29 +217,32 @@ module corr_collector
   corr_collector_channels u_channels (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .read_lane           (s0_lane),
-    .read_slot           (s0_slot),
+    .scan_en             (scan_en),
+    .select0             (s0_select),
     .read_band           (read_band),
     .read_hard           (read_hard),
     .read_acquisition    (read_acquisition),
     .read_found          (read_found),
-    .read_rate           (read_rate),
     .read_phase          (read_phase),
     .read_pilot          (read_pilot),
     .read_symbol         (read_symbol),
     .read_pair           (read_pair),
     .read_pairs          (read_pairs),
     .read_interval       (read_interval),
+    .select1             (s1_select),
+    .read_rate           (read_rate),
+    .select2             (s2_select),
     .read_hold_i         (read_hold_i),
     .read_hold_q         (read_hold_q),
     .read_sign           (read_sign),
-    .write_channel_valid (write_channel_valid),
-    .write_channel       (s2_channel),
+    .write_valid         (write_channel_valid),
     .write_ctrl          (write_ctrl),
     .write_rate          (write_rate),
     .write_state         (write_state),
     .write_data          (s2_write_data),
     .write_epoch         (write_epoch),
+    .epoch_band          (s2_band_field),
+    .epoch_hard          (s2_hard),
     .epoch_pilot         (s2_pilot),
     .epoch_symbol        (s2_symbol),
     .epoch_pair          (s2_half),
@@ -234,7 +251,7 @@ module corr_collector
     .epoch_acquisition   (s2_acquisition),
     .epoch_found         (s2_found),
     .phase_valid         (phase_valid),
-    .phase_channel       (s4_channel),
+    .phase_channel       (s5_channel),
     .phase_value         (phase_value),
     .update_valid        (update_valid),
     .update_channel      (update_channel),
@@ -250,6 +267,7 @@ module corr_collector
     .acq_done_valid      (acq_done_valid),
     .acq_done_channel    (acq_done_channel),
     .acq_done_phase      (acq_done_phase),
+    .acq_busy            (acq_busy),
     .join_take           (join_take),
     .join_valid          (join_valid),
     .join_channel        (join_channel),
@@ -307,6 +325,8 @@ module corr_collector
   logic [LANES-1:0]       lane_valid;
   logic [LANES-1:0][3:0]  lane_slot;
   logic [LANES-1:0][2:0]  lane_tap;
+  logic [LANES-1:0][6:0]  lane_channel;
+  logic [LANES-1:0][2:0]  lane_bank;
   logic [LANES-1:0][25:0] lane_i;
   logic [LANES-1:0][25:0] lane_q;
   logic [LANES-1:0]       lane_ready;
@@ -358,6 +378,8 @@ module corr_collector
       lane_tap[lane] = buffer_full[lane] ? buffer_tap[lane] : dump_tap[lane];
       lane_i[lane] = buffer_full[lane] ? buffer_i[lane] : dump_i[lane];
       lane_q[lane] = buffer_full[lane] ? buffer_q[lane] : dump_q[lane];
+      lane_channel[lane] = 7'(SLOTS * lane) + 7'(lane_slot[lane]);
+      lane_bank[lane] = bank_of_lane(lane, lane_slot[lane]);
     end
   end
 
@@ -396,20 +418,21 @@ module corr_collector
     for (int lane = 0; lane < LANES; lane++) begin
       lane_ready[lane] = lane_valid[lane] && !lane_blocked[lane]
                          && !(lane_tap[lane] != 3'(TAPS - 1) && bank_busy_valid
-                              && bank_of(7'(SLOTS * lane) + 7'(lane_slot[lane])) == bank_busy);
+                              && lane_bank[lane] == bank_busy);
     end
   end
 
-  assign channel_eligible = channel_pending
+  // Nothing is taken while an acq_done waits for stage two's write slot
+  assign channel_eligible = channel_pending && !acq_busy
                             && !in_flight(channel_number, s0_valid, s0_channel, s1_valid,
                                           s1_channel, s2_valid, s2_channel, s3_valid,
                                           s3_channel);
-  assign join_eligible = join_valid
+  assign join_eligible = join_valid && !acq_busy
                          && !in_flight(join_channel, s0_valid, s0_channel, s1_valid,
                                        s1_channel, s2_valid, s2_channel, s3_valid,
                                        s3_channel)
                          && !(bank_busy_valid && bank_of(join_channel) == bank_busy);
-  assign read_eligible = read_valid
+  assign read_eligible = read_valid && !acq_busy
                          && !in_flight(read_channel, s0_valid, s0_channel, s1_valid,
                                        s1_channel, s2_valid, s2_channel, s3_valid,
                                        s3_channel)
@@ -434,7 +457,7 @@ module corr_collector
 
   always_comb begin
     lane_taken = '0;
-    if (lane_grant_valid && !channel_eligible && !join_eligible && !read_eligible) begin
+    if (lane_grant_valid && !acq_busy && !channel_eligible && !join_eligible && !read_eligible) begin
       lane_taken[lane_grant] = 1'b1;
     end
   end
@@ -477,6 +500,32 @@ module corr_collector
     end
   end
 
+  // Channel of the operation taken
+  always_comb begin
+    if (channel_taken) begin
+      take_lane = channel_lane;
+      take_slot = channel_slot;
+    end else if (join_take) begin
+      take_lane = join_lane;
+      take_slot = join_slot;
+    end else if (read_taken) begin
+      take_lane = read_lane;
+      take_slot = read_slot;
+    end else begin
+      take_lane = lane_grant;
+      take_slot = lane_slot[lane_grant];
+    end
+  end
+
+  // Decode it into the one-hot select of the state read, lane by slot
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        s0_select[SLOTS * lane + slot] <= take_lane == 3'(lane) && take_slot == 4'(slot);
+      end
+    end
+  end
+
   // Load the input register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -497,25 +546,21 @@ module corr_collector
       s0_kind <= KIND_REGISTER;
       s0_channel <= channel_number;
       s0_lane <= channel_lane;
-      s0_slot <= channel_slot;
       s0_index <= '0;
     end else if (join_take) begin
       s0_kind <= KIND_JOIN;
       s0_channel <= join_channel;
       s0_lane <= join_lane;
-      s0_slot <= join_slot;
       s0_index <= 3'(PROMPT);
     end else if (read_taken) begin
       s0_kind <= KIND_READOUT;
       s0_channel <= read_channel;
       s0_lane <= read_lane;
-      s0_slot <= read_slot;
       s0_index <= read_index;
     end else begin
       s0_kind <= (lane_tap[lane_grant] == 3'(TAPS - 1)) ? KIND_DATA : KIND_PILOT;
-      s0_channel <= 7'(SLOTS * int'(lane_grant)) + 7'(lane_slot[lane_grant]);
+      s0_channel <= lane_channel[lane_grant];
       s0_lane <= lane_grant;
-      s0_slot <= lane_slot[lane_grant];
       s0_index <= lane_tap[lane_grant];
     end
   end
@@ -540,20 +585,18 @@ module corr_collector
     s1_write <= s0_write;
     s1_offset <= s0_offset;
     s1_write_data <= s0_write_data;
+    s1_select <= s0_select;
     state_band <= read_band;
     state_hard <= read_hard;
     state_acquisition <= read_acquisition;
     state_found <= read_found;
-    state_rate <= read_rate;
-    state_phase <= read_phase;
+    // A phase in write-back is not yet in the channel's flops
+    state_phase <= (phase_valid && s5_channel == s0_channel) ? phase_value : read_phase;
     state_pilot <= read_pilot;
     state_symbol <= read_symbol;
     state_pair <= read_pair;
     state_pairs <= read_pairs;
     state_interval <= read_interval;
-    state_hold_i <= read_hold_i;
-    state_hold_q <= read_hold_q;
-    state_sign <= read_sign;
   end
 
   // ---------------------------------------------------------------
@@ -623,7 +666,7 @@ module corr_collector
     case (s1_offset)
       2'd0: channel_read = {22'd0, state_found, state_acquisition, 3'd0, state_hard, 2'd0,
                             state_band};
-      2'd1: channel_read = {8'd0, state_rate};
+      2'd1: channel_read = {8'd0, read_rate};
       2'd2: channel_read = {8'd0, state_phase};
       default: channel_read = {2'd0, state_pairs, state_interval, 3'd0, state_pair, 3'd0,
                                state_symbol, 1'b0, state_pilot};
@@ -654,16 +697,12 @@ module corr_collector
   logic [1:0]        s2_band;
   logic [1:0]        s2_turn;
   logic [3:0]        s2_shift;
-  logic              s2_hard;
   logic              s2_pair_end;
   logic              s2_interval_end;
   logic              s2_advance;
   logic              s2_write;
   logic [1:0]        s2_offset;
   logic [3:0]        s2_interval;
-  logic [1:0][15:0]  s2_hold_i;
-  logic [1:0][15:0]  s2_hold_q;
-  logic [1:0]        s2_sign;
   logic [23:0]       s2_rate;
   logic [23:0]       s2_phase;
   logic              s2_phase_write;
@@ -703,10 +742,9 @@ module corr_collector
     s2_offset <= s1_offset;
     s2_write_data <= s1_write_data;
     s2_interval <= (s1_kind == KIND_READOUT) ? closed_interval : state_interval;
-    s2_hold_i <= state_hold_i;
-    s2_hold_q <= state_hold_q;
-    s2_sign <= state_sign;
-    s2_rate <= state_rate;
+    s2_select <= s1_select;
+    s2_band_field <= state_band;
+    s2_rate <= read_rate;
     s2_phase <= (s1_kind == KIND_REGISTER) ? s1_write_data[23:0] : state_phase;
     s2_phase_write <= s1_kind == KIND_REGISTER && s1_write && s1_offset == 2'd2;
   end
@@ -757,8 +795,13 @@ module corr_collector
   logic                    sign1;
   logic signed [17:0]      join_i;
   logic signed [17:0]      join_q;
-  logic signed [32:0]      step_high;
-  logic signed [29:0]      step_low;
+  logic [40:0]             rate_wide;
+  logic [6:0][40:0]        step_terms;
+  logic [3:0][40:0]        step_level1;
+  logic [1:0][40:0]        step_level2;
+  logic [1:0][40:0]        step_level3;
+  logic [40:0]             step_sum;
+  logic [40:0]             step_carry;
 
   assign s2_reads = s2_valid && (s2_kind == KIND_PILOT || s2_kind == KIND_JOIN
                                  || s2_kind == KIND_READOUT);
@@ -776,29 +819,51 @@ module corr_collector
     endcase
   end
 
-  // Hard decision takes each symbol's own sign
-  assign sign0 = s2_hard ? s2_hold_i[0][15] : s2_sign[0];
-  assign sign1 = s2_hard ? s2_hold_i[1][15] : s2_sign[1];
-  assign join_i = signed_term(s2_hold_i[0], sign0) + signed_term(s2_hold_i[1], sign1);
-  assign join_q = signed_term(s2_hold_q[0], sign0) + signed_term(s2_hold_q[1], sign1);
+  // Rate times the band ratio as signed power-of-two terms, reduced to a sum and a carry
+  // word here and added in stage three:
+  // E1 65536 = 2^16, E5a 48940 = 2^16 - 2^14 - 2^8 + 2^5 + 2^3 + 2^2,
+  // E5b 50216 = 2^15 + 2^14 + 2^10 + 2^5 + 2^3.
+  // A subtracted term enters inverted, and its +1 is collected in the last term.
+  assign rate_wide = 41'($signed(s2_rate));
 
-  // Rate times the band ratio (E1 65536, E5a 48940, E5b 50216), split at bit 8
   always_comb begin
     case (s2_band)
       BAND_E5A: begin
-        step_high = 33'($signed(s2_rate) * 33'sd191);
-        step_low = 30'($signed(s2_rate) * 30'sd44);
+        step_terms[0] = rate_wide << 16;
+        step_terms[1] = ~(rate_wide << 14);
+        step_terms[2] = ~(rate_wide << 8);
+        step_terms[3] = rate_wide << 5;
+        step_terms[4] = rate_wide << 3;
+        step_terms[5] = rate_wide << 2;
+        step_terms[6] = 41'd2;
       end
       BAND_E5B: begin
-        step_high = 33'($signed(s2_rate) * 33'sd196);
-        step_low = 30'($signed(s2_rate) * 30'sd40);
+        step_terms[0] = rate_wide << 15;
+        step_terms[1] = rate_wide << 14;
+        step_terms[2] = rate_wide << 10;
+        step_terms[3] = rate_wide << 5;
+        step_terms[4] = rate_wide << 3;
+        step_terms[5] = '0;
+        step_terms[6] = '0;
       end
       default: begin
-        step_high = 33'($signed(s2_rate) * 33'sd256);
-        step_low = '0;
+        step_terms[0] = rate_wide << 16;
+        step_terms[1] = '0;
+        step_terms[2] = '0;
+        step_terms[3] = '0;
+        step_terms[4] = '0;
+        step_terms[5] = '0;
+        step_terms[6] = '0;
       end
     endcase
   end
+
+  // Reduce seven words to five, four, three and two
+  assign step_level1 = {carry_save(step_terms[0], step_terms[1], step_terms[2]),
+                        carry_save(step_terms[3], step_terms[4], step_terms[5])};
+  assign step_level2 = carry_save(step_level1[3], step_level1[2], step_level1[1]);
+  assign step_level3 = carry_save(step_level1[0], step_terms[6], step_level2[1]);
+  assign {step_sum, step_carry} = carry_save(step_level2[0], step_level3[1], step_level3[0]);
 
   // Stage three registers
   logic [7:0]        s3_row;
@@ -816,10 +881,9 @@ module corr_collector
   logic [3:0]        s3_interval;
   logic [1:0][15:0]  s3_hold_i;
   logic [1:0][15:0]  s3_hold_q;
-  logic signed [17:0] s3_join_i;
-  logic signed [17:0] s3_join_q;
-  logic signed [32:0] s3_step_high;
-  logic signed [29:0] s3_step_low;
+  logic [1:0]        s3_sign;
+  logic [40:0]       s3_step_sum;
+  logic [40:0]       s3_step_carry;
   logic [23:0]       s3_phase;
   logic              s3_phase_write;
 
@@ -850,12 +914,11 @@ module corr_collector
     s3_interval_end <= s2_interval_end;
     s3_buffer <= s2_buffer;
     s3_interval <= s2_interval;
-    s3_hold_i <= s2_hold_i;
-    s3_hold_q <= s2_hold_q;
-    s3_join_i <= join_i;
-    s3_join_q <= join_q;
-    s3_step_high <= step_high;
-    s3_step_low <= step_low;
+    s3_hold_i <= read_hold_i;
+    s3_hold_q <= read_hold_q;
+    s3_sign <= read_sign;
+    s3_step_sum <= step_sum;
+    s3_step_carry <= step_carry;
     s3_phase <= s2_phase;
     s3_phase_write <= s2_phase_write;
   end
@@ -866,12 +929,24 @@ module corr_collector
   logic [63:0]       sum_read;
   logic [31:0]       join_scaled_i;
   logic [31:0]       join_scaled_q;
+  logic [40:0]       step_product;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0]       unused_step;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [23:0]       step;
 
   assign sum_read = bank_read_data[s3_bank];
-  assign join_scaled_i = 32'($signed(s3_join_i)) << s3_shift;
-  assign join_scaled_q = 32'($signed(s3_join_q)) << s3_shift;
-  assign step = 24'(((42'(s3_step_high) <<< 8) + 42'(s3_step_low)) >>> 16);
+
+  // Hard decision takes each symbol's own sign
+  assign sign0 = s3_hard ? s3_hold_i[0][15] : s3_sign[0];
+  assign sign1 = s3_hard ? s3_hold_i[1][15] : s3_sign[1];
+  assign join_i = signed_term(s3_hold_i[0], sign0) + signed_term(s3_hold_i[1], sign1);
+  assign join_q = signed_term(s3_hold_q[0], sign0) + signed_term(s3_hold_q[1], sign1);
+  assign join_scaled_i = 32'(join_i) << s3_shift;
+  assign join_scaled_q = 32'(join_q) << s3_shift;
+  assign step_product = s3_step_sum + s3_step_carry;
+  assign step = step_product[39:16];
+  assign unused_step = {step_product[40], step_product[15:0]};
 
   // Add-stage registers
   logic              s4_valid;
@@ -889,8 +964,9 @@ module corr_collector
   logic              s4_pair_end;
   logic              s4_interval_end;
   logic [3:0]        s4_interval;
-  logic [1:0][15:0]  s4_hold_i;
-  logic [1:0][15:0]  s4_hold_q;
+  logic [15:0]       s4_hold_i;
+  logic [15:0]       s4_hold_q;
+  logic [15:0]       s4_soft0;
   logic [31:0]       s4_join_i;
   logic [31:0]       s4_join_q;
   logic [23:0]       s4_phase;
@@ -923,8 +999,9 @@ module corr_collector
     s4_interval_end <= s3_interval_end;
     s4_buffer <= s3_buffer;
     s4_interval <= s3_interval;
-    s4_hold_i <= s3_hold_i;
-    s4_hold_q <= s3_hold_q;
+    s4_hold_i <= s3_hold_i[s3_half];
+    s4_hold_q <= s3_hold_q[s3_half];
+    s4_soft0 <= s3_hold_i[0];
     s4_join_i <= join_scaled_i;
     s4_join_q <= join_scaled_q;
     s4_phase <= s3_phase;
@@ -947,20 +1024,21 @@ module corr_collector
   logic        add_data;
   logic [15:0] hold_i;
   logic [15:0] hold_q;
-  logic [15:0] next_hold_i;
-  logic [15:0] next_hold_q;
+  logic [18:0] next_hold_i;
+  logic [18:0] next_hold_q;
 
   assign add_pilot = s4_valid && s4_kind == KIND_PILOT;
   assign add_join = s4_valid && s4_kind == KIND_JOIN;
   assign add_data = s4_valid && s4_kind == KIND_DATA;
 
-  // One adder serves the pilot sum and the join; the wipe folds into its carry
+  // Add the join or the rotated tap, or subtract a wiped tap. Each sum is a two-input adder,
+  // because the mapping builds three-input sums as slow carry chains.
   assign base_i = (add_pilot && s4_first) ? 32'd0 : s4_sum[63:32];
   assign base_q = (add_pilot && s4_first) ? 32'd0 : s4_sum[31:0];
-  assign term_i = add_join ? s4_join_i : 32'(rotated_i) ^ {32{s4_wipe}};
-  assign term_q = add_join ? s4_join_q : 32'(rotated_q) ^ {32{s4_wipe}};
-  assign total_i = base_i + term_i + 32'(add_pilot && s4_wipe);
-  assign total_q = base_q + term_q + 32'(add_pilot && s4_wipe);
+  assign term_i = add_join ? s4_join_i : 32'(rotated_i);
+  assign term_q = add_join ? s4_join_q : 32'(rotated_q);
+  assign total_i = (add_pilot && s4_wipe) ? base_i - 32'(rotated_i) : base_i + term_i;
+  assign total_q = (add_pilot && s4_wipe) ? base_q - 32'(rotated_q) : base_q + term_q;
 
   // Sum banks: reads from stage two, writes from the add stage
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
@@ -990,8 +1068,8 @@ module corr_collector
   end
 
   // Data prompt into its hold
-  assign hold_i = s4_hold_i[s4_half];
-  assign hold_q = s4_hold_q[s4_half];
+  assign hold_i = s4_hold_i;
+  assign hold_q = s4_hold_q;
 
   corr_data_hold u_hold (
     .data_i  (scaled_i),
@@ -1000,20 +1078,44 @@ module corr_collector
     .restart (s4_restart),
     .hold_i  (hold_i),
     .hold_q  (hold_q),
-    .next_i  (next_hold_i),
-    .next_q  (next_hold_q)
+    .sum_i   (next_hold_i),
+    .sum_q   (next_hold_q)
   );
 
-  assign update_valid = add_data;
-  assign update_channel = s4_channel;
+  // Write-back registers. The holds and the phase are written one cycle after the add
+  // stage, because the adders and the bus to every channel do not fit in one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s5_data <= 1'b0;
+      s5_phase_valid <= 1'b0;
+    end else begin
+      s5_data <= add_data;
+      s5_phase_valid <= add_data || (s4_valid && s4_kind == KIND_REGISTER && s4_phase_write);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s5_channel <= s4_channel;
+    s5_half <= s4_half;
+    s5_pair_end <= s4_pair_end;
+    s5_hard <= s4_hard;
+    s5_hold_i <= next_hold_i;
+    s5_hold_q <= next_hold_q;
+    s5_soft0 <= s4_soft0;
+    s5_phase <= add_data ? s4_phase + s4_step : s4_phase;
+  end
+
+  assign update_valid = s5_data;
+  assign update_channel = s5_channel;
+  assign update_half = s5_half;
+  assign update_hold_i = saturate(s5_hold_i);
+  assign update_hold_q = saturate(s5_hold_q);
+  assign update_wait = s5_pair_end && !s5_hard;
+  assign update_ready = s5_pair_end && s5_hard;
+
   // AIDING_PHASE writes land here too, so the phase has one writer
-  assign phase_valid = add_data || (s4_valid && s4_kind == KIND_REGISTER && s4_phase_write);
-  assign phase_value = add_data ? s4_phase + s4_step : s4_phase;
-  assign update_half = s4_half;
-  assign update_hold_i = next_hold_i;
-  assign update_hold_q = next_hold_q;
-  assign update_wait = s4_pair_end && !s4_hard;
-  assign update_ready = s4_pair_end && s4_hard;
+  assign phase_valid = s5_phase_valid;
+  assign phase_value = s5_phase;
 
   // Close the buffer after the interval's last join
   assign close_valid = add_join && s4_interval_end;
@@ -1028,15 +1130,15 @@ module corr_collector
       symbol_valid <= 1'b0;
       acq_valid <= 1'b0;
     end else begin
-      symbol_valid <= add_data && s4_pair_end;
+      symbol_valid <= s5_data && s5_pair_end;
       acq_valid <= add_pilot && s4_acquisition && s4_index == 3'(PROMPT);
     end
   end
 
   always_ff @(posedge clk) begin
-    symbol_channel <= s4_channel;
-    symbol_soft0 <= s4_hold_i[0];
-    symbol_soft1 <= next_hold_i;
+    symbol_channel <= s5_channel;
+    symbol_soft0 <= s5_soft0;
+    symbol_soft1 <= update_hold_i;
     acq_channel <= s4_channel;
     acq_prompt_i <= 32'(rotated_i);
   end
@@ -1047,7 +1149,7 @@ module corr_collector
       idle <= 1'b1;
     end else begin
       idle <= !(|buffer_full) && !(|dump_valid) && !s0_valid && !s1_valid && !s2_valid && !s3_valid
-              && !s4_valid && !join_busy && !channel_pending;
+              && !s4_valid && !s5_data && !s5_phase_valid && !join_busy && !channel_pending;
     end
   end
 
@@ -1067,8 +1169,33 @@ module corr_collector
     end
   endfunction
 
+  // A lane sends slots 0 to 11 only, so with four banks its bank is fixed
+  function automatic logic [2:0] bank_of_lane(input int lane, input logic [3:0] slot);
+    if (BANKS == 4) begin
+      bank_of_lane = 3'(lane / 2);
+    end else begin
+      bank_of_lane = bank_of(7'(SLOTS * lane) + 7'(slot));
+    end
+  endfunction
+
   function automatic logic [4:0] local_of(input logic [6:0] channel);
     local_of = 5'(channel - 7'(BANK_CHANNELS * int'(bank_of(channel))));
+  endfunction
+
+  // Full adders across three words: the sum word, then the carry word moved up one bit
+  function automatic logic [81:0] carry_save(input logic [40:0] a, input logic [40:0] b,
+                                            input logic [40:0] c);
+    carry_save = {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  function automatic logic [15:0] saturate(input logic [18:0] value);
+    if ($signed(value) > 19'sd32767) begin
+      saturate = 16'h7FFF;
+    end else if ($signed(value) < -19'sd32768) begin
+      saturate = 16'h8000;
+    end else begin
+      saturate = value[15:0];
+    end
   endfunction
 
   function automatic logic signed [17:0] signed_term(input logic [15:0] value,

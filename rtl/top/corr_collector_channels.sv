@@ -5,33 +5,40 @@ module corr_collector_channels
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
-  // Read port
-  input  logic [2:0]   read_lane,
-  input  logic [3:0]   read_slot,
+  // Position, control and phase, read by the input register's channel
+  input  logic [95:0]  select0,
   output logic [1:0]   read_band,
   output logic         read_hard,
   output logic         read_acquisition,
   output logic         read_found,
-  output logic [23:0]  read_rate,
   output logic [23:0]  read_phase,
   output logic [6:0]   read_pilot,
   output logic [4:0]   read_symbol,
   output logic         read_pair,
   output logic [5:0]   read_pairs,
   output logic [3:0]   read_interval,
+
+  // Aiding rate, read by stage one's channel
+  input  logic [95:0]  select1,
+  output logic [23:0]  read_rate,
+
+  // Holds and decision signs, read by stage two's channel
+  input  logic [95:0]  select2,
   output logic [1:0][15:0] read_hold_i,
   output logic [1:0][15:0] read_hold_q,
   output logic [1:0]   read_sign,
 
-  // Stage-one writes
-  input  logic         write_channel_valid,
-  input  logic [6:0]   write_channel,
+  // Stage-two writes to the channel of select2
+  input  logic         write_valid,
   input  logic         write_ctrl,
   input  logic         write_rate,
   input  logic         write_state,
   input  logic [29:0]  write_data,
   input  logic         write_epoch,
+  input  logic [1:0]   epoch_band,
+  input  logic         epoch_hard,
   input  logic [6:0]   epoch_pilot,
   input  logic [4:0]   epoch_symbol,
   input  logic         epoch_pair,
@@ -40,7 +47,7 @@ module corr_collector_channels
   input  logic         epoch_acquisition,
   input  logic         epoch_found,
 
-  // Add-stage writes
+  // Write-back writes
   input  logic         phase_valid,
   input  logic [6:0]   phase_channel,
   input  logic [23:0]  phase_value,
@@ -60,6 +67,7 @@ module corr_collector_channels
   input  logic         acq_done_valid,
   input  logic [6:0]   acq_done_channel,
   input  logic [6:0]   acq_done_phase,
+  output logic         acq_busy,
 
   // Join requests
   input  logic         join_take,
@@ -71,69 +79,133 @@ module corr_collector_channels
 );
 
   localparam int CHANNELS = 96;
-  localparam int LANES = 8;
-  localparam int ENTRY = 142;
 
-  logic [CHANNELS-1:0][1:0]  band;
-  logic [CHANNELS-1:0]       hard;
-  logic [CHANNELS-1:0]       acquisition;
-  logic [CHANNELS-1:0]       found;
+  localparam logic [4:0]  CONTROL_RESET = 5'd0;
+  localparam logic [6:0]  PILOT_RESET = 7'h7F;
+  localparam logic [15:0] POSITION_RESET = {5'h1F, 1'b1, 6'h3F, 4'hF};
+
+  logic [CHANNELS-1:0][4:0]  control;
+  logic [CHANNELS-1:0][6:0]  pilot;
+  logic [CHANNELS-1:0][15:0] position;
   logic [CHANNELS-1:0][23:0] rate;
   logic [CHANNELS-1:0][23:0] phase;
-  logic [CHANNELS-1:0][6:0]  pilot;
-  logic [CHANNELS-1:0][4:0]  symbol;
-  logic [CHANNELS-1:0]       pair;
-  logic [CHANNELS-1:0][5:0]  pairs;
-  logic [CHANNELS-1:0][3:0]  interval;
-  logic [CHANNELS-1:0][15:0] hold_i0;
-  logic [CHANNELS-1:0][15:0] hold_i1;
-  logic [CHANNELS-1:0][15:0] hold_q0;
-  logic [CHANNELS-1:0][15:0] hold_q1;
+  logic [CHANNELS-1:0][31:0] hold0;
+  logic [CHANNELS-1:0][31:0] hold1;
+  logic [CHANNELS-1:0][1:0]  sign;
   logic [CHANNELS-1:0]       waiting;
   logic [CHANNELS-1:0]       ready;
-  logic [CHANNELS-1:0]       sign0;
-  logic [CHANNELS-1:0]       sign1;
   logic [CHANNELS-1:0]       ready_next;
-  logic [6:0]                pick;
-  logic [CHANNELS-1:0][ENTRY-1:0] entry;
-  logic [LANES-1:0][ENTRY-1:0] lane_entry;
-  logic [ENTRY-1:0]          selected;
-  logic                      pick_valid;
-  logic [1:0]                found_band;
-  logic [22:0]               position;
-  logic [1:0]                flags;
-  logic [6:0]                found_pilot;
 
-  // Read port: slot within each lane, then the lane
+  logic [4:0]  control_bus;
+  logic [6:0]  pilot_bus;
+  logic [15:0] position_bus;
+  logic [23:0] rate_bus;
+  logic [23:0] phase_bus;
+  logic [31:0] hold_bus;
+  logic [1:0]  sign_bus;
+
+  logic        control_write;
+  logic        position_write;
+  logic        rate_write;
+  logic        decision_write;
+
+  logic        found1_valid;
+  logic [6:0]  found1_channel;
+  logic [6:0]  found1_phase;
+  logic        found2_valid;
+  logic [6:0]  found2_channel;
+  logic [6:0]  found2_phase;
+  logic        found3_valid;
+  logic [6:0]  found3_channel;
+  logic [6:0]  found3_phase;
+  logic [CHANNELS-1:0] found_hit;
+  logic [CHANNELS-1:0][2:0] found_term;
+  logic [2:0]  found_control;
+  logic [1:0]  found_band;
+  logic        found_hard;
+  logic [6:0]  found_pilot;
+
+  logic [4:0]  control_read;
+  logic [6:0]  pilot_read;
+  logic [15:0] position_read;
+  logic [23:0] phase_read;
+  logic [23:0] rate_read;
+  logic [31:0] hold0_read;
+  logic [31:0] hold1_read;
+  logic [1:0]  sign_read;
+  logic [6:0]  pick;
+  logic        pick_valid;
+
+  // Read the three groups, each through an AND-OR tree on its own one-hot select
   always_comb begin
+    control_read = '0;
+    pilot_read = '0;
+    position_read = '0;
+    phase_read = '0;
+    rate_read = '0;
+    hold0_read = '0;
+    hold1_read = '0;
+    sign_read = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      entry[c] = {band[c], hard[c], acquisition[c], found[c], rate[c], phase[c], pilot[c],
-                  symbol[c], pair[c], pairs[c], interval[c], hold_i1[c], hold_i0[c],
-                  hold_q1[c], hold_q0[c], sign1[c], sign0[c]};
+      control_read = control_read | (control[c] & {5{select0[c]}});
+      pilot_read = pilot_read | (pilot[c] & {7{select0[c]}});
+      position_read = position_read | (position[c] & {16{select0[c]}});
+      phase_read = phase_read | (phase[c] & {24{select0[c]}});
+      rate_read = rate_read | (rate[c] & {24{select1[c]}});
+      hold0_read = hold0_read | (hold0[c] & {32{select2[c]}});
+      hold1_read = hold1_read | (hold1[c] & {32{select2[c]}});
+      sign_read = sign_read | (sign[c] & {2{select2[c]}});
+    end
+    {read_band, read_hard, read_acquisition, read_found} = control_read;
+    read_pilot = pilot_read;
+    {read_symbol, read_pair, read_pairs, read_interval} = position_read;
+    read_phase = phase_read;
+    read_rate = rate_read;
+    {read_hold_i[0], read_hold_q[0]} = hold0_read;
+    {read_hold_i[1], read_hold_q[1]} = hold1_read;
+    read_sign = sign_read;
+  end
+
+  // Delay each acq_done by three cycles. Selection takes nothing while one is in the first
+  // three of them, so its write lands in stage two's free slot and no operation of the
+  // channel is between its read and its write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      found1_valid <= 1'b0;
+      found2_valid <= 1'b0;
+      found3_valid <= 1'b0;
+    end else begin
+      found1_valid <= acq_done_valid;
+      found2_valid <= found1_valid;
+      found3_valid <= found2_valid;
     end
   end
 
-  // Slots 12 to 15 never occur; they repeat slots 4 to 7 so the top level of the tree folds
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [15:0][ENTRY-1:0] slot_entry;
-
-    for (genvar slot = 0; slot < 16; slot++) begin : g_slot
-      assign slot_entry[slot] = entry[SLOTS * lane + ((slot < SLOTS) ? slot : slot - 8)];
-    end
-
-    assign lane_entry[lane] = slot_entry[read_slot];
+  always_ff @(posedge clk) begin
+    found1_channel <= acq_done_channel;
+    found1_phase <= acq_done_phase;
+    found2_channel <= found1_channel;
+    found2_phase <= found1_phase;
+    found3_channel <= found2_channel;
+    found3_phase <= found2_phase;
   end
 
-  assign selected = lane_entry[read_lane];
-  assign {read_band, read_hard, read_acquisition, read_found, read_rate, read_phase, read_pilot,
-          read_symbol, read_pair, read_pairs, read_interval, read_hold_i, read_hold_q,
-          read_sign} = selected;
+  assign acq_busy = acq_done_valid || found1_valid || found2_valid;
+
+  // Band and hard bit of the answered channel
+  always_comb begin
+    found_control = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      found_control = found_control | found_term[c];
+    end
+  end
+
+  assign {found_band, found_hard} = found_control;
 
   // The sync unit gives the next epoch's chip; keep the one before, as tap 0 advances it
-  assign found_band = band[acq_done_channel];
   always_comb begin
-    if (acq_done_phase != 7'd0) begin
-      found_pilot = acq_done_phase - 7'd1;
+    if (found3_phase != 7'd0) begin
+      found_pilot = found3_phase - 7'd1;
     end else if (found_band == 2'd1 || found_band == 2'd2) begin
       found_pilot = 7'd99;
     end else begin
@@ -141,75 +213,174 @@ module corr_collector_channels
     end
   end
 
-  // One data source for the position and flags, shared by all channels
-  assign position = write_epoch ? {epoch_pilot, epoch_symbol, epoch_pair, epoch_pairs,
-                                   epoch_interval}
-                                : {write_data[6:0], write_data[12:8], write_data[16],
-                                   write_data[29:24], write_data[23:20]};
-  assign flags = write_epoch ? {epoch_acquisition, epoch_found} : {write_data[8], 1'b0};
-
-  // Control and epoch state
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (!rst_n) begin
-        band[c] <= 2'd0;
-        hard[c] <= 1'b0;
-        acquisition[c] <= 1'b0;
-        found[c] <= 1'b0;
-        rate[c] <= '0;
-        pilot[c] <= 7'h7F;
-        symbol[c] <= 5'h1F;
-        pair[c] <= 1'b1;
-        pairs[c] <= 6'h3F;
-        interval[c] <= 4'hF;
+  // Shared write buses: reset values, then the found chip, then stage two
+  always_comb begin
+    if (!rst_n) begin
+      control_bus = CONTROL_RESET;
+      pilot_bus = PILOT_RESET;
+      position_bus = POSITION_RESET;
+      rate_bus = '0;
+      phase_bus = '0;
+      sign_bus = '0;
+    end else begin
+      if (found3_valid) begin
+        control_bus = {found_band, found_hard, 2'b11};
+        pilot_bus = found_pilot;
+      end else if (write_epoch) begin
+        control_bus = {epoch_band, epoch_hard, epoch_acquisition, epoch_found};
+        pilot_bus = epoch_pilot;
       end else begin
-        if (write_channel_valid && write_channel == 7'(c)) begin
-          if (write_ctrl) begin
-            band[c] <= write_data[1:0];
-            hard[c] <= write_data[4];
-          end
-          if (write_ctrl || write_epoch) begin
-            {acquisition[c], found[c]} <= flags;
-          end
-          if (write_rate) begin
-            rate[c] <= write_data[23:0];
-          end
-          if (write_state || write_epoch) begin
-            {pilot[c], symbol[c], pair[c], pairs[c], interval[c]} <= position;
-          end
-        end
-        if (acq_done_valid && acq_done_channel == 7'(c) && acquisition[c]) begin
-          pilot[c] <= found_pilot;
-          found[c] <= 1'b1;
-        end
+        control_bus = {write_data[1:0], write_data[4], write_data[8], 1'b0};
+        pilot_bus = write_data[6:0];
       end
+      position_bus = write_epoch ? {epoch_symbol, epoch_pair, epoch_pairs, epoch_interval}
+                                 : {write_data[12:8], write_data[16], write_data[29:24],
+                                    write_data[23:20]};
+      rate_bus = write_data[23:0];
+      phase_bus = phase_value;
+      sign_bus = {decision_sign1, decision_sign0};
     end
   end
 
-  // Aiding phase
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (!rst_n) begin
-        phase[c] <= '0;
-      end else if (phase_valid && phase_channel == 7'(c)) begin
-        phase[c] <= phase_value;
-      end
-    end
-  end
+  // A hold that a symbol has not yet written joins as 0
+  assign hold_bus = rst_n ? {update_hold_i, update_hold_q} : '0;
 
-  // Data-prompt holds, written whole at the first epoch of a symbol, so no reset
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (update_valid && update_channel == 7'(c)) begin
-        if (update_half) begin
-          hold_i1[c] <= update_hold_i;
-          hold_q1[c] <= update_hold_q;
-        end else begin
-          hold_i0[c] <= update_hold_i;
-          hold_q0[c] <= update_hold_q;
-        end
-      end
+  assign control_write = write_valid && (write_epoch || write_ctrl);
+  assign position_write = write_valid && (write_epoch || write_state);
+  assign rate_write = write_valid && write_rate;
+  assign decision_write = decision_valid && waiting[decision_channel];
+
+  // One clock-gated entry per channel and field group. Each entry stores the complement of
+  // its value, because the library's only flop has an inverted output, and this way the
+  // inverters sit once on the write buses instead of on every flop.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    logic control_clk;
+    logic [4:0] control_stored;
+    logic pilot_clk;
+    logic [6:0] pilot_stored;
+    logic position_clk;
+    logic [15:0] position_stored;
+    logic rate_clk;
+    logic [23:0] rate_stored;
+    logic phase_clk;
+    logic [23:0] phase_stored;
+    logic hold0_clk;
+    logic [31:0] hold0_stored;
+    logic hold1_clk;
+    logic [31:0] hold1_stored;
+    logic sign_clk;
+    logic [1:0] sign_stored;
+    logic update_hit;
+
+    assign update_hit = update_valid && update_channel == 7'(c);
+
+    // Answers for a channel not in acquisition are ignored
+    assign found_hit[c] = found3_valid && found3_channel == 7'(c) && !control_stored[1];
+    assign found_term[c] = ~control_stored[4:2] & {3{found3_channel == 7'(c)}};
+
+    corr_clock_gate u_gate_control (
+      .clk         (clk),
+      .enable      (!rst_n || (control_write && select2[c]) || found_hit[c]),
+      .test_enable (scan_en),
+      .gated_clk   (control_clk)
+    );
+
+    corr_clock_gate u_gate_pilot (
+      .clk         (clk),
+      .enable      (!rst_n || (position_write && select2[c]) || found_hit[c]),
+      .test_enable (scan_en),
+      .gated_clk   (pilot_clk)
+    );
+
+    corr_clock_gate u_gate_position (
+      .clk         (clk),
+      .enable      (!rst_n || (position_write && select2[c])),
+      .test_enable (scan_en),
+      .gated_clk   (position_clk)
+    );
+
+    corr_clock_gate u_gate_rate (
+      .clk         (clk),
+      .enable      (!rst_n || (rate_write && select2[c])),
+      .test_enable (scan_en),
+      .gated_clk   (rate_clk)
+    );
+
+    corr_clock_gate u_gate_phase (
+      .clk         (clk),
+      .enable      (!rst_n || (phase_valid && phase_channel == 7'(c))),
+      .test_enable (scan_en),
+      .gated_clk   (phase_clk)
+    );
+
+    corr_clock_gate u_gate_hold0 (
+      .clk         (clk),
+      .enable      (!rst_n || (update_hit && !update_half)),
+      .test_enable (scan_en),
+      .gated_clk   (hold0_clk)
+    );
+
+    corr_clock_gate u_gate_hold1 (
+      .clk         (clk),
+      .enable      (!rst_n || (update_hit && update_half)),
+      .test_enable (scan_en),
+      .gated_clk   (hold1_clk)
+    );
+
+    corr_clock_gate u_gate_sign (
+      .clk         (clk),
+      .enable      (!rst_n || (decision_write && decision_channel == 7'(c))),
+      .test_enable (scan_en),
+      .gated_clk   (sign_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
+      control_stored <= ~control_bus;
     end
+
+    assign control[c] = ~control_stored;
+
+    always_ff @(posedge pilot_clk) begin
+      pilot_stored <= ~pilot_bus;
+    end
+
+    assign pilot[c] = ~pilot_stored;
+
+    always_ff @(posedge position_clk) begin
+      position_stored <= ~position_bus;
+    end
+
+    assign position[c] = ~position_stored;
+
+    always_ff @(posedge rate_clk) begin
+      rate_stored <= ~rate_bus;
+    end
+
+    assign rate[c] = ~rate_stored;
+
+    always_ff @(posedge phase_clk) begin
+      phase_stored <= ~phase_bus;
+    end
+
+    assign phase[c] = ~phase_stored;
+
+    always_ff @(posedge hold0_clk) begin
+      hold0_stored <= ~hold_bus;
+    end
+
+    assign hold0[c] = ~hold0_stored;
+
+    always_ff @(posedge hold1_clk) begin
+      hold1_stored <= ~hold_bus;
+    end
+
+    assign hold1[c] = ~hold1_stored;
+
+    always_ff @(posedge sign_clk) begin
+      sign_stored <= ~sign_bus;
+    end
+
+    assign sign[c] = ~sign_stored;
   end
 
   // Join flags
@@ -221,7 +392,7 @@ module corr_collector_channels
     if (update_valid && update_ready) begin
       ready_next[update_channel] = 1'b1;
     end
-    if (decision_valid && waiting[decision_channel]) begin
+    if (decision_write) begin
       ready_next[decision_channel] = 1'b1;
     end
   end
@@ -230,17 +401,13 @@ module corr_collector_channels
     if (!rst_n) begin
       ready <= '0;
       waiting <= '0;
-      sign0 <= '0;
-      sign1 <= '0;
     end else begin
       ready <= ready_next;
       if (update_valid && update_wait) begin
         waiting[update_channel] <= 1'b1;
       end
-      if (decision_valid && waiting[decision_channel]) begin
+      if (decision_write) begin
         waiting[decision_channel] <= 1'b0;
-        sign0[decision_channel] <= decision_sign0;
-        sign1[decision_channel] <= decision_sign1;
       end
     end
   end
@@ -269,6 +436,6 @@ module corr_collector_channels
     end
   end
 
-  assign busy = |waiting || |ready;
+  assign busy = |waiting || |ready || acq_busy || found3_valid;
 
 endmodule

@@ -7,20 +7,18 @@ module corr_data_hold (
   input  logic        restart,
   input  logic [15:0] hold_i,
   input  logic [15:0] hold_q,
-  output logic [15:0] next_i,
-  output logic [15:0] next_q
+  output logic [18:0] sum_i,
+  output logic [18:0] sum_q
 );
 
   logic [16:0] term_i;
   logic [16:0] term_q;
   logic        negate_i;
   logic        negate_q;
-  logic [18:0] sum_i;
-  logic [18:0] sum_q;
   logic [18:0] base_i;
   logic [18:0] base_q;
 
-  // Turn by j ** turn; a negation folds into the adder's carry
+  // Turn by j ** turn
   always_comb begin
     case (turn)
       2'd1: begin
@@ -53,20 +51,7 @@ module corr_data_hold (
   // Add into the hold, or start it at the first epoch of a symbol
   assign base_i = restart ? 19'd0 : {{3{hold_i[15]}}, hold_i};
   assign base_q = restart ? 19'd0 : {{3{hold_q[15]}}, hold_q};
-  assign sum_i = base_i + ({{2{term_i[16]}}, term_i} ^ {19{negate_i}}) + 19'(negate_i);
-  assign sum_q = base_q + ({{2{term_q[16]}}, term_q} ^ {19{negate_q}}) + 19'(negate_q);
-
-  assign next_i = saturate(sum_i);
-  assign next_q = saturate(sum_q);
-
-  function automatic logic [15:0] saturate(input logic [18:0] value);
-    if ($signed(value) > 19'sd32767) begin
-      saturate = 16'h7FFF;
-    end else if ($signed(value) < -19'sd32768) begin
-      saturate = 16'h8000;
-    end else begin
-      saturate = value[15:0];
-    end
-  endfunction
+  assign sum_i = negate_i ? base_i - {{2{term_i[16]}}, term_i} : base_i + {{2{term_i[16]}}, term_i};
+  assign sum_q = negate_q ? base_q - {{2{term_q[16]}}, term_q} : base_q + {{2{term_q[16]}}, term_q};
 
 endmodule

@@ -417,6 +417,7 @@ module corr_top (
   ) u_collector (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .hold             (transfer_hold),
     .dump_valid       (dump_valid),
     .dump_slot        (dump_slot),
