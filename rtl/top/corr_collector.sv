@@ -134,8 +134,6 @@ module corr_collector
   logic [6:0]   s0_channel;
   logic [2:0]   s0_lane;
   logic [95:0]  s0_select;
-  logic [2:0]   take_lane;
-  logic [3:0]   take_slot;
   logic [6:0]   s1_channel;
   logic [2:0]   s1_lane;
   logic [95:0]  s1_select;
@@ -192,9 +190,6 @@ module corr_collector
   logic [6:0]   s5_channel;
   logic         s5_half;
   logic         s5_pair_end;
-  logic         s5_hard;
-  logic [18:0]  s5_hold_i;
-  logic [18:0]  s5_hold_q;
   logic [15:0]  s5_soft0;
   logic [23:0]  s5_phase;
   logic         phase_valid;
@@ -334,8 +329,12 @@ module corr_collector
   logic [LANES-1:0]       lane_taken;
   logic [LANES-1:0]       accept_owed;
   logic [2:0]             pointer;
+  logic [LANES-1:0]       grant;
   logic [2:0]             lane_grant;
-  logic                   lane_grant_valid;
+  logic [6:0]             grant_channel;
+  logic [2:0]             grant_tap;
+  logic [25:0]            grant_i;
+  logic [25:0]            grant_q;
   logic                   bank_busy_valid;
   logic [2:0]             bank_busy;
   logic                   channel_eligible;
@@ -359,6 +358,8 @@ module corr_collector
   logic                   s1_buffer;
   logic                   s1_write;
   logic [1:0]             s1_offset;
+  logic [7:0]             s1_row_a;
+  logic [7:0]             s1_row_b;
 
   logic                   s2_valid;
   logic [2:0]             s2_kind;
@@ -438,14 +439,34 @@ module corr_collector
                                        s3_channel)
                          && !(bank_busy_valid && bank_of(read_channel) == bank_busy);
 
-  // Round robin over the lanes
+  // Round robin over the lanes as a one-hot grant. A ready lane wins unless another ready
+  // lane lies closer behind the pointer.
   always_comb begin
-    lane_grant = pointer;
-    lane_grant_valid = 1'b0;
-    for (int offset = LANES - 1; offset >= 0; offset--) begin
-      if (lane_ready[(int'(pointer) + offset) % LANES]) begin
-        lane_grant = 3'((int'(pointer) + offset) % LANES);
-        lane_grant_valid = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      grant[lane] = lane_ready[lane];
+      for (int other = 0; other < LANES; other++) begin
+        if (other != lane && lane_ready[other]
+            && 3'(3'(other) - pointer) < 3'(3'(lane) - pointer)) begin
+          grant[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Word and number of the granted lane
+  always_comb begin
+    lane_grant = '0;
+    grant_channel = '0;
+    grant_tap = '0;
+    grant_i = '0;
+    grant_q = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (grant[lane]) begin
+        lane_grant = lane_grant | 3'(lane);
+        grant_channel = grant_channel | lane_channel[lane];
+        grant_tap = grant_tap | lane_tap[lane];
+        grant_i = grant_i | lane_i[lane];
+        grant_q = grant_q | lane_q[lane];
       end
     end
   end
@@ -455,12 +476,8 @@ module corr_collector
   assign join_take = join_eligible && !channel_eligible;
   assign read_taken = read_eligible && !channel_eligible && !join_eligible;
 
-  always_comb begin
-    lane_taken = '0;
-    if (lane_grant_valid && !acq_busy && !channel_eligible && !join_eligible && !read_eligible) begin
-      lane_taken[lane_grant] = 1'b1;
-    end
-  end
+  assign lane_taken = grant & {LANES{!acq_busy && !channel_eligible && !join_eligible
+                                      && !read_eligible}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -500,28 +517,18 @@ module corr_collector
     end
   end
 
-  // Channel of the operation taken
-  always_comb begin
-    if (channel_taken) begin
-      take_lane = channel_lane;
-      take_slot = channel_slot;
-    end else if (join_take) begin
-      take_lane = join_lane;
-      take_slot = join_slot;
-    end else if (read_taken) begin
-      take_lane = read_lane;
-      take_slot = read_slot;
-    end else begin
-      take_lane = lane_grant;
-      take_slot = lane_slot[lane_grant];
-    end
-  end
-
-  // Decode it into the one-hot select of the state read, lane by slot
+  // One-hot select of the state read, as an OR over the sources. Each source's channel
+  // comes from a register, so only the take signals are late.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        s0_select[SLOTS * lane + slot] <= take_lane == 3'(lane) && take_slot == 4'(slot);
+        s0_select[SLOTS * lane + slot] <= (lane_taken[lane] && lane_slot[lane] == 4'(slot))
+                                          || (channel_taken && channel_lane == 3'(lane)
+                                              && channel_slot == 4'(slot))
+                                          || (join_take && join_lane == 3'(lane)
+                                              && join_slot == 4'(slot))
+                                          || (read_taken && read_lane == 3'(lane)
+                                              && read_slot == 4'(slot));
       end
     end
   end
@@ -540,8 +547,8 @@ module corr_collector
     s0_write <= channel_write;
     s0_offset <= channel_offset;
     s0_write_data <= channel_data;
-    s0_i <= lane_i[lane_grant];
-    s0_q <= lane_q[lane_grant];
+    s0_i <= grant_i;
+    s0_q <= grant_q;
     if (channel_taken) begin
       s0_kind <= KIND_REGISTER;
       s0_channel <= channel_number;
@@ -558,10 +565,10 @@ module corr_collector
       s0_lane <= read_lane;
       s0_index <= read_index;
     end else begin
-      s0_kind <= (lane_tap[lane_grant] == 3'(TAPS - 1)) ? KIND_DATA : KIND_PILOT;
-      s0_channel <= lane_channel[lane_grant];
+      s0_kind <= (grant_tap == 3'(TAPS - 1)) ? KIND_DATA : KIND_PILOT;
+      s0_channel <= grant_channel;
       s0_lane <= lane_grant;
-      s0_index <= lane_tap[lane_grant];
+      s0_index <= grant_tap;
     end
   end
 
@@ -585,6 +592,8 @@ module corr_collector
     s1_write <= s0_write;
     s1_offset <= s0_offset;
     s1_write_data <= s0_write_data;
+    s1_row_a <= 8'(local_of(s0_channel) * SUMS) + 8'(s0_index);
+    s1_row_b <= 8'(BUFFER_ROWS) + 8'(local_of(s0_channel) * SUMS) + 8'(s0_index);
     s1_select <= s0_select;
     state_band <= read_band;
     state_hard <= read_hard;
@@ -686,8 +695,7 @@ module corr_collector
 
   // Sum row of the operation
   assign row_buffer = (s1_kind == KIND_READOUT) ? s1_buffer : e_buffer;
-  assign row = 8'(row_buffer ? BUFFER_ROWS : 0) + 8'(local_of(s1_channel) * SUMS)
-               + 8'(s1_index);
+  assign row = row_buffer ? s1_row_b : s1_row_a;
   assign closed_interval = state_interval - 4'(state_interval[0] != s1_buffer);
 
   // Stage two registers
@@ -706,12 +714,22 @@ module corr_collector
   logic [23:0]       s2_rate;
   logic [23:0]       s2_phase;
   logic              s2_phase_write;
+  logic [BANKS-1:0]  s2_read_bank;
+  logic [1:0][15:0]  s2_hold_i;
+  logic [1:0][15:0]  s2_hold_q;
+  logic [1:0]        s2_sign;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
+      s2_read_bank <= '0;
     end else begin
       s2_valid <= s1_valid;
+      for (int k = 0; k < BANKS; k++) begin
+        s2_read_bank[k] <= s1_valid && bank_of(s1_channel) == 3'(k)
+                           && (s1_kind == KIND_PILOT || s1_kind == KIND_JOIN
+                               || s1_kind == KIND_READOUT);
+      end
     end
   end
 
@@ -747,6 +765,9 @@ module corr_collector
     s2_rate <= read_rate;
     s2_phase <= (s1_kind == KIND_REGISTER) ? s1_write_data[23:0] : state_phase;
     s2_phase_write <= s1_kind == KIND_REGISTER && s1_write && s1_offset == 2'd2;
+    s2_hold_i <= read_hold_i;
+    s2_hold_q <= read_hold_q;
+    s2_sign <= read_sign;
   end
 
   // Write the new position and register values from stage two, which still precedes
@@ -764,47 +785,37 @@ module corr_collector
 
   logic signed [27:0] rotated_i;
   logic signed [27:0] rotated_q;
-  logic signed [16:0] scaled_i;
-  logic signed [16:0] scaled_q;
-  logic [3:0]         s3_shift;
 
   corr_aiding_rotator u_rotator (
     .clk       (clk),
     .dump_i    (s1_i),
     .dump_q    (s1_q),
     .angle     (state_phase[23:16]),
-    .shift     (s3_shift),
     .rotated_i (rotated_i),
-    .rotated_q (rotated_q),
-    .scaled_i  (scaled_i),
-    .scaled_q  (scaled_q)
+    .rotated_q (rotated_q)
   );
 
   // ---------------------------------------------------------------
-  // Stage two: sum read, chips, join terms, aiding step
+  // Stage two: sum read, chips, join, aiding step
 
   logic [BANKS-1:0]        bank_enable;
   logic [BANKS-1:0]        bank_write;
   logic [BANKS-1:0][7:0]   bank_address;
   logic [BANKS-1:0][63:0]  bank_write_data;
   logic [BANKS-1:0][63:0]  bank_read_data;
-  logic                    s2_reads;
   logic                    pilot_chip;
   logic                    data_chip;
   logic                    sign0;
   logic                    sign1;
-  logic signed [17:0]      join_i;
-  logic signed [17:0]      join_q;
-  logic [40:0]             rate_wide;
-  logic [6:0][40:0]        step_terms;
-  logic [3:0][40:0]        step_level1;
-  logic [1:0][40:0]        step_level2;
-  logic [1:0][40:0]        step_level3;
-  logic [40:0]             step_sum;
-  logic [40:0]             step_carry;
-
-  assign s2_reads = s2_valid && (s2_kind == KIND_PILOT || s2_kind == KIND_JOIN
-                                 || s2_kind == KIND_READOUT);
+  logic [17:0]             join_i;
+  logic [17:0]             join_q;
+  logic [39:0]             rate_wide;
+  logic [7:0][39:0]        step_terms;
+  logic [3:0][39:0]        step_level1;
+  logic [3:0][39:0]        step_level2;
+  logic [1:0][39:0]        step_level3;
+  logic [39:0]             step_sum;
+  logic [39:0]             step_carry;
 
   always_comb begin
     case (s2_band)
@@ -819,59 +830,66 @@ module corr_collector
     endcase
   end
 
-  // Rate times the band ratio as signed power-of-two terms, reduced to a sum and a carry
-  // word here and added in stage three:
+  // Join both holds with their signs; a hard decision takes each symbol's own sign. A
+  // negated hold enters inverted, and its +1 goes into the third word.
+  assign sign0 = s2_hard ? s2_hold_i[0][15] : s2_sign[0];
+  assign sign1 = s2_hard ? s2_hold_i[1][15] : s2_sign[1];
+  assign join_i = join_terms(s2_hold_i[0], s2_hold_i[1], sign0, sign1);
+  assign join_q = join_terms(s2_hold_q[0], s2_hold_q[1], sign0, sign1);
+
+  // Phase plus rate times the band ratio, as signed power-of-two terms reduced to a sum
+  // and a carry word. Bits 39:16 of the total are the next phase, because the phase enters
+  // shifted up by 16 and the step is the product shifted down by 16:
   // E1 65536 = 2^16, E5a 48940 = 2^16 - 2^14 - 2^8 + 2^5 + 2^3 + 2^2,
   // E5b 50216 = 2^15 + 2^14 + 2^10 + 2^5 + 2^3.
-  // A subtracted term enters inverted, and its +1 is collected in the last term.
-  assign rate_wide = 41'($signed(s2_rate));
+  // A subtracted term enters inverted, and its +1 is collected in term 6. Operations other
+  // than the data prompt keep their phase.
+  assign rate_wide = 40'($signed(s2_rate));
 
   always_comb begin
-    case (s2_band)
-      BAND_E5A: begin
-        step_terms[0] = rate_wide << 16;
-        step_terms[1] = ~(rate_wide << 14);
-        step_terms[2] = ~(rate_wide << 8);
-        step_terms[3] = rate_wide << 5;
-        step_terms[4] = rate_wide << 3;
-        step_terms[5] = rate_wide << 2;
-        step_terms[6] = 41'd2;
-      end
-      BAND_E5B: begin
-        step_terms[0] = rate_wide << 15;
-        step_terms[1] = rate_wide << 14;
-        step_terms[2] = rate_wide << 10;
-        step_terms[3] = rate_wide << 5;
-        step_terms[4] = rate_wide << 3;
-        step_terms[5] = '0;
-        step_terms[6] = '0;
-      end
-      default: begin
-        step_terms[0] = rate_wide << 16;
-        step_terms[1] = '0;
-        step_terms[2] = '0;
-        step_terms[3] = '0;
-        step_terms[4] = '0;
-        step_terms[5] = '0;
-        step_terms[6] = '0;
-      end
-    endcase
+    step_terms = '0;
+    step_terms[7] = {s2_phase, 16'd0};
+    if (s2_kind == KIND_DATA) begin
+      case (s2_band)
+        BAND_E5A: begin
+          step_terms[0] = rate_wide << 16;
+          step_terms[1] = ~(rate_wide << 14);
+          step_terms[2] = ~(rate_wide << 8);
+          step_terms[3] = rate_wide << 5;
+          step_terms[4] = rate_wide << 3;
+          step_terms[5] = rate_wide << 2;
+          step_terms[6] = 40'd2;
+        end
+        BAND_E5B: begin
+          step_terms[0] = rate_wide << 15;
+          step_terms[1] = rate_wide << 14;
+          step_terms[2] = rate_wide << 10;
+          step_terms[3] = rate_wide << 5;
+          step_terms[4] = rate_wide << 3;
+        end
+        default: begin
+          step_terms[0] = rate_wide << 16;
+        end
+      endcase
+    end
   end
 
-  // Reduce seven words to five, four, three and two
+  // Reduce eight words to six, four, three and two
   assign step_level1 = {carry_save(step_terms[0], step_terms[1], step_terms[2]),
                         carry_save(step_terms[3], step_terms[4], step_terms[5])};
-  assign step_level2 = carry_save(step_level1[3], step_level1[2], step_level1[1]);
-  assign step_level3 = carry_save(step_level1[0], step_terms[6], step_level2[1]);
-  assign {step_sum, step_carry} = carry_save(step_level2[0], step_level3[1], step_level3[0]);
+  assign step_level2 = {carry_save(step_level1[3], step_level1[2], step_level1[1]),
+                        carry_save(step_level1[0], step_terms[6], step_terms[7])};
+  assign step_level3 = carry_save(step_level2[3], step_level2[2], step_level2[1]);
+  assign {step_sum, step_carry} = carry_save(step_level3[1], step_level3[0], step_level2[0]);
 
   // Stage three registers
   logic [7:0]        s3_row;
   logic              s3_first;
   logic [2:0]        s3_index;
-  logic              s3_wipe;
+  logic              s3_negate;
   logic              s3_acquisition;
   logic [1:0]        s3_turn;
+  logic [3:0]        s3_shift;
   logic              s3_hard;
   logic              s3_half;
   logic              s3_restart;
@@ -879,19 +897,35 @@ module corr_collector
   logic              s3_interval_end;
   logic              s3_buffer;
   logic [3:0]        s3_interval;
-  logic [1:0][15:0]  s3_hold_i;
-  logic [1:0][15:0]  s3_hold_q;
-  logic [1:0]        s3_sign;
-  logic [40:0]       s3_step_sum;
-  logic [40:0]       s3_step_carry;
-  logic [23:0]       s3_phase;
+  logic [15:0]       s3_hold_i;
+  logic [15:0]       s3_hold_q;
+  logic [15:0]       s3_soft0;
+  logic [17:0]       s3_join_i;
+  logic [17:0]       s3_join_q;
+  logic [39:0]       s3_step_sum;
+  logic [39:0]       s3_step_carry;
   logic              s3_phase_write;
+  logic              s3_join;
+  logic              s3_data;
+  logic              s3_pilot;
+  logic [BANKS-1:0]  s3_write_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
+      s3_join <= 1'b0;
+      s3_data <= 1'b0;
+      s3_pilot <= 1'b0;
+      s3_write_bank <= '0;
     end else begin
       s3_valid <= s2_valid;
+      s3_join <= s2_valid && s2_kind == KIND_JOIN;
+      s3_data <= s2_valid && s2_kind == KIND_DATA;
+      s3_pilot <= s2_valid && s2_kind == KIND_PILOT;
+      for (int k = 0; k < BANKS; k++) begin
+        s3_write_bank[k] <= s2_valid && s2_bank == 3'(k)
+                            && (s2_kind == KIND_PILOT || s2_kind == KIND_JOIN);
+      end
     end
   end
 
@@ -903,7 +937,7 @@ module corr_collector
     s3_row <= s2_row;
     s3_first <= s2_first;
     s3_index <= s2_index;
-    s3_wipe <= pilot_chip && !s2_acquisition;
+    s3_negate <= s2_kind == KIND_PILOT && pilot_chip && !s2_acquisition;
     s3_acquisition <= s2_acquisition;
     s3_turn <= s2_turn ^ {data_chip, 1'b0};
     s3_shift <= s2_shift;
@@ -914,50 +948,53 @@ module corr_collector
     s3_interval_end <= s2_interval_end;
     s3_buffer <= s2_buffer;
     s3_interval <= s2_interval;
-    s3_hold_i <= read_hold_i;
-    s3_hold_q <= read_hold_q;
-    s3_sign <= read_sign;
+    s3_hold_i <= s2_hold_i[s2_half];
+    s3_hold_q <= s2_hold_q[s2_half];
+    s3_soft0 <= s2_hold_i[0];
+    s3_join_i <= join_i;
+    s3_join_q <= join_q;
     s3_step_sum <= step_sum;
     s3_step_carry <= step_carry;
-    s3_phase <= s2_phase;
     s3_phase_write <= s2_phase_write;
   end
 
   // ---------------------------------------------------------------
-  // Stage three: sum capture, join scale, aiding step
+  // Stage three: sum capture, add term, low half of the phase add
 
   logic [63:0]       sum_read;
   logic [31:0]       join_scaled_i;
   logic [31:0]       join_scaled_q;
-  logic [40:0]       step_product;
+  logic [31:0]       term_i;
+  logic [31:0]       term_q;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [16:0]       unused_step;
+  logic [20:0]       step_low;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [23:0]       step;
 
   assign sum_read = bank_read_data[s3_bank];
 
-  // Hard decision takes each symbol's own sign
-  assign sign0 = s3_hard ? s3_hold_i[0][15] : s3_sign[0];
-  assign sign1 = s3_hard ? s3_hold_i[1][15] : s3_sign[1];
-  assign join_i = signed_term(s3_hold_i[0], sign0) + signed_term(s3_hold_i[1], sign1);
-  assign join_q = signed_term(s3_hold_q[0], sign0) + signed_term(s3_hold_q[1], sign1);
-  assign join_scaled_i = 32'(join_i) << s3_shift;
-  assign join_scaled_q = 32'(join_q) << s3_shift;
-  assign step_product = s3_step_sum + s3_step_carry;
-  assign step = step_product[39:16];
-  assign unused_step = {step_product[40], step_product[15:0]};
+  // The join, or the rotated tap, inverted for a wiped pilot tap
+  assign join_scaled_i = 32'($signed(s3_join_i)) << s3_shift;
+  assign join_scaled_q = 32'($signed(s3_join_q)) << s3_shift;
+  assign term_i = s3_join ? join_scaled_i : 32'(rotated_i) ^ {32{s3_negate}};
+  assign term_q = s3_join ? join_scaled_q : 32'(rotated_q) ^ {32{s3_negate}};
+
+  // Add the low 20 bits, of which bits 19:16 and the carry reach the phase
+  assign step_low = {1'b0, s3_step_sum[19:0]} + {1'b0, s3_step_carry[19:0]};
 
   // Add-stage registers
   logic              s4_valid;
+  logic              s4_join;
+  logic              s4_data;
+  logic              s4_pilot;
+  logic [BANKS-1:0]  s4_write_bank;
   logic [2:0]        s4_kind;
-  logic [2:0]        s4_bank;
   logic [7:0]        s4_row;
-  logic              s4_first;
+  logic              s4_clear;
+  logic              s4_negate;
   logic [2:0]        s4_index;
-  logic              s4_wipe;
   logic              s4_acquisition;
   logic [1:0]        s4_turn;
+  logic [3:0]        s4_shift;
   logic              s4_hard;
   logic              s4_half;
   logic              s4_restart;
@@ -967,31 +1004,41 @@ module corr_collector
   logic [15:0]       s4_hold_i;
   logic [15:0]       s4_hold_q;
   logic [15:0]       s4_soft0;
-  logic [31:0]       s4_join_i;
-  logic [31:0]       s4_join_q;
-  logic [23:0]       s4_phase;
-  logic [23:0]       s4_step;
+  logic [31:0]       s4_term_i;
+  logic [31:0]       s4_term_q;
+  logic [19:0]       s4_step_sum;
+  logic [19:0]       s4_step_carry;
+  logic              s4_step_low;
+  logic [3:0]        s4_step_bits;
   logic              s4_phase_write;
   logic [63:0]       s4_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
+      s4_join <= 1'b0;
+      s4_data <= 1'b0;
+      s4_pilot <= 1'b0;
+      s4_write_bank <= '0;
     end else begin
       s4_valid <= s3_valid;
+      s4_join <= s3_join;
+      s4_data <= s3_data;
+      s4_pilot <= s3_pilot;
+      s4_write_bank <= s3_write_bank;
     end
   end
 
   always_ff @(posedge clk) begin
     s4_kind <= s3_kind;
     s4_channel <= s3_channel;
-    s4_bank <= s3_bank;
     s4_row <= s3_row;
-    s4_first <= s3_first;
+    s4_clear <= s3_pilot && s3_first;
+    s4_negate <= s3_negate;
     s4_index <= s3_index;
-    s4_wipe <= s3_wipe;
     s4_acquisition <= s3_acquisition;
     s4_turn <= s3_turn;
+    s4_shift <= s3_shift;
     s4_hard <= s3_hard;
     s4_half <= s3_half;
     s4_restart <= s3_restart;
@@ -999,62 +1046,43 @@ module corr_collector
     s4_interval_end <= s3_interval_end;
     s4_buffer <= s3_buffer;
     s4_interval <= s3_interval;
-    s4_hold_i <= s3_hold_i[s3_half];
-    s4_hold_q <= s3_hold_q[s3_half];
-    s4_soft0 <= s3_hold_i[0];
-    s4_join_i <= join_scaled_i;
-    s4_join_q <= join_scaled_q;
-    s4_phase <= s3_phase;
-    s4_step <= step;
+    s4_hold_i <= s3_hold_i;
+    s4_hold_q <= s3_hold_q;
+    s4_soft0 <= s3_soft0;
+    s4_term_i <= term_i;
+    s4_term_q <= term_q;
+    s4_step_sum <= s3_step_sum[39:20];
+    s4_step_carry <= s3_step_carry[39:20];
+    s4_step_low <= step_low[20];
+    s4_step_bits <= step_low[19:16];
     s4_phase_write <= s3_phase_write;
     s4_sum <= sum_read;
   end
 
   // ---------------------------------------------------------------
-  // Add stage: sums, holds, outputs
+  // Add stage: sums, data prompt scale, high half of the phase add
 
-  logic        add_pilot;
-  logic        add_join;
   logic [31:0] base_i;
   logic [31:0] base_q;
-  logic [31:0] term_i;
-  logic [31:0] term_q;
   logic [31:0] total_i;
   logic [31:0] total_q;
-  logic        add_data;
-  logic [15:0] hold_i;
-  logic [15:0] hold_q;
-  logic [18:0] next_hold_i;
-  logic [18:0] next_hold_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [20:0] phase_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [16:0] scaled_i;
+  logic [16:0] scaled_q;
 
-  assign add_pilot = s4_valid && s4_kind == KIND_PILOT;
-  assign add_join = s4_valid && s4_kind == KIND_JOIN;
-  assign add_data = s4_valid && s4_kind == KIND_DATA;
-
-  // Add the join or the rotated tap, or subtract a wiped tap. Each sum is a two-input adder,
-  // because the mapping builds three-input sums as slow carry chains.
-  assign base_i = (add_pilot && s4_first) ? 32'd0 : s4_sum[63:32];
-  assign base_q = (add_pilot && s4_first) ? 32'd0 : s4_sum[31:0];
-  assign term_i = add_join ? s4_join_i : 32'(rotated_i);
-  assign term_q = add_join ? s4_join_q : 32'(rotated_q);
-  assign total_i = (add_pilot && s4_wipe) ? base_i - 32'(rotated_i) : base_i + term_i;
-  assign total_q = (add_pilot && s4_wipe) ? base_q - 32'(rotated_q) : base_q + term_q;
+  // Add the term to the sum, or write it in place of the sum
+  assign base_i = s4_clear ? 32'd0 : s4_sum[63:32];
+  assign base_q = s4_clear ? 32'd0 : s4_sum[31:0];
+  assign total_i = add_select(base_i, s4_term_i, s4_negate);
+  assign total_q = add_select(base_q, s4_term_q, s4_negate);
 
   // Sum banks: reads from stage two, writes from the add stage
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
-    always_comb begin
-      bank_enable[k] = 1'b0;
-      bank_write[k] = 1'b0;
-      bank_address[k] = s2_row;
-      if ((add_pilot || add_join) && s4_bank == 3'(k)) begin
-        bank_enable[k] = 1'b1;
-        bank_write[k] = 1'b1;
-        bank_address[k] = s4_row;
-      end else if (s2_reads && s2_bank == 3'(k)) begin
-        bank_enable[k] = 1'b1;
-      end
-    end
-
+    assign bank_enable[k] = s4_write_bank[k] || s2_read_bank[k];
+    assign bank_write[k] = s4_write_bank[k];
+    assign bank_address[k] = s4_write_bank[k] ? s4_row : s2_row;
     assign bank_write_data[k] = {total_i, total_q};
 
     corr_sram_256x64 u_sums (
@@ -1067,30 +1095,30 @@ module corr_collector
     );
   end
 
-  // Data prompt into its hold
-  assign hold_i = s4_hold_i;
-  assign hold_q = s4_hold_q;
+  // Scale the data prompt for its hold
+  assign scaled_i = clamp(s4_term_i, s4_shift);
+  assign scaled_q = clamp(s4_term_q, s4_shift);
 
-  corr_data_hold u_hold (
-    .data_i  (scaled_i),
-    .data_q  (scaled_q),
-    .turn    (s4_turn),
-    .restart (s4_restart),
-    .hold_i  (hold_i),
-    .hold_q  (hold_q),
-    .sum_i   (next_hold_i),
-    .sum_q   (next_hold_q)
-  );
+  assign phase_high = {s4_step_sum, 1'b1} + {s4_step_carry, s4_step_low};
 
-  // Write-back registers. The holds and the phase are written one cycle after the add
-  // stage, because the adders and the bus to every channel do not fit in one cycle.
+  // Hold-add registers
+  logic              s5_hard;
+  logic [1:0]        s5_turn;
+  logic              s5_restart;
+  logic [15:0]       s5_hold_i;
+  logic [15:0]       s5_hold_q;
+  logic [16:0]       s5_scaled_i;
+  logic [16:0]       s5_scaled_q;
+  logic [18:0]       next_hold_i;
+  logic [18:0]       next_hold_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s5_data <= 1'b0;
       s5_phase_valid <= 1'b0;
     end else begin
-      s5_data <= add_data;
-      s5_phase_valid <= add_data || (s4_valid && s4_kind == KIND_REGISTER && s4_phase_write);
+      s5_data <= s4_data;
+      s5_phase_valid <= s4_data || (s4_valid && s4_kind == KIND_REGISTER && s4_phase_write);
     end
   end
 
@@ -1099,26 +1127,73 @@ module corr_collector
     s5_half <= s4_half;
     s5_pair_end <= s4_pair_end;
     s5_hard <= s4_hard;
-    s5_hold_i <= next_hold_i;
-    s5_hold_q <= next_hold_q;
+    s5_turn <= s4_turn;
+    s5_restart <= s4_restart;
+    s5_hold_i <= s4_hold_i;
+    s5_hold_q <= s4_hold_q;
+    s5_scaled_i <= scaled_i;
+    s5_scaled_q <= scaled_q;
     s5_soft0 <= s4_soft0;
-    s5_phase <= add_data ? s4_phase + s4_step : s4_phase;
+    s5_phase <= {phase_high[20:1], s4_step_bits};
   end
-
-  assign update_valid = s5_data;
-  assign update_channel = s5_channel;
-  assign update_half = s5_half;
-  assign update_hold_i = saturate(s5_hold_i);
-  assign update_hold_q = saturate(s5_hold_q);
-  assign update_wait = s5_pair_end && !s5_hard;
-  assign update_ready = s5_pair_end && s5_hard;
 
   // AIDING_PHASE writes land here too, so the phase has one writer
   assign phase_valid = s5_phase_valid;
   assign phase_value = s5_phase;
 
+  // ---------------------------------------------------------------
+  // Data prompt into its hold, limited in the next stage
+
+  corr_data_hold u_hold (
+    .data_i  (s5_scaled_i),
+    .data_q  (s5_scaled_q),
+    .turn    (s5_turn),
+    .restart (s5_restart),
+    .hold_i  (s5_hold_i),
+    .hold_q  (s5_hold_q),
+    .sum_i   (next_hold_i),
+    .sum_q   (next_hold_q)
+  );
+
+  // Limit registers. The channel state registers the limited holds once more before it
+  // writes them, because the write buses reach 192 entries.
+  logic              s6_data;
+  logic [6:0]        s6_channel;
+  logic              s6_half;
+  logic              s6_pair_end;
+  logic              s6_hard;
+  logic [18:0]       s6_hold_i;
+  logic [18:0]       s6_hold_q;
+  logic [15:0]       s6_soft0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s6_data <= 1'b0;
+    end else begin
+      s6_data <= s5_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s6_channel <= s5_channel;
+    s6_half <= s5_half;
+    s6_pair_end <= s5_pair_end;
+    s6_hard <= s5_hard;
+    s6_hold_i <= next_hold_i;
+    s6_hold_q <= next_hold_q;
+    s6_soft0 <= s5_soft0;
+  end
+
+  assign update_valid = s6_data;
+  assign update_channel = s6_channel;
+  assign update_half = s6_half;
+  assign update_hold_i = saturate(s6_hold_i);
+  assign update_hold_q = saturate(s6_hold_q);
+  assign update_wait = s6_pair_end && !s6_hard;
+  assign update_ready = s6_pair_end && s6_hard;
+
   // Close the buffer after the interval's last join
-  assign close_valid = add_join && s4_interval_end;
+  assign close_valid = s4_join && s4_interval_end;
 
   // Readout word: kind 1, channel, sum index, interval count, I, Q
   assign load_valid = s4_valid && s4_kind == KIND_READOUT;
@@ -1130,17 +1205,17 @@ module corr_collector
       symbol_valid <= 1'b0;
       acq_valid <= 1'b0;
     end else begin
-      symbol_valid <= s5_data && s5_pair_end;
-      acq_valid <= add_pilot && s4_acquisition && s4_index == 3'(PROMPT);
+      symbol_valid <= s6_data && s6_pair_end;
+      acq_valid <= s4_pilot && s4_acquisition && s4_index == 3'(PROMPT);
     end
   end
 
   always_ff @(posedge clk) begin
-    symbol_channel <= s5_channel;
-    symbol_soft0 <= s5_soft0;
+    symbol_channel <= s6_channel;
+    symbol_soft0 <= s6_soft0;
     symbol_soft1 <= update_hold_i;
     acq_channel <= s4_channel;
-    acq_prompt_i <= 32'(rotated_i);
+    acq_prompt_i <= s4_term_i;
   end
 
   // Nothing taken and not yet finished
@@ -1149,7 +1224,8 @@ module corr_collector
       idle <= 1'b1;
     end else begin
       idle <= !(|buffer_full) && !(|dump_valid) && !s0_valid && !s1_valid && !s2_valid && !s3_valid
-              && !s4_valid && !s5_data && !s5_phase_valid && !join_busy && !channel_pending;
+              && !s4_valid && !s5_data && !s5_phase_valid && !s6_data && !join_busy
+              && !channel_pending;
     end
   end
 
@@ -1183,8 +1259,8 @@ module corr_collector
   endfunction
 
   // Full adders across three words: the sum word, then the carry word moved up one bit
-  function automatic logic [81:0] carry_save(input logic [40:0] a, input logic [40:0] b,
-                                            input logic [40:0] c);
+  function automatic logic [79:0] carry_save(input logic [39:0] a, input logic [39:0] b,
+                                            input logic [39:0] c);
     carry_save = {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
   endfunction
 
@@ -1198,9 +1274,43 @@ module corr_collector
     end
   endfunction
 
-  function automatic logic signed [17:0] signed_term(input logic [15:0] value,
-                                                     input logic negate);
-    signed_term = negate ? -18'($signed(value)) : 18'($signed(value));
+  // Sum of two holds, each negated on its sign, as one carry-save level and an add
+  function automatic logic [17:0] join_terms(input logic [15:0] value0, input logic [15:0] value1,
+                                             input logic negate0, input logic negate1);
+    logic [17:0] a;
+    logic [17:0] b;
+    logic [17:0] c;
+    a = 18'($signed(value0)) ^ {18{negate0}};
+    b = 18'($signed(value1)) ^ {18{negate1}};
+    c = {16'd0, negate0 && negate1, negate0 ^ negate1};
+    join_terms = (a ^ b ^ c) + (((a & b) | (a & c) | (b & c)) << 1);
+  endfunction
+
+  // Two-input add with a carry in, the upper half formed for both carries of the lower
+  function automatic logic [31:0] add_select(input logic [31:0] a, input logic [31:0] b,
+                                             input logic carry);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [17:0] low;
+    logic [15:0] high_zero;
+    logic [16:0] high_one;
+    /* verilator lint_on UNUSEDSIGNAL */
+    low = {1'b0, a[15:0], 1'b1} + {1'b0, b[15:0], carry};
+    high_zero = a[31:16] + b[31:16];
+    high_one = {a[31:16], 1'b1} + {b[31:16], 1'b1};
+    add_select = {low[17] ? high_one[16:1] : high_zero, low[16:1]};
+  endfunction
+
+  // Data prompt shifted by the band's shift and limited to 17 bits
+  function automatic logic [16:0] clamp(input logic [31:0] value, input logic [3:0] shift);
+    logic signed [31:0] shifted;
+    shifted = $signed(value) >>> shift;
+    if (shifted > 32'sd65535) begin
+      clamp = 17'h0FFFF;
+    end else if (shifted < -32'sd65536) begin
+      clamp = 17'h10000;
+    end else begin
+      clamp = shifted[16:0];
+    end
   endfunction
 
 endmodule

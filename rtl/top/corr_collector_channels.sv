@@ -20,15 +20,15 @@ module corr_collector_channels
   output logic [5:0]   read_pairs,
   output logic [3:0]   read_interval,
 
-  // Aiding rate, read by stage one's channel
+  // Aiding rate, holds and decision signs, read by stage one's channel
   input  logic [95:0]  select1,
   output logic [23:0]  read_rate,
-
-  // Holds and decision signs, read by stage two's channel
-  input  logic [95:0]  select2,
   output logic [1:0][15:0] read_hold_i,
   output logic [1:0][15:0] read_hold_q,
   output logic [1:0]   read_sign,
+
+  // Stage two's channel, for its writes
+  input  logic [95:0]  select2,
 
   // Stage-two writes to the channel of select2
   input  logic         write_valid,
@@ -47,7 +47,7 @@ module corr_collector_channels
   input  logic         epoch_acquisition,
   input  logic         epoch_found,
 
-  // Write-back writes
+  // Write-back writes; the holds are registered here first
   input  logic         phase_valid,
   input  logic [6:0]   phase_channel,
   input  logic [23:0]  phase_value,
@@ -79,6 +79,8 @@ module corr_collector_channels
 );
 
   localparam int CHANNELS = 96;
+  localparam int GROUPS = 4;
+  localparam int GROUP_CHANNELS = CHANNELS / GROUPS;
 
   localparam logic [4:0]  CONTROL_RESET = 5'd0;
   localparam logic [6:0]  PILOT_RESET = 7'h7F;
@@ -101,7 +103,14 @@ module corr_collector_channels
   logic [15:0] position_bus;
   logic [23:0] rate_bus;
   logic [23:0] phase_bus;
-  logic [31:0] hold_bus;
+  logic [2*GROUPS-1:0][31:0] hold_copy;
+  logic [2*GROUPS-1:0][31:0] hold_bus;
+  logic [1:0]  update_group;
+  logic        write_valid_hold;
+  logic [6:0]  write_channel_hold;
+  logic        write_half;
+  logic        write_wait;
+  logic        write_ready;
   logic [1:0]  sign_bus;
 
   logic        control_write;
@@ -118,11 +127,18 @@ module corr_collector_channels
   logic        found3_valid;
   logic [6:0]  found3_channel;
   logic [6:0]  found3_phase;
-  logic [CHANNELS-1:0] found_hit;
-  logic [CHANNELS-1:0][2:0] found_term;
-  logic [2:0]  found_control;
+  logic        found4_valid;
+  logic        found4_apply;
+  logic [6:0]  found4_channel;
+  logic [1:0]  found4_band;
+  logic        found4_hard;
+  logic [6:0]  found4_pilot;
+  logic [CHANNELS-1:0]       found_hit;
+  logic [CHANNELS-1:0][3:0]  found_term;
+  logic [3:0]  found_control;
   logic [1:0]  found_band;
   logic        found_hard;
+  logic        found_acquisition;
   logic [6:0]  found_pilot;
 
   logic [4:0]  control_read;
@@ -152,9 +168,9 @@ module corr_collector_channels
       position_read = position_read | (position[c] & {16{select0[c]}});
       phase_read = phase_read | (phase[c] & {24{select0[c]}});
       rate_read = rate_read | (rate[c] & {24{select1[c]}});
-      hold0_read = hold0_read | (hold0[c] & {32{select2[c]}});
-      hold1_read = hold1_read | (hold1[c] & {32{select2[c]}});
-      sign_read = sign_read | (sign[c] & {2{select2[c]}});
+      hold0_read = hold0_read | (hold0[c] & {32{select1[c]}});
+      hold1_read = hold1_read | (hold1[c] & {32{select1[c]}});
+      sign_read = sign_read | (sign[c] & {2{select1[c]}});
     end
     {read_band, read_hard, read_acquisition, read_found} = control_read;
     read_pilot = pilot_read;
@@ -166,18 +182,23 @@ module corr_collector_channels
     read_sign = sign_read;
   end
 
-  // Delay each acq_done by three cycles. Selection takes nothing while one is in the first
-  // three of them, so its write lands in stage two's free slot and no operation of the
-  // channel is between its read and its write.
+  // Delay each acq_done by four cycles, reading the channel's control in the fourth.
+  // Selection takes nothing while one is in the first four of them, so the read sees
+  // every earlier write, the write lands in stage two's free slot, and no operation of
+  // the channel is between its read and its write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       found1_valid <= 1'b0;
       found2_valid <= 1'b0;
       found3_valid <= 1'b0;
+      found4_valid <= 1'b0;
+      found4_apply <= 1'b0;
     end else begin
       found1_valid <= acq_done_valid;
       found2_valid <= found1_valid;
       found3_valid <= found2_valid;
+      found4_valid <= found3_valid;
+      found4_apply <= found3_valid && found_acquisition;
     end
   end
 
@@ -190,9 +211,9 @@ module corr_collector_channels
     found3_phase <= found2_phase;
   end
 
-  assign acq_busy = acq_done_valid || found1_valid || found2_valid;
+  assign acq_busy = acq_done_valid || found1_valid || found2_valid || found3_valid;
 
-  // Band and hard bit of the answered channel
+  // Band, hard and acquisition bits of the answered channel
   always_comb begin
     found_control = '0;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -200,7 +221,7 @@ module corr_collector_channels
     end
   end
 
-  assign {found_band, found_hard} = found_control;
+  assign {found_band, found_hard, found_acquisition} = found_control;
 
   // The sync unit gives the next epoch's chip; keep the one before, as tap 0 advances it
   always_comb begin
@@ -213,6 +234,13 @@ module corr_collector_channels
     end
   end
 
+  always_ff @(posedge clk) begin
+    found4_channel <= found3_channel;
+    found4_band <= found_band;
+    found4_hard <= found_hard;
+    found4_pilot <= found_pilot;
+  end
+
   // Shared write buses: reset values, then the found chip, then stage two
   always_comb begin
     if (!rst_n) begin
@@ -223,9 +251,9 @@ module corr_collector_channels
       phase_bus = '0;
       sign_bus = '0;
     end else begin
-      if (found3_valid) begin
-        control_bus = {found_band, found_hard, 2'b11};
-        pilot_bus = found_pilot;
+      if (found4_valid) begin
+        control_bus = {found4_band, found4_hard, 2'b11};
+        pilot_bus = found4_pilot;
       end else if (write_epoch) begin
         control_bus = {epoch_band, epoch_hard, epoch_acquisition, epoch_found};
         pilot_bus = epoch_pilot;
@@ -242,8 +270,49 @@ module corr_collector_channels
     end
   end
 
-  // A hold that a symbol has not yet written joins as 0
-  assign hold_bus = rst_n ? {update_hold_i, update_hold_q} : '0;
+  // Register each hold write into one bus per group of 24 channels and per hold, to
+  // split the fanout of 192 entries. Only the copy of the written entry's group loads.
+  always_comb begin
+    update_group = '0;
+    for (int g = 1; g < GROUPS; g++) begin
+      if (update_channel >= 7'(GROUP_CHANNELS * g)) begin
+        update_group = 2'(g);
+      end
+    end
+  end
+
+  for (genvar g = 0; g < 2 * GROUPS; g++) begin : g_copy
+    logic copy_clk;
+
+    corr_clock_gate u_gate_copy (
+      .clk         (clk),
+      .enable      (update_valid && update_group == 2'(g / 2) && update_half == 1'(g % 2)),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      hold_copy[g] <= {update_hold_i, update_hold_q};
+    end
+
+    // A hold that a symbol has not yet written joins as 0
+    assign hold_bus[g] = rst_n ? hold_copy[g] : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid_hold <= 1'b0;
+    end else begin
+      write_valid_hold <= update_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_channel_hold <= update_channel;
+    write_half <= update_half;
+    write_wait <= update_wait;
+    write_ready <= update_ready;
+  end
 
   assign control_write = write_valid && (write_epoch || write_ctrl);
   assign position_write = write_valid && (write_epoch || write_state);
@@ -272,11 +341,11 @@ module corr_collector_channels
     logic [1:0] sign_stored;
     logic update_hit;
 
-    assign update_hit = update_valid && update_channel == 7'(c);
+    assign update_hit = write_valid_hold && write_channel_hold == 7'(c);
 
     // Answers for a channel not in acquisition are ignored
-    assign found_hit[c] = found3_valid && found3_channel == 7'(c) && !control_stored[1];
-    assign found_term[c] = ~control_stored[4:2] & {3{found3_channel == 7'(c)}};
+    assign found_hit[c] = found4_apply && found4_channel == 7'(c);
+    assign found_term[c] = ~control_stored[4:1] & {4{found3_channel == 7'(c)}};
 
     corr_clock_gate u_gate_control (
       .clk         (clk),
@@ -315,14 +384,14 @@ module corr_collector_channels
 
     corr_clock_gate u_gate_hold0 (
       .clk         (clk),
-      .enable      (!rst_n || (update_hit && !update_half)),
+      .enable      (!rst_n || (update_hit && !write_half)),
       .test_enable (scan_en),
       .gated_clk   (hold0_clk)
     );
 
     corr_clock_gate u_gate_hold1 (
       .clk         (clk),
-      .enable      (!rst_n || (update_hit && update_half)),
+      .enable      (!rst_n || (update_hit && write_half)),
       .test_enable (scan_en),
       .gated_clk   (hold1_clk)
     );
@@ -365,13 +434,13 @@ module corr_collector_channels
     assign phase[c] = ~phase_stored;
 
     always_ff @(posedge hold0_clk) begin
-      hold0_stored <= ~hold_bus;
+      hold0_stored <= ~hold_bus[2 * (c / GROUP_CHANNELS)];
     end
 
     assign hold0[c] = ~hold0_stored;
 
     always_ff @(posedge hold1_clk) begin
-      hold1_stored <= ~hold_bus;
+      hold1_stored <= ~hold_bus[2 * (c / GROUP_CHANNELS) + 1];
     end
 
     assign hold1[c] = ~hold1_stored;
@@ -389,8 +458,8 @@ module corr_collector_channels
     if (join_take) begin
       ready_next[join_channel] = 1'b0;
     end
-    if (update_valid && update_ready) begin
-      ready_next[update_channel] = 1'b1;
+    if (write_valid_hold && write_ready) begin
+      ready_next[write_channel_hold] = 1'b1;
     end
     if (decision_write) begin
       ready_next[decision_channel] = 1'b1;
@@ -403,8 +472,8 @@ module corr_collector_channels
       waiting <= '0;
     end else begin
       ready <= ready_next;
-      if (update_valid && update_wait) begin
-        waiting[update_channel] <= 1'b1;
+      if (write_valid_hold && write_wait) begin
+        waiting[write_channel_hold] <= 1'b1;
       end
       if (decision_write) begin
         waiting[decision_channel] <= 1'b0;
@@ -436,6 +505,6 @@ module corr_collector_channels
     end
   end
 
-  assign busy = |waiting || |ready || acq_busy || found3_valid;
+  assign busy = |waiting || |ready || acq_busy || found4_valid || write_valid_hold;
 
 endmodule

@@ -46,8 +46,11 @@ module corr_collector_readout
   logic                     active;
   logic                     in_flight;
   logic [6:0]               pick;
-  logic                     pick_buffer;
   logic                     pick_valid;
+  logic [6:0]               chosen;
+  logic                     chosen_buffer;
+  logic                     dropped;
+  logic                     chosen_valid;
   logic                     start;
 
   // Pick the lowest channel with a closed buffer, its older buffer first
@@ -65,8 +68,6 @@ module corr_collector_readout
     .index   (pick)
   );
 
-  assign pick_buffer = (pending[{pick, 1'b0}] && pending[{pick, 1'b1}]) ? !newer[pick]
-                                                                       : pending[{pick, 1'b1}];
 
   // Remember which buffer of each channel closed last
   always_ff @(posedge clk) begin
@@ -77,29 +78,48 @@ module corr_collector_readout
     end
   end
 
-  assign start = !active && pick_valid;
+  // Register the pick, then choose its buffer. The pick rests for a cycle after a start,
+  // and a buffer dropped in the meantime is no longer pending.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chosen_valid <= 1'b0;
+    end else begin
+      chosen_valid <= pick_valid && !start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chosen <= pick;
+  end
+
+  assign chosen_buffer = (pending[{chosen, 1'b0}] && pending[{chosen, 1'b1}]) ? !newer[chosen]
+                                                                           : pending[{chosen, 1'b1}];
+  assign start = !active && chosen_valid && (pending[{chosen, 1'b0}] || pending[{chosen, 1'b1}]);
 
   // Pending flags
   always_comb begin
     pending_next = pending;
-    overrun = 1'b0;
+    dropped = 1'b0;
     if (start) begin
-      pending_next[{pick, pick_buffer}] = 1'b0;
+      pending_next[{chosen, chosen_buffer}] = 1'b0;
     end
     if (reuse_valid && pending[{reuse_channel, reuse_buffer}]) begin
       pending_next[{reuse_channel, reuse_buffer}] = 1'b0;
-      overrun = 1'b1;
+      dropped = 1'b1;
     end
     if (close_valid) begin
       pending_next[{close_channel, close_buffer}] = 1'b1;
     end
   end
 
+  // Count a dropped readout one cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
+      overrun <= 1'b0;
     end else begin
       pending <= pending_next;
+      overrun <= dropped;
     end
   end
 
@@ -114,10 +134,10 @@ module corr_collector_readout
       read_index <= '0;
     end else if (start) begin
       active <= 1'b1;
-      read_channel <= pick;
-      read_lane <= lane_of(pick);
-      read_slot <= slot_of(pick);
-      read_buffer <= pick_buffer;
+      read_channel <= chosen;
+      read_lane <= lane_of(chosen);
+      read_slot <= slot_of(chosen);
+      read_buffer <= chosen_buffer;
       read_index <= '0;
     end else if (read_taken) begin
       if (read_index == 3'(SUMS - 1)) begin

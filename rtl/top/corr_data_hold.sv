@@ -17,6 +17,10 @@ module corr_data_hold (
   logic        negate_q;
   logic [18:0] base_i;
   logic [18:0] base_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [19:0] wide_i;
+  logic [19:0] wide_q;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Turn by j ** turn
   always_comb begin
@@ -48,10 +52,13 @@ module corr_data_hold (
     endcase
   end
 
-  // Add into the hold, or start it at the first epoch of a symbol
+  // Add into the hold, or start it at the first epoch of a symbol. A subtracted term
+  // enters inverted with a carry in, so each sum is one two-input adder.
   assign base_i = restart ? 19'd0 : {{3{hold_i[15]}}, hold_i};
   assign base_q = restart ? 19'd0 : {{3{hold_q[15]}}, hold_q};
-  assign sum_i = negate_i ? base_i - {{2{term_i[16]}}, term_i} : base_i + {{2{term_i[16]}}, term_i};
-  assign sum_q = negate_q ? base_q - {{2{term_q[16]}}, term_q} : base_q + {{2{term_q[16]}}, term_q};
+  assign wide_i = {base_i, 1'b1} + {{{2{term_i[16]}}, term_i} ^ {19{negate_i}}, negate_i};
+  assign wide_q = {base_q, 1'b1} + {{{2{term_q[16]}}, term_q} ^ {19{negate_q}}, negate_q};
+  assign sum_i = wide_i[19:1];
+  assign sum_q = wide_q[19:1];
 
 endmodule
