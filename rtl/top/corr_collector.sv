@@ -9,7 +9,6 @@ module corr_collector
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 hold,
-  output logic                 idle,
 
   // Lane dumps after the staging flops
   input  logic [7:0]           dump_valid,
@@ -207,7 +206,6 @@ module corr_collector
   logic [6:0]   join_channel;
   logic [2:0]   join_lane;
   logic [3:0]   join_slot;
-  logic         join_busy;
 
   corr_collector_channels u_channels (
     .clk                 (clk),
@@ -267,8 +265,7 @@ module corr_collector
     .join_valid          (join_valid),
     .join_channel        (join_channel),
     .join_lane           (join_lane),
-    .join_slot           (join_slot),
-    .busy                (join_busy)
+    .join_slot           (join_slot)
   );
 
   logic         close_valid;
@@ -1216,17 +1213,6 @@ module corr_collector
     symbol_soft1 <= update_hold_i;
     acq_channel <= s4_channel;
     acq_prompt_i <= s4_term_i;
-  end
-
-  // Nothing taken and not yet finished
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      idle <= 1'b1;
-    end else begin
-      idle <= !(|buffer_full) && !(|dump_valid) && !s0_valid && !s1_valid && !s2_valid && !s3_valid
-              && !s4_valid && !s5_data && !s5_phase_valid && !s6_data && !join_busy
-              && !channel_pending;
-    end
   end
 
   assign code_e1_pilot = e1_pilot;

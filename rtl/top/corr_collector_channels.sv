@@ -74,8 +74,7 @@ module corr_collector_channels
   output logic         join_valid,
   output logic [6:0]   join_channel,
   output logic [2:0]   join_lane,
-  output logic [3:0]   join_slot,
-  output logic         busy
+  output logic [3:0]   join_slot
 );
 
   localparam int CHANNELS = 96;
@@ -505,6 +504,5 @@ module corr_collector_channels
     end
   end
 
-  assign busy = |waiting || |ready || acq_busy || found4_valid || write_valid_hold;
 
 endmodule

@@ -12,8 +12,7 @@ module corr_mode_control #(
   // Idle reports
   input  logic result_empty,
   input  logic router_idle,
-  input  logic collector_idle,
-  input  logic decoder_idle,
+  input  logic dump_idle,
   input  logic code_idle,
   input  logic cfg_idle,
 
@@ -48,8 +47,10 @@ module corr_mode_control #(
     .q   (rate_sync)
   );
 
+  // Wait only for the lane boundary. The collector, decoder and sync unit run on this mux's clock, which
+  // stops and restarts cleanly, so their own work is simply carried across the switch.
   always_ff @(posedge clk) begin
-    all_idle <= router_idle & collector_idle & decoder_idle & code_idle & cfg_idle;
+    all_idle <= router_idle & dump_idle & code_idle & cfg_idle;
   end
 
   assign switching = (state != RUNNING);

@@ -27,9 +27,7 @@ module corr_secondary_sync (
 
   output logic         result_valid,
   output logic [127:0] result_data,
-  input  logic         result_ready,
-
-  output logic         idle
+  input  logic         result_ready
 );
 
   localparam logic [15:0] SYNC_CONTROL = 16'h0180;
@@ -335,6 +333,5 @@ module corr_secondary_sync (
 
   assign reg_read_data = (reg_ack && answer) ? answer_data : 32'd0;
 
-  assign idle = !input_valid && ((pending & enable) == 16'd0) && !engine_busy && !acq_done_valid;
 
 endmodule

@@ -96,9 +96,7 @@ module corr_top (
   logic        resume;
   logic        switching;
   logic        mode_event;
-  logic        collector_idle;
-  logic        decoder_idle;
-  logic        sync_idle;
+  logic        dump_idle;
   logic        code_idle;
   logic        cfg_idle;
 
@@ -276,14 +274,15 @@ module corr_top (
   );
 
   // Mode switch
+  assign dump_idle = !(|lane_dump_valid) && !(|dump_valid);
+
   corr_mode_control u_mode_control (
     .clk            (clk),
     .rst_n          (rst_n),
     .rate_sel       (rate_sel),
     .result_empty   (result_empty),
     .router_idle    (router_idle),
-    .collector_idle (collector_idle),
-    .decoder_idle   (decoder_idle & sync_idle),
+    .dump_idle      (dump_idle),
     .code_idle      (code_idle),
     .cfg_idle       (cfg_idle),
     .clk_sel        (clk_sel),
@@ -452,8 +451,7 @@ module corr_top (
     .result_ready     (source_ready[0]),
     .code_e1_pilot    (code_e1_pilot),
     .code_e5a_pilot   (code_e5a_pilot),
-    .code_e5b_pilot   (code_e5b_pilot),
-    .idle             (collector_idle)
+    .code_e5b_pilot   (code_e5b_pilot)
   );
 
   // Decoder and secondary-code sync
@@ -478,8 +476,7 @@ module corr_top (
     .reg_error        (target_error[3]),
     .result_valid     (source_valid[1]),
     .result_data      (source_data[1]),
-    .result_ready     (source_ready[1]),
-    .idle             (decoder_idle)
+    .result_ready     (source_ready[1])
   );
 
   corr_secondary_sync u_secondary_sync (
@@ -504,8 +501,7 @@ module corr_top (
     .reg_error        (target_error[4]),
     .result_valid     (source_valid[2]),
     .result_data      (source_data[2]),
-    .result_ready     (source_ready[2]),
-    .idle             (sync_idle)
+    .result_ready     (source_ready[2])
   );
 
   // Result stream

@@ -25,9 +25,7 @@ module corr_viterbi (
 
   output logic         result_valid,
   output logic [127:0] result_data,
-  input  logic         result_ready,
-
-  output logic         idle
+  input  logic         result_ready
 );
 
   localparam logic [15:0] VIT_CONTROL = 16'h0100;
@@ -106,6 +104,7 @@ module corr_viterbi (
 
   logic         sweeping;
   logic         engine_idle;
+  logic         idle;
 
   logic         request;
   logic         request_write;
