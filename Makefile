@@ -1,0 +1,134 @@
+# Cluj-CORR build
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS ?= 4
+PYTHON ?= python3
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+STAMP := $(PYTHON) scripts/stamp.py
+rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+LANE := build/corr_lane
+TOP := build/corr_top
+CORNERS := SS TT FF
+
+.PHONY: all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
+        ci check-design-files check-floorplan check-floorplan-fails early early-lane early-top signoff-design clean FORCE
+
+all: lane top
+
+lane: lane-place lane-views $(LANE)/timing_place_func_l.done runs/corr_lane_place.png
+top: top-place $(TOP)/timing_place_func_l.done runs/corr_top_place.png
+
+lane-synth: $(LANE)/synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-place: $(LANE)/3_place.odb
+lane-views: $(LANE)/corr_lane.lef $(foreach corner,$(CORNERS),$(LANE)/corr_lane_$(corner).lib)
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb
+
+# Content stamps: a stage reruns only when the content of its inputs changes
+FLOW_COMMON := flow/common.tcl
+SYNTH_INPUTS = flow/synth.tcl $(call rtl_files,$(1))
+FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pins/$(1).pins \
+                   flow/$(1)_floorplan.tcl flow/$(1)_pdn.tcl $(wildcard sdc/$(1)*.sdc)
+PLACE_INPUTS = $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
+
+build/%/synth.stamp: FORCE
+	@$(STAMP) $@ $(call SYNTH_INPUTS,$*)
+build/%/floorplan.stamp: FORCE
+	@$(STAMP) $@ $(call FLOORPLAN_INPUTS,$*)
+build/%/place.stamp: FORCE
+	@$(STAMP) $@ $(call PLACE_INPUTS,$*)
+build/%/views.stamp: FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) flow/views.tcl $(wildcard sdc/$**.sdc)
+
+# Synthesis
+$(LANE)/synth.v: $(LANE)/synth.stamp
+	DESIGN=corr_lane OUT=$(LANE) PERIOD_PS=814.6 RTL_FILES="$(call rtl_files,corr_lane)" \
+	  yosys -q -l $(LANE)/synth.log -c flow/synth.tcl
+	@grep -E "Number of cells|Chip area" $(LANE)/synth_stat.txt | head -2
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	DESIGN=corr_top OUT=$(TOP) PERIOD_PS=814.6 BLACKBOX=corr_lane KEEP_MODULES=corr_lane_stage RTL_FILES="$(call rtl_files,corr_top)" \
+	  yosys -q -l $(TOP)/synth.log -c flow/synth.tcl
+	@grep -E "Number of cells|Chip area" $(TOP)/synth_stat.txt | head -2
+
+# Floorplan, scan swap, pins, taps and power grid
+$(LANE)/2_floorplan.odb: $(LANE)/synth.v $(LANE)/floorplan.stamp
+	DESIGN=corr_lane OUT=$(LANE) $(OPENROAD) -log $(LANE)/floorplan.log flow/floorplan.tcl > /dev/null
+
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(TOP)/floorplan.stamp $(LANE)/corr_lane.lef $(LANE)/corr_lane_SS.lib
+	DESIGN=corr_top OUT=$(TOP) BLOCK_LEF=$(LANE)/corr_lane.lef BLOCK_LIB_SS=$(LANE)/corr_lane_SS.lib \
+	  $(OPENROAD) -log $(TOP)/floorplan.log flow/floorplan.tcl > /dev/null
+
+# Placement, scan chains, repair and legalisation
+$(LANE)/3_place.odb: $(LANE)/2_floorplan.odb $(LANE)/place.stamp
+	DESIGN=corr_lane OUT=$(LANE) PLACE_DENSITY=0.65 SCAN_CHAINS="0 1" \
+	  $(OPENROAD) -log $(LANE)/place.log flow/place.tcl > /dev/null
+	@grep "^timing:" $(LANE)/place.log
+
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.stamp
+	DESIGN=corr_top OUT=$(TOP) PLACE_DENSITY=0.60 SCAN_CHAINS="16 17 18 19" BLOCK_LIB_SS=$(LANE)/corr_lane_SS.lib \
+	  $(OPENROAD) -log $(TOP)/place.log flow/place.tcl > /dev/null
+	@grep "^timing:" $(TOP)/place.log
+
+# Timing of the second functional mode
+$(LANE)/timing_place_func_l.done: $(LANE)/3_place.odb
+	DESIGN=corr_lane OUT=$(LANE) MODE=func_l STAGE=place STAGE_DB=3_place.odb \
+	  $(OPENROAD) -log $(LANE)/timing_place_func_l.log flow/timing.tcl > /dev/null
+	@grep "^timing:" $(LANE)/timing_place_func_l.log
+	@touch $@
+
+$(TOP)/timing_place_func_l.done: $(TOP)/3_place.odb
+	DESIGN=corr_top OUT=$(TOP) MODE=func_l STAGE=place STAGE_DB=3_place.odb BLOCK_LIB_SS=$(LANE)/corr_lane_SS.lib \
+	  $(OPENROAD) -log $(TOP)/timing_place_func_l.log flow/timing.tcl > /dev/null
+	@grep "^timing:" $(TOP)/timing_place_func_l.log
+	@touch $@
+
+# Lane views for the top, one corner per session
+$(LANE)/corr_lane.lef: $(LANE)/3_place.odb $(LANE)/views.stamp
+	DESIGN=corr_lane OUT=$(LANE) CORNER=SS VIEW=lef $(OPENROAD) -log $(LANE)/views_lef.log flow/views.tcl > /dev/null
+
+$(LANE)/corr_lane_%.lib: $(LANE)/3_place.odb $(LANE)/views.stamp
+	DESIGN=corr_lane OUT=$(LANE) CORNER=$* VIEW=lib $(OPENROAD) -log $(LANE)/views_$*.log flow/views.tcl > /dev/null
+
+# Placement pictures, committed beside the run records
+runs/%_place.png: build/%/3_place.odb scripts/placement_image.py
+	openroad -exit -no_init -python scripts/placement_image.py $< $@ > /dev/null
+
+# Checks
+check-floorplan: $(LANE)/3_place.odb
+	openroad -exit -no_init -python scripts/check_floorplan.py $(LANE)
+
+# The check must fail on a damaged copy, naming both faults
+check-floorplan-fails: $(LANE)/3_place.odb
+	openroad -exit -no_init -python tests/cases/damage_floorplan.py $(LANE) $(LANE)/damaged
+	! openroad -exit -no_init -python scripts/check_floorplan.py $(LANE)/damaged > $(LANE)/damaged/check.log 2>&1
+	grep -q "^FAIL  pin sides" $(LANE)/damaged/check.log
+	grep -q "^FAIL  scan chains" $(LANE)/damaged/check.log
+	@echo "check-floorplan-fails: the damaged copy failed as expected"
+
+early: early-lane early-top
+
+early-lane: $(LANE)/3_place.odb
+	signoff run -j $(THREADS) signoff/corr_lane.toml --early $(LANE)/3_place.odb --out build/signoff_early_corr_lane
+
+early-top: $(TOP)/synth.v lane-views
+	signoff run -j $(THREADS) signoff/corr_top.toml --early $(TOP)/synth.v --out build/signoff_early_corr_top
+
+signoff-design:
+	signoff run -j $(THREADS) signoff/corr_lane.toml --only lock,design,bench --out build/signoff_design_corr_lane
+	signoff run -j $(THREADS) signoff/corr_top.toml --only lock,design,bench --out build/signoff_design_corr_top
+
+check-design-files:
+	$(PYTHON) scripts/design_files.py --check
+
+ci: check-design-files signoff-design lane-place check-floorplan check-floorplan-fails early
+
+clean:
+	rm -rf $(LANE) $(TOP)
+
+FORCE:

@@ -1,0 +1,17 @@
+run,level,stage,mode,clock,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilisation_pct,record
+trial-1,corr_lane,place,func_h,clk_h,-65.8,-2778.7,11.8,0.0996,,61100,10565,59.1,runs/lane_trial_1.rst
+trial-1,corr_lane,place,func_h,clk_l,1478.6,0.0,42.6,0.0996,,61100,10565,59.1,runs/lane_trial_1.rst
+trial-1-repair,corr_lane,rt,func_h,clk_h,-1.7,-1.7,11.8,,,61103,10566,59.1,runs/lane_trial_1.rst
+trial-1-repair,corr_lane,rt,func_h,clk_l,1478.2,0.0,42.8,,,61103,10566,59.1,runs/lane_trial_1.rst
+lane-1,corr_lane,place,func_h,clk_h,-1.3,-1.3,11.8,0.0998,,45275,7910,59.6,runs/lane_1.rst
+lane-1,corr_lane,place,func_h,clk_l,1478.8,0.0,42.7,0.0998,,45275,7910,59.6,runs/lane_1.rst
+lane-1,corr_lane,place,func_l,clk_h,706.7,0.0,43.5,0.0998,,45275,7910,59.6,runs/lane_1.rst
+lane-1,corr_lane,place,func_l,clk_l,477.7,0.0,11.8,0.0998,,45275,7910,59.6,runs/lane_1.rst
+top-1,corr_top,place,func_h,clk_h,-445.8,-154464.0,36.0,,,100783,145981,63.3,runs/top_1.rst
+top-1,corr_top,place,func_h,clk_l,1479.7,0.0,42.1,,,100783,145981,63.3,runs/top_1.rst
+top-1,corr_top,place,func_h,hclk,797.4,0.0,41.2,,,100783,145981,63.3,runs/top_1.rst
+top-1,corr_top,place,func_h,smp_clk,4889.6,0.0,41.6,,,100783,145981,63.3,runs/top_1.rst
+top-1,corr_top,place,func_l,clk_h,704.7,0.0,44.6,,,100783,145981,63.3,runs/top_1.rst
+top-1,corr_top,place,func_l,clk_l,344.3,0.0,36.0,,,100783,145981,63.3,runs/top_1.rst
+top-1,corr_top,place,func_l,hclk,797.4,0.0,41.2,,,100783,145981,63.3,runs/top_1.rst
+top-1,corr_top,place,func_l,smp_clk,9972.7,0.0,41.6,,,100783,145981,63.3,runs/top_1.rst

@@ -1,0 +1,18 @@
+#!/usr/bin/env python3
+"""Content stamp: rewrite the stamp file only when the named inputs' content changes."""
+import hashlib
+import pathlib
+import sys
+
+stamp = pathlib.Path(sys.argv[1])
+digest = hashlib.sha256()
+for name in sorted(sys.argv[2:]):
+    path = pathlib.Path(name)
+    if not path.is_file():
+        sys.exit(f"stamp: {name} is missing")
+    digest.update(name.encode() + b"\0" + path.read_bytes() + b"\0")
+text = digest.hexdigest() + "\n"
+if not stamp.exists() or stamp.read_text() != text:
+    stamp.parent.mkdir(parents=True, exist_ok=True)
+    stamp.write_text(text)
+    print(f"stamp: {stamp} changed")

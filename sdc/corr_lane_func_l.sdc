@@ -1,0 +1,4 @@
+# Lane constraints, mode func_l
+
+set mode func_l
+source [file join [file dirname [info script]] corr_lane.sdc]

@@ -1,0 +1,4 @@
+# Top constraints, mode scan_shift
+
+set mode scan_shift
+source [file join [file dirname [info script]] corr_top.sdc]
