@@ -1,8 +1,9 @@
 """Bit-exact model of the Viterbi decoder of the top level.
 
 The model is exact at the decision port and in the decoded-bit result words
-as long as no symbol pair is refused for a full queue and no word is dropped
-for a full word queue (VIT_STATUS counts both).
+of each channel, as long as no pair overruns a pending pair of its channel and
+no word is dropped for a full word queue (VIT_STATUS counts both). The decoder
+can answer pairs of different channels in another order than they arrive.
 """
 
 from collections import namedtuple

@@ -147,6 +147,26 @@ def test_shifted_phase_decision_uses_hard_second_sign():
     assert decision.sign1 == 0
 
 
+def test_channel_results_do_not_depend_on_the_order_across_channels():
+    rng = random.Random(9)
+    streams = {channel: transmit([rng.getrandbits(1) for _ in range(64)], 3.0, rng)
+               for channel in (0, 31, 32, 95)}
+    results = []
+    for order_seed in (10, 11):
+        order = [channel for channel in streams for _ in range(64)]
+        random.Random(order_seed).shuffle(order)
+        decoder = make_decoder()
+        position = dict.fromkeys(streams, 0)
+        outputs = {channel: [] for channel in streams}
+        for channel in order:
+            k = position[channel]
+            position[channel] += 1
+            outputs[channel].append(decoder.pair(channel, *streams[channel][2 * k:2 * k + 2]))
+        results.append(outputs)
+    print(f"two orders of {len(order)} pairs across {len(streams)} channels")
+    assert results[0] == results[1]
+
+
 def test_metric_spread_stays_within_half_range():
     rng = random.Random(8)
     decoder = make_decoder()

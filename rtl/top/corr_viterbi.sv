@@ -34,33 +34,21 @@ module corr_viterbi (
   logic [3:0]   shift;
   logic         invert;
   logic [6:0]   threshold;
-  logic [7:0]   refused_count;
+  logic [7:0]   overrun_count;
 
   logic         head_valid;
   logic [6:0]   head_channel;
   logic [2:0]   head_symbol0;
   logic [2:0]   head_symbol1;
   logic         pop;
-  logic         refused_valid;
-  logic [6:0]   refused_channel;
-  logic         refused_sign0;
-  logic         refused_sign1;
-  logic         queue_empty;
+  logic         overrun;
+  logic         pending_empty;
 
   logic         command_valid;
   logic         command_status;
   logic [6:0]   command_channel;
   logic         command_done;
   logic [15:0]  command_data;
-
-  logic         engine_load;
-  logic [6:0]   engine_channel;
-  logic         engine_sign0;
-  logic         engine_sign1;
-  logic         pending_valid;
-  logic [6:0]   pending_channel;
-  logic         pending_sign0;
-  logic         pending_sign1;
 
   logic         trace_busy;
   logic         trace_start;
@@ -116,8 +104,8 @@ module corr_viterbi (
   logic         answer;
   logic [31:0]  answer_data;
 
-  // Queue the symbol pairs
-  corr_viterbi_queue u_queue (
+  // Hold one pair a channel until the engine takes it
+  corr_viterbi_pending u_pending (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
@@ -131,11 +119,8 @@ module corr_viterbi (
     .head_channel    (head_channel),
     .head_symbol0    (head_symbol0),
     .head_symbol1    (head_symbol1),
-    .refused_valid   (refused_valid),
-    .refused_channel (refused_channel),
-    .refused_sign0   (refused_sign0),
-    .refused_sign1   (refused_sign1),
-    .empty           (queue_empty)
+    .overrun         (overrun),
+    .empty           (pending_empty)
   );
 
   corr_viterbi_engine u_engine (
@@ -149,16 +134,15 @@ module corr_viterbi (
     .pop                 (pop),
     .invert              (invert),
     .threshold           (threshold),
-    .command_valid       (command_valid),
+    .command_valid       (command_valid && pending_empty),
     .command_status      (command_status),
     .command_channel     (command_channel),
     .command_done        (command_done),
     .command_data        (command_data),
-    .decision_full       (pending_valid),
-    .decision_load       (engine_load),
-    .decision_channel    (engine_channel),
-    .decision_sign0      (engine_sign0),
-    .decision_sign1      (engine_sign1),
+    .decision_load       (decision_valid),
+    .decision_channel    (decision_channel),
+    .decision_sign0      (decision_sign0),
+    .decision_sign1      (decision_sign1),
     .trace_busy          (trace_busy),
     .trace_start         (trace_start),
     .trace_channel       (trace_channel),
@@ -256,45 +240,6 @@ module corr_viterbi (
                             | ({256{survivor_macro[1]}} & survivor_read[1])
                             | ({256{survivor_macro[2]}} & survivor_read[2]);
 
-  // Send refused pairs first, then the engine's decisions
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending_valid <= 1'b0;
-    end else if (engine_load) begin
-      pending_valid <= 1'b1;
-    end else if (!refused_valid) begin
-      pending_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (engine_load) begin
-      pending_channel <= engine_channel;
-      pending_sign0 <= engine_sign0;
-      pending_sign1 <= engine_sign1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      decision_valid <= 1'b0;
-      decision_channel <= 7'd0;
-      decision_sign0 <= 1'b0;
-      decision_sign1 <= 1'b0;
-    end else begin
-      decision_valid <= refused_valid || pending_valid;
-      if (refused_valid) begin
-        decision_channel <= refused_channel;
-        decision_sign0 <= refused_sign0;
-        decision_sign1 <= refused_sign1;
-      end else if (pending_valid) begin
-        decision_channel <= pending_channel;
-        decision_sign0 <= pending_sign0;
-        decision_sign1 <= pending_sign1;
-      end
-    end
-  end
-
   // Queue decoded-bit words for the result stream; a word that finds the
   // queue full is dropped and counted, so decisions never wait for results
   assign word_accept = word_load && (word_count != 3'd4);
@@ -366,7 +311,7 @@ module corr_viterbi (
       shift <= 4'd0;
       invert <= 1'b0;
       threshold <= 7'd10;
-      refused_count <= 8'd0;
+      overrun_count <= 8'd0;
       dropped_count <= 8'd0;
       reg_ack <= 1'b0;
       reg_error <= 1'b0;
@@ -379,8 +324,8 @@ module corr_viterbi (
       reg_ack <= 1'b0;
       reg_error <= 1'b0;
       answer <= request && !request_write;
-      if (refused_valid && (refused_count != 8'hFF)) begin
-        refused_count <= refused_count + 8'd1;
+      if (overrun && (overrun_count != 8'hFF)) begin
+        overrun_count <= overrun_count + 8'd1;
       end
       if (word_load && !word_accept && (dropped_count != 8'hFF)) begin
         dropped_count <= dropped_count + 8'd1;
@@ -396,7 +341,7 @@ module corr_viterbi (
         end else if (request_address == VIT_STATUS) begin
           reg_ack <= 1'b1;
           if (request_write) begin
-            refused_count <= 8'd0;
+            overrun_count <= 8'd0;
             dropped_count <= 8'd0;
           end
         end else if (channel_hit && (!request_write || request_data[0])) begin
@@ -427,7 +372,7 @@ module corr_viterbi (
     end else if (request_address == VIT_CONTROL) begin
       answer_data = {17'd0, threshold, 3'd0, invert, shift};
     end else if (request_address == VIT_STATUS) begin
-      answer_data = {8'd0, dropped_count, refused_count, 6'd0, idle, sweeping};
+      answer_data = {8'd0, dropped_count, overrun_count, 6'd0, idle, sweeping};
     end else begin
       answer_data = 32'd0;
     end
@@ -435,7 +380,6 @@ module corr_viterbi (
 
   assign reg_read_data = (reg_ack && answer) ? answer_data : 32'd0;
 
-  assign idle = engine_idle && queue_empty && !pending_valid && !refused_valid
-             && !decision_valid && !trace_busy && !command_valid;
+  assign idle = engine_idle && pending_empty && !decision_valid && !trace_busy && !command_valid;
 
 endmodule

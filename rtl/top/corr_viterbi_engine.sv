@@ -20,7 +20,6 @@ module corr_viterbi_engine (
   output logic         command_done,
   output logic [15:0]  command_data,
 
-  input  logic         decision_full,
   output logic         decision_load,
   output logic [6:0]   decision_channel,
   output logic         decision_sign0,
@@ -158,18 +157,8 @@ module corr_viterbi_engine (
   assign command_start = (mode == IDLE) && !head_valid && command_valid && !trace_busy;
   assign pop = pair_start;
 
-  // Hold the schedule while an output is still full
-  always_comb begin
-    stall = 1'b0;
-    if (mode == PAIR) begin
-      if ((count == DECIDE) && decision_full) begin
-        stall = 1'b1;
-      end
-      if ((count == SURVIVOR_GET) && trace_busy) begin
-        stall = 1'b1;
-      end
-    end
-  end
+  // Hold the survivor read while a traceback owns the macros
+  assign stall = (mode == PAIR) && (count == SURVIVOR_GET) && trace_busy;
 
   // Sequence the modes
   always_ff @(posedge clk) begin
@@ -398,7 +387,7 @@ module corr_viterbi_engine (
     if (!rst_n) begin
       decision_load <= 1'b0;
     end else begin
-      decision_load <= (mode == PAIR) && (count == DECIDE) && !decision_full;
+      decision_load <= (mode == PAIR) && (count == DECIDE);
     end
   end
 
