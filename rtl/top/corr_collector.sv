@@ -130,9 +130,7 @@ module corr_collector
     .overrun           (overrun)
   );
 
-  logic [6:0]   s0_channel;
-  logic [2:0]   s0_lane;
-  logic [95:0]  s0_select;
+  logic [95:0]  take_select;
   logic [6:0]   s1_channel;
   logic [2:0]   s1_lane;
   logic [95:0]  s1_select;
@@ -211,7 +209,7 @@ module corr_collector
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
-    .select0             (s0_select),
+    .select0             (take_select),
     .read_band           (read_band),
     .read_hard           (read_hard),
     .read_acquisition    (read_acquisition),
@@ -307,26 +305,24 @@ module corr_collector
   );
 
   // ---------------------------------------------------------------
-  // Input buffers and selection
+  // Capture registers and selection
 
-  logic [LANES-1:0]       buffer_full;
-  logic [LANES-1:0][3:0]  buffer_slot;
-  logic [LANES-1:0][2:0]  buffer_tap;
-  logic [LANES-1:0][25:0] buffer_i;
-  logic [LANES-1:0][25:0] buffer_q;
-  logic [LANES-1:0]       lane_valid;
-  logic [LANES-1:0][3:0]  lane_slot;
-  logic [LANES-1:0][2:0]  lane_tap;
+  logic [LANES-1:0]       capture_full;
+  logic [LANES-1:0][3:0]  capture_slot;
+  logic [LANES-1:0][2:0]  capture_tap;
+  logic [LANES-1:0][25:0] capture_i;
+  logic [LANES-1:0][25:0] capture_q;
+  logic [LANES-1:0]       grant;
+  logic [LANES-1:0]       grant_next;
+  logic [LANES-1:0]       request_next;
+  logic [2:0]             pointer;
+  logic [2:0]             pointer_next;
   logic [LANES-1:0][6:0]  lane_channel;
   logic [LANES-1:0][2:0]  lane_bank;
-  logic [LANES-1:0][25:0] lane_i;
-  logic [LANES-1:0][25:0] lane_q;
   logic [LANES-1:0]       lane_ready;
   logic [LANES-1:0]       lane_blocked;
   logic [LANES-1:0]       lane_taken;
   logic [LANES-1:0]       accept_owed;
-  logic [2:0]             pointer;
-  logic [LANES-1:0]       grant;
   logic [2:0]             lane_grant;
   logic [6:0]             grant_channel;
   logic [2:0]             grant_tap;
@@ -337,16 +333,14 @@ module corr_collector
   logic                   channel_eligible;
   logic                   join_eligible;
   logic                   read_eligible;
+  logic                   lane_turn;
+  logic [2:0]             take_kind;
+  logic [6:0]             take_channel;
+  logic [2:0]             take_lane;
+  logic [2:0]             take_index;
+  logic [7:0]             take_row;
+  logic                   take_phase_hit;
 
-  logic                   s0_valid;
-  logic [2:0]             s0_kind;
-  logic [2:0]             s0_index;
-  logic [25:0]            s0_i;
-  logic [25:0]            s0_q;
-  logic                   s0_buffer;
-  logic                   s0_write;
-  logic [1:0]             s0_offset;
-  logic [29:0]            s0_write_data;
   logic                   s1_valid;
   logic [2:0]             s1_kind;
   logic [2:0]             s1_index;
@@ -367,36 +361,76 @@ module corr_collector
   logic [6:0]             s3_channel;
   logic [2:0]             s3_lane;
   logic [2:0]             s3_bank;
+  logic                   s4_valid;
+  logic [2:0]             s4_kind;
+  logic [2:0]             s4_lane;
 
-  // Present word of each lane: the buffer first, else the staging flop
-  always_comb begin
+  // Capture each lane's word beside the collector. A lane sends again only after its
+  // accept, so the register is always free when a word arrives.
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_valid[lane] = buffer_full[lane] || dump_valid[lane];
-      lane_slot[lane] = buffer_full[lane] ? buffer_slot[lane] : dump_slot[lane];
-      lane_tap[lane] = buffer_full[lane] ? buffer_tap[lane] : dump_tap[lane];
-      lane_i[lane] = buffer_full[lane] ? buffer_i[lane] : dump_i[lane];
-      lane_q[lane] = buffer_full[lane] ? buffer_q[lane] : dump_q[lane];
-      lane_channel[lane] = 7'(SLOTS * lane) + 7'(lane_slot[lane]);
-      lane_bank[lane] = bank_of_lane(lane, lane_slot[lane]);
+      if (!rst_n) begin
+        capture_full[lane] <= 1'b0;
+      end else begin
+        capture_full[lane] <= dump_valid[lane] || (capture_full[lane] && !lane_taken[lane]);
+      end
+      if (dump_valid[lane]) begin
+        capture_slot[lane] <= dump_slot[lane];
+        capture_tap[lane] <= dump_tap[lane];
+        capture_i[lane] <= dump_i[lane];
+        capture_q[lane] <= dump_q[lane];
+      end
     end
   end
 
-  // An operation ahead of the add stage still has state writes to make
-  function automatic logic in_flight(input logic [6:0] channel, input logic valid0,
-                                     input logic [6:0] channel0, input logic valid1,
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_channel[lane] = 7'(SLOTS * lane) + 7'(capture_slot[lane]);
+      lane_bank[lane] = bank_of_lane(lane, capture_slot[lane]);
+    end
+  end
+
+  // Round robin over the lanes, registered as a one-hot grant from the valid bits alone.
+  // A ready lane wins unless another one lies closer behind the pointer. A granted lane
+  // that is not ready when its turn comes keeps the grant, so nothing is lost.
+  assign request_next = dump_valid | (capture_full & ~lane_taken);
+  assign pointer_next = (|lane_taken) ? lane_grant + 3'd1 : pointer;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      grant_next[lane] = request_next[lane];
+      for (int other = 0; other < LANES; other++) begin
+        if (other != lane && request_next[other]
+            && 3'(3'(other) - pointer_next) < 3'(3'(lane) - pointer_next)) begin
+          grant_next[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+      grant <= '0;
+    end else begin
+      pointer <= pointer_next;
+      grant <= grant_next;
+    end
+  end
+
+  // An operation between its state read and its last state write
+  function automatic logic in_flight(input logic [6:0] channel, input logic valid1,
                                      input logic [6:0] channel1, input logic valid2,
                                      input logic [6:0] channel2, input logic valid3,
-                                     input logic [6:0] channel3);
-    in_flight = (valid0 && channel0 == channel) || (valid1 && channel1 == channel)
-                || (valid2 && channel2 == channel) || (valid3 && channel3 == channel);
+                                     input logic [6:0] channel3, input logic valid4,
+                                     input logic [6:0] channel4);
+    in_flight = (valid1 && channel1 == channel) || (valid2 && channel2 == channel)
+                || (valid3 && channel3 == channel) || (valid4 && channel4 == channel);
   endfunction
 
   // Lanes behind a join, readout or register access of one of their channels
   always_comb begin
     lane_blocked = '0;
-    if (s0_valid && s0_kind >= KIND_JOIN) begin
-      lane_blocked[s0_lane] = 1'b1;
-    end
     if (s1_valid && s1_kind >= KIND_JOIN) begin
       lane_blocked[s1_lane] = 1'b1;
     end
@@ -406,51 +440,47 @@ module corr_collector
     if (s3_valid && s3_kind >= KIND_JOIN) begin
       lane_blocked[s3_lane] = 1'b1;
     end
+    if (s4_valid && s4_kind >= KIND_JOIN) begin
+      lane_blocked[s4_lane] = 1'b1;
+    end
   end
 
-  // The bank that stage one's operation will write when a new one reads
-  assign bank_busy_valid = s1_valid && (s1_kind == KIND_PILOT || s1_kind == KIND_JOIN);
-  assign bank_busy = bank_of(s1_channel);
+  // The bank that stage two's operation will write when a new one reads
+  assign bank_busy_valid = s2_valid && (s2_kind == KIND_PILOT || s2_kind == KIND_JOIN);
+  assign bank_busy = s2_bank;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_ready[lane] = lane_valid[lane] && !lane_blocked[lane]
-                         && !(lane_tap[lane] != 3'(TAPS - 1) && bank_busy_valid
+      lane_ready[lane] = capture_full[lane] && !lane_blocked[lane]
+                         && !(capture_tap[lane] != 3'(TAPS - 1) && bank_busy_valid
                               && lane_bank[lane] == bank_busy);
     end
   end
 
   // Nothing is taken while an acq_done waits for stage two's write slot
   assign channel_eligible = channel_pending && !acq_busy
-                            && !in_flight(channel_number, s0_valid, s0_channel, s1_valid,
-                                          s1_channel, s2_valid, s2_channel, s3_valid,
-                                          s3_channel);
+                            && !in_flight(channel_number, s1_valid, s1_channel, s2_valid,
+                                          s2_channel, s3_valid, s3_channel, s4_valid,
+                                          s4_channel);
   assign join_eligible = join_valid && !acq_busy
-                         && !in_flight(join_channel, s0_valid, s0_channel, s1_valid,
-                                       s1_channel, s2_valid, s2_channel, s3_valid,
-                                       s3_channel)
+                         && !in_flight(join_channel, s1_valid, s1_channel, s2_valid,
+                                       s2_channel, s3_valid, s3_channel, s4_valid,
+                                       s4_channel)
                          && !(bank_busy_valid && bank_of(join_channel) == bank_busy);
   assign read_eligible = read_valid && !acq_busy
-                         && !in_flight(read_channel, s0_valid, s0_channel, s1_valid,
-                                       s1_channel, s2_valid, s2_channel, s3_valid,
-                                       s3_channel)
+                         && !in_flight(read_channel, s1_valid, s1_channel, s2_valid,
+                                       s2_channel, s3_valid, s3_channel, s4_valid,
+                                       s4_channel)
                          && !(bank_busy_valid && bank_of(read_channel) == bank_busy);
 
-  // Round robin over the lanes as a one-hot grant. A ready lane wins unless another ready
-  // lane lies closer behind the pointer.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      grant[lane] = lane_ready[lane];
-      for (int other = 0; other < LANES; other++) begin
-        if (other != lane && lane_ready[other]
-            && 3'(3'(other) - pointer) < 3'(3'(lane) - pointer)) begin
-          grant[lane] = 1'b0;
-        end
-      end
-    end
-  end
+  // Register access first, then joins, readouts and lanes
+  assign channel_taken = channel_eligible;
+  assign join_take = join_eligible && !channel_eligible;
+  assign read_taken = read_eligible && !channel_eligible && !join_eligible;
+  assign lane_turn = !acq_busy && !channel_eligible && !join_eligible && !read_eligible;
+  assign lane_taken = grant & lane_ready & {LANES{lane_turn}};
 
-  // Word and number of the granted lane
+  // Word of the granted lane, an AND-OR on the registered grant
   always_comb begin
     lane_grant = '0;
     grant_channel = '0;
@@ -461,44 +491,9 @@ module corr_collector
       if (grant[lane]) begin
         lane_grant = lane_grant | 3'(lane);
         grant_channel = grant_channel | lane_channel[lane];
-        grant_tap = grant_tap | lane_tap[lane];
-        grant_i = grant_i | lane_i[lane];
-        grant_q = grant_q | lane_q[lane];
-      end
-    end
-  end
-
-  // Register access first, then joins, readouts and lanes
-  assign channel_taken = channel_eligible;
-  assign join_take = join_eligible && !channel_eligible;
-  assign read_taken = read_eligible && !channel_eligible && !join_eligible;
-
-  assign lane_taken = grant & {LANES{!acq_busy && !channel_eligible && !join_eligible
-                                      && !read_eligible}};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pointer <= '0;
-    end else if (|lane_taken) begin
-      pointer <= lane_grant + 3'd1;
-    end
-  end
-
-  // Keep a word that was not taken on arrival
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (!rst_n) begin
-        buffer_full[lane] <= 1'b0;
-      end else if (lane_taken[lane]) begin
-        buffer_full[lane] <= 1'b0;
-      end else if (dump_valid[lane]) begin
-        buffer_full[lane] <= 1'b1;
-      end
-      if (dump_valid[lane] && !buffer_full[lane]) begin
-        buffer_slot[lane] <= dump_slot[lane];
-        buffer_tap[lane] <= dump_tap[lane];
-        buffer_i[lane] <= dump_i[lane];
-        buffer_q[lane] <= dump_q[lane];
+        grant_tap = grant_tap | capture_tap[lane];
+        grant_i = grant_i | capture_i[lane];
+        grant_q = grant_q | capture_q[lane];
       end
     end
   end
@@ -514,97 +509,92 @@ module corr_collector
     end
   end
 
-  // One-hot select of the state read, as an OR over the sources. Each source's channel
-  // comes from a register, so only the take signals are late.
-  always_ff @(posedge clk) begin
+  // One-hot select of the state read. A granted lane reads its channel whether or not it
+  // is ready, because only the valid bit of stage one depends on the readiness.
+  always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        s0_select[SLOTS * lane + slot] <= (lane_taken[lane] && lane_slot[lane] == 4'(slot))
-                                          || (channel_taken && channel_lane == 3'(lane)
-                                              && channel_slot == 4'(slot))
-                                          || (join_take && join_lane == 3'(lane)
-                                              && join_slot == 4'(slot))
-                                          || (read_taken && read_lane == 3'(lane)
-                                              && read_slot == 4'(slot));
+        take_select[SLOTS * lane + slot] = (lane_turn && grant[lane]
+                                            && capture_slot[lane] == 4'(slot))
+                                           || (channel_taken && channel_lane == 3'(lane)
+                                               && channel_slot == 4'(slot))
+                                           || (join_take && join_lane == 3'(lane)
+                                               && join_slot == 4'(slot))
+                                           || (read_taken && read_lane == 3'(lane)
+                                               && read_slot == 4'(slot));
       end
     end
   end
 
-  // Load the input register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s0_valid <= 1'b0;
-    end else begin
-      s0_valid <= channel_taken || join_take || read_taken || |lane_taken;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s0_buffer <= read_buffer;
-    s0_write <= channel_write;
-    s0_offset <= channel_offset;
-    s0_write_data <= channel_data;
-    s0_i <= grant_i;
-    s0_q <= grant_q;
+  // Operation of the selected source. Rows and the phase bypass are formed for every
+  // source ahead of the priority, which arrives last.
+  always_comb begin
     if (channel_taken) begin
-      s0_kind <= KIND_REGISTER;
-      s0_channel <= channel_number;
-      s0_lane <= channel_lane;
-      s0_index <= '0;
+      take_kind = KIND_REGISTER;
+      take_channel = channel_number;
+      take_lane = channel_lane;
+      take_index = '0;
+      take_row = row_of(channel_number, 3'd0);
+      take_phase_hit = s5_channel == channel_number;
     end else if (join_take) begin
-      s0_kind <= KIND_JOIN;
-      s0_channel <= join_channel;
-      s0_lane <= join_lane;
-      s0_index <= 3'(PROMPT);
+      take_kind = KIND_JOIN;
+      take_channel = join_channel;
+      take_lane = join_lane;
+      take_index = 3'(PROMPT);
+      take_row = row_of(join_channel, 3'(PROMPT));
+      take_phase_hit = s5_channel == join_channel;
     end else if (read_taken) begin
-      s0_kind <= KIND_READOUT;
-      s0_channel <= read_channel;
-      s0_lane <= read_lane;
-      s0_index <= read_index;
+      take_kind = KIND_READOUT;
+      take_channel = read_channel;
+      take_lane = read_lane;
+      take_index = read_index;
+      take_row = row_of(read_channel, read_index);
+      take_phase_hit = s5_channel == read_channel;
     end else begin
-      s0_kind <= (grant_tap == 3'(TAPS - 1)) ? KIND_DATA : KIND_PILOT;
-      s0_channel <= grant_channel;
-      s0_lane <= lane_grant;
-      s0_index <= grant_tap;
+      take_kind = (grant_tap == 3'(TAPS - 1)) ? KIND_DATA : KIND_PILOT;
+      take_channel = grant_channel;
+      take_lane = lane_grant;
+      take_index = grant_tap;
+      take_row = row_of(grant_channel, grant_tap);
+      take_phase_hit = s5_channel == grant_channel;
     end
   end
 
-  // Register the operation with its channel's state
+  // Stage one: the operation with its channel's state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= s0_valid;
+      s1_valid <= channel_taken || join_take || read_taken || |lane_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_kind <= s0_kind;
-    s1_channel <= s0_channel;
-    s1_lane <= s0_lane;
-    s1_index <= s0_index;
-    s1_i <= s0_i;
-    s1_q <= s0_q;
-    s1_buffer <= s0_buffer;
-    s1_write <= s0_write;
-    s1_offset <= s0_offset;
-    s1_write_data <= s0_write_data;
-    s1_row_a <= 8'(local_of(s0_channel) * SUMS) + 8'(s0_index);
-    s1_row_b <= 8'(BUFFER_ROWS) + 8'(local_of(s0_channel) * SUMS) + 8'(s0_index);
-    s1_select <= s0_select;
+    s1_kind <= take_kind;
+    s1_channel <= take_channel;
+    s1_lane <= take_lane;
+    s1_index <= take_index;
+    s1_i <= grant_i;
+    s1_q <= grant_q;
+    s1_buffer <= read_buffer;
+    s1_write <= channel_write;
+    s1_offset <= channel_offset;
+    s1_write_data <= channel_data;
+    s1_row_a <= take_row;
+    s1_row_b <= 8'(BUFFER_ROWS) + take_row;
+    s1_select <= take_select;
     state_band <= read_band;
     state_hard <= read_hard;
     state_acquisition <= read_acquisition;
     state_found <= read_found;
     // A phase in write-back is not yet in the channel's flops
-    state_phase <= (phase_valid && s5_channel == s0_channel) ? phase_value : read_phase;
+    state_phase <= (phase_valid && take_phase_hit) ? phase_value : read_phase;
     state_pilot <= read_pilot;
     state_symbol <= read_symbol;
     state_pair <= read_pair;
     state_pairs <= read_pairs;
     state_interval <= read_interval;
   end
-
   // ---------------------------------------------------------------
   // Stage one: channel state, epoch advance, table and row
 
@@ -979,15 +969,13 @@ module corr_collector
   assign step_low = {1'b0, s3_step_sum[19:0]} + {1'b0, s3_step_carry[19:0]};
 
   // Add-stage registers
-  logic              s4_valid;
   logic              s4_join;
   logic              s4_data;
   logic              s4_pilot;
   logic [BANKS-1:0]  s4_write_bank;
-  logic [2:0]        s4_kind;
   logic [7:0]        s4_row;
-  logic              s4_clear;
-  logic              s4_negate;
+  logic [BANKS-1:0]  s4_clear;
+  logic [BANKS-1:0]  s4_negate;
   logic [2:0]        s4_index;
   logic              s4_acquisition;
   logic [1:0]        s4_turn;
@@ -1029,9 +1017,14 @@ module corr_collector
   always_ff @(posedge clk) begin
     s4_kind <= s3_kind;
     s4_channel <= s3_channel;
+    s4_lane <= s3_lane;
     s4_row <= s3_row;
-    s4_clear <= s3_pilot && s3_first;
-    s4_negate <= s3_negate;
+    // One copy a bank, each gated by its bank's write so that it stays a flop of its own
+    // beside its SRAM
+    for (int k = 0; k < BANKS; k++) begin
+      s4_clear[k] <= s3_write_bank[k] && s3_pilot && s3_first;
+      s4_negate[k] <= s3_write_bank[k] && s3_negate;
+    end
     s4_index <= s3_index;
     s4_acquisition <= s3_acquisition;
     s4_turn <= s3_turn;
@@ -1059,28 +1052,25 @@ module corr_collector
   // ---------------------------------------------------------------
   // Add stage: sums, data prompt scale, high half of the phase add
 
-  logic [31:0] base_i;
-  logic [31:0] base_q;
-  logic [31:0] total_i;
-  logic [31:0] total_q;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [20:0] phase_high;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [16:0] scaled_i;
   logic [16:0] scaled_q;
 
-  // Add the term to the sum, or write it in place of the sum
-  assign base_i = s4_clear ? 32'd0 : s4_sum[63:32];
-  assign base_q = s4_clear ? 32'd0 : s4_sum[31:0];
-  assign total_i = add_select(base_i, s4_term_i, s4_negate);
-  assign total_q = add_select(base_q, s4_term_q, s4_negate);
-
-  // Sum banks: reads from stage two, writes from the add stage
+  // Sum banks: reads from stage two, writes from the add stage. Each bank adds the term
+  // to the sum, or writes it in place of the sum, with its own adder.
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
+    logic [31:0] base_i;
+    logic [31:0] base_q;
+
+    assign base_i = s4_clear[k] ? 32'd0 : s4_sum[63:32];
+    assign base_q = s4_clear[k] ? 32'd0 : s4_sum[31:0];
     assign bank_enable[k] = s4_write_bank[k] || s2_read_bank[k];
     assign bank_write[k] = s4_write_bank[k];
     assign bank_address[k] = s4_write_bank[k] ? s4_row : s2_row;
-    assign bank_write_data[k] = {total_i, total_q};
+    assign bank_write_data[k] = {add_select(base_i, s4_term_i, s4_negate[k]),
+                                 add_select(base_q, s4_term_q, s4_negate[k])};
 
     corr_sram_256x64 u_sums (
       .clk        (clk),
@@ -1242,6 +1232,11 @@ module corr_collector
 
   function automatic logic [4:0] local_of(input logic [6:0] channel);
     local_of = 5'(channel - 7'(BANK_CHANNELS * int'(bank_of(channel))));
+  endfunction
+
+  // Row in buffer A
+  function automatic logic [7:0] row_of(input logic [6:0] channel, input logic [2:0] index);
+    row_of = 8'(local_of(channel) * SUMS) + 8'(index);
   endfunction
 
   // Full adders across three words: the sum word, then the carry word moved up one bit

@@ -7,7 +7,7 @@ module corr_collector_channels
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // Position, control and phase, read by the input register's channel
+  // Position, control and phase, read by the selected operation's channel
   input  logic [95:0]  select0,
   output logic [1:0]   read_band,
   output logic         read_hard,
@@ -181,10 +181,11 @@ module corr_collector_channels
     read_sign = sign_read;
   end
 
-  // Delay each acq_done by four cycles, reading the channel's control in the fourth.
-  // Selection takes nothing while one is in the first four of them, so the read sees
-  // every earlier write, the write lands in stage two's free slot, and no operation of
-  // the channel is between its read and its write.
+  // Delay each acq_done by four cycles, reading the channel's control in the third and
+  // writing in the fourth. Selection reads the state in the cycle it takes an operation,
+  // and it takes nothing while one is in any of the four, so the read sees every earlier
+  // write, the write lands in stage two's free slot, and no operation of the channel is
+  // between its read and its write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       found1_valid <= 1'b0;
@@ -210,7 +211,7 @@ module corr_collector_channels
     found3_phase <= found2_phase;
   end
 
-  assign acq_busy = acq_done_valid || found1_valid || found2_valid || found3_valid;
+  assign acq_busy = found1_valid || found2_valid || found3_valid || found4_valid;
 
   // Band, hard and acquisition bits of the answered channel
   always_comb begin
