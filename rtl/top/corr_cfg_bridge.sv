@@ -39,6 +39,11 @@ module corr_cfg_bridge (
   logic        legal;
   logic [2:0]  lane;
   logic [3:0]  slot;
+  logic [7:0]  lane_select;
+  logic [7:0]  capture_ack;
+  logic [7:0][31:0] capture_rdata;
+  logic        answer;
+  logic [31:0] answer_data;
 
   // Split the channel into lane and slot
   assign channel = address[15:6] - 10'h040;
@@ -86,15 +91,15 @@ module corr_cfg_bridge (
         // Start the transfer unless the mode controller holds it
         CFG_ISSUE: begin
           if (!hold) begin
-            cfg_valid[lane] <= 1'b1;
+            cfg_valid <= lane_select;
             state <= CFG_WAIT;
           end
         end
 
         CFG_WAIT: begin
-          if (cfg_ack[lane]) begin
+          if (answer) begin
             reg_ack <= 1'b1;
-            reg_read_data <= cfg_rdata[lane];
+            reg_read_data <= answer_data;
             state <= CFG_IDLE;
           end
         end
@@ -115,6 +120,33 @@ module corr_cfg_bridge (
     if (state == CFG_DECODE) begin
       cfg_slot <= slot;
       cfg_addr <= address[5:2];
+      lane_select <= 8'(1) << lane;
+    end
+  end
+
+  // The lanes' answers come from staging flops across the die. They are
+  // captured here as they are and selected by lane one cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_ack <= 8'd0;
+    end else begin
+      capture_ack <= cfg_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_rdata <= cfg_rdata;
+  end
+
+  // Select the addressed lane
+  assign answer = (capture_ack & lane_select) != 8'd0;
+
+  always_comb begin
+    answer_data = 32'd0;
+    for (int index = 0; index < 8; index++) begin
+      if (lane_select[index]) begin
+        answer_data = answer_data | capture_rdata[index];
+      end
     end
   end
 

@@ -36,7 +36,11 @@ module corr_code_streamer (
     LOAD_WRITE
   } load_state_t;
 
-  // Pending requests, one a lane
+  // Captured and pending requests, one a lane
+  logic [7:0]       capture_valid;
+  logic [7:0][3:0]  capture_slot;
+  logic [7:0][3:0]  capture_sat;
+  logic [7:0][7:0]  capture_segment;
   logic [7:0]       pending;
   logic [7:0][3:0]  pending_slot;
   logic [7:0][3:0]  pending_sat;
@@ -49,16 +53,17 @@ module corr_code_streamer (
   logic [7:0]       rotated;
   logic [2:0]       grant_offset;
   logic             grant_enable;
-  logic [3:0]       grant_slot;
-  logic [3:0]       grant_sat;
-  logic [7:0]       grant_segment;
+  logic             select_valid;
+  logic [2:0]       select_lane;
+  logic [3:0]       select_slot;
+  logic [3:0]       select_sat;
+  logic [7:0]       select_segment;
 
   // Read pipeline
   logic             read_valid;
   logic [2:0]       read_lane;
   logic [3:0]       read_slot;
   logic [1:0]       read_bank;
-  logic [7:0]       read_row;
   logic [1:0]       read_quarter;
   logic             data_valid;
   logic [2:0]       data_lane;
@@ -73,19 +78,36 @@ module corr_code_streamer (
   logic [3:0]       load_sat;
   logic             load_half;
   logic [3:0][31:0] load_data;
-  logic [127:0]     load_merged;
+  logic [1:0][127:0] load_merged;
   logic [127:0]     load_old;
   logic [7:0]       load_address;
 
   // Macros
+  logic               load_access;
   logic [3:0]         bank_enable;
-  logic               bank_write;
-  logic [7:0]         bank_address;
-  logic [127:0]       bank_write_data;
+  logic [3:0]         bank_write;
+  logic [3:0][7:0]    bank_address;
   logic [3:0][127:0]  bank_read_data;
 
   logic [4:0]       word;
   logic             access;
+
+  // The requests come from staging flops across the die, so they are
+  // captured here as they are and taken into the pending registers one cycle
+  // later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 8'd0;
+    end else begin
+      capture_valid <= req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_slot <= req_slot;
+    capture_sat <= req_sat;
+    capture_segment <= req_segment;
+  end
 
   // Take lane requests
   always_ff @(posedge clk) begin
@@ -93,7 +115,7 @@ module corr_code_streamer (
       pending <= 8'd0;
     end else begin
       for (int lane = 0; lane < 8; lane++) begin
-        if (req_valid[lane]) begin
+        if (capture_valid[lane]) begin
           pending[lane] <= 1'b1;
         end else if (grant_enable && (grant == 3'(lane))) begin
           pending[lane] <= 1'b0;
@@ -104,10 +126,10 @@ module corr_code_streamer (
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      if (req_valid[lane]) begin
-        pending_slot[lane] <= req_slot[lane];
-        pending_sat[lane] <= req_sat[lane];
-        pending_segment[lane] <= req_segment[lane];
+      if (capture_valid[lane]) begin
+        pending_slot[lane] <= capture_slot[lane];
+        pending_sat[lane] <= capture_sat[lane];
+        pending_segment[lane] <= capture_segment[lane];
       end
     end
   end
@@ -129,32 +151,40 @@ module corr_code_streamer (
   assign grant = pointer + grant_offset;
 
   assign grant_enable = grant_valid && !hold && (load_state == LOAD_IDLE);
-  assign grant_slot = pending_slot[grant];
-  assign grant_sat = pending_sat[grant];
-  assign grant_segment = pending_segment[grant];
 
+  // Arbitrate in one cycle and read the granted request in the next
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= 3'd0;
+      select_valid <= 1'b0;
       read_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
       if (grant_enable) begin
         pointer <= grant + 3'd1;
       end
-      read_valid <= grant_enable;
+      select_valid <= grant_enable;
+      read_valid <= select_valid;
       data_valid <= read_valid;
     end
   end
 
-  // Address the row: macro sat[3:2], row {sat[1:0], segment[7:2]}
   always_ff @(posedge clk) begin
     if (grant_enable) begin
-      read_lane <= grant;
-      read_slot <= grant_slot;
-      read_bank <= grant_sat[3:2];
-      read_row <= {grant_sat[1:0], grant_segment[7:2]};
-      read_quarter <= grant_segment[1:0];
+      select_lane <= grant;
+    end
+  end
+
+  assign select_slot = pending_slot[select_lane];
+  assign select_sat = pending_sat[select_lane];
+  assign select_segment = pending_segment[select_lane];
+
+  always_ff @(posedge clk) begin
+    if (select_valid) begin
+      read_lane <= select_lane;
+      read_slot <= select_slot;
+      read_bank <= select_sat[3:2];
+      read_quarter <= select_segment[1:0];
     end
     data_lane <= read_lane;
     data_slot <= read_slot;
@@ -162,31 +192,50 @@ module corr_code_streamer (
     data_quarter <= read_quarter;
   end
 
-  // Drive the macros
+  // Register the controls of each macro: a code read at macro sat[3:2], row
+  // {sat[1:0], segment[7:2]}, or the read and write of a code load
   assign load_address = {load_sat[1:0], load_row};
+  assign load_access = ((load_state == LOAD_DRAIN) && !select_valid && !read_valid) || (load_state == LOAD_MERGE);
 
-  always_comb begin
-    bank_enable = 4'd0;
-    bank_write = 1'b0;
-    bank_address = read_row;
-    if (read_valid) begin
-      bank_enable[read_bank] = 1'b1;
-    end else if ((load_state == LOAD_READ) || (load_state == LOAD_WRITE)) begin
-      bank_enable[load_sat[3:2]] = 1'b1;
-      bank_write = (load_state == LOAD_WRITE);
-      bank_address = load_address;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_enable <= 4'd0;
+      bank_write <= 4'd0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (select_valid) begin
+          bank_enable[bank] <= (select_sat[3:2] == 2'(bank));
+          bank_write[bank] <= 1'b0;
+        end else if (load_access) begin
+          bank_enable[bank] <= (load_sat[3:2] == 2'(bank));
+          bank_write[bank] <= (load_sat[3:2] == 2'(bank)) && (load_state == LOAD_MERGE);
+        end else begin
+          bank_enable[bank] <= 1'b0;
+          bank_write[bank] <= 1'b0;
+        end
+      end
     end
   end
 
-  assign bank_write_data = load_merged;
+  // Each address copy is loaded only for its own macro, which keeps the
+  // copies apart in synthesis
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (select_valid && (select_sat[3:2] == 2'(bank))) begin
+        bank_address[bank] <= {select_sat[1:0], select_segment[7:2]};
+      end else if (load_access && (load_sat[3:2] == 2'(bank))) begin
+        bank_address[bank] <= load_address;
+      end
+    end
+  end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     corr_sram_256x128 u_code_sram (
       .clk        (clk),
       .enable     (bank_enable[bank]),
-      .write      (bank_write),
-      .address    (bank_address),
-      .write_data (bank_write_data),
+      .write      (bank_write[bank]),
+      .address    (bank_address[bank]),
+      .write_data (load_merged[bank / 2]),
       .read_data  (bank_read_data[bank])
     );
   end
@@ -257,7 +306,7 @@ module corr_code_streamer (
           end
         end
         LOAD_DRAIN: begin
-          if (!read_valid) begin
+          if (!select_valid && !read_valid) begin
             load_state <= LOAD_READ;
           end
         end
@@ -286,16 +335,21 @@ module corr_code_streamer (
 
   assign load_old = bank_read_data[load_sat[3:2]];
 
+  // Keep one copy of the merged row for macros 0 and 1 and one for macros 2
+  // and 3, because the two pairs are placed on either side of the top's pins.
+  // Only the copy of the written pair is loaded.
   always_ff @(posedge clk) begin
-    if (load_state == LOAD_MERGE) begin
-      if (load_half) begin
-        load_merged <= {load_data[3], load_data[2], load_old[63:0]};
-      end else begin
-        load_merged <= {load_old[127:64], load_data[1], load_data[0]};
+    for (int side = 0; side < 2; side++) begin
+      if ((load_state == LOAD_MERGE) && (load_sat[3] == 1'(side))) begin
+        if (load_half) begin
+          load_merged[side] <= {load_data[3], load_data[2], load_old[63:0]};
+        end else begin
+          load_merged[side] <= {load_old[127:64], load_data[1], load_data[0]};
+        end
       end
     end
   end
 
-  assign idle = !read_valid && !data_valid && (load_state == LOAD_IDLE);
+  assign idle = !select_valid && !read_valid && !data_valid && (load_state == LOAD_IDLE);
 
 endmodule

@@ -68,6 +68,7 @@ module corr_secondary_sync (
   logic [6:0]   finish_phase;
   logic [6:0]   finish_hypothesis;
   logic [15:0]  finish_metric;
+  logic [6:0]   report_channel;
 
   logic         request;
   logic         request_write;
@@ -161,7 +162,12 @@ module corr_secondary_sync (
     .finish_metric      (finish_metric)
   );
 
-  // Report a finished search
+  // Report a finished search. The channel is read out while the engine works,
+  // so the result registers take only engine registers.
+  always_ff @(posedge clk) begin
+    report_channel <= context_channel[engine_context];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acq_done_valid <= 1'b0;
@@ -171,7 +177,7 @@ module corr_secondary_sync (
     end else begin
       acq_done_valid <= finish;
       if (finish) begin
-        acq_done_channel <= context_channel[engine_context];
+        acq_done_channel <= report_channel;
         acq_done_phase <= finish_phase;
       end
       if (finish && (!result_valid || result_ready)) begin
@@ -186,7 +192,7 @@ module corr_secondary_sync (
   // the engine never waits for the result stream
   always_ff @(posedge clk) begin
     if (finish && (!result_valid || result_ready)) begin
-      result_data <= {4'd3, context_channel[engine_context], finish_phase, finish_hypothesis,
+      result_data <= {4'd3, report_channel, finish_phase, finish_hypothesis,
                       3'd0, engine_context, 80'd0, finish_metric};
     end
   end

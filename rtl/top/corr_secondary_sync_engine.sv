@@ -40,7 +40,9 @@ module corr_secondary_sync_engine (
   localparam logic [3:0] ROW_UPDATE   = 4'd7;
   localparam logic [3:0] ROW_WRITE    = 4'd8;
   localparam logic [3:0] STATE_WRITE  = 4'd9;
-  localparam logic [3:0] REPORT       = 4'd10;
+  localparam logic [3:0] REPORT_WAIT  = 4'd10;
+  localparam logic [3:0] REPORT_PHASE = 4'd11;
+  localparam logic [3:0] REPORT       = 4'd12;
 
 
   logic [3:0]          state;
@@ -81,6 +83,8 @@ module corr_secondary_sync_engine (
   logic [6:0]          track_hypothesis;
   logic [15:0]         track_metric;
   logic [14:0]         track_magnitude;
+  logic                take_valid;
+  logic                take_better;
   logic                best_valid;
   logic [14:0]         best_magnitude;
   logic [6:0]          best_hypothesis;
@@ -151,8 +155,14 @@ module corr_secondary_sync_engine (
         end
         STATE_WRITE: begin
           if (grant) begin
-            state <= (count + 8'd1 == epochs) ? REPORT : IDLE;
+            state <= (count + 8'd1 == epochs) ? REPORT_WAIT : IDLE;
           end
+        end
+        REPORT_WAIT: begin
+          state <= REPORT_PHASE;
+        end
+        REPORT_PHASE: begin
+          state <= REPORT;
         end
         default: begin
           state <= IDLE;
@@ -304,14 +314,18 @@ module corr_secondary_sync_engine (
   end
 
   // Track the largest magnitude over the code length: the magnitude one
-  // cycle after the update, the comparison one cycle later
+  // cycle after the update, the comparison one cycle later and the new best
+  // one cycle after that. Updates come at most every other cycle, so the
+  // comparison always sees the best of all earlier updates.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
       track_valid <= 1'b0;
+      take_valid <= 1'b0;
     end else begin
       update_valid <= insert && ({row, column} < length);
       track_valid <= update_valid;
+      take_valid <= track_valid;
     end
   end
 
@@ -327,10 +341,20 @@ module corr_secondary_sync_engine (
   end
 
   always_ff @(posedge clk) begin
+    take_better <= !best_valid || (track_magnitude > best_magnitude);
+  end
+
+  always_ff @(posedge clk) begin
     if (state == PREPARE) begin
       best_valid <= 1'b0;
-    end else if (track_valid && (!best_valid || (track_magnitude > best_magnitude))) begin
+    end else if (take_valid && take_better) begin
       best_valid <= 1'b1;
+    end
+  end
+
+  // A take never falls in PREPARE, so the best registers see only the take
+  always_ff @(posedge clk) begin
+    if (take_valid && take_better) begin
       best_magnitude <= track_magnitude;
       best_hypothesis <= track_hypothesis;
       best_metric <= track_metric;
@@ -370,12 +394,25 @@ module corr_secondary_sync_engine (
     endcase
   end
 
-  // Report the phase of the next epoch
+  // Report the phase of the next epoch from registers, after the last best
+  // has been taken
   assign phase_sum = {1'b0, best_hypothesis} + {1'b0, position};
 
+  always_ff @(posedge clk) begin
+    if (state == REPORT_PHASE) begin
+      finish_phase <= (phase_sum >= {1'b0, length}) ? 7'(phase_sum - {1'b0, length}) : phase_sum[6:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish <= 1'b0;
+    end else begin
+      finish <= (state == REPORT_PHASE);
+    end
+  end
+
   assign busy = (state != IDLE);
-  assign finish = (state == REPORT);
-  assign finish_phase = (phase_sum >= {1'b0, length}) ? 7'(phase_sum - {1'b0, length}) : phase_sum[6:0];
   assign finish_hypothesis = best_hypothesis;
   assign finish_metric = best_metric;
 
