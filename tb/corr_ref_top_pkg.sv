@@ -971,6 +971,7 @@ package corr_ref_top_pkg;
     logic [31:0]       code_table[SATELLITES * SEGMENTS];
     longint            turns;
     int                dumps;
+    int                meetings;
     logic [31:0]       memcode_row;
     logic [31:0]       memcode_data[4];
 
@@ -983,6 +984,7 @@ package corr_ref_top_pkg;
       foreach (code_table[k]) code_table[k] = '0;
       turns = 0;
       dumps = 0;
+      meetings = 0;
       memcode_row = '0;
       foreach (memcode_data[k]) memcode_data[k] = '0;
     endfunction
@@ -1054,16 +1056,22 @@ package corr_ref_top_pkg;
 
     // One wheel turn of all lanes, with the collector's work that follows it
     function void turn(logic [31:0] data, bit rate, int skip, bit sync);
-      dump_word_t words[$];
+      dump_word_t  words[$];
+      logic [15:0] epochs[LANES];
       foreach (lanes[k]) begin
         words.delete();
+        epochs[k] = '0;
         lanes[k].turn(data, rate, skip, sync, words);
         foreach (words[n]) begin
+          if (words[n].tap == 0) epochs[k][words[n].slot] = 1'b1;
           collector.dump(k, words[n]);
           dumps++;
           settle();
         end
       end
+
+      // Count the epochs that lanes 2k and 2k + 1 dump on one turn into sum bank k
+      for (int k = 0; k < LANES; k += 2) meetings += $countones(epochs[k] & epochs[k + 1]);
       turns++;
     endfunction
 

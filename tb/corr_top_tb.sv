@@ -483,6 +483,8 @@ module corr_top_tb;
   realtime stalled_taken_at;
   logic [127:0] stalled_word;
   bit      stalled_pending;
+  bit      stall_armed;
+  realtime stall_started_at;
 
   assign rx_clk = (clk_h & rx_gate_h) | (clk_l & rx_gate_l);
 
@@ -537,6 +539,16 @@ module corr_top_tb;
       end
     end
 
+    // Hold the next offered sum for 200 ns when a switch asks for it
+    if (stall_armed && res_valid === 1'b1 && int'(res_data[127:124]) == KIND_SUM) begin
+      stall_armed = 0;
+      rx_stall_until = $realtime + 200.0;
+      stall_started_at = $realtime;
+      stalled_word = res_data;
+      stalled_pending = 1;
+      stalled_taken_at = 0;
+    end
+
     // Pick res_ready for the coming edge
     if ($realtime < rx_stall_until) begin
       ready = 1'b0;
@@ -563,6 +575,45 @@ module corr_top_tb;
       receive_word(word);
     end
   end
+
+  // ------------------------------------------------------------------
+  // Result stream quiet time
+  //
+  // After res_mode changes, res_valid must stay low for quiet_cycles cycles of the new clock.
+  // It is sampled at the falling edges, so the n-th falling edge shows the value after the n-th
+  // rising edge that follows the change.
+
+  int  quiet_cycles;
+  int  quiet_count;
+  bit  quiet_active;
+  bit  quiet_mode;
+  int  quiet_gaps[$];
+  realtime mode_changed_at;
+
+  always @(res_mode) begin
+    if (core_rst_n === 1'b1 && (res_mode === 1'b0 || res_mode === 1'b1)) begin
+      quiet_active = 1;
+      quiet_count = 0;
+      quiet_mode = res_mode;
+      mode_changed_at = $realtime;
+    end
+  end
+
+  function automatic void quiet_step();
+    if (res_valid === 1'b1) begin
+      if (quiet_count < quiet_cycles) begin
+        fail($sformatf("res_valid high %0d cycles of the new clock after res_mode changed, under %0d", quiet_count,
+                       quiet_cycles));
+      end
+      quiet_gaps.push_back(quiet_count);
+      quiet_active = 0;
+      return;
+    end
+    quiet_count++;
+  endfunction
+
+  always @(negedge clk_h) if (quiet_active && quiet_mode == 1'b0) quiet_step();
+  always @(negedge clk_l) if (quiet_active && quiet_mode == 1'b1) quiet_step();
 
   // ------------------------------------------------------------------
   // Register map
@@ -687,8 +738,7 @@ module corr_top_tb;
     plan[c] = p;
   endfunction
 
-  // Slot s of lanes 2k and 2k+1 share their code timing, so their dumps meet at sum macro k. Other
-  // channels are spread, so that no more symbol pairs meet at the decoder than its queue of six holds.
+  // Slot s of lanes 2k and 2k+1 share their code timing, so their dumps meet at sum macro k
   function automatic void plan_all(int channels, int e1_len, int e5_len);
     int band;
     foreach (plan[c]) plan[c].active = 0;
@@ -822,6 +872,7 @@ module corr_top_tb;
   int          overflow_events;
   longint      event_frontier;
   int          matched[5];
+  int          sums_of_channel[int];
   int          matched_in_segment[int];
   int          mismatches;
   bit          reference_lost;
@@ -878,6 +929,7 @@ module corr_top_tb;
         end
       end else begin
         matched[key / 128]++;
+        if (key / 128 == KIND_SUM) sums_of_channel[key % 128]++;
         matched_in_segment[switch_index]++;
       end
     end
@@ -1307,9 +1359,9 @@ module corr_top_tb;
     end
     reg_read(ADDR_OVERRUN, value);
     if (value[15:0] != 0) fail($sformatf("OVERRUN is %0d", value[15:0]));
-    // The refused and dropped pair counts sit above bit 7; the low bits are the decoder's state
+    // The overrun pair and dropped word counts sit above bit 7; the low bits are the decoder's state
     reg_read(ADDR_VIT_STATUS, value);
-    if (value[31:8] != 0) fail($sformatf("VIT_STATUS is 0x%08h: symbol pairs refused or dropped", value));
+    if (value[31:8] != 0) fail($sformatf("VIT_STATUS is 0x%08h: symbol pairs overrun or words dropped", value));
     reg_read(ADDR_SYNC_STATUS, value);
     if (value[31:16] != 0) fail($sformatf("SYNC_STATUS overrun bits 0x%04h", value[31:16]));
     reg_read(ADDR_IRQ_STATUS, value);
@@ -1326,8 +1378,8 @@ module corr_top_tb;
     load_memory_codes(1'b1);
     configure_globals();
     configure_channels();
-    configure(ADDR_START_LEVEL, 32'd8);
-    configure(ADDR_SKIP_LEVEL, 32'd12);
+    configure(ADDR_START_LEVEL, 32'd4);
+    configure(ADDR_SKIP_LEVEL, 32'd8);
   endtask
 
   // ------------------------------------------------------------------
@@ -1342,13 +1394,8 @@ module corr_top_tb;
     int          lost;
     real         cycles_per_sample;
 
-    plan_globals(2, 15, 2, 2);
-    plan_all(CHANNELS, 16, 12);
-    plan[5].acquisition = 1;
-    plan[40].acquisition = 1;
-    plan[79].acquisition = 1;
-    for (int c = 0; c < CHANNELS; c += 7) plan[c].hard = 1;
-    setup_design(CHANNELS, 16, 12);
+    plan_workload();
+    setup_design(CHANNELS, 32, 16);
     note($sformatf("96 channels configured with %0d bus accesses", ahb_accesses));
     rx_ready_percent = 70;
     start_phase();
@@ -1380,11 +1427,58 @@ module corr_top_tb;
     if (!$test$plusargs("no_switch")) switch_sequence();
     drain_phase("workload");
     check_switches();
+    check_meetings();
     check_counters(lost);
     if (lost != 0) fail($sformatf("%0d dumps lost", lost));
   endtask
 
   int workload_turns;
+
+  // Every channel sends its symbol pairs to the decoder, hard decisions or not, so each pair must be
+  // answered before the channel's next pair or it overruns. With all 96 channels pending an answer
+  // can take 3,552 cycles (296 turns), and a turn of mode L takes two steps. E1 codes of 32 chips
+  // and E5 codes of 16 chips at about 0.1 chip a step send a pair every 317 turns or more in mode L.
+  // The four channels that wait for the decoder's signs have E1 codes of 64 chips, so even their
+  // epochs last 317 turns in mode L.
+  localparam int DECODED_CHANNELS[4] = '{24, 36, 48, 60};
+
+  function automatic void plan_workload();
+    plan_globals(2, 15, 2, 2);
+    plan_all(CHANNELS, 32, 16);
+    foreach (plan[c]) plan[c].hard = 1;
+    for (int n = 0; n < 4; n++) begin
+      plan[DECODED_CHANNELS[n]].hard = 0;
+      plan[DECODED_CHANNELS[n]].code_len = 64;
+    end
+    plan[5].acquisition = 1;
+    plan[40].acquisition = 1;
+    plan[79].acquisition = 1;
+  endfunction
+
+  // Lanes 2k and 2k + 1 meet at one sum bank on every epoch of an aligned slot pair. A lost or
+  // doubled dump would change the sums, and the two channels of a pair must send the same number
+  // of them.
+  function automatic void check_meetings();
+    int partner;
+    int pairs;
+    note($sformatf("%0d epochs of lanes 2k and 2k + 1 met at one sum bank", reference.meetings));
+    if (reference.meetings == 0) fail("no two dumps met at one sum bank");
+    pairs = 0;
+    foreach (plan[c]) begin
+      partner = c + SLOTS;
+      if ((c / SLOTS) % 2 != 0 || !plan[c].active || !plan[partner].active) continue;
+      if (plan[c].acquisition || plan[partner].acquisition) continue;
+      if (!sums_of_channel.exists(c) || !sums_of_channel.exists(partner)
+          || sums_of_channel[c] != sums_of_channel[partner]) begin
+        fail($sformatf("aligned channels %0d and %0d sent %0d and %0d sums", c, partner,
+                       sums_of_channel.exists(c) ? sums_of_channel[c] : 0,
+                       sums_of_channel.exists(partner) ? sums_of_channel[partner] : 0));
+      end else begin
+        pairs++;
+      end
+    end
+    note($sformatf("%0d aligned channel pairs sent equal numbers of bit-exact sums", pairs));
+  endfunction
 
   task automatic wait_core_turns(int turns);
     repeat (turns * 12) begin
@@ -1403,21 +1497,35 @@ module corr_top_tb;
     end
   endtask
 
-  realtime mode_changed_at;
-
-  always @(res_mode) mode_changed_at = $realtime;
 
 
-  // One mode switch with a readout in flight; the front end moves on another sample
+  // One mode switch with a readout in flight; the front end moves on another sample. At a stalled
+  // switch the receiver holds the next offered sum for 200 ns, and rate_sel changes inside that time.
   task automatic mode_switch(int number, bit to_low, int front_offset, bit stall);
-    int      level_before;
-    int      level_after;
-    realtime started;
-    bit      stalled;
+    int          level_before;
+    int          level_after;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    realtime     started;
+    int          cycles;
     level_before = 0;
     fifo_level(level_before);
-    wait_for_offer(KIND_SUM, 2000);
-    if (res_valid !== 1'b1) note("no readout was in flight at the switch");
+    reg_read(ADDR_DROPPED, dropped_before);
+    if (stall) begin
+      stall_armed = 1;
+      cycles = 0;
+      while (stall_armed && cycles < 24000) begin
+        @(negedge rx_clk);
+        cycles++;
+      end
+      if (stall_armed) begin
+        stall_armed = 0;
+        fail($sformatf("switch %0d: no sum was offered to stall", number));
+      end
+    end else begin
+      wait_for_offer(KIND_SUM, 100);
+      if (res_valid !== 1'b1) note("no readout was in flight at the switch");
+    end
 
     // The front end moves to 51.15 Msps a few samples before rate_sel rises
     if (to_low) begin
@@ -1426,19 +1534,12 @@ module corr_top_tb;
       wait (smp_rate_slow === 1'b1);
       repeat (front_offset) @(posedge smp_clk);
     end
-    stalled = 0;
-    if (stall && res_valid === 1'b1) begin
-      @(negedge rx_clk);
-      rx_stall_until = $realtime + 200.0;
-      stalled_word = res_data;
-      stalled_pending = res_valid;
-      stalled = res_valid;
-      stalled_taken_at = 0;
-    end
     started = $realtime;
+    if (stall && !stalled_pending) fail($sformatf("switch %0d: the stalled word was taken before rate_sel changed",
+                                                  number));
     rate_sel = to_low;
     note($sformatf("switch %0d to mode %s, readout word %s", number, to_low ? "L" : "H",
-                   res_valid ? "offered" : "not offered"));
+                   stall ? "stalled" : res_valid ? "offered" : "not offered"));
 
     // The front end returns to 102.3 Msps some samples after the block reports mode H
     wait (res_mode === to_low);
@@ -1448,14 +1549,15 @@ module corr_top_tb;
       front_rate_change_at = sent_samples.size() + front_offset;
     end
     wait (rx_select === to_low);
-    if (stall && !stalled) note("no word was offered to stall at this switch");
-    if (stalled) begin
-      if (stalled_pending) fail("the stalled word was never taken");
-      else if (stalled_taken_at == 0 || stalled_taken_at > mode_changed_at) begin
-        fail("res_mode changed before the stalled result word was taken");
+    if (stall) begin
+      if (stalled_pending) begin
+        fail($sformatf("switch %0d: the stalled word was never taken", number));
+      end else if (stalled_taken_at == 0 || stalled_taken_at > mode_changed_at) begin
+        fail($sformatf("switch %0d: res_mode changed at %0.3f ns, the stalled word was taken at %0.3f ns", number,
+                       mode_changed_at, stalled_taken_at));
       end else begin
-        note($sformatf("stalled word taken %0.1f ns after rate_sel changed, res_mode %0.1f ns after it",
-                       stalled_taken_at - started, mode_changed_at - started));
+        note($sformatf("switch %0d: word stalled %0.1f ns before rate_sel, taken %0.1f ns after it, res_mode %0.1f ns after it",
+                       number, started - stall_started_at, stalled_taken_at - started, mode_changed_at - started));
       end
     end
     switch_index++;
@@ -1467,6 +1569,10 @@ module corr_top_tb;
     if (level_after > level_before + 1) begin
       fail($sformatf("switch %0d: FIFO level %0d after the switch, %0d before", number, level_after,
                      level_before));
+    end
+    reg_read(ADDR_DROPPED, dropped_after);
+    if (dropped_after[15:0] != dropped_before[15:0]) begin
+      fail($sformatf("switch %0d: DROPPED moved from %0d to %0d", number, dropped_before[15:0], dropped_after[15:0]));
     end
     replay_to(event_frontier);
     note($sformatf("switch %0d: %0d words matched the reference since the switch", number,
@@ -1485,19 +1591,28 @@ module corr_top_tb;
 
   // Once the run has drained, every switch must have left one skip turn and one mode event
   function automatic void check_switches();
+    int shortest[$];
+    int longest[$];
     if (!switches_done) return;
     if (resume_skips != 10) fail($sformatf("%0d skip turns after switches, expected 10", resume_skips));
     if (mode_events.size() != 10) fail($sformatf("%0d mode events, expected 10", mode_events.size()));
     if (rx_switches != 10) fail($sformatf("the receiver moved its clock %0d times", rx_switches));
+    if (quiet_gaps.size() < 10) begin
+      fail($sformatf("only %0d of 10 quiet times after res_mode were measured", quiet_gaps.size()));
+    end else begin
+      shortest = quiet_gaps.min();
+      longest = quiet_gaps.max();
+      note($sformatf("res_valid rose %0d to %0d cycles of the new clock after res_mode changed", shortest[0],
+                     longest[0]));
+    end
   endfunction
 
   bit switches_done;
 
   task automatic run_mode_switch();
     int lost;
-    plan_globals(2, 15, 2, 2);
-    plan_all(CHANNELS, 16, 12);
-    setup_design(CHANNELS, 16, 12);
+    plan_workload();
+    setup_design(CHANNELS, 32, 16);
     start_phase();
     wait_core_turns(sync_offset + 200);
     switch_sequence();
@@ -1613,9 +1728,9 @@ module corr_top_tb;
     reg_read(ADDR_TURN_COUNT, value);
     if (value !== 0) fail($sformatf("TURN_COUNT reads %0d after the core reset", value));
     reg_read(ADDR_START_LEVEL, value);
-    if (value !== 8) fail($sformatf("START_LEVEL reads %0d after the core reset", value));
+    if (value !== 4) fail($sformatf("START_LEVEL reads %0d after the core reset", value));
     reg_read(ADDR_SKIP_LEVEL, value);
-    if (value !== 12) fail($sformatf("SKIP_LEVEL reads %0d after the core reset", value));
+    if (value !== 8) fail($sformatf("SKIP_LEVEL reads %0d after the core reset", value));
   endtask
 
   task automatic run_reset_smp();
@@ -1895,6 +2010,7 @@ module corr_top_tb;
     sync_offset = 4;
     if (!$value$plusargs("turns=%d", workload_turns)) workload_turns = 1500;
     if (!$value$plusargs("show_channel=%d", show_channel)) show_channel = -1;
+    if (!$value$plusargs("result_quiet_cycles=%d", quiet_cycles)) quiet_cycles = 32;
     signal_lane = new(TAPS);
     check_reference_port();
     #0;
