@@ -33,8 +33,9 @@ every run that covers it has passed.
        decision instead.
      - Top testbench runs ``review`` (an E1, an E5a and an E5b channel decoded,
        and a twin of each with hard decisions, against the model) and
-       ``workload`` (every seventh channel with hard decisions), and the model
-       test ``test_hard_decision_and_ignored_decision``.
+       ``workload`` (four E1 channels decoded and the other 92 with hard
+       decisions), and the model test
+       ``test_hard_decision_and_ignored_decision``.
    * - R2
      - E5 data and pilot are in quadrature and E1 CASM sends data minus pilot,
        so an unturned join gives about 1.41 times the pilot prompt at 45
@@ -89,9 +90,9 @@ every run that covers it has passed.
      - ``smp_rate`` tags every sample and is written with it into a 33-bit FIFO
        word. A lane steps its NCOs once for a 102.3 Msps sample and twice for a
        51.15 Msps sample.
-     - Top testbench run ``mode_switch``, in which the front end changes rate
-       one to three samples away from each switch, against the model, and lane
-       testbench run ``rate_skip``.
+     - Top testbench run ``workload``, in which the front end changes rate one
+       to three samples away from each of ten switches, against the model, and
+       lane testbench run ``rate_skip``.
    * - R7
      - ``core_rst_n`` alone with write pointer 37 and read pointer 35 replays
        35 used samples, ``smp_rst_n`` alone makes the core see 93 entries, and
@@ -112,8 +113,8 @@ every run that covers it has passed.
      - High
      - ``res_valid`` is held low across the switch, and ``res_mode`` changes
        only inside that gap (tightened by S1 and S2).
-     - Top testbench runs ``mode_switch`` and ``workload``, whose receiver
-       follows ``res_mode`` late and checks every word against the model.
+     - Top testbench run ``workload``, whose receiver follows ``res_mode``
+       late through ten switches and checks every word against the model.
    * - R9
      - Each switch leaves about three more samples in the FIFO that the wheel
        can never drain, so about 20 switches overflow it, and a 1 ppm rate
@@ -123,7 +124,7 @@ every run that covers it has passed.
        advances every slot by their steps, with the count reported and applied
        by the model. The same skip serves at a programmed FIFO level. The front
        end and both PLLs share one reference, and the FIFO has 16 entries.
-     - Top testbench runs ``mode_switch`` (one skip event per switch, and a
+     - Top testbench runs ``workload`` (one skip event per switch, and a
        FIFO level after each of ten switches no more than one above the level
        before) and ``review`` (front end 1.5% fast, a skip at the skip level
        about every 170 turns). Exact equality of the FIFO level is not checked,
@@ -146,8 +147,10 @@ every run that covers it has passed.
        stages with the sum read issued in the second, and the add driving the
        SRAM write data, 7 cycles in total.
      - Planned: a top testbench assertion of at most 7 cycles from dump
-       register to sum write, and the collector's placed timing at SS in the
-       top's placement run.
+       register to sum write, and the collector's placed timing at SS on the
+       present RTL. Run ``top-1`` placed an earlier revision, which missed
+       ``func_h`` by up to 445.8 ps into and out of the collector, so this
+       finding stays open.
    * - R12
      - With 30 ps of spread on each side and 40 ps between the means, the
        lane-to-top skew reaches the 100 ps limit in mode H, and any mismatch of
@@ -159,6 +162,7 @@ every run that covers it has passed.
        (tightened by S5).
      - Planned: the project's skew and insertion-delay script in both modes
        after the top's clock tree, and flat timing across the hierarchy.
+       Neither the clock trees nor these scripts exist yet.
    * - R13
      - The FIFO, staging flops and aiding state come to about 7,400 flops, and
        the 2,006 macro inputs need two to five hold buffers each, none of which
@@ -167,10 +171,10 @@ every run that covers it has passed.
      - The FIFO cut to 16 entries, the top planned at about 24,000 cells with
        about 4,000 hold buffers at placement, and a strip kept free along each
        macro's pin edge.
-     - Planned: the top's first synthesis cell count and the hold-buffer count
-       after the top's timing repair. The unit synthesis runs already exceed
-       the estimate (see the specification's cell counts), so this finding
-       stays open.
+     - The top's synthesis in run ``top-1``, with 76,566 cells against the
+       planned 24,000 (see the specification's cell counts), so this finding
+       stays open. Planned: the hold-buffer count after the top's timing
+       repair, which has not been run.
    * - S1
      - A result word is offered and ``res_ready`` is low when a switch starts.
        If ``res_valid`` is simply dropped, the word is withdrawn and may be
@@ -180,10 +184,10 @@ every run that covers it has passed.
      - The switch first stops loading new result words and waits for the
        offered one to be taken while samples continue, and only then halts the
        wheel. Status: fixed in the specification and the RTL.
-     - Top testbench runs ``mode_switch`` and ``workload``, in which one switch
-       each way starts while the receiver holds the offered word for 200 ns.
-       The word must not be withdrawn or changed, and ``res_mode`` must not
-       change before it is taken.
+     - Top testbench run ``workload``, in which one switch each way starts
+       while the receiver holds the offered word for 200 ns. The word must not
+       be withdrawn or changed, and ``res_mode`` must not change before it is
+       taken.
    * - S2
      - The result stream restarts on the new clock in the cycle after
        ``res_mode`` changes, before the receiver has moved its own clock, so
@@ -192,10 +196,10 @@ every run that covers it has passed.
      - ``res_valid`` is held low and ``res_ready`` ignored for 32 cycles of the
        new clock after ``res_mode`` changes. Status: fixed in the specification
        and the RTL.
-     - Top testbench runs ``mode_switch`` and ``workload``, which require
-       ``res_valid`` to stay low for 32 cycles of the new clock after
-       ``res_mode`` changes, with a receiver that moves its clock several
-       cycles late.
+     - Top testbench run ``workload``, which requires ``res_valid`` to stay
+       low for 32 cycles of the new clock after ``res_mode`` changes at each of
+       ten switches, with a receiver that moves its clock several cycles
+       late.
    * - S3
      - With dump valid and ready each registered at the lane edge and again
        under the lane, a level ready reaches the lane two cycles late, so the
@@ -205,8 +209,9 @@ every run that covers it has passed.
        one-word capture register per lane in the collector, and an accept pulse
        of one cycle back. Status: fixed in the specification and the RTL.
      - Top testbench run ``workload``, in which lanes 2k and 2k + 1 dump to sum
-       macro k at the same time and no dump may be lost, and lane testbench run
-       ``dump_pressure``.
+       macro k at the same time, no dump may be lost and the two channels of
+       each aligned pair must send the same number of bit-exact sums, and lane
+       testbench run ``dump_pressure``.
    * - S4
      - With the planned 550 ps clock latency, a result register launches about
        600 ps after the clock edge at the pin, so 367 ps of output delay leaves
@@ -217,8 +222,8 @@ every run that covers it has passed.
        insertion delay in each mode and corner. Status: fixed in the
        specification and the constraints.
      - The result-port budgets in the top's constraints, timed from the mean
-       clock arrival. Planned: the sign-off timing run at SS and FF in both
-       modes.
+       clock arrival. Planned: the sign-off timing at SS and FF in both modes,
+       which needs the clock trees and routing that do not exist yet.
    * - S5
      - About 500 ps of the 550 ps lane and top latency is not shared, because
        each lane and the top have their own mux, so 5% early and late derates
@@ -230,7 +235,7 @@ every run that covers it has passed.
        mean latencies and 10 ps between trunk branches. Status: fixed in the
        specification.
      - Planned: the project's skew and insertion-delay script in both modes
-       after the top's clock tree.
+       after the top's clock tree. Neither exists yet.
    * - L1
      - A mode switch that waits for the collector's joins and the decoder's
        queue as well as the lane boundary halts the wheel for 250 to 470 ns
@@ -242,7 +247,9 @@ every run that covers it has passed.
        the top's own mux clock, which stops and restarts cleanly, so their
        work is carried across the switch. Status: fixed in the specification
        and the RTL.
-     - Top testbench runs ``mode_switch`` and ``workload``.
+     - Top testbench run ``workload``, whose ten switches run under the load
+       of 96 channels with a readout in flight and must raise no FIFO
+       overflow.
    * - L2
      - A symbol pair takes the decoder about 30 cycles and a queue of six
        pairs held them, so when many channels end their pairs together, as in
@@ -256,5 +263,6 @@ every run that covers it has passed.
        most one pair a channel outstanding, and a decision comes at most
        3,552 cycles after its pair, far inside an epoch. Status: fixed in the
        specification and the RTL.
-     - Top testbench runs ``workload``, ``reset_smp`` and ``reset_ahb``,
-       which require no refused or overrun pair.
+     - Top testbench runs ``workload``, ``reset_core``, ``reset_smp``,
+       ``reset_ahb`` and ``review``, which require no overrun pair in
+       ``VIT_STATUS`` and joined prompts equal to the model's.

@@ -288,10 +288,11 @@ first, west to east.
        ``res_ready``, ``res_valid``, ``res_mode``, ``res_data``,
        ``scan_out``
 
-The 271 south pins at 0.48 um take about 130 um about the centre of the 816 um
-edge, so the AHB bus lies west of the clock pins and the result stream east of
-them. Route the navigation processor's bus and the result stream to the south
-edge without crossing, in this order. The east and west edges carry no pins.
+The 271 south pins at 0.48 um take about 130 um about the centre of the south
+edge (962 um wide with the lane of run ``lane-1``), so the AHB bus lies west of
+the clock pins and the result stream east of them. Route the navigation
+processor's bus and the result stream to the south edge without crossing, in
+this order. The east and west edges carry no pins.
 
 The lane's own pins (``flow/pins/corr_lane.pins``) are all on its south edge
 on M3. They matter only if you reuse the lane outside this block.

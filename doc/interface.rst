@@ -1083,9 +1083,10 @@ resource, or states that their order is free.
    * - A decision for a channel and that channel's next epoch
      - Data-prompt holds
      - The decision comes 29 cycles after the pair with the decoder idle and
-       at most 3,552 cycles after it. The channel's next dump comes at least
-       one epoch (102,300 turns) later, so the holds are never reused before
-       the join.
+       at most 3,552 cycles after it. The channel's next epoch must not reach
+       the collector sooner than 3,600 core cycles after the pair was sent, so
+       the holds are never reused before the join. The shortest epoch of a
+       full-length code (1 ms, 102,300 turns) keeps this rule by far.
    * - A prompt for a sync context whose previous prompt still waits
      - Sync metrics
      - The new prompt replaces the waiting one and sets the context's
@@ -1112,8 +1113,10 @@ resource, or states that their order is free.
        the decoder
      - Decoder pending entry
      - The new pair replaces the pending one, which gets no decision, and the
-       overrun count in ``VIT_STATUS`` increases. It cannot happen while the
-       collector keeps its rule of one outstanding pair a channel.
+       overrun count in ``VIT_STATUS`` bits 15:8 increases. The collector sends
+       the pairs of every channel, including those with ``hard`` set, so it
+       cannot happen while each channel's next epoch comes at least 3,600 core
+       cycles after its pair was sent.
    * - Symbol pairs of several channels
      - Decoder engine
      - Every pair is taken, in every cycle. The engine serves the pending

@@ -705,7 +705,8 @@ both holds to the decoder as a soft symbol pair. The decoder returns one sign
 for each symbol, 29 core cycles later when it is idle and at most 3,552
 cycles later when all 96 channels are pending. For a channel with ``hard``
 set, the signs are the signs of the holds' I parts and the join follows at
-once. The collector then forms, for I and for Q::
+once, but the pair is still sent to the decoder. The collector then forms,
+for I and for Q::
 
    J = ((-1)^sign0 h0 + (-1)^sign1 h1) << shift
 
@@ -794,18 +795,20 @@ stalled result stream never holds up the decisions.
 Schedule
 ~~~~~~~~
 
-Each channel has one pending entry. The collector frees a channel's holds only
-after the join, so a channel never has a second pair outstanding. Both symbols
-of a pair are quantised with the ``SHIFT`` of the moment, registered in the
-cycle after ``symbol_valid``, and written in the next cycle into the channel's
-clock-gated entry, and the channel's bit in a 96-bit pending mask is set. The
+Each channel has one pending entry. A channel with ``hard`` clear frees its
+holds only after the join, so it has at most one pair outstanding, but a
+channel with ``hard`` set joins at once and its next pair can follow before
+the decision (see the rule below). Both symbols of a pair are quantised with
+the ``SHIFT`` of the moment, registered in the cycle after ``symbol_valid``,
+and written in the next cycle into the channel's clock-gated entry, and the
+channel's bit in a 96-bit pending mask is set. The
 decoder has no ready signal and takes a pair in every cycle. The engine takes
 the pending channels in round-robin order, the first pending channel above the
 one taken last or else the lowest, so each channel's pairs are decoded in the
 order they arrive, while pairs of different channels can be decoded and
 answered in any order. A pair that arrives for a channel whose previous pair
 is still pending replaces it, which then gets no decision, and is counted as
-an overrun in ``VIT_STATUS``.
+an overrun pair in ``VIT_STATUS`` bits 15:8.
 
 For each pair the engine reads the channel's state from the spare bytes of
 metric rows 0 and 7. Then, in four beats for each q, it reads logical rows 2q
@@ -833,11 +836,14 @@ cannot add more, because it starts only when no pair is pending and no
 traceback runs. A channel's next epoch must therefore not reach the collector
 sooner than 3,600 core cycles after its pair was sent to the decoder, which is
 2.9 us in mode H and 5.9 us in mode L, far below the shortest epoch of 1 ms.
-The rule also keeps the load of 96 channels below the engine's rate of one
-pair in 37 cycles. When it is broken, decisions come after the channel's next
-epoch, and a pair that arrives while its channel's previous pair is still
-pending counts as an overrun. The bound was reached in simulation with bursts
-of all 96 channels on consecutive cycles, but it is not proved.
+The rule holds for channels with ``hard`` set as well, because the collector
+sends every channel's pair to the decoder, and the hard bit only chooses the
+signs used at the join. The rule also keeps the load of 96 channels below the
+engine's rate of one pair in 37 cycles. When it is broken, decisions come
+after the channel's next epoch, and a pair can overrun its channel's pending
+one. The bound was reached in a simulation of the decoder alone with bursts
+of all 96 channels on consecutive cycles, which is not kept in the
+repository, and it is not proved.
 
 ``SHIFT`` applies to pairs that arrive after a write of ``VIT_CONTROL``, and
 ``INVERT`` and ``THRESHOLD`` to pairs that the engine takes after it, which
@@ -870,9 +876,12 @@ A prompt of channel c goes to the lowest enabled context for c and is ignored
 when there is none. After ``EPOCHS`` prompts (0 means 256) the context clears
 ``ENABLE``, answers the collector and offers a kind-3 result word. A prompt is
 written into its context's row 15 in the cycle after it arrives, and the
-engine then serves the lowest context with a waiting prompt, one metric a
-cycle, so a prompt takes about 50 cycles for E1 and 150 for E5, plus
-``SHIFT``.
+engine then serves the lowest context with a waiting prompt. It updates a
+metric every two cycles and takes 19 cycles for a row of eight, so a prompt
+takes about 80 cycles for E1 (4 rows) and 250 for E5 (13 rows), plus
+``SHIFT``. Each prompt ends with the write of row 14, and after the last
+prompt of a search the answer to the collector and the kind-3 word leave four
+cycles after that write.
 
 
 Register bus and result stream
@@ -891,9 +900,12 @@ about two ``hclk`` cycles and four core cycles plus the unit's own time. There
 is no write buffering, so a write has taken effect when its AHB transfer ends.
 
 Slot register accesses are carried to the lane as one configuration transfer
-each, and the bus waits for the lane's acknowledge. Global register accesses
-are answered in the next cycle. A write of ``MEMCODE_DATA3`` is answered after
-the SRAM write.
+each, and the bus waits for the lane's acknowledge. The configuration bridge
+captures the acknowledges and read data of all eight lanes at the centre as
+they leave their staging flops and selects the addressed lane one cycle later,
+so ``reg_ack`` comes two cycles after ``cfg_ack`` leaves its staging flop.
+Global register accesses are answered in the next cycle. A write of
+``MEMCODE_DATA3`` is answered after the SRAM write.
 
 The result stream takes 128-bit words from four sources, the collector (kind
 1), the decoder (kind 2), the sync unit (kind 3) and the event source (kind
@@ -1624,7 +1636,7 @@ hold buffers at placement, two to five at each of the 2,006 SRAM inputs (7 x
 
 The limits of this specification allow at most 52,000 cells in a lane and
 36,000 in the top's own logic. The lane's synthesis is within its limit before
-placement, and the top's units so far exceed its limit.
+placement, and the top's own logic exceeds its limit.
 
 .. list-table::
    :header-rows: 1
@@ -1651,6 +1663,12 @@ placement, and the top's units so far exceed its limit.
      - 4,000 to 5,000
      - 9,273 and 4,742 (1,341 and 752 flops)
      - The flow's synthesis script on each unit alone, macros excluded
+   * - ``corr_top``, own logic
+     - 24,000
+     - 76,566
+     - Run ``top-1``, synthesis of an earlier RTL revision (before the
+       collector's capture registers), counting the 15 SRAMs and the eight
+       lane instances
 
 In the lane, the plan's estimate of 11,000 flops for six taps is below the
 13,564 flops that the RTL has with four, because the dump registers, the
@@ -1691,9 +1709,11 @@ Top testbench
 ``tb/corr_top_tb.sv`` drives ``corr_top`` through its ports alone and checks
 every result word against a SystemVerilog port of the reference model
 (``tb/corr_ref_top_pkg.sv`` with eight copies of ``tb/corr_ref_lane_pkg.sv``).
-It was written from this specification and the interface document. Four agents
-run on their own clocks, and each drives and samples at the falling edge of
-its clock, half a cycle clear of the block's rising edge.
+It was written from this specification and the interface document, and the
+RTL was read only to find the cause of a mismatch. Four agents run on their
+own clocks, and each drives and samples at the falling edge of its clock, half
+a cycle clear of the block's rising edge, so no run depends on the order in
+which the simulator evaluates two processes at one time step.
 
 .. list-table::
    :header-rows: 1
@@ -1703,36 +1723,54 @@ its clock, half a cycle clear of the block's rising edge.
      - Function
    * - Front end
      - Drives a sample on every ``smp_clk`` cycle at 102.3 or 51.15 Msps and
-       records it. It changes rate on a sample of its own choosing and can run
-       fast by a programmed amount
+       records it. It changes rate at a falling edge on a sample of its own
+       choosing and can run fast by a programmed amount
    * - AHB-Lite master
-     - Single word transfers with overlapping address phases. It checks the
-       two-cycle ERROR response and abandons a transfer at ``ahb_hresetn``,
-       which it drives synchronously to ``hclk``
+     - Single word transfers, with the next address phase overlapping the
+       last data-phase cycle. It checks the two-cycle ERROR response and
+       abandons a transfer at ``ahb_hresetn``, which it drives synchronously
+       to ``hclk``
    * - Result receiver
      - Takes words on its own copy of the core clock, follows ``res_mode``
        through a two-flop synchroniser and a glitch-free clock switch of its
-       own, several cycles late, and toggles ``res_ready`` at random
+       own, several cycles late, and toggles ``res_ready`` at random or holds
+       it low for a set time
    * - Reference
      - Replays the block's turns from the samples that the front end sent and
        the skip events, and compares the words of each kind and channel in
        order
 
-The reference follows the turn sequence from the ports. Every run starts its
-traffic by releasing ``smp_rst_n`` after ``run`` and ``SYNC_TURN`` are
-written, so the first turn takes the sample at the third rising edge of
-``smp_clk`` after the release. The reference discards the samples of each skip
-event, checks that their steps add up to the reported count, and applies the
-skip. After a FIFO overflow the dropped samples cannot be known, so the run
-fails. Before it touches the block, every run replays a script of twelve
-channels of all three bands over 4,200 turns at both sample rates in its
-reference and compares the 357 words with those that ``model/top.py`` made
-from the same script (``tests/cases/top_reference_script.hex`` and
+The reference follows the turn sequence from the ports. Turns are numbered
+from 0 after a core reset, and every run starts its traffic by releasing
+``smp_rst_n`` after ``run`` and ``SYNC_TURN`` are written, so the first turn
+takes the sample at the third rising edge of ``smp_clk`` after the release.
+The reference discards the samples of each skip event, checks that their steps
+add up to the reported count, and applies the skip. A turn is replayed only
+when every event before it has arrived. After a FIFO overflow the dropped
+samples cannot be known, so the run fails. Before it touches the block, every
+run replays a script of twelve channels of all three bands (one in
+acquisition and two with hard decisions) over 4,200 turns at both sample rates
+with five skip turns in its reference, and compares the 357 words with those
+that ``model/top.py`` made from the same script
+(``tests/cases/top_reference_script.hex`` and
 ``tests/cases/top_reference_results.hex``, written by
 ``tests/cases/gen_top_cases.py``), so the port of the model is checked against
-the model. The testbench also fails on a clock phase shorter than half a
-period, on a ``res_*`` output that changes away from a core clock edge, and on
-an ``ahb_*`` output that changes away from an ``hclk`` edge.
+the model.
+
+``+period_ns`` sets the ``clk_h`` period. ``clk_l`` has twice that period and
+``smp_clk`` 12 or 24 times it, so the sample rate and the wheel rate match
+exactly in each mode. ``hclk`` runs at 2.5 ns and ``scan_clk`` at 10 ns with
+phases set by ``+seed``. With ``+aligned`` every rising edge of ``clk_l``,
+``hclk`` and ``smp_clk`` falls on a rising edge of ``clk_h``, ``hclk`` runs at
+three ``clk_h`` periods (2.44 ns) and ``scan_clk`` stays low, which shortens
+the simulation by about a third. The testbench fails on a clock phase shorter
+than half a period, including its own switched receiver clock, on a ``res_*``
+output that changes away from a core clock edge, and on an ``ahb_*`` output
+that changes away from an ``hclk`` edge.
+
+``designs/corr_top.json`` names the five runs below with their plusargs, and
+the sign-off command adds ``+period_ns``. Every run writes ``START_LEVEL`` and
+``SKIP_LEVEL`` with their reset values, 4 and 8.
 
 .. list-table::
    :header-rows: 1
@@ -1741,75 +1779,223 @@ an ``ahb_*`` output that changes away from an ``hclk`` edge.
    * - Run
      - What it checks
    * - ``workload``
-     - All 96 channels tracking with short codes, three in acquisition. Four
-       E1 channels (24, 36, 48 and 60) wait for the decoder's signs and have
-       memory codes of 64 chips, and the others use hard decisions, with E1
-       memory codes of 32 chips and E5a and E5b Gold codes of 16 chips. Slot s
-       of lanes 2k and 2k + 1 share their code timing, so their dumps meet at
-       sum macro k, and the two channels of every such pair must send the same
-       number of bit-exact sums. Over a window of 500 turns it prints
-       ``FIGURE cycles_per_sample``, ``FIGURE dumps_lost`` and the bounds of
-       the window for the power activity. The mode switches of
-       ``mode_switch`` follow under the same load. Results bit-exact, no lost
-       dump, no overrun pair, no dropped decoded word, no readout overrun and
-       no lost event. The E5a hold shift is 15
-   * - ``mode_switch``
-     - Five H to L and five L to H switches with ``res_ready`` toggling. The
-       front end moves to 51.15 Msps one to three samples before
-       ``rate_sel`` rises and back one to three samples after ``res_mode``
-       reports H. At one switch each way the receiver holds the next offered
-       sum for 200 ns and ``rate_sel`` changes inside that time: the word
-       must not be withdrawn or changed, ``res_mode`` must not change before
-       it is taken, and ``DROPPED`` must not move. ``res_valid`` must stay low
-       for 32 cycles of the new clock after ``res_mode`` changes. Each switch
-       must give one skip event and one mode event on the same turn, the FIFO
-       level must not grow by more than one, and the words must equal the
-       reference's
+       (``+turns=500 +aligned``)
+     - All 96 channels tracking with short codes, three of them in
+       acquisition. Four E1 channels (24, 36, 48 and 60) wait for the
+       decoder's signs and have memory codes of 64 chips. The other 92 use
+       hard decisions, with E1 memory codes of 32 chips and E5a and E5b Gold
+       codes of 16 chips. Slot s of lanes 2k and 2k + 1 share their code
+       timing, so their dumps meet at sum macro k while the other lanes dump
+       too. The reference counts these meetings and requires at least one,
+       and the two channels of every such pair without acquisition must send
+       the same number of bit-exact sums. Over a window of 500 turns the run
+       prints ``FIGURE cycles_per_sample`` (core cycles per turn from two
+       reads of ``TURN_COUNT``, which must not exceed 12.005), ``FIGURE
+       dumps_lost`` and ``FIGURE workload_start_ns`` and ``FIGURE
+       workload_end_ns``, which bound the window for the power activity. The
+       words of the window are compared before the switches begin.
+
+       Five H to L and five L to H switches then follow under the same load
+       with ``res_ready`` toggling, each started while a readout is offered if
+       one comes within 100 turns. The front end moves to 51.15 Msps one to
+       three samples before ``rate_sel`` rises and back to 102.3 Msps one to
+       three samples after ``res_mode`` reports H. At the first switch each
+       way the receiver holds the next offered sum with ``res_ready`` low for
+       200 ns, and ``rate_sel`` changes inside that time. That word must not
+       be withdrawn or changed, and ``res_mode`` must not change before it is
+       taken. ``res_valid`` must stay low for 32 cycles of the new clock after
+       ``res_mode`` changes (``+result_quiet_cycles`` sets the count). Each
+       switch must give one skip event marked as a switch and one mode event,
+       ``DROPPED`` must not move, the FIFO level must not exceed the level
+       before the switch by more than one, and the words since the switch
+       must equal the reference's.
+
+       Over the whole run the results are bit-exact, no dump is lost, and
+       ``OVERRUN``, ``VIT_STATUS`` bits 31:8 (overrun pairs and dropped
+       decoded words), the overrun bits of ``SYNC_STATUS`` and the overflow and
+       lost-event bits of ``IRQ_STATUS`` stay 0. The E5a hold shift is 15
    * - ``reset_core``
-     - ``core_rst_n`` alone in mid-traffic with a slot read pending: that read
-       and one during the reset end with ERROR, one in the first ``hclk`` cycle
-       after the release ends with ERROR and a later one completes.
-       ``DROPPED`` counts the reset's samples within three, the registers read
-       their reset values, and after reprogramming, with the memory codes kept,
-       the results are bit-exact
+       (``+aligned``)
+     - ``core_rst_n`` alone in mid-traffic, asserted while a slot read waits
+       with ``ahb_hreadyout`` low. That read and a read during the reset end
+       with ERROR, and ``res_valid`` and ``res_mode`` stay low. A read in the
+       first ``hclk`` cycle after the release ends with ERROR and a later one
+       completes. ``DROPPED`` counts the reset's samples within three, the
+       registers read their reset values, and after reprogramming, with the
+       memory codes kept in the SRAMs, the results are bit-exact
    * - ``reset_smp``
+       (``+aligned``)
      - ``smp_rst_n`` alone in mid-traffic with a slot read pending, which
-       completes. The turns stop, ``DROPPED`` reads 0, an access in the first
-       ``hclk`` cycle after the release completes, and the results stay
-       bit-exact
+       completes. The turns stop, ``DROPPED`` reads 0, an ``ID`` read in the
+       first ``hclk`` cycle after the release completes, and the results stay
+       bit-exact, the turns that follow taking the third sample after the
+       release
    * - ``reset_ahb``
      - ``ahb_hresetn`` alone in mid-traffic with a slot read pending, which
-       the master abandons. The slave shows ``ahb_hreadyout`` high and
-       ``ahb_hresp`` and ``ahb_irq`` low, a write in the first cycle after the
-       release takes effect, and the results stay bit-exact
+       the master abandons, with the clocks at their own periods and
+       asynchronous phases. The slave shows ``ahb_hreadyout`` high and
+       ``ahb_hresp`` and ``ahb_irq`` low, a write in the first cycle after
+       the release is accepted and takes effect, and the results stay
+       bit-exact
    * - ``review``
+       (``+turns=2600 +aligned``)
      - An E1, an E5a and an E5b channel decoded by the Viterbi decoder, a twin
        of each with hard decisions, and a full-scale E5a data signal with
-       20-epoch symbols at a hold shift of 0. The joined prompt must be 1.8 to
-       2.2 times the pilot's own prompt and within 10 degrees of its phase
-       (the short codes let the data code correlate with the pilot by up to a
-       quarter, which turns the joined prompt by a few degrees), the
-       full-scale symbols must reach the limit of the holds, and the decoded
-       bits must be the bits sent. The front end runs 1.5% fast with
-       ``SKIP_LEVEL`` at 10, so skips at the skip level occur about every 170
-       turns and must stay bit-exact
+       20-epoch symbols at a hold shift of 0. The joined prompt of every twin
+       must be 1.8 to 2.2 times the pilot's own prompt and within 10 degrees
+       of its phase, the decoded channels being judged after their first
+       interval. The codes of 4 and 8 chips let the data code correlate with
+       the pilot by up to a quarter, which turns the joined prompt by a few
+       degrees. The full-scale symbols must reach the limit of the holds, and
+       the decoded bits of the clean channels must be the bits sent. The
+       front end runs 1.5% fast with ``SKIP_LEVEL`` at 10, so the FIFO
+       reaches the skip level about every 170 turns, and the results must
+       stay bit-exact across those skip turns
+
+``+test=mode_switch`` runs the switches of ``workload`` without its window,
+and ``+no_switch`` leaves them out of ``workload``. Neither is one of the
+sign-off runs.
+
+Every channel sends its symbol pairs to the decoder, so in every run a
+channel's next pair, and for a decoded channel its next epoch, must come after
+the decision (see the decoder's schedule). A turn of mode L takes two code
+steps, so mode L sets the limit. The runs are loaded as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Channels (run)
+     - Code, rate
+     - Epoch in mode L
+     - Limit on the epoch or pair
+   * - 24, 36, 48, 60, E1 decoded (``workload``)
+     - 64 chips, 0.1 chip a step
+     - 317 turns
+     - 296 turns for one epoch
+   * - Other E1, hard (``workload``)
+     - 32 chips, 0.1
+     - 158 turns
+     - 296 turns for a pair of 2 epochs
+   * - E5a and E5b, hard (``workload``)
+     - 16 chips, 0.1
+     - 79 turns
+     - 296 turns for a pair of 4 or 8 epochs
+   * - 36 decoded channels (reset runs, mode H only)
+     - 24 and 16 chips, 0.1
+     - 158 turns in mode H
+     - 111 turns for one epoch with 36 channels pending, 132 turns after a
+       core reset
+   * - 7 channels (``review``, mode H only)
+     - 4 and 8 chips, 0.124
+     - 32 turns in mode H
+     - 22 turns for one epoch with 7 channels pending
+
+The limit of 296 turns is the decoder's bound of 3,552 cycles with all 96
+channels pending. A skip turn shortens an epoch by at most three turns, which
+the margins cover: 21 turns in ``workload``, whose switches are at least 90
+turns apart, and 10 turns in ``review``, whose skips at the skip level are
+about 170 turns apart. A decoded E5a or E5b channel would need an epoch of
+296 turns in mode L and would not end a pair within ``workload``, so decoded
+E5 joins are run in ``review`` only.
+
+Top testbench results
+---------------------
+
+The table gives the bench check of ``signoff run -j 4 signoff/corr_top.toml
+--only lock,design,bench`` on the RTL of 21 December at 10:07 (Verilator 5.046,
+built by the sign-off command, four runs at a time on a loaded machine). Wall
+times are those of each run, without the build. All five runs pass, and the
+bench check passes all 12 of its items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 62
+
+   * - Run
+     - Wall (s)
+     - Verdict
+     - Findings
+   * - ``workload``
+     - 25.9
+     - PASS
+     - ``FIGURE cycles_per_sample 11.99`` (12 within the resolution of the
+       two reads, about 0.01 over 500 turns) and ``FIGURE dumps_lost 0``.
+       2,737 turns with 10 skip turns, and 1,116 sums, 60 bit words and 3
+       sync words bit-exact, with ``VIT_STATUS`` bits 31:8 at 0. The
+       stalled sums were taken 194 and 200 ns after ``rate_sel`` changed,
+       and ``res_mode`` followed at 242 and 262 ns. The other switches take 48 to 69 ns from
+       ``rate_sel`` to ``res_mode``, and ``res_valid`` rose 33 cycles of the
+       new clock after ``res_mode`` at every switch. 822 epochs of lanes 2k
+       and 2k + 1 met at one sum bank, and the 45 aligned pairs without
+       acquisition sent equal numbers of sums. The FIFO level falls from 3
+       to 0 at the first switch and stays at 0
+   * - ``reset_core``
+     - 15.7
+     - PASS
+     - ``START_LEVEL`` and ``SKIP_LEVEL`` read 4 and 8 after the reset.
+       ``DROPPED`` reads 4 for 2 samples written in the reset. 36 sums
+       bit-exact after the restart
+   * - ``reset_smp``
+     - 7.9
+     - PASS
+     - 751 turns, 72 sums bit-exact across the reset
+   * - ``reset_ahb``
+     - 14.4
+     - PASS
+     - 639 turns, 69 sums bit-exact across the reset
+   * - ``review``
+     - 14.5
+     - PASS
+     - 48 joined prompts of 1.98 to 2.00 times the pilot's prompt within 7.9
+       degrees, 4 hold updates at the 16-bit limit, 12 decoded bits equal to
+       the bits sent, 13 skip turns at the skip level, and 159 sums and 22 bit
+       words bit-exact
+
+The FIFO level falls at the switches because the front end runs at 51.15 Msps
+while the wheel still runs in mode H, before an H to L switch and after an L
+to H switch, as the mode switch requires. Once the level is 0 the router waits
+for each sample, so a turn can start later than 12 cycles after the one before
+until the level builds up again. The check that a switch never leaves the
+FIFO fuller than it found it is therefore met at a level of 0 in nine of the
+ten switches.
+
+The five runs took 78 s together in that check and 74 s one after another
+with the same build (28.4, 13.1, 7.3, 11.4 and 13.7 s in the order of the
+table). That is over the 40 s that the sign-off command allows for the
+testbench, which it reports as a note, and the overrun is open. About 28 us of
+the workload's 66 us of simulated time is the configuration of 96 channels
+through 1,342 bus accesses.
+
+Each check of the testbench was seen to fail on a bad input while it was
+written: the reference check on a port of an older model, the comparison and
+the joined-prompt check on a signal model that took the data chip one chip
+late and on a collector ``CTRL`` that set every E5b channel to E5a, the clock
+phase check on a phase that began before the first edge, the quiet-time check
+at every switch with ``+result_quiet_cycles=40``, and the check that
+``res_mode`` waits for the stalled word while the testbench did not record the
+time of the ``res_mode`` change. The meeting count and the equal sums of
+aligned pairs have not been seen to fail.
 
 The runs leave these points unchecked:
 
 * They use short codes (4 to 64 chips), so an epoch lasts 32 to 634 turns
   rather than 1 or 4 ms, and the full-scale E5a symbol saturates the holds at
   a shift of 0 but is not the 29-bit symbol of a 1 ms epoch.
-* The decision latency bound of 3,552 cycles is never reached, because the
-  pairs of the 96 channels do not all arrive together. Every channel's next
-  epoch must come more than 296 turns (3,552 cycles) after its pair in mode L,
-  so the decoded E5 joins are exercised in ``review`` only, whose seven
-  channels run in mode H.
+* The decision latency cannot be seen at the ports, so the runs do not show
+  how close the decoder comes to its bound of 3,552 cycles, and the pairs of
+  the 96 channels never all arrive together.
+* ``workload`` has no decoded E5a or E5b channel, and the decoded-bit words of
+  its four decoded E1 channels are not checked against the bits sent, because
+  those channels carry noise.
+* The 7-cycle path from a lane's dump register to the sum write is not
+  measured by an assertion.
 * The FIFO level after a switch is checked not to grow, not to equal the level
   before, because the front end's own rate change moves it.
 * A runt pulse inside the block is judged from the outputs only: every result
   word is compared, and every output change must fall on a clock edge.
-* Scan is held off, and ``ahb_irq`` is checked only for the sync-turn bit and
-  across ``ahb_hresetn``.
+* Scan, ``scan_mode`` and ``scan_en`` are held at 0, and ``ahb_irq`` is
+  checked only for the sync-turn bit and across ``ahb_hresetn``.
 * Configuration writes to a running slot, the disarm of a running slot and
   decisions for channels that are not waiting are not exercised at the top.
 * The navigation message's interleaver is not modelled.
@@ -1923,17 +2109,18 @@ Verilator from the repository root, with the cell and macro models of
      -Mdir build/bench_top/obj -o sim tb/models/*.v \
      rtl/common/corr_config_pkg.sv rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv \
      tb/corr_ref_lane_pkg.sv tb/corr_ref_top_pkg.sv tb/corr_top_tb.sv
-   build/bench_top/obj/sim +test=workload +turns=600 +aligned +period_ns=0.8146
+   build/bench_top/obj/sim +test=workload +turns=500 +aligned +period_ns=0.8146
 
    verilator --binary --timing -j 2 --timescale 1ns/1ps --top-module corr_lane_tb \
      -Mdir build/bench_lane/obj rtl/common/*.sv rtl/lane/*.sv tb/models/*.v \
      tb/corr_ref_lane_pkg.sv tb/corr_lane_tb.sv
    build/bench_lane/obj/Vcorr_lane_tb +test=workload +period_ns=0.8146
 
-A run prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL``. In
-the top testbench ``+aligned`` puts every clock edge on a ``clk_h`` edge,
-which shortens the simulation by about a third, ``+show_channel=N`` prints
-every word of channel N, and ``+hard`` makes every channel use hard decisions.
+A run prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL``. The
+top testbench stops with a watchdog after ``+watchdog_us`` of simulated time
+(400 by default), ``+show_channel=N`` prints every word of channel N, and
+``+hard`` makes every channel use hard decisions, which takes the decoder's
+signs out of a run.
 In the lane testbench ``+seed=N`` seeds the random delays and settings. After
 a change of ``model/`` or of ``TAPS``, regenerate the case files with
 ``python3 tests/cases/gen_top_cases.py`` and ``python3

@@ -336,7 +336,7 @@ module corr_viterbi (
           if (request_write) begin
             shift <= request_data[3:0];
             invert <= request_data[4];
-            threshold <= request_data[14:8];
+            threshold <= request_data[11:5];
           end
         end else if (request_address == VIT_STATUS) begin
           reg_ack <= 1'b1;
