@@ -644,6 +644,24 @@ module corr_lane_tb;
     end
   endtask
 
+  // Short codes at high code rates, so every slot reaches an epoch within a few hundred turns
+  task automatic program_fast();
+    for (int s = 0; s < SLOTS; s++) begin
+      if (s % 3 == 2) begin
+        program_memory(s, 30, 32'h0600_0000 + 32'($urandom_range(32'h01FF_FFFF, 0)), int'($urandom_range(15, 0)), 1'b1);
+      end else begin
+        program_gold(s, int'($urandom_range(12, 3)), 32'h1800_0000 + 32'($urandom_range(32'h07FF_FFFF, 0)), s % 4);
+      end
+    end
+  endtask
+
+  function automatic bit all_counting();
+    for (int s = 0; s < SLOTS; s++) begin
+      if (ref_lane.slots[s].epoch == 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   task automatic start_all();
     wait_quiet("before the start");
     issue_turn(next_sample(), 1'b0, 0, 1'b1);
@@ -867,8 +885,14 @@ module corr_lane_tb;
       slot = slots_used[round];
       wait_quiet("collision start");
       for (int s = 0; s < SLOTS; s++) cfg_write_slot(s, REG_CTRL, 32'h0);
+      check_all_status("stop pending");
+      for (int s = 0; s < SLOTS; s++) check_register(s, REG_CTRL, "stop pending");
       run_turns(120, 0, 0);
       check_all_status("collision stopped");
+
+      // A stop written to a stopped slot leaves no stop pending
+      for (int s = 0; s < SLOTS; s++) cfg_write_slot(s, REG_CTRL, 32'h0);
+      check_all_status("stop while stopped");
       for (int s = 0; s < SLOTS; s++) begin
         if (s != slot) cfg_write_slot(s, REG_CTRL, 32'h1 | 32'(s % 4) << 2);
       end
@@ -898,7 +922,9 @@ module corr_lane_tb;
 
   // Core reset in mid-traffic and accesses around its release
 
-  task automatic reset_in_traffic(int after_cycles, int hold_cycles);
+  // With wheel_idle set, the reset falls after the last turn's write-back, so no slot's state is
+  // cleared on its way through the wheel and each slot must clear its own.
+  task automatic reset_in_traffic(int after_cycles, int hold_cycles, bit wheel_idle = 1'b0);
     logic [31:0] data;
     int slot_ignored;
     int slot_first;
@@ -906,6 +932,10 @@ module corr_lane_tb;
     int acks;
 
     // Assert at an arbitrary point of a clk_h cycle
+    if (wheel_idle) begin
+      settle();
+      cycles(4);
+    end
     resets = reset_count;
     fork
       begin
@@ -915,10 +945,15 @@ module corr_lane_tb;
       end
     join_none
     while (reset_count == resets) begin
-      run_turns(1, 0, 30);
+      if (wheel_idle) @(negedge bench_clk);
+      else run_turns(1, 0, 30);
       if (reset_count == resets && $urandom_range(3, 0) == 0) begin
         settle();
-        cfg_access(1'b0, int'($urandom_range(11, 0)), int'($urandom_range(10, 0)), '0, data);
+
+        // The reset may have come during the wait
+        if (reset_count == resets) begin
+          cfg_access(1'b0, int'($urandom_range(11, 0)), int'($urandom_range(10, 0)), '0, data);
+        end
       end
     end
 
@@ -964,18 +999,32 @@ module corr_lane_tb;
       cfg_access(1'b0, 12 + r % 4, r, '0, data);
       if (data !== '0) fail($sformatf("slot %0d register %0d reads %h", 12 + r % 4, r, data));
     end
+
+    // Give every register of every stopped slot its own value, then read them all back
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int r = 1; r < 10; r++) cfg_write_slot(s, r, {4'(s), 4'(r), 16'($urandom), 4'(s), 4'(r)});
+      cfg_write_slot(s, REG_CTRL, {20'd0, 4'(s + 3), 3'd0, 5'((s * 7) % 32) & 5'h1E});
+    end
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      for (int r = 0; r < 16; r++) check_register(s, r, "own values after reset");
+    end
   endtask
 
   task automatic test_core_reset();
     accept_delay_max = 4;
     code_latency_max = 12;
     for (int round = 0; round < 4; round++) begin
-      program_mixed(round == 0 ? 12 : 200);
+      if (round == 0) program_fast();
+      else program_mixed(200);
       start_all();
       run_turns(400 + int'($urandom_range(200, 0)), 5, 30);
+
+      // The first reset must find an epoch count in every slot, so each slot's own clearing is seen
+      for (int k = 0; round == 0 && k < 2000 && !all_counting(); k++) run_turns(1, 5, 30);
+      if (round == 0 && !all_counting()) fail("a slot reached no epoch before the reset");
       $display("lane_tb: core_reset %0d: reset after %0d turns, %0d dump words", round, turns_issued,
                words_checked);
-      reset_in_traffic(int'($urandom_range(40, 1)), (round == 3) ? 40 : 4 + round);
+      reset_in_traffic(int'($urandom_range(40, 1)), (round == 3) ? 40 : 4 + round, round == 0);
       if (round == 3) begin
         program_mixed(100);
         start_all();
@@ -1008,14 +1057,20 @@ module corr_lane_tb;
     end
     check_all_status("pressure");
 
-    // Hold the accepts across two epochs, so the second dump of every slot is lost
+    // Hold the accepts across two and then five epochs, so one and then four more dumps of every
+    // slot are lost and the lost counts pass three
     accept_delay_max = 2;
     for (int round = 0; round < 2; round++) begin
       wait_quiet("before the hold");
       dump_hold = 1'b1;
       ref_lane.hold(1'b1);
-      run_turns(int'(turns_to_epoch(0)) + 96 * (round + 1) + 10, 0, 0);
+      run_turns(int'(turns_to_epoch(0)) + 96 * (3 * round + 1) + 10, 0, 0);
       check_all_status("held");
+      for (int s = 0; s < SLOTS; s++) begin
+        if (round == 1 && ref_lane.slots[s].lost < 4) begin
+          fail($sformatf("slot %0d lost only %0d dumps", s, ref_lane.slots[s].lost));
+        end
+      end
 
       // Release only where every slot is at least 40 turns from its next epoch
       nearest = turns_to_epoch(0);
