@@ -2048,15 +2048,20 @@ between two turns. Every run checks the following.
    * - ``cfg_collision``
      - Frequency writes landing before the epoch load of their slot and in the
        window after it, a stop on either side of an epoch, and arm and phase
-       writes around the start, for slots 0, 1, 6 and 11
+       writes around the start, for slots 0, 1, 6 and 11. ``STATUS`` and
+       ``CTRL`` of every slot are read while a stop is pending, and ``STATUS``
+       again after a stop written to a stopped slot
    * - ``core_reset``
-     - Four core resets at random points in mid-traffic with every transfer
-       offered during the reset. After a release in cycle n, a write in cycle
+     - Four core resets with every transfer offered during the reset. The
+       first comes after every slot has run a short code to a non-zero epoch
+       count, after the last turn's write-back, and the other three at random
+       points in mid-traffic. After a release in cycle n, a write in cycle
        n + 1 must be dropped and one in n + 2 taken, every register then reads
-       its reset value, and traffic restarts
+       its reset value, every register of every slot is given its own value
+       and read back, and traffic restarts
    * - ``dump_pressure``
      - Accept delays growing to 8 cycles without a loss, then holds across two
-       and three epochs of all twelve slots, with ``STATUS`` read during the
+       and five epochs of all twelve slots, so the lost counts reach 5, with ``STATUS`` read during the
        hold and after the drain, and a restart that clears the lost counts
    * - ``workload``
      - All twelve slots in sustained operation, six E1 and six E5, a turn every
@@ -2078,7 +2083,10 @@ Faults put into a copy of the RTL made the runs fail that should catch them:
 Gold feedback that ignores stage 1, a data-prompt BOC sign from the wrong code
 phase bit, an ignored rate tag, skip turns that accumulate, a lost count that
 never increments, an unreset ``cfg_valid`` input register, and a clock mux
-that raises the ``clk_h`` enable without waiting for ``clk_l`` to stop.
+that raises the ``clk_h`` enable without waiting for ``clk_l`` to stop. The
+signoff mutant check then caught all 30 general and 20 control mutants drawn
+in the lane (runs ``core_reset``, ``dump_pressure`` and ``cfg_collision``
+answer the four that had survived its first draw).
 
 The lane runs leave these points unchecked:
 
@@ -2089,6 +2097,7 @@ The lane runs leave these points unchecked:
   synchroniser.
 * Scan is not exercised, and only the default ``TAPS`` is built.
 * A late code response (``underrun``) is never provoked.
+* The lost count's saturation at 255 is never reached.
 * Memory codes of 16 chips or fewer and writes that land in the same cycle as
   a load point are not run.
 * The order among slots of the code requests is not checked, only each slot's
