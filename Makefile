@@ -13,7 +13,7 @@ LANE := build/corr_lane
 TOP := build/corr_top
 CORNERS := SS TT FF
 
-.PHONY: all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
+.PHONY: model-test all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
         ci check-design-files check-floorplan check-floorplan-fails early early-lane early-top signoff-design clean FORCE
 
 all: lane top
@@ -120,13 +120,17 @@ early-top: $(TOP)/synth.v lane-views
 	signoff run -j $(THREADS) signoff/corr_top.toml --early $(TOP)/synth.v --out build/signoff_early_corr_top
 
 signoff-design:
-	signoff run -j $(THREADS) signoff/corr_lane.toml --only lock,design,bench --out build/signoff_design_corr_lane
-	signoff run -j $(THREADS) signoff/corr_top.toml --only lock,design,bench --out build/signoff_design_corr_top
+	signoff run -j $(THREADS) signoff/corr_lane.toml --only lock,design,bench,mutants --out build/signoff_design_corr_lane
+	signoff run -j $(THREADS) signoff/corr_top.toml --only lock,design,bench,mutants --out build/signoff_design_corr_top
+
+# Reference model tests
+model-test:
+	$(PYTHON) -m pytest -q model/tests
 
 check-design-files:
 	$(PYTHON) scripts/design_files.py --check
 
-ci: check-design-files signoff-design lane-place check-floorplan check-floorplan-fails early
+ci: model-test check-design-files signoff-design lane-place check-floorplan check-floorplan-fails early
 
 clean:
 	rm -rf $(LANE) $(TOP)
