@@ -15,3 +15,11 @@ top-1,corr_top,place,func_l,clk_h,704.7,0.0,44.6,,,100783,145981,63.3,runs/top_1
 top-1,corr_top,place,func_l,clk_l,344.3,0.0,36.0,,,100783,145981,63.3,runs/top_1.rst
 top-1,corr_top,place,func_l,hclk,797.4,0.0,41.2,,,100783,145981,63.3,runs/top_1.rst
 top-1,corr_top,place,func_l,smp_clk,9972.7,0.0,41.6,,,100783,145981,63.3,runs/top_1.rst
+top-2,corr_top,place,func_h,clk_h,-175.0,-79274.8,37.4,0.0993,,106131,146785,63.7,runs/top_2.rst
+top-2,corr_top,place,func_h,clk_l,1478.5,0.0,42.7,0.0993,,106131,146785,63.7,runs/top_2.rst
+top-2,corr_top,place,func_h,hclk,824.3,0.0,42.7,0.0993,,106131,146785,63.7,runs/top_2.rst
+top-2,corr_top,place,func_h,smp_clk,4886.0,0.0,42.0,0.0993,,106131,146785,63.7,runs/top_2.rst
+top-2,corr_top,place,func_l,clk_h,706.3,0.0,44.1,0.0993,,106131,146785,63.7,runs/top_2.rst
+top-2,corr_top,place,func_l,clk_l,370.0,0.0,37.4,0.0993,,106131,146785,63.7,runs/top_2.rst
+top-2,corr_top,place,func_l,hclk,824.3,0.0,42.7,0.0993,,106131,146785,63.7,runs/top_2.rst
+top-2,corr_top,place,func_l,smp_clk,9969.1,0.0,42.0,0.0993,,106131,146785,63.7,runs/top_2.rst
