@@ -9,8 +9,8 @@ transfers at the centre) and one floorplan change (the sum and code SRAMs
 moved from the die's ends to flank the pins at the south centre, beside the
 collector and the code streamer). The decoder's pending pairs were in too.
 
-The placement step stopped during repair_design after global placement,
-when the session that had started it outside make ended. It was resumed from
+The placement step, started by hand outside make, was stopped during
+repair_design after global placement. It was resumed from
 the saved ``3_1_global.odb`` by the rest of ``flow/place.tcl`` (scan
 stitching, port buffers, repair_design, repair_timing on the worst path,
 legalisation and the reports), unchanged.
