@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work began, against the Cluj-CORR
 requirements and the plan alone. Each finding below was shown with a worked
 case. Findings R1 to R13 came from the first reading, S1 to S5 from a second
-reading of the corrected plan, and L1 and L2 from the top testbench's runs
+reading of the corrected plan, and L1 to L3 from the top testbench's runs
 during the design. The fixes are part of the specification. A covering run
 marked "planned" does not exist yet. A run that exists but does not pass yet
 stands with its reason in ``signoff/pending``. A finding stays open until
@@ -266,3 +266,16 @@ every run that covers it has passed.
      - Top testbench runs ``workload``, ``reset_core``, ``reset_smp``,
        ``reset_ahb`` and ``review``, which require no overrun pair in
        ``VIT_STATUS`` and joined prompts equal to the model's.
+   * - L3
+     - The top testbench's ``review`` run passes on the RTL as Verilator reads
+       it and fails on the RTL as Yosys reads it, which the sign-off mutant
+       check simulates before it draws any mutant. At a tie of four survivors
+       at metric 0 the decoder returns the complementary pair of decision
+       signs for channels 0 and 12, so their joined prompts lose the data part.
+       The decoder's inputs, metrics and SRAM accesses agree in both readings.
+     - High
+     - None yet. The divergence lies in ``corr_viterbi_engine`` or
+       ``corr_viterbi_best`` and is not found. The synthesised netlist may carry
+       the same fault. Status: open, listed in ``signoff/pending``.
+     - The sign-off mutant check of ``corr_top``, and later its gate-level
+       simulation.
