@@ -13,7 +13,7 @@ LANE := build/corr_lane
 TOP := build/corr_top
 CORNERS := SS TT FF
 
-.PHONY: model-test all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
+.PHONY: ci-steps lane-cts lane-route lane-final model-test all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
         ci check-design-files check-floorplan check-floorplan-fails early early-lane early-top signoff-design clean FORCE
 
 all: lane top
@@ -31,6 +31,7 @@ top-place: $(TOP)/3_place.odb
 
 # Content stamps: a stage reruns only when the content of its inputs changes
 FLOW_COMMON := flow/common.tcl
+FLOW_BACKEND := flow/common.tcl flow/backend.tcl
 SYNTH_INPUTS = flow/synth.tcl $(call rtl_files,$(1))
 FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pins/$(1).pins \
                    flow/$(1)_floorplan.tcl flow/$(1)_pdn.tcl $(wildcard sdc/$(1)*.sdc)
@@ -43,7 +44,9 @@ build/%/floorplan.stamp: FORCE
 build/%/place.stamp: FORCE
 	@$(STAMP) $@ $(call PLACE_INPUTS,$*)
 build/%/views.stamp: FORCE
-	@$(STAMP) $@ $(FLOW_COMMON) flow/views.tcl $(wildcard sdc/$**.sdc)
+	@mkdir -p build/$*
+	@echo "$(LANE_VIEW_DB)" | cmp -s - build/$*/views_db.txt || echo "$(LANE_VIEW_DB)" > build/$*/views_db.txt
+	@$(STAMP) $@ $(FLOW_COMMON) flow/views.tcl build/$*/views_db.txt $(wildcard sdc/$**.sdc)
 
 # Synthesis
 $(LANE)/synth.v: $(LANE)/synth.stamp
@@ -75,6 +78,43 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.stamp
 	  $(OPENROAD) -log $(TOP)/place.log flow/place.tcl > /dev/null
 	@grep "^timing:" $(TOP)/place.log
 
+# Clock tree, repair on the tree, routing, final files and GDS
+CTS_INPUTS = $(FLOW_BACKEND) flow/cts.tcl flow/scan_restitch.tcl $(wildcard sdc/$(1)*.sdc)
+REPAIR_INPUTS = $(FLOW_BACKEND) flow/cts_repair.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
+ROUTE_INPUTS = $(FLOW_BACKEND) flow/route.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
+FINAL_INPUTS = $(FLOW_BACKEND) flow/final.tcl flow/report.tcl flow/gds.sh $(wildcard sdc/$(1)*.sdc)
+
+build/%/cts.stamp: FORCE
+	@$(STAMP) $@ $(call CTS_INPUTS,$*)
+build/%/repair.stamp: FORCE
+	@$(STAMP) $@ $(call REPAIR_INPUTS,$*)
+build/%/route.stamp: FORCE
+	@$(STAMP) $@ $(call ROUTE_INPUTS,$*)
+build/%/final.stamp: FORCE
+	@$(STAMP) $@ $(call FINAL_INPUTS,$*)
+
+LANE_ENV := DESIGN=corr_lane OUT=$(LANE)
+TOP_ENV = DESIGN=corr_top OUT=$(TOP) BLOCK_LEF=$(LANE)/corr_lane.lef \
+  BLOCK_LIB_SS=$(LANE)/corr_lane_SS.lib BLOCK_LIB_FF=$(LANE)/corr_lane_FF.lib
+
+$(LANE)/4_1_tree.odb: $(LANE)/3_place.odb $(LANE)/cts.stamp
+	$(LANE_ENV) SCAN_CHAINS="0 1" $(OPENROAD) -log $(LANE)/cts.log flow/cts.tcl > /dev/null
+$(LANE)/4_cts.odb: $(LANE)/4_1_tree.odb $(LANE)/repair.stamp
+	$(LANE_ENV) $(OPENROAD) -log $(LANE)/cts_repair.log flow/cts_repair.tcl > /dev/null
+	@grep "^timing:" $(LANE)/cts_repair.log
+$(LANE)/5_route.odb: $(LANE)/4_cts.odb $(LANE)/route.stamp
+	$(LANE_ENV) $(OPENROAD) -log $(LANE)/route.log flow/route.tcl > /dev/null
+	@grep "^timing:" $(LANE)/route.log
+$(LANE)/final.odb: $(LANE)/5_route.odb $(LANE)/final.stamp
+	$(LANE_ENV) $(OPENROAD) -log $(LANE)/final.log flow/final.tcl > /dev/null
+	@grep "^timing:" $(LANE)/final.log
+$(LANE)/final.gds: $(LANE)/final.odb
+	flow/gds.sh corr_lane $(LANE)
+
+lane-cts: $(LANE)/4_cts.odb
+lane-route: $(LANE)/5_route.odb
+lane-final: $(LANE)/final.gds
+
 # Timing of the second functional mode
 $(LANE)/timing_place_func_l.done: $(LANE)/3_place.odb
 	DESIGN=corr_lane OUT=$(LANE) MODE=func_l STAGE=place STAGE_DB=3_place.odb \
@@ -89,11 +129,13 @@ $(TOP)/timing_place_func_l.done: $(TOP)/3_place.odb
 	@touch $@
 
 # Lane views for the top, one corner per session
-$(LANE)/corr_lane.lef: $(LANE)/3_place.odb $(LANE)/views.stamp
-	DESIGN=corr_lane OUT=$(LANE) CORNER=SS VIEW=lef $(OPENROAD) -log $(LANE)/views_lef.log flow/views.tcl > /dev/null
+# The top is built on the routed lane; CI's early checks take the placed lane (LANE_VIEW_DB=3_place.odb).
+LANE_VIEW_DB ?= final.odb
+$(LANE)/corr_lane.lef: $(LANE)/$(LANE_VIEW_DB) $(LANE)/views.stamp
+	DESIGN=corr_lane OUT=$(LANE) STAGE_DB=$(LANE_VIEW_DB) CORNER=SS VIEW=lef $(OPENROAD) -log $(LANE)/views_lef.log flow/views.tcl > /dev/null
 
-$(LANE)/corr_lane_%.lib: $(LANE)/3_place.odb $(LANE)/views.stamp
-	DESIGN=corr_lane OUT=$(LANE) CORNER=$* VIEW=lib $(OPENROAD) -log $(LANE)/views_$*.log flow/views.tcl > /dev/null
+$(LANE)/corr_lane_%.lib: $(LANE)/$(LANE_VIEW_DB) $(LANE)/views.stamp
+	DESIGN=corr_lane OUT=$(LANE) STAGE_DB=$(LANE_VIEW_DB) CORNER=$* VIEW=lib $(OPENROAD) -log $(LANE)/views_$*.log flow/views.tcl > /dev/null
 
 # Placement pictures, committed beside the run records
 runs/%_place.png: build/%/3_place.odb scripts/placement_image.py
@@ -130,7 +172,11 @@ model-test:
 check-design-files:
 	$(PYTHON) scripts/design_files.py --check
 
-ci: model-test check-design-files signoff-design lane-place check-floorplan check-floorplan-fails early
+# CI stops at placement, so its early top checks read the placed lane's views
+ci:
+	$(MAKE) ci-steps LANE_VIEW_DB=3_place.odb
+
+ci-steps: model-test check-design-files signoff-design lane-place check-floorplan check-floorplan-fails early
 
 clean:
 	rm -rf $(LANE) $(TOP)

@@ -1,8 +1,14 @@
 # Timing and area report of the loaded design
 
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func_h"}]
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
-estimate_parasitics -placement
+if {![info exists stage]} {
+  set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+}
+switch $stage {
+  grt { estimate_parasitics -global_routing }
+  route { }
+  default { estimate_parasitics -placement }
+}
 set metrics [open $out/metrics_${stage}_$mode.txt w]
 
 # Worst and total slack of each clock at the slow corner

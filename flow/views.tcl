@@ -2,14 +2,22 @@
 
 source flow/common.tcl
 
-read_db $out/3_place.odb
+set stage_db $::env(STAGE_DB)
+read_db $out/$stage_db
 set corner $::env(CORNER)
 read_corner $corner
 
 # Read the view constraints, which keep every clock's arcs and name no driver
+# A routed level is read with its tree and its extracted parasitics, so the views carry its clock latency.
+set routed [expr {$stage_db eq "final.odb"}]
+set ::clock_tree_built $routed
 read_sdc sdc/${design}_views.sdc
 set_parasitics
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $out/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
