@@ -13,7 +13,7 @@ LANE := build/corr_lane
 TOP := build/corr_top
 CORNERS := SS TT FF
 
-.PHONY: ci-steps lane-cts lane-route lane-final model-test all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
+.PHONY: ci-steps lane-cts lane-route lane-final top-cts top-route top-final model-test all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
         ci check-design-files check-floorplan check-floorplan-fails early early-lane early-top signoff-design clean FORCE
 
 all: lane top
@@ -79,7 +79,8 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.stamp
 	@grep "^timing:" $(TOP)/place.log
 
 # Clock tree, repair on the tree, routing, final files and GDS
-CTS_INPUTS = $(FLOW_BACKEND) flow/cts.tcl flow/scan_restitch.tcl $(wildcard sdc/$(1)*.sdc)
+CTS_INPUTS = $(FLOW_BACKEND) flow/cts.tcl flow/scan_restitch.tcl $(wildcard sdc/$(1)*.sdc) \
+  $(wildcard flow/$(1)_cts.tcl flow/$(1)_trunk.tcl flow/$(1)_balance.tcl)
 REPAIR_INPUTS = $(FLOW_BACKEND) flow/cts_repair.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
 ROUTE_INPUTS = $(FLOW_BACKEND) flow/route.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
 FINAL_INPUTS = $(FLOW_BACKEND) flow/final.tcl flow/report.tcl flow/gds.sh $(wildcard sdc/$(1)*.sdc)
@@ -114,6 +115,31 @@ $(LANE)/final.gds: $(LANE)/final.odb
 lane-cts: $(LANE)/4_cts.odb
 lane-route: $(LANE)/5_route.odb
 lane-final: $(LANE)/final.gds
+
+# Lane clock tree figures, one mode and corner a session; the top balances to the slow func_h mean
+$(LANE)/clock_tree_%.txt: $(LANE)/final.odb scripts/clock_tree.tcl
+	$(LANE_ENV) MODE=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)) CORNER=$(word 3,$(subst _, ,$*)) REPORT=$@ \
+	  $(OPENROAD) -log $(LANE)/clock_tree_$*.log scripts/clock_tree.tcl > /dev/null
+
+# The top's back end, on the routed lane's views
+$(TOP)/4_1_tree.odb: $(TOP)/3_place.odb $(TOP)/cts.stamp $(LANE)/clock_tree_func_h_SS.txt
+	$(TOP_ENV) SCAN_CHAINS="16 17 18 19" LANE_LATENCY=$(LANE)/clock_tree_func_h_SS.txt \
+	  $(OPENROAD) -log $(TOP)/cts.log flow/corr_top_cts.tcl > /dev/null
+$(TOP)/4_cts.odb: $(TOP)/4_1_tree.odb $(TOP)/repair.stamp
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/cts_repair.log flow/cts_repair.tcl > /dev/null
+	@grep "^timing:" $(TOP)/cts_repair.log
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb $(TOP)/route.stamp
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/route.log flow/route.tcl > /dev/null
+	@grep "^timing:" $(TOP)/route.log
+$(TOP)/final.odb: $(TOP)/5_route.odb $(TOP)/final.stamp
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/final.log flow/final.tcl > /dev/null
+	@grep "^timing:" $(TOP)/final.log
+$(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds
+	BLOCK_GDS=$(LANE)/final.gds flow/gds.sh corr_top $(TOP) $(realpath $(LANE))/corr_lane.lef
+
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/final.gds
 
 # Timing of the second functional mode
 $(LANE)/timing_place_func_l.done: $(LANE)/3_place.odb

@@ -10,7 +10,9 @@ dont_use_cells
 routing_layers
 set block [ord::get_db_block]
 
-# Lay the lane trunks by hand
+# Lay the lane trunks by hand, on fast mux and gate cells
+speed_clock_cells
+detailed_placement
 source flow/corr_top_trunk.tcl
 
 # Collect the clock nets below the top's muxes, through clock gates and the muxes' own cells

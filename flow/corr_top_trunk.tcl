@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
 # Find the lanes, west to east
 set lanes [lmap name [lsort -dictionary [lmap inst [$block getInsts] {

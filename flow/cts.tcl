@@ -10,6 +10,8 @@ dont_use_cells
 routing_layers
 
 # Build the trees behind the clock muxes
+speed_clock_cells
+detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -balance_levels -apply_ndr none -dont_use_dummy_load
