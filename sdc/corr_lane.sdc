@@ -17,10 +17,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Clock mux by mode
 # Hold the unused gates' enables at 0. A gate held at 1 passes no rising edge in OpenSTA, so the selected
 # path is left free rather than forced on.
-set gate_h [get_pins -of_objects [get_cells -filter "ref_name == ICGx1_ASAP7_75t_R" *u_gate_h] -filter "lib_pin_name == ENA"]
-set gate_l [get_pins -of_objects [get_cells -filter "ref_name == ICGx1_ASAP7_75t_R" *u_gate_l] -filter "lib_pin_name == ENA"]
-set gate_func [get_pins -of_objects [get_cells -filter "ref_name == ICGx1_ASAP7_75t_R" *u_gate_func] -filter "lib_pin_name == ENA"]
-set gate_scan [get_pins -of_objects [get_cells -filter "ref_name == ICGx1_ASAP7_75t_R" *u_gate_scan] -filter "lib_pin_name == ENA"]
+set gate_h [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*_ASAP7_75t_*" *u_gate_h] -filter "lib_pin_name == ENA"]
+set gate_l [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*_ASAP7_75t_*" *u_gate_l] -filter "lib_pin_name == ENA"]
+set gate_func [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*_ASAP7_75t_*" *u_gate_func] -filter "lib_pin_name == ENA"]
+set gate_scan [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*_ASAP7_75t_*" *u_gate_scan] -filter "lib_pin_name == ENA"]
 switch $mode {
   func_h {
     # clk_l and scan_clk are stopped at the mux in mode H

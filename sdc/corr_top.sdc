@@ -26,7 +26,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Hold the unused gates' enables at 0. A gate held at 1 passes no rising edge in OpenSTA, so the selected
 # path is left free rather than forced on.
 proc gate_enables {name} {
-  get_pins -of_objects [get_cells -filter "ref_name == ICGx1_ASAP7_75t_R" *$name] -filter "lib_pin_name == ENA"
+  get_pins -of_objects [get_cells -filter "ref_name =~ ICG*_ASAP7_75t_*" *$name] -filter "lib_pin_name == ENA"
 }
 
 # Lanes take all three clocks and mux them inside; their views keep the arcs of each, so the clocks that a
