@@ -506,9 +506,10 @@ holds the segment, in macro ``sat[3:2]`` at row ``sat[1:0]`` x 64 +
 ``segment[7:2]``, and sends the segment's 16 data chips (row bits 16 q + 15 to
 16 q, with q = ``segment[1:0]``) and 16 pilot chips (the same bits plus 64). A
 request is captured at the centre as it leaves its staging flop and enters the
-pending registers one cycle later, the arbiter registers the granted lane, and
-the next cycle reads that lane's request into the enable, write and address
-registers of each macro. Without contention the response register is therefore
+pending registers one cycle later, the arbiter registers the granted lane's
+request, with its row address once for each macro pair, and the next cycle
+loads the enable, write and address registers of each macro from these
+registers. Without contention the response register is therefore
 loaded six cycles after the request leaves its staging flop, and the lane sees
 it one staging cycle later. With all eight lanes asking at once, the last is
 served seven cycles after the first, unless a code load is running.
@@ -540,13 +541,15 @@ for its hold. Nothing stalls after selection.
      - Work
    * - Capture
      - Loads each lane's word into its capture register, and registers the
-       round-robin grant over the eight lanes as a one-hot vector
+       round-robin grant over the eight lanes as a one-hot vector. In the
+       same cycle a pending channel register access, else a join, else a
+       readout is decided and loaded into the operation register with its
+       one-hot channel select
    * - Selection
-     - Picks one operation: a pending channel register access first, then a
-       join, then a readout, then the granted lane. Reads the channel's
-       control bits, epoch position and aiding phase, passes the granted
-       lane's word through a one-hot AND-OR and loads stage one. The lane's
-       accept pulse leaves in the next cycle
+     - Picks the decided operation, or else the granted lane. Reads the
+       channel's control bits, epoch position and aiding phase, passes the
+       granted lane's word through a one-hot AND-OR and loads stage one. The
+       lane's accept pulse leaves in the next cycle
    * - One
      - Works out the epoch position on tap 0, looks up sine and cosine as
        radix-4 digits, forms the nine digit rows of each rotation sum and
@@ -575,24 +578,30 @@ for its hold. Nothing stalls after selection.
        channel's group and sends the symbol pair. The hold is written into the
        channel's state in the next cycle
 
-A join, readout or register access waits while an operation of the same
-channel is in stages one to four (the add stage), and a lane's words wait
-while a join, readout or register access of one of the lane's channels is
-there. A lane's own words are at least six cycles apart. So each operation
-sees all earlier state writes of its channel. The stages after the add serve
-only the holds and the aiding phase. An operation of the same channel can be
-selected while the phase is in write-back, so selection then takes the phase
-from the write-back register. The holds need no such path, because a join is
-taken only after the hold write has set its flag, and the channel's next data
-prompt comes ``TAPS`` words of its lane later. A lane word whose sum bank is
-written by the add stage in the cycle that it would read waits one cycle in
-its capture register. The grant is registered before selection knows the
-lane's hazards, so a granted lane whose word cannot be taken keeps the grant
-and the other lanes wait, for at most four cycles behind a join, readout or
-register access and one behind a bank write. A bank reads in stage two and
-writes in the add stage, so it completes one read, add and write every two
-cycles at its busiest. The add stage keeps its clear and carry-in flops once
-for each bank, so that each copy can be placed beside its SRAM.
+A join, readout or register access is decided one cycle before selection reads
+its state, so that the channel compares and the forming of its select are not
+in the cycle of the read tree. It is not decided while an operation of the
+same channel is in the operation register, in the grant or in stages one to
+three, because that operation would still be in stages one to four (the add
+stage) at the read. Nor is it decided while stage one's operation will write
+the sum bank that it reads. A lane's words wait while a join, readout or
+register access of one of the lane's channels is in stages one to four. A
+lane's own words are at least six cycles apart. So each operation sees all
+earlier state writes of its channel. The stages after the add serve only the
+holds and the aiding phase. An operation of the same channel can be selected
+while the phase is in write-back, so selection then takes the phase from the
+write-back register. The holds need no such path, because a join is taken only
+after the hold write has set its flag, and the channel's next data prompt
+comes ``TAPS`` words of its lane later. A lane word whose sum bank is written
+by the add stage in the cycle that it would read waits one cycle in its
+capture register. The grant is registered before selection knows the lane's
+hazards, so a granted lane whose word cannot be taken keeps the grant and the
+other lanes wait, for at most five cycles behind a join, readout or register
+access (one in the operation register and four in stages one to four) and one
+behind a bank write. A bank reads in stage two and writes in the add stage, so
+it completes one read, add and write every two cycles at its busiest. The add
+stage keeps its clear and carry-in flops once for each bank, so that each copy
+can be placed beside its SRAM.
 
 Each channel keeps 142 bits of state in eight groups: the band, hard,
 acquisition and found bits (5), the pilot chip (7), the epoch position (16),
@@ -600,8 +609,9 @@ the aiding phase (24) and rate (24), the two holds (64) and the decision signs
 (2). Every group is one clock-gated entry whose flops take their input
 straight from a write bus shared by all 96 channels, so no flop has a hold
 multiplexer. Each read is an AND-OR tree driven by a one-hot channel select.
-The select of the first read is formed at selection as an OR over the sources
-and drives that read directly. It is then registered and moves down the
+The select of the first read is formed from registers only, the operation
+register's one-hot select or the registered grant with the granted lane's
+slot, and drives that read directly. It is then registered and moves down the
 pipeline with the operation, so it also picks the channel for the stage-two
 writes. A granted lane's channel is read even when the lane is not taken in
 that cycle, and the result is then dropped. A select bit drives 52 tree inputs

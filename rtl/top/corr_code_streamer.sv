@@ -56,8 +56,12 @@ module corr_code_streamer (
   logic             select_valid;
   logic [2:0]       select_lane;
   logic [3:0]       select_slot;
-  logic [3:0]       select_sat;
-  logic [7:0]       select_segment;
+  logic [1:0]       select_bank;
+  logic [1:0]       select_quarter;
+  logic [3:0]       select_hit;
+  logic [1:0][7:0]  select_address;
+  logic [3:0]       grant_sat;
+  logic [7:0]       grant_segment;
 
   // Read pipeline
   logic             read_valid;
@@ -169,22 +173,41 @@ module corr_code_streamer (
     end
   end
 
+  // Register the granted request with its row address once for each macro pair, so that
+  // only the load choice lies between these registers and the macro controls
+  assign grant_sat = pending_sat[grant];
+  assign grant_segment = pending_segment[grant];
+
   always_ff @(posedge clk) begin
-    if (grant_enable) begin
-      select_lane <= grant;
+    if (!rst_n) begin
+      select_hit <= 4'd0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        select_hit[bank] <= grant_enable && (grant_sat[3:2] == 2'(bank));
+      end
     end
   end
 
-  assign select_slot = pending_slot[select_lane];
-  assign select_sat = pending_sat[select_lane];
-  assign select_segment = pending_segment[select_lane];
+  always_ff @(posedge clk) begin
+    if (grant_enable) begin
+      select_lane <= grant;
+      select_slot <= pending_slot[grant];
+      select_bank <= grant_sat[3:2];
+      select_quarter <= grant_segment[1:0];
+    end
+    for (int side = 0; side < 2; side++) begin
+      if (grant_enable && (grant_sat[3] == 1'(side))) begin
+        select_address[side] <= {grant_sat[1:0], grant_segment[7:2]};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (select_valid) begin
       read_lane <= select_lane;
       read_slot <= select_slot;
-      read_bank <= select_sat[3:2];
-      read_quarter <= select_segment[1:0];
+      read_bank <= select_bank;
+      read_quarter <= select_quarter;
     end
     data_lane <= read_lane;
     data_slot <= read_slot;
@@ -204,7 +227,7 @@ module corr_code_streamer (
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
         if (select_valid) begin
-          bank_enable[bank] <= (select_sat[3:2] == 2'(bank));
+          bank_enable[bank] <= select_hit[bank];
           bank_write[bank] <= 1'b0;
         end else if (load_access) begin
           bank_enable[bank] <= (load_sat[3:2] == 2'(bank));
@@ -221,8 +244,8 @@ module corr_code_streamer (
   // copies apart in synthesis
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (select_valid && (select_sat[3:2] == 2'(bank))) begin
-        bank_address[bank] <= {select_sat[1:0], select_segment[7:2]};
+      if (select_hit[bank]) begin
+        bank_address[bank] <= select_address[bank / 2];
       end else if (load_access && (load_sat[3:2] == 2'(bank))) begin
         bank_address[bank] <= load_address;
       end

@@ -133,6 +133,7 @@ module corr_collector
   logic [95:0]  take_select;
   logic [6:0]   s1_channel;
   logic [2:0]   s1_lane;
+  logic [2:0]   s1_bank;
   logic [95:0]  s1_select;
   logic [95:0]  s2_select;
   logic [29:0]  s1_write_data;
@@ -334,10 +335,30 @@ module corr_collector
   logic                   join_eligible;
   logic                   read_eligible;
   logic                   lane_turn;
+  logic                   decide_allowed;
+  logic [2:0]             grant_hit;
+  logic                   bank_next_valid;
+  logic [2:0]             decide_kind;
+  logic [6:0]             decide_channel;
+  logic [2:0]             decide_lane;
+  logic [2:0]             decide_index;
+  logic [7:0]             decide_row;
+  logic [95:0]            decide_select;
+  logic                   operation_valid;
+  logic [2:0]             operation_kind;
+  logic [6:0]             operation_channel;
+  logic [2:0]             operation_lane;
+  logic [2:0]             operation_index;
+  logic                   operation_buffer;
+  logic [2:0]             operation_bank;
+  logic [7:0]             operation_row;
+  logic [95:0]            operation_select;
+  logic [2:0]             grant_bank;
   logic [2:0]             take_kind;
   logic [6:0]             take_channel;
   logic [2:0]             take_lane;
   logic [2:0]             take_index;
+  logic [2:0]             take_bank;
   logic [7:0]             take_row;
   logic                   take_phase_hit;
 
@@ -457,33 +478,114 @@ module corr_collector
     end
   end
 
-  // Nothing is taken while an acq_done waits for stage two's write slot
-  assign channel_eligible = channel_pending && !acq_busy
-                            && !in_flight(channel_number, s1_valid, s1_channel, s2_valid,
-                                          s2_channel, s3_valid, s3_channel, s4_valid,
-                                          s4_channel);
-  assign join_eligible = join_valid && !acq_busy
-                         && !in_flight(join_channel, s1_valid, s1_channel, s2_valid,
-                                       s2_channel, s3_valid, s3_channel, s4_valid,
-                                       s4_channel)
-                         && !(bank_busy_valid && bank_of(join_channel) == bank_busy);
-  assign read_eligible = read_valid && !acq_busy
-                         && !in_flight(read_channel, s1_valid, s1_channel, s2_valid,
-                                       s2_channel, s3_valid, s3_channel, s4_valid,
-                                       s4_channel)
-                         && !(bank_busy_valid && bank_of(read_channel) == bank_busy);
+  // Decide a register access, join or readout one cycle before its state read, which keeps
+  // the channel compares out of the read tree's cycle. It waits for the channels that will
+  // be in stages one to four at its read: the operation register, the granted lane (ready
+  // or not, compared by lane and slot) and stages one to three. It also waits while stage
+  // one's operation will write the bank that it reads.
+  always_comb begin
+    grant_hit = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (grant[lane] && !operation_valid) begin
+        grant_hit[0] = grant_hit[0] || (channel_lane == 3'(lane)
+                                        && channel_slot == capture_slot[lane]);
+        grant_hit[1] = grant_hit[1] || (join_lane == 3'(lane) && join_slot == capture_slot[lane]);
+        grant_hit[2] = grant_hit[2] || (read_lane == 3'(lane) && read_slot == capture_slot[lane]);
+      end
+    end
+  end
 
-  // Register access first, then joins, readouts and lanes
+  assign bank_next_valid = s1_valid && (s1_kind == KIND_PILOT || s1_kind == KIND_JOIN);
+
+  // Nothing is decided while an acq_done waits for stage two's write slot, or when one
+  // arrives, because the decided operation is read in the next cycle
+  assign decide_allowed = !acq_busy && !acq_done_valid;
+
+  assign channel_eligible = channel_pending && decide_allowed && !grant_hit[0]
+                            && !in_flight(channel_number, operation_valid, operation_channel,
+                                          s1_valid, s1_channel, s2_valid, s2_channel,
+                                          s3_valid, s3_channel);
+  assign join_eligible = join_valid && decide_allowed && !grant_hit[1]
+                         && !in_flight(join_channel, operation_valid, operation_channel,
+                                       s1_valid, s1_channel, s2_valid, s2_channel,
+                                       s3_valid, s3_channel)
+                         && !(bank_next_valid && bank_of(join_channel) == s1_bank);
+  assign read_eligible = read_valid && decide_allowed && !grant_hit[2]
+                         && !in_flight(read_channel, operation_valid, operation_channel,
+                                       s1_valid, s1_channel, s2_valid, s2_channel,
+                                       s3_valid, s3_channel)
+                         && !(bank_next_valid && bank_of(read_channel) == s1_bank);
+
+  // Register access first, then joins and readouts
   assign channel_taken = channel_eligible;
   assign join_take = join_eligible && !channel_eligible;
   assign read_taken = read_eligible && !channel_eligible && !join_eligible;
-  assign lane_turn = !acq_busy && !channel_eligible && !join_eligible && !read_eligible;
+
+  // Decided operation and its one-hot channel select
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        decide_select[SLOTS * lane + slot] = (channel_taken && channel_lane == 3'(lane)
+                                              && channel_slot == 4'(slot))
+                                             || (join_take && join_lane == 3'(lane)
+                                                 && join_slot == 4'(slot))
+                                             || (read_taken && read_lane == 3'(lane)
+                                                 && read_slot == 4'(slot));
+      end
+    end
+  end
+
+  always_comb begin
+    if (channel_taken) begin
+      decide_kind = KIND_REGISTER;
+      decide_channel = channel_number;
+      decide_lane = channel_lane;
+      decide_index = '0;
+      decide_row = row_of(channel_number, 3'd0);
+    end else if (join_take) begin
+      decide_kind = KIND_JOIN;
+      decide_channel = join_channel;
+      decide_lane = join_lane;
+      decide_index = 3'(PROMPT);
+      decide_row = row_of(join_channel, 3'(PROMPT));
+    end else begin
+      decide_kind = KIND_READOUT;
+      decide_channel = read_channel;
+      decide_lane = read_lane;
+      decide_index = read_index;
+      decide_row = row_of(read_channel, read_index);
+    end
+  end
+
+  // Operation register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operation_valid <= 1'b0;
+    end else begin
+      operation_valid <= channel_taken || join_take || read_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operation_kind <= decide_kind;
+    operation_channel <= decide_channel;
+    operation_lane <= decide_lane;
+    operation_index <= decide_index;
+    operation_buffer <= read_buffer;
+    operation_bank <= bank_of(decide_channel);
+    operation_row <= decide_row;
+    operation_select <= decide_select;
+  end
+
+  // A decided operation goes first, then the granted lane
+  assign lane_turn = !acq_busy && !operation_valid;
   assign lane_taken = grant & lane_ready & {LANES{lane_turn}};
 
   // Word of the granted lane, an AND-OR on the registered grant
   always_comb begin
     lane_grant = '0;
     grant_channel = '0;
+    grant_bank = '0;
     grant_tap = '0;
     grant_i = '0;
     grant_q = '0;
@@ -491,6 +593,7 @@ module corr_collector
       if (grant[lane]) begin
         lane_grant = lane_grant | 3'(lane);
         grant_channel = grant_channel | lane_channel[lane];
+        grant_bank = grant_bank | lane_bank[lane];
         grant_tap = grant_tap | capture_tap[lane];
         grant_i = grant_i | capture_i[lane];
         grant_q = grant_q | capture_q[lane];
@@ -509,63 +612,46 @@ module corr_collector
     end
   end
 
-  // One-hot select of the state read. A granted lane reads its channel whether or not it
-  // is ready, because only the valid bit of stage one depends on the readiness.
+  // One-hot select of the state read, from registers only. A granted lane reads its
+  // channel whether or not it is taken, because only the valid bit of stage one depends
+  // on that.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        take_select[SLOTS * lane + slot] = (lane_turn && grant[lane]
-                                            && capture_slot[lane] == 4'(slot))
-                                           || (channel_taken && channel_lane == 3'(lane)
-                                               && channel_slot == 4'(slot))
-                                           || (join_take && join_lane == 3'(lane)
-                                               && join_slot == 4'(slot))
-                                           || (read_taken && read_lane == 3'(lane)
-                                               && read_slot == 4'(slot));
+        take_select[SLOTS * lane + slot] = operation_select[SLOTS * lane + slot]
+                                           || (!operation_valid && grant[lane]
+                                               && capture_slot[lane] == 4'(slot));
       end
     end
   end
 
-  // Operation of the selected source. Rows and the phase bypass are formed for every
-  // source ahead of the priority, which arrives last.
   always_comb begin
-    if (channel_taken) begin
-      take_kind = KIND_REGISTER;
-      take_channel = channel_number;
-      take_lane = channel_lane;
-      take_index = '0;
-      take_row = row_of(channel_number, 3'd0);
-      take_phase_hit = s5_channel == channel_number;
-    end else if (join_take) begin
-      take_kind = KIND_JOIN;
-      take_channel = join_channel;
-      take_lane = join_lane;
-      take_index = 3'(PROMPT);
-      take_row = row_of(join_channel, 3'(PROMPT));
-      take_phase_hit = s5_channel == join_channel;
-    end else if (read_taken) begin
-      take_kind = KIND_READOUT;
-      take_channel = read_channel;
-      take_lane = read_lane;
-      take_index = read_index;
-      take_row = row_of(read_channel, read_index);
-      take_phase_hit = s5_channel == read_channel;
+    if (operation_valid) begin
+      take_kind = operation_kind;
+      take_channel = operation_channel;
+      take_lane = operation_lane;
+      take_index = operation_index;
+      take_bank = operation_bank;
+      take_row = operation_row;
+      take_phase_hit = s5_channel == operation_channel;
     end else begin
       take_kind = (grant_tap == 3'(TAPS - 1)) ? KIND_DATA : KIND_PILOT;
       take_channel = grant_channel;
       take_lane = lane_grant;
       take_index = grant_tap;
+      take_bank = grant_bank;
       take_row = row_of(grant_channel, grant_tap);
       take_phase_hit = s5_channel == grant_channel;
     end
   end
 
-  // Stage one: the operation with its channel's state
+  // Stage one: the operation with its channel's state. A decided operation never meets an
+  // acq_done here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= channel_taken || join_take || read_taken || |lane_taken;
+      s1_valid <= operation_valid || |lane_taken;
     end
   end
 
@@ -573,10 +659,11 @@ module corr_collector
     s1_kind <= take_kind;
     s1_channel <= take_channel;
     s1_lane <= take_lane;
+    s1_bank <= take_bank;
     s1_index <= take_index;
     s1_i <= grant_i;
     s1_q <= grant_q;
-    s1_buffer <= read_buffer;
+    s1_buffer <= operation_buffer;
     s1_write <= channel_write;
     s1_offset <= channel_offset;
     s1_write_data <= channel_data;
@@ -713,7 +800,7 @@ module corr_collector
     end else begin
       s2_valid <= s1_valid;
       for (int k = 0; k < BANKS; k++) begin
-        s2_read_bank[k] <= s1_valid && bank_of(s1_channel) == 3'(k)
+        s2_read_bank[k] <= s1_valid && s1_bank == 3'(k)
                            && (s1_kind == KIND_PILOT || s1_kind == KIND_JOIN
                                || s1_kind == KIND_READOUT);
       end
@@ -724,7 +811,7 @@ module corr_collector
     s2_kind <= s1_kind;
     s2_channel <= s1_channel;
     s2_lane <= s1_lane;
-    s2_bank <= bank_of(s1_channel);
+    s2_bank <= s1_bank;
     s2_row <= row;
     s2_first <= first;
     s2_index <= s1_index;
