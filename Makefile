@@ -34,7 +34,8 @@ FLOW_COMMON := flow/common.tcl
 FLOW_BACKEND := flow/common.tcl flow/backend.tcl
 SYNTH_INPUTS = flow/synth.tcl $(call rtl_files,$(1))
 FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pins/$(1).pins \
-                   flow/$(1)_floorplan.tcl flow/$(1)_pdn.tcl $(wildcard sdc/$(1)*.sdc)
+                   flow/$(1)_floorplan.tcl flow/$(1)_pdn.tcl $(wildcard sdc/$(1)*.sdc) \
+                   $(if $(filter corr_top,$(1)),$(LANE)/corr_lane.lef)
 PLACE_INPUTS = $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
 
 build/%/synth.stamp: FORCE
@@ -63,7 +64,10 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 $(LANE)/2_floorplan.odb: $(LANE)/synth.v $(LANE)/floorplan.stamp
 	DESIGN=corr_lane OUT=$(LANE) $(OPENROAD) -log $(LANE)/floorplan.log flow/floorplan.tcl > /dev/null
 
-$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(TOP)/floorplan.stamp $(LANE)/corr_lane.lef $(LANE)/corr_lane_SS.lib
+# The top's floorplan and placement follow the lane abstract's content, so a lane rerun that leaves its
+# outline and pins alone does not place the top again. The later stages take the lane's timing views.
+$(TOP)/floorplan.stamp: | $(LANE)/corr_lane.lef
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(TOP)/floorplan.stamp | $(LANE)/corr_lane_SS.lib
 	DESIGN=corr_top OUT=$(TOP) BLOCK_LEF=$(LANE)/corr_lane.lef BLOCK_LIB_SS=$(LANE)/corr_lane_SS.lib \
 	  $(OPENROAD) -log $(TOP)/floorplan.log flow/floorplan.tcl > /dev/null
 
@@ -122,7 +126,8 @@ $(LANE)/clock_tree_%.txt: $(LANE)/final.odb scripts/clock_tree.tcl
 	  $(OPENROAD) -log $(LANE)/clock_tree_$*.log scripts/clock_tree.tcl > /dev/null
 
 # The top's back end, on the routed lane's views
-$(TOP)/4_1_tree.odb: $(TOP)/3_place.odb $(TOP)/cts.stamp $(LANE)/clock_tree_func_h_SS.txt
+$(TOP)/4_1_tree.odb: $(TOP)/3_place.odb $(TOP)/cts.stamp $(LANE)/clock_tree_func_h_SS.txt $(LANE)/corr_lane_SS.lib \
+  $(LANE)/corr_lane_FF.lib
 	$(TOP_ENV) SCAN_CHAINS="16 17 18 19" LANE_LATENCY=$(LANE)/clock_tree_func_h_SS.txt \
 	  $(OPENROAD) -log $(TOP)/cts.log flow/corr_top_cts.tcl > /dev/null
 $(TOP)/4_cts.odb: $(TOP)/4_1_tree.odb $(TOP)/repair.stamp
