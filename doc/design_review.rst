@@ -271,11 +271,19 @@ every run that covers it has passed.
        it and fails on the RTL as Yosys reads it, which the sign-off mutant
        check simulates before it draws any mutant. At a tie of four survivors
        at metric 0 the decoder returns the complementary pair of decision
-       signs for channels 0 and 12, so their joined prompts lose the data part.
-       The decoder's inputs, metrics and SRAM accesses agree in both readings.
+       signs for channels 0 and 12, so their joined prompts lose the data part
+       (21 result mismatches and 7 wrong decoded bits).
      - High
-     - None yet. The divergence lies in ``corr_viterbi_engine`` or
-       ``corr_viterbi_best`` and is not found. The synthesised netlist may carry
-       the same fault. Status: open, listed in ``signoff/pending``.
-     - The sign-off mutant check of ``corr_top``, and later its gate-level
-       simulation.
+     - ``corr_viterbi_engine`` wrote its decision register through a variable
+       part-select. Yosys reads that write as a shifted mask and a read of the
+       four new decisions at a negative offset, and Verilator 5.046 wraps a
+       negative offset into the vector, so in that reading only decisions 0
+       to 3 were ever set. Each nibble of the register now has its own decoded
+       write enable, with the same function, and the Yosys reading of the
+       whole design holds no other read at a negative offset. Synthesis maps
+       the shift to gates, so the netlist is not expected to carry the fault,
+       but no netlist of the top has been simulated yet. Status: fixed in the
+       RTL.
+     - The sign-off mutant check of ``corr_top``, whose runs with no mutant on
+       all pass on the fixed RTL, and the top's gate-level simulation, which
+       has not run yet because the top has no netlist.

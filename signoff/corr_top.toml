@@ -20,6 +20,12 @@ sdc = ["sdc/corr_top_func_l.sdc"]
 name = "scan_shift"
 sdc = ["sdc/corr_top_scan_shift.sdc"]
 
+# Supply currents for the drop analysis: the requirements' SRAM figures; the lanes bring their own run's power
+[power]
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeram_256x128 = 1.5
+macro_mw.fakeram7_256x256 = 3.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

@@ -96,6 +96,7 @@ module corr_viterbi_engine (
   logic [27:0]  high_new;
   logic [3:0]   low_decisions;
   logic [3:0]   high_decisions;
+  logic [2:0]   nibble;
   logic [63:0]  decisions;
   logic [7:0]   last_spare;
   logic [6:0]   best_metric;
@@ -351,15 +352,23 @@ module corr_viterbi_engine (
     high_held <= high_first;
   end
 
-  // Collect the decisions by state number
+  // Collect the decisions by state number. Each nibble has its own decoded
+  // enable in place of a variable part-select, because Yosys writes that
+  // select out as a read at a negative offset, which Verilator 5.046 wraps.
+  assign nibble = {index, beat[0]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decisions <= 64'd0;
     end else if (command_start) begin
       decisions <= 64'd0;
     end else if (reading && beat[1]) begin
-      decisions[{1'b0, index, beat[0], 2'b00} +: 4] <= low_decisions;
-      decisions[{1'b1, index, beat[0], 2'b00} +: 4] <= high_decisions;
+      for (int n = 0; n < 8; n++) begin
+        if (nibble == 3'(n)) begin
+          decisions[4*n +: 4] <= low_decisions;
+          decisions[32+4*n +: 4] <= high_decisions;
+        end
+      end
     end
   end
 
