@@ -13,7 +13,7 @@ LANE := build/corr_lane
 TOP := build/corr_top
 CORNERS := SS TT FF
 
-.PHONY: ci-steps lane-cts lane-route lane-final top-cts top-route top-final model-test all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
+.PHONY: check-clock-tree check-clock-tree-fails signoff ci-steps lane-cts lane-route lane-final top-cts top-route top-final model-test all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
         ci check-design-files check-floorplan check-floorplan-fails early early-lane early-top signoff-design clean FORCE
 
 all: lane top
@@ -125,6 +125,26 @@ $(LANE)/clock_tree_%.txt: $(LANE)/final.odb scripts/clock_tree.tcl
 	$(LANE_ENV) MODE=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)) CORNER=$(word 3,$(subst _, ,$*)) REPORT=$@ \
 	  $(OPENROAD) -log $(LANE)/clock_tree_$*.log scripts/clock_tree.tcl > /dev/null
 
+$(TOP)/clock_tree_%.txt: $(TOP)/final.odb scripts/clock_tree.tcl $(LANE)/clock_tree_%.txt
+	$(TOP_ENV) MODE=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)) CORNER=$(word 3,$(subst _, ,$*)) REPORT=$@ \
+	  LANE_REPORT=$(LANE)/clock_tree_$*.txt $(OPENROAD) -log $(TOP)/clock_tree_$*.log scripts/clock_tree.tcl > /dev/null
+
+# Insertion delay and skew in both functional modes at both corners
+CLOCK_TREE_CASES := func_h_SS func_h_FF func_l_SS func_l_FF
+LANE_CLOCK_TREE := $(foreach case,$(CLOCK_TREE_CASES),$(LANE)/clock_tree_$(case).txt)
+TOP_CLOCK_TREE := $(foreach case,$(CLOCK_TREE_CASES),$(TOP)/clock_tree_$(case).txt)
+check-clock-tree: $(LANE_CLOCK_TREE) $(TOP_CLOCK_TREE)
+	$(PYTHON) scripts/checks/clock_tree_limits.py --lane $(LANE_CLOCK_TREE) --top $(TOP_CLOCK_TREE)
+
+# A lane report whose skew is made 200 ps wider
+check-clock-tree-fails: $(LANE)/clock_tree_func_h_SS.txt
+	mkdir -p build/checks/clock_tree_damaged
+	awk '$$1 == "skew_ps" { $$2 += 200 } { print }' $< > build/checks/clock_tree_damaged/clock_tree_func_h_SS.txt
+	! $(PYTHON) scripts/checks/clock_tree_limits.py --lane build/checks/clock_tree_damaged/clock_tree_func_h_SS.txt \
+	    > build/checks/clock_tree_damaged/check.log 2>&1
+	grep -q "FAIL  clock_tree_func_h_SS skew within the level" build/checks/clock_tree_damaged/check.log
+	@echo "check-clock-tree-fails: the damaged copy failed as expected"
+
 # The top's back end, on the routed lane's views
 $(TOP)/4_1_tree.odb: $(TOP)/3_place.odb $(TOP)/cts.stamp $(LANE)/clock_tree_func_h_SS.txt $(LANE)/corr_lane_SS.lib \
   $(LANE)/corr_lane_FF.lib
@@ -195,6 +215,16 @@ early-top: $(TOP)/synth.v lane-views
 signoff-design:
 	signoff run -j $(THREADS) signoff/corr_lane.toml --only lock,design,bench,mutants --out build/signoff_design_corr_lane
 	signoff run -j $(THREADS) signoff/corr_top.toml --only lock,design,bench,mutants --out build/signoff_design_corr_top
+
+# Sign-off from a clean checkout: both levels to GDS, the command on each level, then the project's own checks.
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_JOBS ?= 8
+signoff: lane-final lane-views top-final
+	@status=0; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/corr_lane.toml || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/corr_top.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # Reference model tests
 model-test:

@@ -46,5 +46,39 @@ puts $file [format "insertion_ps %.1f %s" [lindex $latest 1] [lindex $latest 0]]
 puts $file [format "earliest_ps %.1f %s" [lindex $earliest 2] [lindex $earliest 0]]
 puts $file [format "mean_ps %.1f" $mean]
 puts $file [format "skew_ps %.1f" $skew]
-close $file
 puts [format "clock_tree: %d sinks, insertion %.1f ps, mean %.1f ps, skew %.1f ps" [llength $sinks] [lindex $latest 1] $mean $skew]
+
+# At the top, add each lane's own figures of the same mode and corner to its clock pin's arrival
+if {$design eq "corr_top"} {
+  set lane_file [open $::env(LANE_REPORT)]
+  array set lane {}
+  foreach line [split [read $lane_file] \n] {
+    if {[llength $line] >= 2} { set lane([lindex $line 0]) [lindex $line 1] }
+  }
+  close $lane_file
+  foreach key {insertion_ps earliest_ps} {
+    if {![info exists lane($key)]} { error "clock_tree: no $key in $::env(LANE_REPORT)" }
+  }
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == corr_lane" *] -filter "lib_pin_name == $clock"]
+  if {[llength $pins] != 8} { error "clock_tree: [llength $pins] lane clock pins found, 8 expected" }
+  set pin_late {}
+  set pin_early {}
+  foreach pin $pins {
+    lappend pin_late [get_property $pin arrival_max_rise]
+    lappend pin_early [get_property $pin arrival_min_rise]
+  }
+  set pin_late [lindex [lsort -real -decreasing $pin_late] 0]
+  set pin_early [lindex [lsort -real $pin_early] 0]
+  set lane_latest [expr {$pin_late + $lane(insertion_ps)}]
+  set lane_earliest [expr {$pin_early + $lane(earliest_ps)}]
+  set top_latest [lindex $latest 1]
+  set top_earliest [lindex $earliest 2]
+  set between [expr {max($lane_latest - $top_earliest, $top_latest - $lane_earliest)}]
+  puts $file [format "lane_pin_late_ps %.1f" $pin_late]
+  puts $file [format "lane_pin_early_ps %.1f" $pin_early]
+  puts $file [format "through_lane_insertion_ps %.1f" $lane_latest]
+  puts $file [format "lane_top_skew_ps %.1f" $between]
+  puts [format "clock_tree: lane pins %.1f to %.1f ps, insertion through a lane %.1f ps, lane to top skew %.1f ps" \
+    $pin_early $pin_late $lane_latest $between]
+}
+close $file
