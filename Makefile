@@ -243,3 +243,4 @@ clean:
 	rm -rf $(LANE) $(TOP)
 
 FORCE:
+include checks.mk

@@ -95,6 +95,9 @@ set_false_path -hold -from [get_ports core_rst_n]
 # scan_mode is static while a test runs. Bound it so it still settles within a clk_h period after a change.
 set_max_delay 814.6 -ignore_clock_latency -from [get_ports scan_mode]
 set_false_path -hold -from [get_ports scan_mode]
+# The mux's selected gate takes scan_mode at its enable, where a gating check needs a clocked arrival, so the
+# port is also given one at the start of the mode's core clock.
+set_input_delay 0.0 -clock $core_clock [get_ports scan_mode]
 
 # Mux enable crossings
 # Each side's enable is qualified by the other side's synchronised enable. Bound the hop to one clk_h period

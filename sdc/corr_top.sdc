@@ -142,6 +142,9 @@ set_false_path -hold -from [get_ports rate_sel]
 # scan_mode is static while a test runs; bound it so a change still settles within a clk_h period
 set_max_delay 814.6 -ignore_clock_latency -from [get_ports scan_mode]
 set_false_path -hold -from [get_ports scan_mode]
+# The mux's selected gate takes scan_mode at its enable, where a gating check needs a clocked arrival, so the
+# port is also given one at the start of the mode's core clock.
+set_input_delay 0.0 -clock $core_clock [get_ports scan_mode]
 
 # Clock domain crossings
 # Every path between two asynchronous clocks is a synchroniser input, a reset synchroniser's clear, or FIFO and
