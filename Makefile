@@ -86,13 +86,16 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.stamp
 CTS_INPUTS = $(FLOW_BACKEND) flow/cts.tcl flow/scan_restitch.tcl $(wildcard sdc/$(1)*.sdc) \
   $(wildcard flow/$(1)_cts.tcl flow/$(1)_trunk.tcl flow/$(1)_balance.tcl)
 REPAIR_INPUTS = $(FLOW_BACKEND) flow/cts_repair.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
-ROUTE_INPUTS = $(FLOW_BACKEND) flow/route.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
+GRT_INPUTS = $(FLOW_BACKEND) flow/global_route.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
+ROUTE_INPUTS = $(FLOW_BACKEND) flow/route.tcl $(wildcard sdc/$(1)*.sdc)
 FINAL_INPUTS = $(FLOW_BACKEND) flow/final.tcl flow/report.tcl flow/gds.sh $(wildcard sdc/$(1)*.sdc)
 
 build/%/cts.stamp: FORCE
 	@$(STAMP) $@ $(call CTS_INPUTS,$*)
 build/%/repair.stamp: FORCE
 	@$(STAMP) $@ $(call REPAIR_INPUTS,$*)
+build/%/grt.stamp: FORCE
+	@$(STAMP) $@ $(call GRT_INPUTS,$*)
 build/%/route.stamp: FORCE
 	@$(STAMP) $@ $(call ROUTE_INPUTS,$*)
 build/%/final.stamp: FORCE
@@ -107,9 +110,11 @@ $(LANE)/4_1_tree.odb: $(LANE)/3_place.odb $(LANE)/cts.stamp
 $(LANE)/4_cts.odb: $(LANE)/4_1_tree.odb $(LANE)/repair.stamp
 	$(LANE_ENV) $(OPENROAD) -log $(LANE)/cts_repair.log flow/cts_repair.tcl > /dev/null
 	@grep "^timing:" $(LANE)/cts_repair.log
-$(LANE)/5_route.odb: $(LANE)/4_cts.odb $(LANE)/route.stamp
+$(LANE)/5_1_grt.odb: $(LANE)/4_cts.odb $(LANE)/grt.stamp
+	$(LANE_ENV) $(OPENROAD) -log $(LANE)/grt.log flow/global_route.tcl > /dev/null
+	@grep "^timing:" $(LANE)/grt.log
+$(LANE)/5_route.odb: $(LANE)/5_1_grt.odb $(LANE)/route.stamp
 	$(LANE_ENV) $(OPENROAD) -log $(LANE)/route.log flow/route.tcl > /dev/null
-	@grep "^timing:" $(LANE)/route.log
 $(LANE)/final.odb: $(LANE)/5_route.odb $(LANE)/final.stamp
 	$(LANE_ENV) $(OPENROAD) -log $(LANE)/final.log flow/final.tcl > /dev/null
 	@grep "^timing:" $(LANE)/final.log
@@ -153,9 +158,11 @@ $(TOP)/4_1_tree.odb: $(TOP)/3_place.odb $(TOP)/cts.stamp $(LANE)/clock_tree_func
 $(TOP)/4_cts.odb: $(TOP)/4_1_tree.odb $(TOP)/repair.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/cts_repair.log flow/cts_repair.tcl > /dev/null
 	@grep "^timing:" $(TOP)/cts_repair.log
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb $(TOP)/route.stamp
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP)/grt.stamp
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/grt.log flow/global_route.tcl > /dev/null
+	@grep "^timing:" $(TOP)/grt.log
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(TOP)/route.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/route.log flow/route.tcl > /dev/null
-	@grep "^timing:" $(TOP)/route.log
 $(TOP)/final.odb: $(TOP)/5_route.odb $(TOP)/final.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/final.log flow/final.tcl > /dev/null
 	@grep "^timing:" $(TOP)/final.log

@@ -1,37 +1,16 @@
-# Global and detailed routing
+# Detailed routing
 
 source flow/backend.tcl
 
-read_db $out/4_cts.odb
+read_db $out/5_1_grt.odb
 read_slow_fast
 set ::clock_tree_built 1
 read_mode func_h
 set_parasitics
-dont_use_cells
 routing_layers
 
-# Route globally and repair on its estimate
-# The reserve per layer is small. With 0.3 and 0.2 the lane kept 3,568 overflowed edges after 10 rounds, and
-# with 0.1 and 0.05 it routed without overflow in 9, using 45% of the tracks.
-set_global_routing_layer_adjustment M2-M3 0.1
-set_global_routing_layer_adjustment M4-$route_top 0.05
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
-estimate_parasitics -global_routing
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-write_db $out/5_1_grt.odb
-set stage grt
-source flow/report.tcl
-
 # Route in detail
-detailed_route -output_drc $out/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $route_top \
-  -verbose 1
+detailed_route -output_drc $out/5_route_drc.rpt -verbose 1
 write_db $out/5_2_route.odb
 
 # Fill the rows and connect supplies
