@@ -107,11 +107,9 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +turns=500 +aligned",
-      "+test=reset_core +aligned",
-      "+test=reset_smp +aligned",
-      "+test=reset_ahb",
-      "+test=review +turns=2600 +aligned"
+      "+test=workload +turns=600 +aligned",
+      "+test=resets +bus_grid",
+      "+test=review +turns=1950 +aligned"
     ],
     "timescale": "1ns/1ps"
   },

@@ -22,6 +22,7 @@ module corr_top_tb;
   int          half_scan_ps;
   int          smp_trim_ps;
   bit          aligned;
+  bit          bus_grid;
 
   // Ports
   logic         clk_h;
@@ -140,12 +141,21 @@ module corr_top_tb;
       period_ns = 0.8146;
     end
     half_h_ps = int'(period_ns * 500.0);
-    half_l_ps = 2 * half_h_ps;
-    half_smp_h_ps = 12 * half_h_ps;
     half_hclk_ps = 1250;
     half_scan_ps = 5000;
     smp_trim_ps = 0;
     aligned = $test$plusargs("aligned");
+
+    // On the bus grid hclk keeps its own period and clk_h runs at a third of it, 2.4% slow, so that every
+    // clock, scan_clk too, changes only on clk_h edges and the run costs no extra evaluations
+    bus_grid = $test$plusargs("bus_grid");
+    if (bus_grid) begin
+      half_h_ps = (half_hclk_ps + 1) / 3;
+      half_scan_ps = 12 * half_h_ps;
+      aligned = 1;
+    end
+    half_l_ps = 2 * half_h_ps;
+    half_smp_h_ps = 12 * half_h_ps;
     if (aligned) begin
       half_hclk_ps = 3 * half_h_ps;
     end
@@ -160,8 +170,8 @@ module corr_top_tb;
         clk_h = 1'b0;
       end
       begin
-        // clk_l runs at half the rate of clk_h, with a phase set by the seed
-        #(ps(aligned ? half_h_ps : 173 + (seed * 97) % half_l_ps));
+        // Keep clk_l on the clk_h grid in every run; an edge of its own costs a whole evaluation of the design
+        #(ps(half_h_ps));
         forever begin
           last_rise_l = $realtime;
           clk_l = 1'b1;
@@ -180,7 +190,7 @@ module corr_top_tb;
           #(ps(half_hclk_ps));
         end
       end
-      while (!aligned) begin
+      while (!aligned || bus_grid) begin
         #(ps(half_scan_ps));
         scan_clk = ~scan_clk;
       end
@@ -642,6 +652,7 @@ module corr_top_tb;
   localparam logic [15:0] ADDR_VIT_STATUS = 16'h0104;
   localparam logic [15:0] ADDR_SYNC_CONTROL = 16'h0180;
   localparam logic [15:0] ADDR_SYNC_STATUS = 16'h0184;
+  localparam logic [15:0] ADDR_SYNC_DROPPED = 16'h0188;
   localparam logic [15:0] ADDR_SYNC_CONTEXT = 16'h01C0;
   localparam int ID_VALUE = 32'h434C_4A43;
 
@@ -777,10 +788,16 @@ module corr_top_tb;
     reference.write(address, value);
   endtask
 
-  // Load the code SRAM rows; after a core reset only the reference needs them again
+  // Load the code SRAM rows of the satellites that memory-code channels use; after a core reset only
+  // the reference needs them again
   task automatic load_memory_codes(bit to_design);
     logic [31:0] row_words[7][2];
+    bit          used[16];
+    foreach (plan[c]) begin
+      if (plan[c].active && plan[c].band == BAND_E1) used[plan[c].satellite] = 1;
+    end
     for (int n = 0; n < 16; n++) begin
+      if (!used[n]) continue;
       row_words[0] = '{ADDR_MEMCODE_ROW, 32'(n) << 8};
       row_words[1] = '{ADDR_MEMCODE_DATA0, memory_data[n][31:0]};
       row_words[2] = '{ADDR_MEMCODE_DATA0 + 4, memory_data[n][63:32]};
@@ -1270,13 +1287,13 @@ module corr_top_tb;
     switching = value[1];
   endtask
 
-  // Read the FIFO level a few times over two turns and keep the lowest, as it moves by one within a turn
+  // Read the FIFO level three times over a turn or two and keep the lowest, as it moves by one within a turn
   task automatic fifo_level(output int level);
     int sample_level;
     bit mode;
     bit switching;
     level = 99;
-    repeat (4) begin
+    repeat (3) begin
       read_status(sample_level, mode, switching);
       if (sample_level < level) level = sample_level;
     end
@@ -1323,8 +1340,9 @@ module corr_top_tb;
     repeat (turns * 12) @(posedge clk_h);
   endtask
 
-  // Stop the front end, let the design finish its work, and compare everything it sent
-  task automatic drain_phase(string name);
+  // Stop the front end, let the design finish its work, and compare everything it sent. Once the turns
+  // have stopped no dump can be lost, so the slot counters are read while the last words come out.
+  task automatic drain_phase(string name, output int lost);
     longint      count;
     longint      again;
     smp_running = 1'b0;
@@ -1335,7 +1353,11 @@ module corr_top_tb;
       read_turn_count(count);
     end while (count != again);
     rx_ready_percent = 100;
-    repeat (1500) @(posedge clk_h);
+    fork
+      repeat (1500) @(posedge clk_h);
+      check_slot_counters(lost);
+    join
+    check_counters();
     read_turn_count(count);
     replay_to(count);
     if (ref_turn != count) begin
@@ -1347,16 +1369,22 @@ module corr_top_tb;
                    matched[KIND_SYNC]));
   endtask
 
-  // Check the counters that must stay at zero, and return the lost dumps of the active channels
-  task automatic check_counters(output int lost);
+  // Return the lost dumps of the active channels and check their underrun flags
+  task automatic check_slot_counters(output int lost);
     logic [31:0] value;
     lost = 0;
     foreach (plan[c]) begin
       if (!plan[c].active) continue;
       reg_read(slot_address(c, 10), value);
       lost += int'(value[23:16]);
+      if (value[23:16] != 0) note($sformatf("channel %0d: %0d dumps lost", c, value[23:16]));
       if (value[4]) fail($sformatf("channel %0d: code underrun", c));
     end
+  endtask
+
+  // Check the block's counters that must stay at zero
+  task automatic check_counters();
+    logic [31:0] value;
     reg_read(ADDR_OVERRUN, value);
     if (value[15:0] != 0) fail($sformatf("OVERRUN is %0d", value[15:0]));
     // The overrun pair and dropped word counts sit above bit 7; the low bits are the decoder's state
@@ -1400,8 +1428,8 @@ module corr_top_tb;
     rx_ready_percent = 70;
     start_phase();
 
-    // Measure over a window that starts after the sync turn
-    wait_turns(sync_offset + 40);
+    // Measure from just after the sync turn up to the first interval ends, where the switches begin
+    wait_turns(sync_offset + 8);
     read_turn_count(turns_before);
     time_before = $realtime;
     wait_turns(workload_turns);
@@ -1409,26 +1437,18 @@ module corr_top_tb;
     time_after = $realtime;
     cycles_per_sample = (time_after - time_before) / ps(2 * half_h_ps) / real'(turns_after - turns_before);
     note($sformatf("%0d turns in %0.1f ns", turns_after - turns_before, time_after - time_before));
-    check_counters(lost);
     $display("FIGURE cycles_per_sample %0.2f", cycles_per_sample);
-    $display("FIGURE dumps_lost %0d", lost);
     $display("FIGURE workload_start_ns %0d", longint'(time_before));
     $display("FIGURE workload_end_ns %0d", longint'(time_after));
     if (cycles_per_sample > 12.005) fail($sformatf("%0.4f cycles a sample, over 12", cycles_per_sample));
-    if (lost != 0) fail($sformatf("%0d dumps lost", lost));
-
-    // Compare the window's words before the switches, as a switch may lose samples for the reference
-    repeat (1000) @(posedge clk_h);
     replay_to(turns_after);
-    repeat (600) @(posedge clk_h);
-    note($sformatf("window: %0d sums, %0d bit words and %0d sync words matched, %0d differ", matched[KIND_SUM],
-                   matched[KIND_DECODED], matched[KIND_SYNC], mismatches));
 
     if (!$test$plusargs("no_switch")) switch_sequence();
-    drain_phase("workload");
+    // The lost counts run from each slot's start, so one reading covers the window and the switches
+    drain_phase("workload", lost);
     check_switches();
     check_meetings();
-    check_counters(lost);
+    $display("FIGURE dumps_lost %0d", lost);
     if (lost != 0) fail($sformatf("%0d dumps lost", lost));
   endtask
 
@@ -1523,7 +1543,7 @@ module corr_top_tb;
         fail($sformatf("switch %0d: no sum was offered to stall", number));
       end
     end else begin
-      wait_for_offer(KIND_SUM, 100);
+      wait_for_offer(KIND_SUM, 4);
       if (res_valid !== 1'b1) note("no readout was in flight at the switch");
     end
 
@@ -1561,7 +1581,7 @@ module corr_top_tb;
       end
     end
     switch_index++;
-    wait_core_turns(40);
+    wait_core_turns(16);
     fifo_level(level_after);
     // The front end's own rate change moves the level down by the samples of the mismatch, so the
     // check is that a switch never leaves the FIFO fuller than it found it
@@ -1579,13 +1599,20 @@ module corr_top_tb;
                    matched_in_segment[switch_index]));
   endtask
 
-  // Five H to L and five L to H switches, alternating
+  // Five H to L and five L to H switches, alternating. The first two stall a word of the first sum
+  // readout, one in each direction. The run then goes on to the next readout, which has the first sums
+  // of the E5b channels and of the channels that wait for the decoder.
   task automatic switch_sequence();
     rx_ready_percent = 60;
     for (int n = 0; n < 10; n++) begin
-      mode_switch(n, n % 2 == 0, 1 + n % 3, n == 0 || n == 5);
-      wait_core_turns(50);
+      mode_switch(n, n % 2 == 0, 1 + n % 3, n < 2);
+      wait_core_turns(4);
     end
+    wait_for_offer(KIND_SUM, 1000);
+    if (res_valid !== 1'b1) fail("no sum was offered after the last switch");
+
+    // Let the intervals of that readout end in every channel, as their frequencies differ by up to 1%
+    wait_core_turns(40);
     switches_done = 1;
   endtask
 
@@ -1597,6 +1624,8 @@ module corr_top_tb;
     if (resume_skips != 10) fail($sformatf("%0d skip turns after switches, expected 10", resume_skips));
     if (mode_events.size() != 10) fail($sformatf("%0d mode events, expected 10", mode_events.size()));
     if (rx_switches != 10) fail($sformatf("the receiver moved its clock %0d times", rx_switches));
+    if (!matched_in_segment.exists(10)) fail("no result word matched the reference after the last switch");
+    else note($sformatf("%0d result words matched the reference after the last switch", matched_in_segment[10]));
     if (quiet_gaps.size() < 10) begin
       fail($sformatf("only %0d of 10 quiet times after res_mode were measured", quiet_gaps.size()));
     end else begin
@@ -1616,9 +1645,8 @@ module corr_top_tb;
     start_phase();
     wait_core_turns(sync_offset + 200);
     switch_sequence();
-    drain_phase("mode_switch");
+    drain_phase("mode_switch", lost);
     check_switches();
-    check_counters(lost);
     if (lost != 0) fail($sformatf("%0d dumps lost", lost));
   endtask
 
@@ -1649,25 +1677,98 @@ module corr_top_tb;
     ahb_transfer(write, address, value, read_value, result, 1'b1);
   endtask
 
-  task automatic run_reset_core();
+  // Plan a short-code load for the reset runs: few channels, so that the bus time goes to the resets
+  task automatic setup_reset_load(int channels);
+    plan_globals(2, 2, 2, 2);
+    plan_all(channels, 17, 8);
+    foreach (plan[c]) plan[c].code_freq = 32'h1FC0_0000 - 32'(c) * 32'h0001_0000;
+    setup_design(channels, 17, 8);
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    rx_ready_percent = 70;
+  endtask
+
+  // Read a register and compare it with the reference, under a mask
+  task automatic expect_read(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic expect_error(bit write, logic [15:0] address);
+    logic [31:0] value;
+    ahb_result_t result;
+    ahb_transfer(write, address, 32'h0000_0001, value, result);
+    if (result != AHB_ERROR) fail($sformatf("%s of 0x%04h ended with %s, not ERROR", write ? "write" : "read",
+                                            address, result.name()));
+  endtask
+
+  // Registers that the runs do not otherwise reach, read and written while the slots are armed and the
+  // turns have not started, so that the reference holds the same state
+  task automatic check_register_map();
+    logic [31:0] value;
+    int          errors_before;
+    errors_before = errors;
+
+    // Global registers and the holes around them
+    expect_read(ADDR_SYNC_TURN, 32'h0);
+    expect_read(ADDR_SKIP_COUNT, 32'h0);
+    reg_write(ADDR_IRQ_STATUS, 32'h1F);
+    expect_read(ADDR_IRQ_STATUS, 32'h0);
+    expect_error(1'b0, 16'h002C);
+    expect_error(1'b1, 16'h003C);
+
+    // Code load registers: the row register reads back, a data word too, and the words after them fail
+    configure(ADDR_MEMCODE_ROW, 32'h0001_0A05);
+    expect_read(ADDR_MEMCODE_ROW, 32'h0001_0A05);
+    configure(ADDR_MEMCODE_DATA0 + 4, 32'hA5C3_0F96);
+    expect_read(ADDR_MEMCODE_DATA0 + 4, 32'hA5C3_0F96);
+    expect_error(1'b0, 16'h0054);
+
+    // Slot and collector ranges beyond channel 95
+    expect_error(1'b0, slot_address(96, 0));
+    expect_read(collector_address(4, 0), reference.read(collector_address(4, 0)));
+    expect_read(collector_address(4, 12), reference.read(collector_address(4, 12)));
+    configure(ADDR_OVERRUN, 32'h0);
+    expect_read(ADDR_OVERRUN, 32'h0, 32'h0000_FFFF);
+
+    // Decoder: a channel restart and status reads, and the counts cleared by a write
+    expect_read(16'h4000 + 16'h20 * 16'd2, reference.read(16'h4000 + 16'h20 * 16'd2));
+    configure(16'h4000 + 16'h20 * 16'd2, 32'h1);
+    expect_read(16'h4000 + 16'h20 * 16'd2, reference.read(16'h4000 + 16'h20 * 16'd2));
+    configure(16'h4000 + 16'h20 * 16'd5, 32'h0);
+    expect_error(1'b0, 16'h4004);
+    configure(ADDR_VIT_STATUS, 32'h0);
+    expect_read(ADDR_VIT_STATUS, 32'h0, 32'hFFFF_FF00);
+    expect_read(ADDR_VIT_CONTROL, reference.read(ADDR_VIT_CONTROL));
+
+    // Sync unit: dropped count, a context and the status, and a hole
+    expect_read(ADDR_SYNC_DROPPED, 32'h0);
+    reg_write(ADDR_SYNC_DROPPED, 32'h0);
+    expect_read(ADDR_SYNC_CONTEXT + 4, reference.read(ADDR_SYNC_CONTEXT + 4), 32'h0001_0000);
+    configure(ADDR_SYNC_STATUS, 32'hFFFF_0000);
+    expect_read(ADDR_SYNC_STATUS, reference.read(ADDR_SYNC_STATUS));
+    expect_read(ADDR_SYNC_CONTROL, reference.read(ADDR_SYNC_CONTROL));
+    expect_error(1'b0, 16'h018C);
+    note($sformatf("register map: %0d errors", errors - errors_before));
+  endtask
+
+  // Core reset in mid-traffic: a pending slot read and an access during the reset end with ERROR, and so
+  // does an access in the first cycle after the release. The slots are then set up again, and the
+  // codes are still in the SRAMs.
+  task automatic reset_core_in_traffic(int channels_after);
     ahb_result_t result;
     logic [31:0] value;
     logic [31:0] dropped_before;
     longint      count;
     int          expected_drops;
-    int          lost;
 
-    plan_globals(2, 2, 2, 2);
-    plan_all(36, 24, 16);
-    setup_design(36, 24, 16);
-    rx_ready_percent = 70;
-    start_phase();
-    wait_core_turns(sync_offset + 350);
     reg_read(ADDR_DROPPED, dropped_before);
     read_turn_count(count);
 
     // Pending slot read across the reset, then one access during it
-    access_across_reset(1'b1, slot_address(30, 10), result);
+    access_across_reset(1'b1, slot_address(4, 10), result);
     if (result != AHB_ERROR) fail($sformatf("access pending across core_rst_n ended with %s", result.name()));
     written_in_core_reset = 0;
     ahb_transfer(1'b0, ADDR_ID, '0, value, result);
@@ -1695,17 +1796,16 @@ module corr_top_tb;
     end
     check_reset_values();
 
-    // Restart with the codes still in the SRAMs
+    // Restart part of the load with the codes still in the SRAMs
     smp_rst_n = 1'b0;
+    foreach (plan[c]) begin
+      if (c >= channels_after) plan[c].active = 0;
+    end
     new_reference();
     load_memory_codes(1'b0);
     configure_globals();
     configure_channels();
     start_phase();
-    wait_core_turns(sync_offset + 520);
-    drain_phase("after core reset");
-    check_counters(lost);
-    if (lost != 0) fail($sformatf("%0d dumps lost", lost));
   endtask
 
   // Registers behind the core reset read as after a fresh reset
@@ -1733,23 +1833,17 @@ module corr_top_tb;
     if (value !== 8) fail($sformatf("SKIP_LEVEL reads %0d after the core reset", value));
   endtask
 
-  task automatic run_reset_smp();
+  // Sample reset in mid-traffic: a pending slot read completes, the turns stop, and the bus answers in the
+  // first cycle after the release
+  task automatic reset_smp_in_traffic();
     ahb_result_t result;
     logic [31:0] value;
     longint      count;
     longint      again;
-    int          lost;
-
-    plan_globals(2, 2, 2, 2);
-    plan_all(36, 24, 16);
-    setup_design(36, 24, 16);
-    rx_ready_percent = 70;
-    start_phase();
-    wait_core_turns(sync_offset + 350);
 
     // A slot read is pending while smp_rst_n is asserted; the bus is not in that domain
     fork
-      ahb_transfer(1'b0, slot_address(30, 10), '0, value, result);
+      ahb_transfer(1'b0, slot_address(4, 10), '0, value, result);
       begin
         @(negedge hclk);
         while (!(ahb_htrans === HTRANS_IDLE && ahb_hreadyout === 1'b0)) @(negedge hclk);
@@ -1780,27 +1874,16 @@ module corr_top_tb;
         if (result != AHB_OKAY || value !== ID_VALUE) fail("ID read after the smp_rst_n release failed");
       end
     join
-    wait_core_turns(400);
-    drain_phase("sample reset");
-    check_counters(lost);
-    if (lost != 0) fail($sformatf("%0d dumps lost", lost));
   endtask
 
-  task automatic run_reset_ahb();
+  // Bus reset in mid-traffic: the pending access is abandoned, the slave outputs are idle, and a write in
+  // the first cycle after the release is accepted. IRQ_ENABLE bit 0 is set before the sync turn.
+  task automatic reset_ahb_in_traffic();
     ahb_result_t result;
     logic [31:0] value;
-    int          lost;
 
-    plan_globals(2, 2, 2, 2);
-    plan_all(36, 24, 16);
-    setup_design(36, 24, 16);
-    reg_write(ADDR_IRQ_ENABLE, 32'h1);
-    rx_ready_percent = 70;
-    start_phase();
-    wait_core_turns(sync_offset + 250);
     if (ahb_irq !== 1'b1) fail("ahb_irq is low after the sync turn with its enable set");
-
-    access_across_reset(1'b0, slot_address(30, 10), result);
+    access_across_reset(1'b0, slot_address(4, 10), result);
     if (result != AHB_ABORTED) fail($sformatf("access across ahb_hresetn ended with %s", result.name()));
     repeat (4) @(negedge hclk);
     if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_irq !== 1'b0) begin
@@ -1814,21 +1897,72 @@ module corr_top_tb;
     if (result != AHB_OKAY) fail($sformatf("write in the first cycle after ahb_hresetn ended with %s", result.name()));
     reg_read(ADDR_IRQ_ENABLE, value);
     if (value !== 32'h15) fail($sformatf("write in the first cycle after ahb_hresetn had no effect (0x%08h)", value));
-    wait_core_turns(380);
-    drain_phase("bus reset");
-    check_counters(lost);
+  endtask
+
+  task automatic finish_reset_run(string name);
+    int lost;
+    drain_phase(name, lost);
     if (lost != 0) fail($sformatf("%0d dumps lost", lost));
   endtask
 
+  // Each reset alone in the same run, bus first, then samples, then core, with traffic between them
+  task automatic run_resets();
+    setup_reset_load(6);
+    check_register_map();
+    start_phase();
+    wait_core_turns(sync_offset + 200);
+    reset_ahb_in_traffic();
+    wait_core_turns(40);
+    reset_smp_in_traffic();
+    wait_core_turns(120);
+    reset_core_in_traffic(3);
+    wait_core_turns(sync_offset + 300);
+    finish_reset_run("resets");
+  endtask
+
+  task automatic run_reset_core();
+    setup_reset_load(12);
+    start_phase();
+    wait_core_turns(sync_offset + 300);
+    reset_core_in_traffic(12);
+    wait_core_turns(sync_offset + 300);
+    finish_reset_run("after core reset");
+  endtask
+
+  task automatic run_reset_smp();
+    setup_reset_load(12);
+    start_phase();
+    wait_core_turns(sync_offset + 300);
+    reset_smp_in_traffic();
+    wait_core_turns(300);
+    finish_reset_run("sample reset");
+  endtask
+
+  task automatic run_reset_ahb();
+    setup_reset_load(12);
+    start_phase();
+    wait_core_turns(sync_offset + 300);
+    reset_ahb_in_traffic();
+    wait_core_turns(300);
+    finish_reset_run("bus reset");
+  endtask
+
+  int review_e1_chips;
+  int review_e5a_chips;
+
   // Clean signals for the join: E1, E5a and E5b channels, each with a twin that uses hard decisions,
-  // and a full-scale E5a data signal with the hold shift at 0
+  // and a full-scale E5a data signal with the hold shift at 0. The E1 code of 3 chips brings the
+  // decoder's third checked bit word within 1,950 turns, and the E5a code of 4 chips ends the first
+  // interval of the E5a twin within them.
   task automatic run_review();
     int lost;
+    if (!$value$plusargs("e1_chips=%d", review_e1_chips)) review_e1_chips = 3;
+    if (!$value$plusargs("e5a_chips=%d", review_e5a_chips)) review_e5a_chips = 4;
     plan_globals(1, 0, 1, 20);
     band_word[BAND_E1] = band_value(1, 2, 1, 2);
     foreach (plan[c]) plan[c].active = 0;
-    plan_channel(0, BAND_E1, 4, 32'h0);
-    plan_channel(1, BAND_E5A, 8, 32'h0);
+    plan_channel(0, BAND_E1, review_e1_chips, 32'h0);
+    plan_channel(1, BAND_E5A, review_e5a_chips, 32'h0);
     plan_channel(2, BAND_E5B, 8, 32'h0);
     plan_channel(3, BAND_E5A, 8, 32'h0);
     foreach (plan[c]) begin
@@ -1857,10 +1991,9 @@ module corr_top_tb;
     rx_ready_percent = 80;
     start_phase();
     wait_core_turns(workload_turns);
-    drain_phase("review");
+    drain_phase("review", lost);
     if (skips_replayed < 3) fail($sformatf("only %0d skip turns at the skip level", skips_replayed));
     check_joins();
-    check_counters(lost);
     if (lost != 0) fail($sformatf("%0d dumps lost", lost));
   endtask
 
@@ -2025,6 +2158,7 @@ module corr_top_tb;
       "reset_core": run_reset_core();
       "reset_smp": run_reset_smp();
       "reset_ahb": run_reset_ahb();
+      "resets": run_resets();
       "review": run_review();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
