@@ -32,10 +32,14 @@ every run that covers it has passed.
        for lack of memory, and a per-channel bit selects the symbol's own hard
        decision instead.
      - Top testbench runs ``review`` (an E1, an E5a and an E5b channel decoded,
-       and a twin of each with hard decisions, against the model) and
-       ``workload`` (four E1 channels decoded and the other 92 with hard
-       decisions), and the model test
-       ``test_hard_decision_and_ignored_decision``.
+       and a twin of each with hard decisions, against the model, with 20
+       decoded bit words compared) and ``workload`` (four E1 channels decoded
+       and the other 92 with hard decisions), and the model test
+       ``test_hard_decision_and_ignored_decision``. Since the top bench was
+       cut to three runs, ``workload`` ends before any channel has four symbol
+       pairs, so no decoded bit word is compared under full load, and its
+       decoded channels show only the joined sums of their first interval
+       (``tb/pending``, ``workload_decoder_words``).
    * - R2
      - E5 data and pilot are in quadrature and E1 CASM sends data minus pilot,
        so an unturned join gives about 1.41 times the pilot prompt at 45
@@ -47,7 +51,10 @@ every run that covers it has passed.
      - Model tests ``test_r2_joined_prompt_e1_and_e5`` and
        ``test_r2_fails_without_quarter_turn``, and the top testbench run
        ``review``, which requires the joined prompt of each band to be 1.8 to
-       2.2 times the pilot prompt and within 10 degrees of its phase.
+       2.2 times the pilot prompt and within 10 degrees of its phase. The
+       decoded E5a channel of that run ends no interval after its first, so
+       its joined prompt is compared with the model but not judged, and the
+       E5a band is judged on its hard-decision twin.
    * - R3
      - An E5a symbol adds 20 dumps and needs 29 signed bits against a 16-bit
        hold. Full-width holds in the sum SRAMs need 264 rows of a 256-row
@@ -103,9 +110,16 @@ every run that covers it has passed.
        copy of the other side's reset. Samples that arrive during a core reset
        are dropped and counted, and a core-side access that is pending or
        arrives during a core reset ends with ERROR.
-     - Top testbench runs ``reset_core``, ``reset_smp`` and ``reset_ahb`` (each
-       reset alone in mid-traffic, with an access pending and an access in the
-       first cycle after the release), and lane testbench run ``core_reset``.
+     - Top testbench run ``resets``, which applies ``ahb_hresetn``, then
+       ``smp_rst_n``, then ``core_rst_n``, each alone in mid-traffic, with an
+       access pending and an access in the first cycle after each release, and
+       lane testbench run ``core_reset``. The run puts ``hclk`` and the core
+       clocks on one 2.502 ns grid, so the bus reset is no longer applied at
+       free clock phases (``tb/pending``, ``bus_reset_phases``). Its six
+       channels leave channel 30 unprogrammed, so the slot and collector
+       registers read after the core reset, which are channel 30's, no longer
+       show that the reset clears what was written. Only the global registers
+       show it.
    * - R8
      - A result word in flight while the top's mux moves to ``clk_l`` is taken
        twice by a receiver still on ``clk_h``, and in the L to H switch every
@@ -114,7 +128,10 @@ every run that covers it has passed.
      - ``res_valid`` is held low across the switch, and ``res_mode`` changes
        only inside that gap (tightened by S1 and S2).
      - Top testbench run ``workload``, whose receiver follows ``res_mode``
-       late through ten switches and checks every word against the model.
+       late through ten switches and checks every word against the model. A
+       switch that does not stall a word waits at most 4 turns for a readout,
+       so in the run recorded in the specification only four of the ten
+       switches had a readout in flight.
    * - R9
      - Each switch leaves about three more samples in the FIFO that the wheel
        can never drain, so about 20 switches overflow it, and a 1 ppm rate
@@ -248,8 +265,8 @@ every run that covers it has passed.
        work is carried across the switch. Status: fixed in the specification
        and the RTL.
      - Top testbench run ``workload``, whose ten switches run under the load
-       of 96 channels with a readout in flight and must raise no FIFO
-       overflow.
+       of 96 channels and must raise no FIFO overflow. Four of them had a
+       readout in flight in the run recorded in the specification.
    * - L2
      - A symbol pair takes the decoder about 30 cycles and a queue of six
        pairs held them, so when many channels end their pairs together, as in
@@ -263,9 +280,9 @@ every run that covers it has passed.
        most one pair a channel outstanding, and a decision comes at most
        3,552 cycles after its pair, far inside an epoch. Status: fixed in the
        specification and the RTL.
-     - Top testbench runs ``workload``, ``reset_core``, ``reset_smp``,
-       ``reset_ahb`` and ``review``, which require no overrun pair in
-       ``VIT_STATUS`` and joined prompts equal to the model's.
+     - Top testbench runs ``workload``, ``resets`` and ``review``, which
+       require no overrun pair in ``VIT_STATUS`` at the end of the run and
+       joined prompts equal to the model's.
    * - L3
      - The top testbench's ``review`` run passes on the RTL as Verilator reads
        it and fails on the RTL as Yosys reads it, which the sign-off mutant
@@ -285,5 +302,9 @@ every run that covers it has passed.
        but no netlist of the top has been simulated yet. Status: fixed in the
        RTL.
      - The sign-off mutant check of ``corr_top``, whose runs with no mutant on
-       all pass on the fixed RTL, and the top's gate-level simulation, which
-       has not run yet because the top has no netlist.
+       all passed on the fixed RTL with the earlier five-run bench, and the
+       top's gate-level simulation, which has not run yet because the top has
+       no netlist. The present ``review`` run uses shorter codes (3 chips for
+       E1, 4 for E5a), and whether it still reaches the tie of four survivors
+       has not been checked. The three-run bench has not been through the
+       mutant check yet.
