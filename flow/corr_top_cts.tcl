@@ -45,7 +45,7 @@ set tree_nets [clock_nets_below [lmap inst [$block getInsts] {
 }]]
 puts "cts: [llength $tree_nets] clock nets below the top's muxes"
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf $clock_root_buffer \
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] -root_buf $clock_root_buffer \
   -buf_list $clock_buffers -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
 
