@@ -10,7 +10,7 @@ read_corner $corner
 # Read the view constraints, which keep every clock's arcs and name no driver
 # A routed level is read with its tree and its extracted parasitics, so the views carry its clock latency.
 set routed [expr {$stage_db eq "final.odb"}]
-set ::clock_tree_built $routed
+set ::clock_tree_built [expr {$routed || $stage_db eq "4_cts.odb"}]
 read_sdc sdc/${design}_views.sdc
 set_parasitics
 if {$routed} {

@@ -5,12 +5,18 @@ source flow/common.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set report $::env(REPORT)
-read_db $out/final.odb
+# Read the routed level, or a level with its tree built for an estimate before routing
+set stage_db [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : "final.odb"}]
+read_db $out/$stage_db
 read_corner $corner
 set ::clock_tree_built 1
 read_mode $mode
 set_parasitics
-read_spef $out/final.spef
+if {$stage_db eq "final.odb"} {
+  read_spef $out/final.spef
+} else {
+  estimate_parasitics -placement
+}
 puts "clock_tree: $design $mode $corner"
 
 # Take the functional clock of the mode, from its pin, with the derates on
@@ -19,6 +25,8 @@ set sinks {}
 foreach pin [get_pins -hierarchical */CLK] {
   set cell [get_cells -of_objects $pin]
   if {[string match ICG* [get_property $cell ref_name]]} continue
+  # Leave out the muxes' own enable synchronisers, which sit on the raw clocks ahead of the mux
+  if {[string match *u_clock_mux.* [get_full_name $cell]]} continue
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
   if {$late eq "" || $early eq ""} continue
