@@ -23,3 +23,7 @@ top-2,corr_top,place,func_l,clk_h,706.3,0.0,44.1,0.0993,,106131,146785,63.7,runs
 top-2,corr_top,place,func_l,clk_l,370.0,0.0,37.4,0.0993,,106131,146785,63.7,runs/top_2.rst
 top-2,corr_top,place,func_l,hclk,824.3,0.0,42.7,0.0993,,106131,146785,63.7,runs/top_2.rst
 top-2,corr_top,place,func_l,smp_clk,9969.1,0.0,42.0,0.0993,,106131,146785,63.7,runs/top_2.rst
+top-3,corr_top,place,func_h,clk_h,-95.0,-26893.8,29.9,0.0999,,106746,146881,63.7,runs/top_3.rst
+top-3,corr_top,place,func_h,clk_l,1478.3,0.0,42.7,0.0999,,106746,146881,63.7,runs/top_3.rst
+top-3,corr_top,place,func_h,hclk,816.8,0.0,42.1,0.0999,,106746,146881,63.7,runs/top_3.rst
+top-3,corr_top,place,func_h,smp_clk,4910.3,0.0,41.4,0.0999,,106746,146881,63.7,runs/top_3.rst
