@@ -220,8 +220,8 @@ early-top: $(TOP)/synth.v lane-views
 	signoff run -j $(THREADS) signoff/corr_top.toml --early $(TOP)/synth.v --out build/signoff_early_corr_top
 
 signoff-design:
-	signoff run -j $(THREADS) signoff/corr_lane.toml --only lock,design,bench,mutants --out build/signoff_design_corr_lane
-	signoff run -j $(THREADS) signoff/corr_top.toml --only lock,design,bench,mutants --out build/signoff_design_corr_top
+	signoff run -j $(THREADS) signoff/corr_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff_design_corr_lane
+	signoff run -j $(THREADS) signoff/corr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff_design_corr_top
 
 # Sign-off from a clean checkout: both levels to GDS, the command on each level, then the project's own checks.
 # Every step runs, and the target fails at the end if any of them failed.
