@@ -39,7 +39,7 @@ every run that covers it has passed.
        cut to three runs, ``workload`` ends before any channel has four symbol
        pairs, so no decoded bit word is compared under full load, and its
        decoded channels show only the joined sums of their first interval
-       (``tb/pending``, ``workload_decoder_words``).
+       (``signoff/pending``, ``top_bench_workload_decoder_words``).
    * - R2
      - E5 data and pilot are in quadrature and E1 CASM sends data minus pilot,
        so an unturned join gives about 1.41 times the pilot prompt at 45
@@ -115,7 +115,7 @@ every run that covers it has passed.
        access pending and an access in the first cycle after each release, and
        lane testbench run ``core_reset``. The run puts ``hclk`` and the core
        clocks on one 2.502 ns grid, so the bus reset is no longer applied at
-       free clock phases (``tb/pending``, ``bus_reset_phases``). Its six
+       free clock phases (``signoff/pending``, ``top_bench_bus_reset_phases``). Its six
        channels leave channel 30 unprogrammed, so the slot and collector
        registers read after the core reset, which are channel 30's, no longer
        show that the reset clears what was written. Only the global registers
