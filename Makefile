@@ -56,7 +56,7 @@ $(LANE)/synth.v: $(LANE)/synth.stamp
 	@grep -E "Number of cells|Chip area" $(LANE)/synth_stat.txt | head -2
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
-	DESIGN=corr_top OUT=$(TOP) PERIOD_PS=814.6 BLACKBOX=corr_lane KEEP_MODULES=corr_lane_stage RTL_FILES="$(call rtl_files,corr_top)" \
+	DESIGN=corr_top OUT=$(TOP) PERIOD_PS=814.6 BLACKBOX=corr_lane KEEP_MODULES="corr_lane_stage corr_prefix_adder" RTL_FILES="$(call rtl_files,corr_top)" \
 	  yosys -q -l $(TOP)/synth.log -c flow/synth.tcl
 	@grep -E "Number of cells|Chip area" $(TOP)/synth_stat.txt | head -2
 

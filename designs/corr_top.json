@@ -4,6 +4,7 @@
     "rtl/common/corr_config_pkg.sv",
     "rtl/common/corr_clock_gate.sv",
     "rtl/common/corr_clock_mux.sv",
+    "rtl/common/corr_prefix_adder.sv",
     "rtl/common/corr_reset_sync.sv",
     "rtl/common/corr_sram_256x128.sv",
     "rtl/common/corr_sram_256x256.sv",

@@ -563,12 +563,12 @@ for its hold. Nothing stalls after selection.
        holds, and reduces the aiding terms to a sum and a carry word
    * - Three
      - Adds the high bits of the rotation, inverts a wiped pilot tap, shifts
-       the join, adds the low 20 bits of the aiding sum and captures the sum
-       read data
+       the join, adds the low 20 bits of the aiding sum and captures each
+       bank's read data, as 0 for the first tap of a pilot sum
    * - Add
-     - Adds into the sum with one adder for each bank, whose output drives
-       that bank's SRAM write data directly, shifts and limits the data prompt
-       for its hold, adds the high bits of the aiding sum, and sends prompts
+     - Adds into the sum with one parallel-prefix adder for each bank, whose
+       output drives that bank's SRAM write data directly, shifts and limits
+       the data prompt for its hold, adds the high bits of the aiding sum, and sends prompts
        and result words
    * - Write-back
      - Writes the aiding phase into the channel's state and adds the data
@@ -600,8 +600,12 @@ other lanes wait, for at most five cycles behind a join, readout or register
 access (one in the operation register and four in stages one to four) and one
 behind a bank write. A bank reads in stage two and writes in the add stage, so
 it completes one read, add and write every two cycles at its busiest. The add
-stage keeps its clear and carry-in flops once for each bank, so that each copy
-can be placed beside its SRAM.
+stage keeps its captured sum, its term and its carry-in flop once for each
+bank, so that each copy can be placed beside its SRAM and its adder starts
+from flops alone. The sum adders and the rotation's high adders are
+Kogge-Stone adders (``corr_prefix_adder``). Synthesis maps them again against
+the clock period, so their depth after mapping is set by its delay target as
+well as by the RTL.
 
 Each channel keeps 142 bits of state in eight groups: the band, hard,
 acquisition and found bits (5), the pilot chip (7), the epoch position (16),

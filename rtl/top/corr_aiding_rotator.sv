@@ -38,8 +38,8 @@ module corr_aiding_rotator (
   logic [HIGH-1:0]            stage3_carry_q;
   logic [SPLIT:7]             stage3_low_i;
   logic [SPLIT:7]             stage3_low_q;
-  logic [HIGH:0]              high_i;
-  logic [HIGH:0]              high_q;
+  logic [HIGH-1:0]            high_i;
+  logic [HIGH-1:0]            high_q;
 
   // Look up sine and cosine
   corr_sine_table u_table (
@@ -89,10 +89,26 @@ module corr_aiding_rotator (
   end
 
   // Add the high bits in stage three, with the low carry in
-  assign high_i = {stage3_sum_i, 1'b1} + {stage3_carry_i, stage3_low_i[SPLIT]};
-  assign high_q = {stage3_sum_q, 1'b1} + {stage3_carry_q, stage3_low_q[SPLIT]};
-  assign rotated_i = {high_i[HIGH], high_i[HIGH:1], stage3_low_i[SPLIT-1:7]};
-  assign rotated_q = {high_q[HIGH], high_q[HIGH:1], stage3_low_q[SPLIT-1:7]};
+  corr_prefix_adder #(
+    .WIDTH (HIGH)
+  ) u_high_i (
+    .a        (stage3_sum_i),
+    .b        (stage3_carry_i),
+    .carry_in (stage3_low_i[SPLIT]),
+    .sum      (high_i)
+  );
+
+  corr_prefix_adder #(
+    .WIDTH (HIGH)
+  ) u_high_q (
+    .a        (stage3_sum_q),
+    .b        (stage3_carry_q),
+    .carry_in (stage3_low_q[SPLIT]),
+    .sum      (high_q)
+  );
+
+  assign rotated_i = {high_i[HIGH-1], high_i, stage3_low_i[SPLIT-1:7]};
+  assign rotated_q = {high_q[HIGH-1], high_q, stage3_low_q[SPLIT-1:7]};
 
   // Digits of a value from -128 to 128 as negate, one and two
   function automatic logic [3:0][2:0] booth(input logic [8:0] value);

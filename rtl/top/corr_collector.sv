@@ -1061,7 +1061,6 @@ module corr_collector
   logic              s4_pilot;
   logic [BANKS-1:0]  s4_write_bank;
   logic [7:0]        s4_row;
-  logic [BANKS-1:0]  s4_clear;
   logic [BANKS-1:0]  s4_negate;
   logic [2:0]        s4_index;
   logic              s4_acquisition;
@@ -1084,6 +1083,8 @@ module corr_collector
   logic [3:0]        s4_step_bits;
   logic              s4_phase_write;
   logic [63:0]       s4_sum;
+  logic [BANKS-1:0][63:0] s4_base;
+  logic [BANKS-1:0][63:0] s4_addend;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1109,7 +1110,6 @@ module corr_collector
     // One copy a bank, each gated by its bank's write so that it stays a flop of its own
     // beside its SRAM
     for (int k = 0; k < BANKS; k++) begin
-      s4_clear[k] <= s3_write_bank[k] && s3_pilot && s3_first;
       s4_negate[k] <= s3_write_bank[k] && s3_negate;
     end
     s4_index <= s3_index;
@@ -1136,6 +1136,31 @@ module corr_collector
     s4_sum <= sum_read;
   end
 
+  // Capture each bank's read data beside its SRAM, cleared for the first tap of a pilot
+  // sum, so that the add stage starts from a flop with no select in front of its adder.
+  // Only the bank that the operation writes holds a sum that is used.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BANKS; k++) begin
+      if (s3_write_bank[k] && s3_pilot && s3_first) begin
+        s4_base[k] <= '0;
+      end else begin
+        s4_base[k] <= bank_read_data[k];
+      end
+    end
+  end
+
+  // Copy the term once for each bank, as 0 unless that bank is written, so that synthesis
+  // keeps the copies apart and each is placed beside its adder
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BANKS; k++) begin
+      if (s3_write_bank[k]) begin
+        s4_addend[k] <= {term_i, term_q};
+      end else begin
+        s4_addend[k] <= '0;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------
   // Add stage: sums, data prompt scale, high half of the phase add
 
@@ -1148,16 +1173,27 @@ module corr_collector
   // Sum banks: reads from stage two, writes from the add stage. Each bank adds the term
   // to the sum, or writes it in place of the sum, with its own adder.
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
-    logic [31:0] base_i;
-    logic [31:0] base_q;
-
-    assign base_i = s4_clear[k] ? 32'd0 : s4_sum[63:32];
-    assign base_q = s4_clear[k] ? 32'd0 : s4_sum[31:0];
     assign bank_enable[k] = s4_write_bank[k] || s2_read_bank[k];
     assign bank_write[k] = s4_write_bank[k];
     assign bank_address[k] = s4_write_bank[k] ? s4_row : s2_row;
-    assign bank_write_data[k] = {add_select(base_i, s4_term_i, s4_negate[k]),
-                                 add_select(base_q, s4_term_q, s4_negate[k])};
+
+    corr_prefix_adder #(
+      .WIDTH (32)
+    ) u_add_i (
+      .a        (s4_base[k][63:32]),
+      .b        (s4_addend[k][63:32]),
+      .carry_in (s4_negate[k]),
+      .sum      (bank_write_data[k][63:32])
+    );
+
+    corr_prefix_adder #(
+      .WIDTH (32)
+    ) u_add_q (
+      .a        (s4_base[k][31:0]),
+      .b        (s4_addend[k][31:0]),
+      .carry_in (s4_negate[k]),
+      .sum      (bank_write_data[k][31:0])
+    );
 
     corr_sram_256x64 u_sums (
       .clk        (clk),
@@ -1352,20 +1388,6 @@ module corr_collector
     b = 18'($signed(value1)) ^ {18{negate1}};
     c = {16'd0, negate0 && negate1, negate0 ^ negate1};
     join_terms = (a ^ b ^ c) + (((a & b) | (a & c) | (b & c)) << 1);
-  endfunction
-
-  // Two-input add with a carry in, the upper half formed for both carries of the lower
-  function automatic logic [31:0] add_select(input logic [31:0] a, input logic [31:0] b,
-                                             input logic carry);
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [17:0] low;
-    logic [15:0] high_zero;
-    logic [16:0] high_one;
-    /* verilator lint_on UNUSEDSIGNAL */
-    low = {1'b0, a[15:0], 1'b1} + {1'b0, b[15:0], carry};
-    high_zero = a[31:16] + b[31:16];
-    high_one = {a[31:16], 1'b1} + {b[31:16], 1'b1};
-    add_select = {low[17] ? high_one[16:1] : high_zero, low[16:1]};
   endfunction
 
   // Data prompt shifted by the band's shift and limited to 17 bits

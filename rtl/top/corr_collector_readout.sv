@@ -48,6 +48,12 @@ module corr_collector_readout
   logic [6:0]               pick;
   logic                     pick_valid;
   logic [6:0]               chosen;
+  logic [CHANNELS-1:0]      chosen_select;
+  logic [CHANNELS-1:0]      pending_a;
+  logic [CHANNELS-1:0]      pending_b;
+  logic                     chosen_a;
+  logic                     chosen_b;
+  logic                     chosen_newer;
   logic                     chosen_buffer;
   logic                     dropped;
   logic                     chosen_valid;
@@ -88,20 +94,39 @@ module corr_collector_readout
     end
   end
 
+  // Keep the pick also as a one-hot select, so that its flags are read by an AND-OR tree
+  // and cleared without a decoder behind the read
   always_ff @(posedge clk) begin
     chosen <= pick;
+    for (int c = 0; c < CHANNELS; c++) begin
+      chosen_select[c] <= pick == 7'(c);
+    end
   end
 
-  assign chosen_buffer = (pending[{chosen, 1'b0}] && pending[{chosen, 1'b1}]) ? !newer[chosen]
-                                                                           : pending[{chosen, 1'b1}];
-  assign start = !active && chosen_valid && (pending[{chosen, 1'b0}] || pending[{chosen, 1'b1}]);
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      pending_a[c] = pending[2 * c];
+      pending_b[c] = pending[2 * c + 1];
+    end
+  end
+
+  assign chosen_a = |(chosen_select & pending_a);
+  assign chosen_b = |(chosen_select & pending_b);
+  assign chosen_newer = |(chosen_select & newer);
+  assign chosen_buffer = (chosen_a && chosen_b) ? !chosen_newer : chosen_b;
+  assign start = !active && chosen_valid && (chosen_a || chosen_b);
 
   // Pending flags
   always_comb begin
     pending_next = pending;
     dropped = 1'b0;
-    if (start) begin
-      pending_next[{chosen, chosen_buffer}] = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (start && chosen_select[c] && !chosen_buffer) begin
+        pending_next[2 * c] = 1'b0;
+      end
+      if (start && chosen_select[c] && chosen_buffer) begin
+        pending_next[2 * c + 1] = 1'b0;
+      end
     end
     if (reuse_valid && pending[{reuse_channel, reuse_buffer}]) begin
       pending_next[{reuse_channel, reuse_buffer}] = 1'b0;
