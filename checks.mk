@@ -47,14 +47,11 @@ checks checks-fails:
 check-four-state:
 	$(CHECK_PYTHON) scripts/checks/four_state.py --out $(CHECKS)/four_state
 
-# A lost reset on res_valid must be reported. The copy also reads the rotator's digit arrays through flat
-# indices, because Icarus cannot elaborate the RTL's own form and the check would otherwise stop before it
-# simulates anything.
+# A lost reset on res_valid must be reported
 check-four-state-fails:
 	$(CHECK_PYTHON) tests/cases/damage_four_state.py $(CHECKS)/four_state_damaged
 	! $(CHECK_PYTHON) scripts/checks/four_state.py --out $(CHECKS)/four_state_damaged \
 	    --replace rtl/top/corr_result_stream.sv=$(CHECKS)/four_state_damaged/corr_result_stream.sv \
-	    --replace rtl/top/corr_aiding_rotator.sv=$(CHECKS)/four_state_damaged/corr_aiding_rotator.sv \
 	    > $(CHECKS)/four_state_damaged/check.log 2>&1
 	grep -q "res_valid is unknown" $(CHECKS)/four_state_damaged/check.log
 	@echo "check-four-state-fails: the damaged copy failed as expected"

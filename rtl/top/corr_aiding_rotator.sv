@@ -113,12 +113,14 @@ module corr_aiding_rotator (
   // Digits of a value from -128 to 128 as negate, one and two
   function automatic logic [3:0][2:0] booth(input logic [8:0] value);
     logic low;
+    logic [2:0] digit;
     for (int k = 0; k < 4; k++) begin
       low = (k == 0) ? 1'b0 : value[2 * k - 1];
-      booth[k][2] = value[2 * k + 1];
-      booth[k][1] = value[2 * k] ^ low;
-      booth[k][0] = (value[2 * k + 1] && !value[2 * k] && !low)
-                    || (!value[2 * k + 1] && value[2 * k] && low);
+      digit[2] = value[2 * k + 1];
+      digit[1] = value[2 * k] ^ low;
+      digit[0] = (value[2 * k + 1] && !value[2 * k] && !low)
+                 || (!value[2 * k + 1] && value[2 * k] && low);
+      booth[k] = digit;
     end
     // 128 has no 8-bit form, so its top digit is +2 rather than -2
     if (!value[8] && value[7]) begin
@@ -145,9 +147,15 @@ module corr_aiding_rotator (
   function automatic logic [WIDTH-1:0] ones(input logic [3:0][2:0] first,
                                             input logic [3:0][2:0] second,
                                             input logic flip);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [2:0] first_digit;
+    logic [2:0] second_digit;
+    /* verilator lint_on UNUSEDSIGNAL */
     ones = '0;
     for (int k = 0; k < 4; k++) begin
-      ones[2 * k +: 2] = 2'(first[k][2]) + 2'(second[k][2] ^ flip) + 2'(k == 3);
+      first_digit = first[k];
+      second_digit = second[k];
+      ones[2 * k +: 2] = 2'(first_digit[2]) + 2'(second_digit[2] ^ flip) + 2'(k == 3);
     end
   endfunction
 
