@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_timing -hold -hold_margin 6 -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

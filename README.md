@@ -4,35 +4,42 @@ Cluj-CORR is the pilot-data correlator of a dual-band GNSS/INS receiver, hardene
 corner (0.63 V, 100 C). It correlates four 4-bit I/Q sample streams against 96 tracking channels in eight identical lane
 partitions (`corr_lane`, 12 channel slots each), and the top level (`corr_top`) reduces the lanes' dumps to coherent sums
 and Viterbi-decoded symbols in 15 SRAMs. It runs in two rate modes (H on `clk_h`, L on `clk_l` at half the rate) and in
-scan shift. The design is not signed off: the flow ends at placement, and `signoff/pending` lists every open item.
+scan shift. The design is not signed off: neither level is routed to the end yet, and `signoff/pending` lists every
+open item.
 
 ![Placed corr_top](runs/corr_top_place.png)
 
 ## Targets and results
 
-Figures are from the runs named beside them, whose records are in `runs/`. Run lane-1 placed the lane RTL of commit
-2542079, which is still the lane's RTL. Run top-2 placed the top RTL of commit 5cd560a, the
-current top RTL but for the restored decoder THRESHOLD select of 847d22c, which does not touch timing. Nothing is routed yet, so every clock, power and layout target
-after placement is still open and listed in `signoff/pending`.
+Figures are from the runs named beside them, whose records are in `runs/`. Run lane-2 built the lane RTL of commit
+2542079, which is still the lane's RTL. Run top-3 placed the top RTL of commit 1c46666 and took it through the clock
+tree, repair and global routing by hand on the lane's tree-stage views. Commit 5d740fb then changed the collector's
+sum path for the paths that top-3 reported, so the top's figures below are from the RTL before that change.
 
 | Target (Cluj-CORR requirements) | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane WNS -1.3 ps placed; top WNS -175.0 ps placed (-445.8 ps in top-1) | lane-1, top-2 | lane within the placement goal of -41 ps; top missed |
+| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane +2.9 ps at global route; top -95.0 ps placed, -227.2 ps after the tree | lane-2, top-3 | lane met before detailed routing; top missed (placement goal -41 ps) |
 | Core clock, mode L | 1,629.2 ps | lane +477.7 ps, top +370.0 ps placed | lane-1, top-2 | met at placement |
-| Hold at SS and FF, scan shift | no negative slack | ideal-clock hold +11.8 ps (lane), +37.4 ps (top); no clock tree | lane-1, top-2 | not measured |
-| Insertion delay, skew | 595 ps; 80 ps in a level, 100 ps lane to top | no clock tree | | not measured |
-| Outline | 4:1, lanes in one row along north | die 962.3 x 240.8 um, 8 lanes of 111.4 x 123.7 um | top-2 | met |
-| Lane utilisation | 58% | 58.0% at floorplan, 59.6% placed | lane-1 | met |
-| Channels between lanes | at most 12 um | 10 um | top-2 | met |
-| Routing layers | lane M1-M5, top M1-M7 | set in the flow; not routed | | not measured |
-| SLVT share | at most 32% of cells | lane 12.7% at synthesis, 9.0% placed in a repeat of lane-1 from a clean clone | lane-1 | met in the lane; top not counted |
-| Static IR drop | 1.5% lane plus 1.5% top | no grid analysis yet | | not measured |
+| Hold at SS and FF | no negative slack | lane +9.7 ps at global route; top -129.3 ps after the tree (scan inputs between gated branches) | lane-2, top-3 | lane met before detailed routing; top missed |
+| Insertion delay | 595 ps from the block pin through a lane's mux | about 730 ps estimated: trunk 321-330 ps to the lane pins plus 406.5 ps in the lane | lane-2, top-3 | missed (estimate before routing) |
+| Skew | 80 ps in a level, 100 ps lane to top | lane 108.9 ps with derates, estimated before routing | lane-2 | missed; top not measured |
+| Outline | 4:1, lanes in one row along north | die 962.3 x 240.8 um, 8 lanes of 111.4 x 123.7 um | top-3 | met |
+| Lane utilisation | 58% | 58.3% at floorplan, 59.6% placed, 64.7% after the tree and hold repair | lane-2 | met at floorplan |
+| Channels between lanes | at most 12 um | 10 um | top-3 | met |
+| Routing layers | lane M1-M5, top M1-M7 | lane routed on M2-M5 in run lane-2's first detailed route | lane-2 | set; routing not finished |
+| SLVT share | at most 32% of cells | lane 9.0% placed (`make check-slvt`) | lane-2 | met in the lane; top not counted |
+| Static IR drop | 1.5% lane plus 1.5% top | no whole sign-off run yet | | not measured |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
-| Top's own cells | about 18,000 (limit 54,000 at synthesis) | 81,470 at synthesis, with SRAMs and lane instances | top-2 | over the limit |
-| Sample register to wipe-off | at most 4 cycles, equal in all lanes | 4 cycles by construction | | no own check yet |
-| Dump register to sum write | at most 7 cycles | 7 cycles in a scratch collector harness | | no own check yet |
+| Top's own cells | about 18,000 (limit 54,000 at synthesis) | 82,090 at synthesis, with SRAMs and lane instances | top-3 | over the limit |
+| Sample register to wipe-off | at most 4 cycles, equal in all lanes | 4 cycles in all 8 lanes (`make check-latencies`) | RTL | met |
+| Dump register to sum write | at most 7 cycles | 7 cycles over 48 words (`make check-latencies`) | RTL | met |
 | Sustained throughput | 12 core cycles a sample, no dump lost | 12.000 and 0 (lane bench), 11.99 and 0 (top bench) | lane and top benches | met |
-| Mode switch simulation | 5 switches each way, no runt, results equal to the model | top bench run `workload`: 10 switches, 1,116 sums bit-exact | top bench | passes, in 78 s against the 40 s bench budget |
+| Mode switch simulation | 5 switches each way, no runt, results equal to the model | top bench run `workload`: 10 switches, bit-exact after each | top bench | passes; the three top runs take 37.9 s against 40 s |
+| No control output unknown after reset | four-state Icarus run of `corr_top` | 0 unknown in 4,418 samples after the resets (`make check-four-state`) | RTL | met |
+| Coverage | 90% lines and branches | lane 99.6% and 99.4%, top 96.1% and 92.9% | signoff coverage | met |
+
+The RTL is frozen at commit ee31f8e. After it, an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message.
 
 ## Building and testing
 
@@ -42,9 +49,12 @@ OpenSTA, Verilator 5, Icarus Verilog, Python 3.11 with pytest, and the ASAP7 pla
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's tests, `signoff run --only lock,design,bench` on both levels, the lane's flow through placement, the floorplan and scan check (and its planted failure), and `signoff run --early` on both levels. `.ci/run` calls it. |
+| `make ci` | The test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement, the floorplan and scan check (and its planted failure), and `signoff run --early` on both levels. `.ci/run` calls it. |
 | `make` | Synthesises and places both levels, lane first, and writes the lane's abstract and timing views. |
 | `make lane-place`, `make top-place` | One level through placement; every stage saves a database under `build/LEVEL/`. |
+| `make lane-final`, `make top-final` | One level through the clock tree, repair, global and detailed routing, the final files (netlist, DEF, SPEF) and GDS. The top takes the routed lane's abstract and timing views. |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then `make checks`. It takes hours and runs outside CI. |
+| `make checks`, `make checks-fails` | The project's own checks (four-state simulation, fixed latencies, SLVT share, utilisation and layers, scan shift, flat timing), and each one's run on a damaged input, which must fail. `make check-clock-tree` judges insertion delay and skew. |
 
 ## Repository
 
