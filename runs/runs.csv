@@ -27,3 +27,11 @@ top-3,corr_top,place,func_h,clk_h,-95.0,-26893.8,29.9,0.0999,,106746,146881,63.7
 top-3,corr_top,place,func_h,clk_l,1478.3,0.0,42.7,0.0999,,106746,146881,63.7,runs/top_3.rst
 top-3,corr_top,place,func_h,hclk,816.8,0.0,42.1,0.0999,,106746,146881,63.7,runs/top_3.rst
 top-3,corr_top,place,func_h,smp_clk,4910.3,0.0,41.4,0.0999,,106746,146881,63.7,runs/top_3.rst
+lane-2,corr_lane,cts,func_h,clk_h,10.9,0.0,6.0,,,48799,8511,64.1,runs/lane_2.rst
+lane-2,corr_lane,cts,func_h,clk_l,1465.1,0.0,23.4,,,48799,8511,64.1,runs/lane_2.rst
+lane-2,corr_lane,grt,func_h,clk_h,3.8,0.0,6.0,0,,48980,8524,64.2,runs/lane_2.rst
+lane-2,corr_lane,grt,func_h,clk_l,1462.9,0.0,24.4,0,,48980,8524,64.2,runs/lane_2.rst
+top-3,corr_top,cts,func_h,clk_h,-227.2,-161324.9,-129.3,,,116302,148366,64.4,runs/top_3.rst
+top-3,corr_top,cts,func_h,clk_l,1476.7,0.0,17.1,,,116302,148366,64.4,runs/top_3.rst
+top-3,corr_top,cts,func_h,hclk,794.9,0.0,6.4,,,116302,148366,64.4,runs/top_3.rst
+top-3,corr_top,cts,func_h,smp_clk,4872.2,0.0,10.4,,,116302,148366,64.4,runs/top_3.rst

@@ -69,3 +69,47 @@ within its stage rather than gain one. The clk_h target is missed in this
 run as in runs 1 and 2, with -95.0 ps as the best figure. func_l timing was
 not run on this placement, because its clk_l slack was +370.0 ps in run 2
 and the changes shorten paths.
+
+Clock tree and repair
+---------------------
+
+The stages after placement were run by hand with the scripts of the flow
+(``flow/corr_top_cts.tcl``, ``flow/cts_repair.tcl``,
+``flow/global_route.tcl``) on the lane's abstract and its slow and fast views
+written from the lane's tree-stage database (run lane-2), with the lane's
+mean latency there, 370.7 ps at SS, as the balance target. ``make`` would
+take the routed lane's views instead, so these figures are estimates before
+routing on both levels.
+
+The trunks run from the south-centre pins up to a row 8.1 um below the
+lanes and split there in three levels of equal arms, with a repeater every
+120 um (24 buffers a clock). The lane pins see 321 to 330 ps at SS, against
+the plan's 230 ps for the trunk. With the lane's 406.5 ps inside, a lane
+register sees about 730 ps, over the 595 ps limit. The top's own registers
+reached 497.5 ps through the top's mux and tree, and seven ``BUFx4`` on each
+core clock brought their mean to 680.0 ps against a target of 700.4 ps.
+
+.. list-table:: Timing after the tree and repair, func_h, placement parasitics
+   :header-rows: 1
+
+   * - Check
+     - WNS (ps)
+     - TNS (ps)
+     - Failing endpoints
+   * - clk_h setup at SS
+     - -227.2
+     - -161,325
+     - 3,220
+   * - clk_h hold at SS and FF
+     - -129.3
+     - -9,289
+     - 301
+
+The worst setup paths still end at the sum SRAMs' write data, now 132 ps
+worse than at placement: the tree builder puts the SRAM clock pins on a
+macro tree that the registers' tree does not meet. The worst hold paths are
+scan inputs between collector channel registers behind different channel
+clock gates (``g_channel[55]`` to ``g_channel[65]``), whose branches the tree
+builder does not balance when it is given the net list below the muxes.
+Both need the tree stage changed: the SRAM clock pins hung on the register
+tree after the tree is built, and the gated branches balanced.
