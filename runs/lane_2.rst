@@ -104,4 +104,25 @@ M5) under the requirements' M5 ceiling, and M2 also carries the rails.
 Detailed routing
 ----------------
 
-DETAILED_ROUTE_RESULT
+The first pass of attempt 2 left 76,568 violations on 463,141 um of wire and
+707,776 vias, in 26.5 minutes on 8 threads. Attempt 3, with the wider strap
+pitch, left 57,017 in 25.3 minutes on 10 threads, most of them end-of-line
+keep-outs and shorts on M2, M3 and M4:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0   1327      0    883      0
+   EOL                  0   2413      0   1744      0   1018      0    148
+   Metal Spacing      467   1684      0   2067      0    739      0    151
+   Short                0   6840    681   4177    104   2827     96    320
+   eolKeepOut           0  11334      0   5756      0   5959      0    720
+
+Attempt 3's optimisation passes were still running when this record was
+written, and the lane has no routed database, GDS or sign-off run yet. The
+count after the first pass is far above what the router clears in the time
+of a run, so the next step is at placement and the tree, judged at global
+route with the stricter 0.3 and 0.2 reserve: fewer hold buffers from a
+better balanced tree (the gated and ungated branches), and room for pin
+access on M2 around the densest cells. The lane's utilisation of 58% at the
+floorplan, with four routing layers, leaves little for either.

@@ -1358,6 +1358,7 @@ module corr_top_tb;
       check_slot_counters(lost);
     join
     check_counters();
+    expect_read(ADDR_STATUS, 32'h0, 32'h0000_0008);
     read_turn_count(count);
     replay_to(count);
     if (ref_turn != count) begin
@@ -1474,6 +1475,28 @@ module corr_top_tb;
     plan[40].acquisition = 1;
     plan[79].acquisition = 1;
   endfunction
+
+  // Read back the frequency shadows of every active slot, which pass through the slot's read terms
+  task automatic check_shadows();
+    int errors_before;
+    errors_before = errors;
+    foreach (plan[c]) begin
+      if (!plan[c].active) continue;
+      expect_read(slot_address(c, 1), reference.read(slot_address(c, 1)));
+      expect_read(slot_address(c, 3), reference.read(slot_address(c, 3)));
+    end
+    note($sformatf("frequency shadows read back from every active slot: %0d errors", errors - errors_before));
+  endtask
+
+  // Compare the decoder's channel status with the reference once every pair is answered
+  task automatic check_decoder_status();
+    int errors_before;
+    errors_before = errors;
+    foreach (plan[c]) begin
+      if (plan[c].active) expect_read(16'h4000 + 16'(32 * c), reference.read(16'h4000 + 16'(32 * c)));
+    end
+    note($sformatf("decoder status of every active channel: %0d errors", errors - errors_before));
+  endtask
 
   // Lanes 2k and 2k + 1 meet at one sum bank on every epoch of an aligned slot pair. A lost or
   // doubled dump would change the sums, and the two channels of a pair must send the same number
@@ -1677,10 +1700,16 @@ module corr_top_tb;
     ahb_transfer(write, address, value, read_value, result, 1'b1);
   endtask
 
+  // Two E1 channels that are alone in their lanes and in the decoder's second and third metric macros.
+  // Each sends two epochs and one symbol pair before the core reset, so a dump register that stays full
+  // loses the second dump, and a decoder row that the reset sweep misses keeps its status.
+  localparam int LONE_CHANNELS[2] = '{41, 85};
+
   // Plan a short-code load for the reset runs: few channels, so that the bus time goes to the resets
   task automatic setup_reset_load(int channels);
     plan_globals(2, 2, 2, 2);
     plan_all(channels, 17, 8);
+    foreach (LONE_CHANNELS[n]) plan_channel(LONE_CHANNELS[n], BAND_E1, 17, $urandom);
     foreach (plan[c]) plan[c].code_freq = 32'h1FC0_0000 - 32'(c) * 32'h0001_0000;
     setup_design(channels, 17, 8);
     reg_write(ADDR_IRQ_ENABLE, 32'h1);
@@ -1711,7 +1740,8 @@ module corr_top_tb;
     int          errors_before;
     errors_before = errors;
 
-    // Global registers and the holes around them
+    // Global registers and the holes around them; no sync turn is armed yet
+    expect_read(ADDR_STATUS, 32'h0, 32'h0000_0008);
     expect_read(ADDR_SYNC_TURN, 32'h0);
     expect_read(ADDR_SKIP_COUNT, 32'h0);
     reg_write(ADDR_IRQ_STATUS, 32'h1F);
@@ -1760,10 +1790,18 @@ module corr_top_tb;
   task automatic reset_core_in_traffic(int channels_after);
     ahb_result_t result;
     logic [31:0] value;
+    int          lost;
     logic [31:0] dropped_before;
     longint      count;
     int          expected_drops;
 
+    // Check the lost dumps before the reset clears the counters, and that the lone channels reached the decoder
+    check_slot_counters(lost);
+    if (lost != 0) fail($sformatf("%0d dumps lost before the core reset", lost));
+    foreach (LONE_CHANNELS[n]) begin
+      reg_read(16'h4000 + 16'(32 * LONE_CHANNELS[n]), value);
+      if (value[4:0] == 0) fail($sformatf("channel %0d sent no symbol pair before the core reset", LONE_CHANNELS[n]));
+    end
     reg_read(ADDR_DROPPED, dropped_before);
     read_turn_count(count);
 
@@ -1779,6 +1817,11 @@ module corr_top_tb;
     // Compare the words sent before the reset with the reference's
     replay_to(count + 60);
     check_leftovers(1'b1);
+    foreach (LONE_CHANNELS[n]) begin
+      if (!sums_of_channel.exists(LONE_CHANNELS[n])) begin
+        fail($sformatf("channel %0d sent no sum before the core reset", LONE_CHANNELS[n]));
+      end
+    end
 
     // Release; an access in the first cycle after it still meets the bridge in reset
     #(ps(1291));
@@ -1816,6 +1859,7 @@ module corr_top_tb;
     fresh = new(TAPS);
     addresses = '{ADDR_BAND, ADDR_BAND + 4, ADDR_BAND + 8, ADDR_VIT_CONTROL, ADDR_SYNC_CONTROL, slot_address(30, 0),
                   slot_address(30, 10), collector_address(30, 0), collector_address(30, 12), ADDR_SEC_E1_PILOT};
+    foreach (LONE_CHANNELS[n]) addresses.push_back(16'h4000 + 16'(32 * LONE_CHANNELS[n]));
     foreach (addresses[n]) begin
       reg_read(addresses[n], value);
       if (value !== fresh.read(addresses[n])) begin
@@ -1949,6 +1993,7 @@ module corr_top_tb;
 
   int review_e1_chips;
   int review_e5a_chips;
+  localparam int NOISY_CHANNELS[2] = '{4, 17};
 
   // Clean signals for the join: E1, E5a and E5b channels, each with a twin that uses hard decisions,
   // and a full-scale E5a data signal with the hold shift at 0. The E1 code of 3 chips brings the
@@ -1977,12 +2022,27 @@ module corr_top_tb;
       plan[c + 12] = plan[c];
       plan[c + 12].hard = 1;
     end
+
+    // Add two E1 channels at other code phases and carrier frequencies, whose soft symbols vary from pair
+    // to pair. They use hard decisions, so their short epochs never wait for the decoder's signs.
+    for (int n = 0; n < 2; n++) begin
+      plan_channel(NOISY_CHANNELS[n], BAND_E1, review_e1_chips, $urandom);
+      plan[NOISY_CHANNELS[n]].satellite = 0;
+      plan[NOISY_CHANNELS[n]].hard = 1;
+      plan[NOISY_CHANNELS[n]].code_freq = plan[0].code_freq;
+      plan[NOISY_CHANNELS[n]].aiding_rate = 0;
+      plan[NOISY_CHANNELS[n]].aiding_phase = 0;
+    end
+    plan[NOISY_CHANNELS[0]].carr_freq = 32'h0133_4567;
+    plan[NOISY_CHANNELS[1]].carr_freq = 32'hFEDC_BA99;
     load_signal_codes();
     place_source(0, 0, 1, 1'b0);
     place_source(1, 1, 1, 1'b0);
     place_source(2, 2, 1, 1'b0);
     place_source(3, 3, 0, 1'b1);
     for (int c = 0; c < 3; c++) plan[c + 12].stream = plan[c].stream;
+    plan[NOISY_CHANNELS[0]].stream = 0;
+    plan[NOISY_CHANNELS[1]].stream = 2;
     setup_design(16, 8, 8);
 
     // The front end runs 1.5% fast, so the FIFO reaches the programmed skip level again and again
@@ -1992,6 +2052,8 @@ module corr_top_tb;
     start_phase();
     wait_core_turns(workload_turns);
     drain_phase("review", lost);
+    check_decoder_status();
+    check_shadows();
     if (skips_replayed < 3) fail($sformatf("only %0d skip turns at the skip level", skips_replayed));
     check_joins();
     if (lost != 0) fail($sformatf("%0d dumps lost", lost));

@@ -4,8 +4,9 @@ Cluj-CORR is the pilot-data correlator of a dual-band GNSS/INS receiver, hardene
 corner (0.63 V, 100 C). It correlates four 4-bit I/Q sample streams against 96 tracking channels in eight identical lane
 partitions (`corr_lane`, 12 channel slots each), and the top level (`corr_top`) reduces the lanes' dumps to coherent sums
 and Viterbi-decoded symbols in 15 SRAMs. It runs in two rate modes (H on `clk_h`, L on `clk_l` at half the rate) and in
-scan shift. The design is not signed off: neither level is routed to the end yet, and `signoff/pending` lists every
-open item.
+scan shift. The design is not signed off: neither level is routed to the end yet, so neither has a GDS or a whole
+`signoff` run, and `signoff/pending` lists every open item. The lane's detailed routing on M2 to M5 leaves about
+57,000 violations after its first pass (run lane-2), and the top stops at global routing (run top-3).
 
 ![Placed corr_top](runs/corr_top_place.png)
 
@@ -26,7 +27,7 @@ sum path for the paths that top-3 reported, so the top's figures below are from 
 | Outline | 4:1, lanes in one row along north | die 962.3 x 240.8 um, 8 lanes of 111.4 x 123.7 um | top-3 | met |
 | Lane utilisation | 58% | 58.3% at floorplan, 59.6% placed, 64.7% after the tree and hold repair | lane-2 | met at floorplan |
 | Channels between lanes | at most 12 um | 10 um | top-3 | met |
-| Routing layers | lane M1-M5, top M1-M7 | lane routed on M2-M5 in run lane-2's first detailed route | lane-2 | set; routing not finished |
+| Routing layers | lane M1-M5, top M1-M7 | lane's first detailed route on M2-M5 only, 57,017 violations after it | lane-2 | set; lane routing not finished |
 | SLVT share | at most 32% of cells | lane 9.0% placed (`make check-slvt`) | lane-2 | met in the lane; top not counted |
 | Static IR drop | 1.5% lane plus 1.5% top | no whole sign-off run yet | | not measured |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
@@ -37,6 +38,7 @@ sum path for the paths that top-3 reported, so the top's figures below are from 
 | Mode switch simulation | 5 switches each way, no runt, results equal to the model | top bench run `workload`: 10 switches, bit-exact after each | top bench | passes; the three top runs take 37.9 s against 40 s |
 | No control output unknown after reset | four-state Icarus run of `corr_top` | 0 unknown in 4,418 samples after the resets (`make check-four-state`) | RTL | met |
 | Coverage | 90% lines and branches | lane 99.6% and 99.4%, top 96.1% and 92.9% | signoff coverage | met |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | lane 30 of 30 and 20 of 20; top 26 of 30 and 16 of 20 on the RTL of 1c46666 | signoff mutants | met; the top not yet drawn on the frozen RTL |
 
 The RTL is frozen at commit ee31f8e. After it, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
