@@ -1995,6 +1995,18 @@ pass, and the bench check passes all 10 of its items.
        words bit-exact. The decoded E5a channel ends no interval after its
        first, so its joined prompt is not judged
 
+A later change to the bench added checks for the mutants that these runs
+missed. The ``resets`` run adds channel 85, alone in lane 7, and channel 41 as
+an E1 channel with a compared sum, reads every slot's lost count before the
+core reset, checks each decoder status against its reset value after it, and
+checks the ``sync_armed`` bit of ``STATUS`` before the first arm and after
+every drain. The ``review`` run reads back both frequency registers of every
+active slot and adds channels 4 and 17, whose hard-decision symbols vary from
+pair to pair, so 40 decoded bit words are compared. With these checks the
+mutant check caught 26 of 30 drawn mutants and 16 of 20 in control logic, on
+the RTL before commit 5d740fb. The three runs then took 37.3 s. The table
+above predates these checks.
+
 The FIFO level falls at the switches because the front end runs at 51.15 Msps
 while the wheel still runs in mode H, before an H to L switch and after an L
 to H switch, as the mode switch requires. Once the level is 0 the router waits
