@@ -31,7 +31,7 @@ sum path for the paths that top-3 reported, so the top's figures below are from 
 | SLVT share | at most 32% of cells | lane 9.0% placed (`make check-slvt`) | lane-2 | met in the lane; top not counted |
 | Static IR drop | 1.5% lane plus 1.5% top | no whole sign-off run yet | | not measured |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
-| Top's own cells | about 18,000 (limit 54,000 at synthesis) | 82,090 at synthesis, with SRAMs and lane instances | top-3 | over the limit |
+| Top's own cells | about 18,000 (limit 54,000 at synthesis) | 82,090 at synthesis of top-3, 83,316 on the frozen RTL, with SRAMs and lane instances | top-3 | over the limit |
 | Sample register to wipe-off | at most 4 cycles, equal in all lanes | 4 cycles in all 8 lanes (`make check-latencies`) | RTL | met |
 | Dump register to sum write | at most 7 cycles | 7 cycles over 48 words (`make check-latencies`) | RTL | met |
 | Sustained throughput | 12 core cycles a sample, no dump lost | 12.000 and 0 (lane bench), 11.99 and 0 (top bench) | lane and top benches | met |
