@@ -308,3 +308,26 @@ every run that covers it has passed.
        E1, 4 for E5a), and whether it still reaches the tie of four survivors
        has not been checked. The three-run bench has not been through the
        mutant check yet.
+   * - L4
+     - The insertion budget gives the top's trunk 230 ps from the south-centre
+       pins to the lane clock pins. Laid with buffers at the pin, at the
+       centre of the lane row and at three levels of equal arms, the trunk
+       reaches the lane pins at 303 to 331 ps at SS, and at 321 to 324 ps
+       with a repeater every 120 um. With the lane's own 406.5 ps, a lane
+       register is clocked at about 730 ps against the 595 ps limit.
+     - High
+     - None yet. The trunk crosses about 590 um at 0.63 V, and the lane's mux
+       and gated branches take most of the rest. Status: open, listed in
+       ``signoff/pending`` (``insertion_delay``).
+     - Runs lane-2 and top-3, estimated before routing; ``make
+       check-clock-tree`` on the routed levels.
+   * - L5
+     - At 58% utilisation on four routing layers (M2 to M5), with M5 straps
+       every 2.976 um stacking vias through M3 and M4 at each crossing of the
+       M2 rails, the lane's detailed routing left 57,837 violations after its
+       first optimisation pass.
+     - High
+     - The straps now stand every 11.904 um, and hold repair on the global
+       route uses the tree stage's 6 ps margin. The first pass then left
+       57,017 violations, still far from a clean route. Status: open.
+     - Run lane-2, attempts 2 and 3.
