@@ -35,3 +35,5 @@ top-3,corr_top,cts,func_h,clk_h,-227.2,-161324.9,-129.3,,,116302,148366,64.4,run
 top-3,corr_top,cts,func_h,clk_l,1476.7,0.0,17.1,,,116302,148366,64.4,runs/top_3.rst
 top-3,corr_top,cts,func_h,hclk,794.9,0.0,6.4,,,116302,148366,64.4,runs/top_3.rst
 top-3,corr_top,cts,func_h,smp_clk,4872.2,0.0,10.4,,,116302,148366,64.4,runs/top_3.rst
+lane-2,corr_lane,place,func_h,clk_h,-1.3,-1.3,11.8,0.0998,,45275,7910,59.6,runs/lane_2.rst
+lane-2,corr_lane,place,func_h,clk_l,1478.8,0.0,42.7,0.0998,,45275,7910,59.6,runs/lane_2.rst

@@ -8,7 +8,7 @@ scan shift. The design is not signed off: neither level is routed to the end yet
 `signoff` run, and `signoff/pending` lists every open item. The lane's detailed routing on M2 to M5 leaves about
 57,000 violations after its first pass (run lane-2), and the top stops at global routing (run top-3).
 
-![Placed corr_top](runs/corr_top_place.png)
+![Placed corr_top, run top-3](runs/corr_top_place.png)
 
 ## Targets and results
 
