@@ -66,8 +66,13 @@ $(LANE)/2_floorplan.odb: $(LANE)/synth.v $(LANE)/floorplan.stamp
 
 # The top's floorplan and placement follow the lane abstract's content, so a lane rerun that leaves its
 # outline and pins alone does not place the top again. The later stages take the lane's timing views.
-$(TOP)/floorplan.stamp: | $(LANE)/corr_lane.lef
-$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(TOP)/floorplan.stamp | $(LANE)/corr_lane_SS.lib
+# The lane's abstract and slow view are made when missing and otherwise taken as they stand, since as
+# prerequisites, even order-only ones, they would pull the lane's whole back end first.
+$(TOP)/floorplan.stamp: FORCE
+	@test -f $(LANE)/corr_lane.lef || $(MAKE) $(LANE)/corr_lane.lef
+	@test -f $(LANE)/corr_lane_SS.lib || $(MAKE) $(LANE)/corr_lane_SS.lib
+	@$(STAMP) $@ $(call FLOORPLAN_INPUTS,corr_top)
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(TOP)/floorplan.stamp
 	DESIGN=corr_top OUT=$(TOP) BLOCK_LEF=$(LANE)/corr_lane.lef BLOCK_LIB_SS=$(LANE)/corr_lane_SS.lib \
 	  $(OPENROAD) -log $(TOP)/floorplan.log flow/floorplan.tcl > /dev/null
 

@@ -70,9 +70,27 @@ proc dont_use_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* TIE*}
 }
 
-# Routing layers by level: the lane stays on M1 to M5 under the top's straps
+# Routing layers by level: the lane stays on M1 to M5 under the top's straps.
+# The lane's clock nets may take M2 and M3 as well. Held to M4 and M5 (run lane-2), they crowded M4 in the
+# register file, where the gated branches' buffers cluster: of 1,842 overflowed edges at a reserve of 0.3 and
+# 0.2, 481 were horizontal, at x 30 to 50 um and y 40 to 80 um.
 proc routing_layers {} {
   global design
+  if {$design eq "corr_lane"} {
+    set_routing_layers -signal M2-M5 -clock M2-M5
+  } else {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+  }
+}
+
+# Global routing reserve by layer, read by routability-driven placement and by global routing.
+# M2 and M3 lose tracks to the cells' M1 pin access and to the grid's via stacks, which the global router does
+# not see: with 0.1 and 0.05 the lane routed globally without overflow on 42% of the tracks, and the detailed
+# router then began with 57,017 violations on M2 to M4 (run lane-2, attempt 3). M4 and above keep a small one.
+proc routing_reserve {} {
+  global design
   set top [expr {$design eq "corr_lane" ? "M5" : "M7"}]
-  set_routing_layers -signal M2-$top -clock M4-$top
+  set_global_routing_layer_adjustment M2 0.3
+  set_global_routing_layer_adjustment M3 0.2
+  set_global_routing_layer_adjustment M4-$top 0.05
 }

@@ -44,10 +44,64 @@ set tree_nets [clock_nets_below [lmap inst [$block getInsts] {
   [$inst findITerm Y] getNet
 }]]
 puts "cts: [llength $tree_nets] clock nets below the top's muxes"
+
+# Take the SRAMs' clock pins off their nets for the tree builder, which puts macros on a tree of their own.
+# On run top-3 that tree clocked the SRAMs before the registers, and the repair on the tree left -227 ps of
+# setup into the sum banks' write data.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm clk]
+  lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
+
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] -root_buf $clock_root_buffer \
   -buf_list $clock_buffers -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
+
+# Hang each SRAM's clock pin on the nearest leaf of the register tree below its own net, through buffers only
+# (never behind a clock gate), so that it is clocked with the registers that feed it
+proc tree_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set below 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && [string match clkbuf* [$inst getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+        set below 1
+      }
+    }
+    if {!$below && $net ne $root} { lappend leaves $net }
+  }
+  return $leaves
+}
+foreach entry $sram_clocks {
+  lassign $entry iterm root_name
+  set leaves [tree_leaves [$block findNet $root_name]]
+  if {[llength $leaves] == 0} { error "cts: no register tree below $root_name for [[$iterm getInst] getName]" }
+  lassign [$iterm getAvgXY] found px py
+  set best ""
+  foreach net $leaves {
+    set driver [lindex [lmap it [$net getITerms] { expr {[$it isOutputSignal] ? $it : [continue]} }] 0]
+    lassign [[$driver getInst] getLocation] bx by
+    set distance [expr {abs($bx - $px) + abs($by - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "cts: %s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
 
 # Balance the top's registers to the lanes
 source flow/corr_top_balance.tcl

@@ -10,11 +10,8 @@ set_parasitics
 dont_use_cells
 routing_layers
 
-# Route globally and repair on its estimate
-# The reserve per layer is small. With 0.3 and 0.2 the lane kept 3,568 overflowed edges after 10 rounds, and
-# with 0.1 and 0.05 it routed without overflow in 9, using 45% of the tracks.
-set_global_routing_layer_adjustment M2-M3 0.1
-set_global_routing_layer_adjustment M4-$route_top 0.05
+# Route globally and repair on its estimate, with the reserve of flow/common.tcl
+routing_reserve
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental

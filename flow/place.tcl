@@ -9,8 +9,15 @@ set_parasitics
 dont_use_cells
 routing_layers
 
-# Place for timing, leaving room for repair buffers
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Place for timing, leaving room for repair buffers.
+# The lane is placed for routability as well: its register file and read multiplexer made a hot spot that the
+# detailed router could not clear on M2 to M5 (run lane-2). The top, with M6 and M7 free, used 13% of its tracks.
+routing_reserve
+if {$design eq "corr_lane"} {
+  global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+} else {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+}
 
 # Free the cells that the floorplan held firm, so that repair and legalisation may move them
 foreach inst [[ord::get_db_block] getInsts] {

@@ -9,8 +9,9 @@ read_mode func_h
 set_parasitics
 routing_layers
 
-# Route in detail
-detailed_route -output_drc $out/5_route_drc.rpt -verbose 1
+# Route in detail. The router stops after 30 rounds and leaves what is left in the report, so that a level that
+# does not route clean still reaches GDS and sign-off, which count its violations.
+detailed_route -output_drc $out/5_route_drc.rpt -droute_end_iter 30 -verbose 1
 write_db $out/5_2_route.odb
 
 # Fill the rows and connect supplies
