@@ -12,6 +12,8 @@ rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 LANE := build/corr_lane
 TOP := build/corr_top
 CORNERS := SS TT FF
+# The lane database that the top's views and clock figures come from
+LANE_VIEW_DB ?= final.odb
 
 .PHONY: check-clock-tree check-clock-tree-fails signoff ci-steps lane-cts lane-route lane-final top-cts top-route top-final model-test all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
         ci check-design-files check-floorplan check-floorplan-fails early early-lane early-top signoff-design clean FORCE
@@ -130,10 +132,11 @@ lane-cts: $(LANE)/4_cts.odb
 lane-route: $(LANE)/5_route.odb
 lane-final: $(LANE)/final.gds
 
-# Lane clock tree figures, one mode and corner a session; the top balances to the slow func_h mean
-$(LANE)/clock_tree_%.txt: $(LANE)/final.odb scripts/clock_tree.tcl
-	$(LANE_ENV) MODE=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)) CORNER=$(word 3,$(subst _, ,$*)) REPORT=$@ \
-	  $(OPENROAD) -log $(LANE)/clock_tree_$*.log scripts/clock_tree.tcl > /dev/null
+# Lane clock tree figures, one mode and corner a session; the top balances to the slow func_h mean.
+# They come from the database that the views come from: the routed lane unless LANE_VIEW_DB names another.
+$(LANE)/clock_tree_%.txt: $(LANE)/$(LANE_VIEW_DB) $(LANE)/views.stamp scripts/clock_tree.tcl
+	$(LANE_ENV) STAGE_DB=$(LANE_VIEW_DB) MODE=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)) \
+	  CORNER=$(word 3,$(subst _, ,$*)) REPORT=$@ $(OPENROAD) -log $(LANE)/clock_tree_$*.log scripts/clock_tree.tcl > /dev/null
 
 $(TOP)/clock_tree_%.txt: $(TOP)/final.odb scripts/clock_tree.tcl $(LANE)/clock_tree_%.txt
 	$(TOP_ENV) MODE=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)) CORNER=$(word 3,$(subst _, ,$*)) REPORT=$@ \
@@ -193,7 +196,6 @@ $(TOP)/timing_place_func_l.done: $(TOP)/3_place.odb
 
 # Lane views for the top, one corner per session
 # The top is built on the routed lane; CI's early checks take the placed lane (LANE_VIEW_DB=3_place.odb).
-LANE_VIEW_DB ?= final.odb
 $(LANE)/corr_lane.lef: $(LANE)/$(LANE_VIEW_DB) $(LANE)/views.stamp
 	DESIGN=corr_lane OUT=$(LANE) STAGE_DB=$(LANE_VIEW_DB) CORNER=SS VIEW=lef $(OPENROAD) -log $(LANE)/views_lef.log flow/views.tcl > /dev/null
 

@@ -1313,14 +1313,19 @@ names and derives every position from their sizes.
   several lanes is left to the placer.
 * The centre of the band is left to the top's logic and the pins.
 
-Lanes route signals on M2 to M5, within the limit of M1 to M5, and carry their
-supply pins on M5. The top routes signals on M2 to M7 and clocks on M4 to M7,
-crosses the lanes on M6 and M7, and carries its supply pins on M7. The lane
-grid has M1 and M2 rails on every row and M5 straps 0.12 um wide in pairs
-every 2.976 um, which run to the die edge so that the top can meet them
-anywhere. The top grid has M1 and M2 rails, M6 straps of 0.288 um every 5.4 um
-and M7 straps of 0.544 um every 10.8 um. It joins each lane's M5 straps from
-M6, and over each SRAM M5 straps join the macro's M4 supply pins to M6. Well
+Lanes route signals and clocks on M2 to M5, within the limit of M1 to M5, and
+carry their supply pins on M5. The top routes signals on M2 to M7 and clocks on
+M4 to M7, crosses the lanes on M6 and M7, and carries its supply pins on M7.
+The lane's abstract obstructs its whole outline on M1 to M5. Global routing
+keeps back 30% of M2, 20% of M3 and 5% of the layers above, for the pin access
+and via stacks that it does not model (``flow/common.tcl``). The lane grid has
+M1 and M2 rails on every row and M5 straps 0.12 um wide in pairs every
+11.904 um, which run to the die edge so that the top can meet them anywhere.
+The top grid has M1 and M2 rails, M5 straps every 10.8 um, M6 straps of
+0.288 um every 5.4 um and M7 straps of 0.544 um every 10.8 um. It joins each
+lane's M5 straps from M6, and over each SRAM M5 straps join the macro's M4
+supply pins to M6. Every strap crossing of the M2 rails stacks vias through M3
+and M4, so the M5 pitch sets how much of those two layers the grid takes. Well
 taps stand every 25 um, staggered row by row, inside the kit's 30 um well-tap
 distance.
 
@@ -1521,7 +1526,10 @@ The insertion delay from a core clock pin to any register is at most 595 ps
      - 595
 
 The top's registers and SRAM clock pins hang from the top's own mux at the
-root of the trunks and are balanced to the lanes' mean latency of 550 ps.
+root of the trunks and are balanced to the lanes' mean latency of 550 ps. The
+SRAM clock pins are held off the net while the tree is built, since the tree
+builder would give the macros a tree of their own, and each is then hung on
+the register tree's leaf nearest to it (``flow/corr_top_cts.tcl``).
 
 The trunk budget of 230 ps was set for the plan's die, whose outermost lane
 clock pins lie about 360 um from the centre. With the lane outline of run

@@ -16,7 +16,13 @@ global_route -congestion_iterations 50 -congestion_report_file $out/congestion.r
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin 5
+# The top repairs its worst path only, as at placement: a full pass over its misses, which come from the RTL,
+# had not ended after an hour on run top-3
+if {$design eq "corr_top"} {
+  repair_timing -setup -setup_margin 5 -repair_tns 0
+} else {
+  repair_timing -setup -setup_margin 5
+}
 repair_timing -hold -hold_margin 6 -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -37,3 +37,8 @@ top-3,corr_top,cts,func_h,hclk,794.9,0.0,6.4,,,116302,148366,64.4,runs/top_3.rst
 top-3,corr_top,cts,func_h,smp_clk,4872.2,0.0,10.4,,,116302,148366,64.4,runs/top_3.rst
 lane-2,corr_lane,place,func_h,clk_h,-1.3,-1.3,11.8,0.0998,,45275,7910,59.6,runs/lane_2.rst
 lane-2,corr_lane,place,func_h,clk_l,1478.8,0.0,42.7,0.0998,,45275,7910,59.6,runs/lane_2.rst
+top-4,corr_top,place,func_h,clk_h,-100.6,-17760.9,37.7,,,106715,147027,63.8,runs/top_4.rst
+top-4,corr_top,place,func_h,hclk,796.5,0.0,43.0,,,106715,147027,63.8,runs/top_4.rst
+top-4,corr_top,place,func_h,smp_clk,4896.2,0.0,41.8,,,106715,147027,63.8,runs/top_4.rst
+top-4,corr_top,place,func_l,clk_l,412.0,0.0,37.7,,,106715,147027,63.8,runs/top_4.rst
+top-4,corr_top,place,func_l,clk_h,703.7,0.0,45.7,,,106715,147027,63.8,runs/top_4.rst

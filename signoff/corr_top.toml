@@ -2,6 +2,8 @@
 
 include = "signoff/corr_top.limits.toml"
 design = "designs/corr_top.json"
+# The top holds about 120,000 placed instances and eight lane macros: every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/corr_top/synth.v"
