@@ -42,3 +42,9 @@ top-4,corr_top,place,func_h,hclk,796.5,0.0,43.0,,,106715,147027,63.8,runs/top_4.
 top-4,corr_top,place,func_h,smp_clk,4896.2,0.0,41.8,,,106715,147027,63.8,runs/top_4.rst
 top-4,corr_top,place,func_l,clk_l,412.0,0.0,37.7,,,106715,147027,63.8,runs/top_4.rst
 top-4,corr_top,place,func_l,clk_h,703.7,0.0,45.7,,,106715,147027,63.8,runs/top_4.rst
+lane-3,corr_lane,grt,func_h,clk_h,3.6,0.0,6.0,0,,49072,8531,64.3,runs/lane_3.rst
+lane-3,corr_lane,grt,func_h,clk_l,1462.7,0.0,24.6,0,,49072,8531,64.3,runs/lane_3.rst
+top-4,corr_top,cts,func_h,clk_h,-148.3,-88755.4,3.7,,,119147,148741,64.5,runs/top_4.rst
+top-4,corr_top,cts,func_h,clk_l,1477.0,0.0,17.0,,,119147,148741,64.5,runs/top_4.rst
+top-4,corr_top,cts,func_h,hclk,773.8,0.0,15.3,,,119147,148741,64.5,runs/top_4.rst
+top-4,corr_top,cts,func_h,smp_clk,4865.5,0.0,7.2,,,119147,148741,64.5,runs/top_4.rst
