@@ -329,5 +329,10 @@ every run that covers it has passed.
      - High
      - The straps now stand every 11.904 um, and hold repair on the global
        route uses the tree stage's 6 ps margin. The first pass then left
-       57,017 violations, still far from a clean route. Status: open.
-     - Run lane-2, attempts 2 and 3.
+       57,017 violations. Global routing now keeps back 30% of M2, 20% of M3
+       and 5% above, and the lane's clocks may use M2 and M3: the global
+       route has no overflow at that reserve, and the first pass left 35,646
+       violations, 306 after 14 rounds, which took 2 hours 26 minutes. The
+       router now stops after 10 rounds. Status: open, the lane does not
+       route clean in the time of a run.
+     - Runs lane-2 (attempts 2 and 3) and lane-3.

@@ -9,11 +9,11 @@ read_mode func_h
 set_parasitics
 routing_layers
 
-# Route in detail. The router stops after 10 rounds and leaves what is left in the report, so that a level that
-# does not route clean still reaches GDS and sign-off, which count its violations. On the lane (run lane-3) the
-# rounds took 6 to 13 minutes each and slowed as the violations fell: 35,646 after the first pass, 1,425 after
-# round 9, 306 after round 14, with 2 of 9 threads busy by then.
-detailed_route -output_drc $out/5_route_drc.rpt -droute_end_iter 10 -verbose 1
+# Route in detail. The router stops after 6 rounds and leaves what is left in the report, so that a level that
+# does not route clean still reaches GDS and sign-off, which count its violations, within a working session. On
+# the lane (run lane-3) the rounds took 6 to 13 minutes each and slowed as the violations fell: 35,646 after the
+# first pass, 3,811 after round 5, 1,425 after round 9 and 306 after round 14, with 2 of 9 threads busy by then.
+detailed_route -output_drc $out/5_route_drc.rpt -droute_end_iter 6 -verbose 1
 write_db $out/5_2_route.odb
 
 # Fill the rows and connect supplies

@@ -53,5 +53,6 @@ left 35,646 violations in 13.8 minutes (57,017 in 25.3 minutes in lane-2):
 The rounds grew longer as the violations fell into a few clusters, with 2 of
 the 9 threads busy, and the remaining 15 rounds would have taken about three
 hours. The attempt was stopped in round 15, and the route was started again
-with a limit of 10 rounds (``flow/route.tcl``), so that the lane reaches GDS
-and sign-off in this pass with the violations that are left.
+with a limit of 6 rounds (``flow/route.tcl``), so that the lane reaches GDS
+and sign-off in this pass with the violations that are left, about 3,800 by
+the first attempt's count after round 5.

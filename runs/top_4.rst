@@ -69,3 +69,41 @@ target of -41 ps is missed in a fourth placement; the best figure stays
 -95.0 ps of run 3, and what limits it is the channel state read of one cycle
 from a registered slot number through a 96-way tree. func_l meets its
 target with 412 ps to spare.
+
+Clock tree and repair
+---------------------
+
+The stages after placement ran by ``make build/corr_top/4_cts.odb
+LANE_VIEW_DB=4_cts.odb THREADS=6``, on the lane's abstract and its slow and
+fast views written from lane-3's tree-stage database, whose mean latency at
+SS is 367.5 ps. These figures are estimates before routing on both levels.
+
+The tree stage now holds the 15 SRAM clock pins off the net while the tree is
+built and then hangs each on the nearest leaf of the register tree, 3.5 to
+31.5 um from its buffer (``flow/corr_top_cts.tcl``). The trunks bring the lane
+pins to 342.3 ps; the top's registers reached 538.0 ps through the top's mux
+and tree, and five ``BUFx4`` on each core clock brought their mean to
+676.1 ps against a target of 709.8 ps.
+
+.. list-table:: Timing after the tree and repair, func_h, placement parasitics
+   :header-rows: 1
+
+   * - Check
+     - Run 3 (ps)
+     - Run 4 (ps)
+     - Run 4 failing endpoints
+   * - clk_h setup at SS
+     - -227.2
+     - -148.3
+     - 2,611
+   * - clk_h hold at SS and FF
+     - -129.3
+     - +3.7
+     - 0
+
+Hold is met, where run 3 missed it by 129 ps. The worst setup endpoints are
+the scan outputs under their port budget (-148.3 ps at ``scan_out[15]``),
+then the collector's ``operation_select`` (-93.1 ps) and the channels'
+``found4_pilot`` (-91.1 ps). The repair of every failing endpoint took 80
+minutes on 6 threads, and the repair log was overwritten by a second start of
+the stage, so the figures above come from the stage's report files.
