@@ -10,8 +10,13 @@ set_parasitics
 dont_use_cells
 routing_layers
 
-# Route globally and repair on its estimate, with the reserve of flow/common.tcl
+# Route globally and repair on its estimate, with the reserve of flow/common.tcl. The top keeps the smaller
+# reserve of run top-3 on M2 and M3, where it routed without overflow in 13 minutes on 13% of its tracks: with
+# 0.3 and 0.2 (run top-4) it was still removing overflow after 75 minutes.
 routing_reserve
+if {$design eq "corr_top"} {
+  set_global_routing_layer_adjustment M2-M3 0.1
+}
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
