@@ -7,7 +7,8 @@ read_slow_fast
 set ::clock_tree_built 1
 read_mode func_h
 
-# Write the sign-off files before extraction
+# Write the sign-off files before extraction, without the fillers of any threshold voltage
+set filler_cells [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells $filler_cells $out/final.v

@@ -16,7 +16,9 @@ routing_layers
 detailed_route -output_drc $out/5_route_drc.rpt -droute_end_iter 6 -verbose 1
 write_db $out/5_2_route.odb
 
-# Fill the rows and connect supplies
+# Fill the rows and connect supplies. The placer fills a gap beside a cell only with a filler of the cell's own
+# threshold voltage, whose implant layer it continues, so the fillers of all three flavours are given.
+set filler_cells [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 filler_placement $filler_cells
 global_connect
 check_antennas -report_file $out/antenna.rpt
