@@ -65,7 +65,9 @@ foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
   set net [$si getNet]
   $si disconnect
-  if {$net ne "NULL"} { drop_unloaded $net }
+  # A chain's head net behind its port buffer is kept, though it has no load for the moment. Dropped with its
+  # buffer (run lane-3), it left scan_in unread and the chain's first flop on a stale net.
+  if {$net ne "NULL" && [lsearch -exact [dict values $heads] $net] < 0} { drop_unloaded $net }
   set box [$inst getBBox]
   set clock [[$inst findITerm CLK] getNet]
   dict set flops [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
