@@ -56,3 +56,78 @@ hours. The attempt was stopped in round 15, and the route was started again
 with a limit of 6 rounds (``flow/route.tcl``), so that the lane reaches GDS
 and sign-off in this pass with the violations that are left, about 3,800 by
 the first attempt's count after round 5.
+
+The second attempt (``flow/route.tcl`` with 6 rounds, 9 threads) repeated the
+first attempt's counts round for round and ended after round 6 with 3,198
+violations in 72.9 minutes, most of them end-of-line keep-outs and shorts on
+M2 to M4:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0    168      0     75      0
+   EOL                  0     96      0    100      0     90      0     16
+   Metal Spacing       45     74      0    128      0     43      0     16
+   Short                0    388     32    278      5    190      3     17
+   eolKeepOut           0    435      0    355      0    492      0     60
+
+Filling then stopped on the first attempt of the stage (``DPL-0050``, no
+fillers for RVTN): the placer continues each cell's threshold-voltage implant
+and needs fillers of all three flavours. With those given, 170,174 fillers
+went in from the saved routed database, and the antenna check found no
+violation (the kit has no antenna rules).
+
+Routed figures
+--------------
+
+The flow's own timing on the extracted lane (``build/corr_lane/final.log``),
+func_h, which leaves the clock gates' enables untimed:
+
+.. code-block:: text
+
+   timing: func_h max clk_h worst 75.745857 tns 0.0 endpoints 0
+   timing: func_h min clk_h worst -16.289692 tns -637.647106999999 endpoints 277
+   timing: func_h max clk_l worst 1480.923096 tns 0.0 endpoints 0
+
+The lane's clock tree on the routed database (``scripts/clock_tree.tcl``,
+from the lane's clock pin, derates on, the mux's own synchronisers left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Insertion (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - func_h SS
+     - 474.4
+     - 379.5
+     - 171.5
+   * - func_h FF
+     - 331.7
+     - 241.0
+     - 138.3
+   * - func_l SS
+     - 474.2
+     - 379.3
+     - 171.8
+   * - func_l FF
+     - 331.3
+     - 240.6
+     - 138.5
+
+The skew is twice the 80 ps limit. The latest sink is ``live_gold[337]`` and
+the earliest ``bank[674]``: the gated and ungated branches differ by more
+than 100 ps after routing, where the tree-stage estimate was 108.6 ps.
+
+The project's checks on the routed lane: ``check-slvt`` passes (6,611 of
+47,268 standard cells SLVT, 14.0%), ``check-utilisation`` passes (58.31% at
+the floorplan, 64.27% routed, wires and supply shapes on M1 to M5), and
+``check-scan-shift`` fails: the chain from ``scan_in[0]`` reaches no flop.
+The tree stage's restitch dropped each chain's head net, the net behind the
+port buffer, together with the buffer, because it had no load while the
+chains were cut; the chains' first flops were then connected to a stale net
+handle. The placed lane, chained before the tree, had passed the same check.
+``flow/scan_restitch.tcl`` now keeps the head nets, and a restitch of the
+placed lane with the fix starts both chains at their port buffers again; the
+lane has not been routed again on it.

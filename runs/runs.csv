@@ -48,3 +48,5 @@ top-4,corr_top,cts,func_h,clk_h,-148.3,-88755.4,3.7,,,119147,148741,64.5,runs/to
 top-4,corr_top,cts,func_h,clk_l,1477.0,0.0,17.0,,,119147,148741,64.5,runs/top_4.rst
 top-4,corr_top,cts,func_h,hclk,773.8,0.0,15.3,,,119147,148741,64.5,runs/top_4.rst
 top-4,corr_top,cts,func_h,smp_clk,4865.5,0.0,7.2,,,119147,148741,64.5,runs/top_4.rst
+lane-3,corr_lane,route,func_h,clk_h,75.7,0.0,-16.3,0,3198,49072,8531,64.3,runs/lane_3.rst
+lane-3,corr_lane,route,func_h,clk_l,1480.9,0.0,15.5,0,3198,49072,8531,64.3,runs/lane_3.rst

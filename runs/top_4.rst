@@ -107,3 +107,13 @@ then the collector's ``operation_select`` (-93.1 ps) and the channels'
 ``found4_pilot`` (-91.1 ps). The repair of every failing endpoint took 80
 minutes on 6 threads, and the repair log was overwritten by a second start of
 the stage, so the figures above come from the stage's report files.
+
+Global route
+------------
+
+Global routing at the lane's stricter reserve (0.3 on M2, 0.2 on M3) was
+still removing overflow after 75 minutes and was stopped. It was started again
+with the top's reserve on M2 and M3 at 0.1, where run top-3 had routed without
+overflow in 13 minutes (``flow/global_route.tcl``), and was still running
+when this pass ended. The top has no detailed route, GDS or whole sign-off
+run yet.
