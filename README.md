@@ -13,7 +13,9 @@ detailed routing; the top's clk_h timing misses its goal by about 60 ps, and ins
 ## Targets and results
 
 Figures are from the runs named beside them, whose records are in `runs/`. The RTL of both levels is the frozen RTL of
-commit ee31f8e. Figures before detailed routing are estimates with placement or global-route parasitics, and the
+commit ee31f8e. Run lane-3 was routed with the flow of commit d575cb2 and filled and finished with that of ded2ef1;
+run top-4 was placed with the flow of 0f4849a and took its tree stage with that of 419e650. The scan restitch fix of
+9a795cc came after both runs. Figures before detailed routing are estimates with placement or global-route parasitics, and the
 top's figures after the tree rest on the lane's tree-stage views (`LANE_VIEW_DB=4_cts.odb`), not the routed lane's.
 
 | Target (Cluj-CORR requirements) | Specification | Measured | Run | Status |
