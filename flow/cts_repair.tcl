@@ -13,14 +13,25 @@ dont_use_cells
 routing_layers
 estimate_parasitics -placement
 
+# Mend the slew and load limits first: the tree stage chains the flops again, and the new scan wires made
+# slews of up to 1.55 ns on the top (run top-5), which the timing repair leaves alone
+repair_design
+
 # Free scan_en, so that shift paths get hold repair on the same tree
-unset_case_analysis [get_ports scan_en]
+source flow/scan_enable.tcl
+free_scan_enable
 
 # Repair setup, then hold with a margin of 6 ps for the flat reading at the top, which reads hold inside a
 # block a few ps worse than the block alone
-repair_timing -setup -setup_margin 10
+# The top repairs its worst path only, as at global routing: the full pass over its 3,220 misses at the tree,
+# which come from the RTL, took 80 minutes of run top-4
+if {$design eq "corr_top"} {
+  repair_timing -setup -setup_margin 10 -repair_tns 0
+} else {
+  repair_timing -setup -setup_margin 10
+}
 repair_timing -hold -hold_margin 6 -max_buffer_percent 20
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 
 detailed_placement
 check_placement -verbose

@@ -17,6 +17,10 @@ write_verilog -remove_cells $filler_cells $out/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
+# Time on the written file, as sign-off and the views do. Timed on the extractor's own result in this session,
+# the lane of run lane-3 read +75.7 ps of setup; read from its SPEF, -64.4 ps, as at sign-off (a clock gate
+# enable net of 24 loads: 21.3 fF against 39.3 fF).
+read_spef $out/final.spef
 set stage route
 source flow/report.tcl
 report_checks -path_delay min -group_path_count 3 -digits 1 > $out/paths_route_hold.txt

@@ -20,7 +20,11 @@ if {$design eq "corr_top"} {
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+# Mend the slew and load limits on the global route's wires before timing repair: the lane of run lane-3 was
+# routed with 461 pins over the slew limit at sign-off
+repair_design
+source flow/scan_enable.tcl
+free_scan_enable
 # The top repairs its worst path only, as at placement: a full pass over its misses, which come from the RTL,
 # had not ended after an hour on run top-3
 if {$design eq "corr_top"} {
@@ -29,7 +33,7 @@ if {$design eq "corr_top"} {
   repair_timing -setup -setup_margin 5
 }
 repair_timing -hold -hold_margin 6 -max_buffer_percent 5
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

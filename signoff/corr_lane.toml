@@ -40,10 +40,14 @@ from = ["core_rst_n"]
 modes = ["func_h", "func_l"]
 reason = "raw core reset, asserted asynchronously and released by the lane's own reset synchroniser"
 
+# In shift the test mux clocks the core from scan_clk, and the raw reset still clears the clock mux's enable
+# synchronisers, the only flops that it reaches there. scan_mode needs no entry: it is held by case analysis in
+# every mode and reaches no flop, only the enables of the mux's clock gates.
 [[crossing]]
-scheme = "static"
-from = ["scan_mode"]
-reason = "test mode select, held for the whole of a test"
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["scan_shift"]
+reason = "raw core reset, held inactive while a test shifts; in shift it reaches only the clock mux's enable synchronisers, which it clears asynchronously"
 
 [[crossing]]
 scheme = "synchroniser"
