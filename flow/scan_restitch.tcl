@@ -23,6 +23,10 @@ proc scan_reach {net} {
 # Remove a chain of repair buffers that drives nothing any more
 proc drop_unloaded {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    # A chain's head net stops the walk: with repair buffers between the port buffer and the first flop, the
+    # walk up from the first flop reached it and dropped it with the port buffer (run top-5: scan_in[16],
+    # scan_in[18] and scan_in[19] left unread, and their first flops on stale net handles)
+    if {[lsearch -exact [dict values $::scan_heads] $net] >= 0} return
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {[llength $loads]} return
     set driver [$net getFirstOutput]
@@ -40,7 +44,7 @@ proc drop_unloaded {net} {
 }
 
 # Find each chain's head net (behind the port buffer) and tail pin (ahead of the port buffer)
-set heads {}
+set ::scan_heads {}
 set tails {}
 foreach chain $chains {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -48,7 +52,7 @@ foreach chain $chains {
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
-  dict set heads $chain $net
+  dict set ::scan_heads $chain $net
   set output [$block findBTerm "scan_out\[$chain\]"]
   set driver [[$output getNet] getFirstOutput]
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -67,7 +71,7 @@ foreach inst [$block getInsts] {
   $si disconnect
   # A chain's head net behind its port buffer is kept, though it has no load for the moment. Dropped with its
   # buffer (run lane-3), it left scan_in unread and the chain's first flop on a stale net.
-  if {$net ne "NULL" && [lsearch -exact [dict values $heads] $net] < 0} { drop_unloaded $net }
+  if {$net ne "NULL"} { drop_unloaded $net }
   set box [$inst getBBox]
   set clock [[$inst findITerm CLK] getNet]
   dict set flops [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
@@ -151,7 +155,7 @@ for {set index 0} {$index < $count} {incr index} {
   set members [lrange $order $start [expr {$stop - 1}]]
   set start $stop
 
-  set net [dict get $heads $chain]
+  set net [dict get $::scan_heads $chain]
   set position 0
   foreach name $members {
     set inst [$block findInst $name]
