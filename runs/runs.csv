@@ -50,3 +50,11 @@ top-4,corr_top,cts,func_h,hclk,773.8,0.0,15.3,,,119147,148741,64.5,runs/top_4.rs
 top-4,corr_top,cts,func_h,smp_clk,4865.5,0.0,7.2,,,119147,148741,64.5,runs/top_4.rst
 lane-3,corr_lane,route,func_h,clk_h,75.7,0.0,-16.3,0,3198,49072,8531,64.3,runs/lane_3.rst
 lane-3,corr_lane,route,func_h,clk_l,1480.9,0.0,15.5,0,3198,49072,8531,64.3,runs/lane_3.rst
+top-5,corr_top,cts,func_h,clk_h,-321.1,-248807.3,3.5,,,119367,148735,64.5,runs/top_5.rst
+top-5,corr_top,cts,func_h,clk_l,1477.0,0.0,17.0,,,119367,148735,64.5,runs/top_5.rst
+top-5,corr_top,cts,func_h,hclk,773.8,0.0,15.3,,,119367,148735,64.5,runs/top_5.rst
+top-5,corr_top,cts,func_h,smp_clk,4865.5,0.0,7.2,,,119367,148735,64.5,runs/top_5.rst
+lane-4,corr_lane,grt,func_h,clk_h,-7.6,-7.6,3.3,0,,49503,8567,64.5,runs/lane_4.rst
+lane-4,corr_lane,grt,func_h,clk_l,1462.7,0.0,24.6,0,,49503,8567,64.5,runs/lane_4.rst
+lane-4,corr_lane,route,func_h,clk_h,-64.2,-2166.5,-9.0,0,2324,49503,8567,64.5,runs/lane_4.rst
+lane-4,corr_lane,route,func_h,clk_l,1463.8,0.0,23.1,0,2324,49503,8567,64.5,runs/lane_4.rst
