@@ -4,34 +4,37 @@ Cluj-CORR is the pilot-data correlator of a dual-band GNSS/INS receiver, hardene
 corner (0.63 V, 100 C). It correlates four 4-bit I/Q sample streams against 96 tracking channels in eight identical lane
 partitions (`corr_lane`, 12 channel slots each), and the top level (`corr_top`) reduces the lanes' dumps to coherent sums
 and Viterbi-decoded symbols in 15 SRAMs. It runs in two rate modes (H on `clk_h`, L on `clk_l` at half the rate) and in
-scan shift. The design is not signed off, and `signoff/pending` lists every open item. In this pass (runs lane-3 and
-top-4) the lane is routed with a router capped at six rounds, which leaves DRC violations, and the top stops before
-detailed routing; the top's clk_h timing misses its goal by about 60 ps, and insertion delay and skew miss their limits.
+scan shift. The design is not signed off, and `signoff/pending` lists every open item. In this pass (runs lane-4 and
+top-5) the lane is routed to GDS with a router capped at six rounds, which leaves shorts and DRC violations, and its
+whole sign-off run is recorded; the top has its tree and global route and is being routed in detail. The top's clk_h
+timing misses its goal, and insertion delay and skew miss their limits.
 
 ![Placed corr_top, run top-4](runs/corr_top_place.png)
 
 ## Targets and results
 
 Figures are from the runs named beside them, whose records are in `runs/`. The RTL of both levels is the frozen RTL of
-commit ee31f8e. Run lane-3 was routed with the flow of commit d575cb2 and filled and finished with that of ded2ef1;
-run top-4 was placed with the flow of 0f4849a and took its tree stage with that of 419e650. The scan restitch fix of
-9a795cc came after both runs. Figures before detailed routing are estimates with placement or global-route parasitics, and the
-top's figures after the tree rest on the lane's tree-stage views (`LANE_VIEW_DB=4_cts.odb`), not the routed lane's.
+commit ee31f8e. Run lane-4 took the placement of lane-3 (flow of 0f4849a) through the tree stage with the flow of
+e06314d and through repair, routing and the final files with that of 6c03a05. Run top-5 took the placement of top-4
+through the tree stage with the flow of e06314d, its repair with that of 6c03a05 less the slew repair and the scan_en
+budget, and its global route with that of 6c03a05, on the views of the routed lane of run lane-3. Figures before
+detailed routing are estimates with placement or global-route parasitics; the lane's routed figures are read from
+its extracted SPEF, as sign-off reads them.
 
 | Target (Cluj-CORR requirements) | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane +3.6 ps at global route; top -100.6 ps placed, -148.3 ps after the tree (registers -93.1 ps) | lane-3, top-4 | lane met before detailed routing; top missed (placement goal -41 ps) |
-| Core clock, mode L | 1,629.2 ps | lane +477.7 ps, top +412.0 ps placed | lane-1, top-4 | met at placement |
-| Hold at SS and FF | no negative slack | lane +6.0 ps at global route; top +3.7 ps after the tree | lane-3, top-4 | met before detailed routing |
-| Insertion delay | 595 ps from the block pin through a lane's mux | about 746 ps estimated: trunk 342.3 ps to the lane pins plus 403.4 ps in the lane | lane-3, top-4 | missed (estimate before routing) |
-| Skew | 80 ps in a level, 100 ps lane to top | lane 108.6 ps with derates, estimated on the tree stage | lane-3 | missed; top not measured |
-| Outline | 4:1, lanes in one row along north | die 962.3 x 240.8 um, 8 lanes of 111.4 x 123.7 um | top-4 | met |
-| Lane utilisation | 58% | 58.3% at floorplan, 59.6% placed, 64.3% after the tree, hold repair and global route | lane-3 | met at floorplan |
+| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -64.2 ps routed (sign-off); top -100.6 ps placed, -374.3 ps at global route | lane-4, top-4, top-5 | missed at both levels |
+| Core clock, mode L | 1,629.2 ps | lane +458.1 ps routed (sign-off); top +412.0 ps placed | lane-4, top-4 | met in the lane; top met at placement |
+| Hold at SS and FF | no negative slack | lane -9.5 ps at FF, 6 endpoints (sign-off); top -100.8 ps at global route, 99 endpoints | lane-4, top-5 | missed |
+| Insertion delay | 595 ps from the block pin through a lane's mux | about 803 ps: trunk 342.3 ps to the lane pins (estimate) plus 460.2 ps in the routed lane | lane-4, top-5 | missed |
+| Skew | 80 ps in a level, 100 ps lane to top | lane 161.9 ps at SS with derates, routed | lane-4 | missed; top not measured |
+| Outline | 4:1, lanes in one row along north | die 962.3 x 240.8 um (0.232 mm2), 8 lanes of 111.4 x 123.7 um | top-4 | met |
+| Lane utilisation | 58% | 58.31% at floorplan, 64.55% routed (`make check-utilisation-corr_lane`) | lane-4 | met at floorplan |
 | Channels between lanes | at most 12 um | 10 um | top-4 | met |
-| Routing layers | lane M1-M5, top M1-M7 | lane routed on M2-M5 | lane-3 | met |
-| Lane routing | no DRC violation | see the lane's sign-off run below | lane-3 | missed: the router is capped at six rounds |
-| SLVT share | at most 32% of cells | lane 9.0% placed (`make check-slvt`) | lane-2 | met in the lane; top not counted |
-| Static IR drop | 1.5% lane plus 1.5% top | see the lane's sign-off run below | lane-3 | top not measured |
+| Routing layers | lane M1-M5, top M1-M7 | lane routed on M2-M5 | lane-4 | met |
+| Lane routing | no DRC violation | 2,287 router violations after six rounds, 192 shorts in LVS, 35 DRC markers sampled | lane-4 | missed: the router is capped at six rounds |
+| SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`) | lane-4 | met in the lane; top not counted |
+| Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off) | lane-4 | met in the lane; top not measured |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
 | Top's own cells | about 18,000 (limit 54,000 at synthesis) | 83,316 at synthesis, with SRAMs and lane instances | top-4 | over the limit |
 | Sample register to wipe-off | at most 4 cycles, equal in all lanes | 4 cycles in all 8 lanes (`make check-latencies`) | RTL | met |
@@ -39,31 +42,30 @@ top's figures after the tree rest on the lane's tree-stage views (`LANE_VIEW_DB=
 | Sustained throughput | 12 core cycles a sample, no dump lost | 12.000 and 0 (lane bench), 11.99 and 0 (top bench) | lane and top benches | met |
 | Mode switch simulation | 5 switches each way, no runt, results equal to the model | top bench run `workload`: 10 switches, bit-exact after each | top bench | passes; the three top runs take 37.3 s against 40 s |
 | No control output unknown after reset | four-state Icarus run of `corr_top` | 0 unknown in 4,418 samples after the resets (`make check-four-state`) | RTL | met |
+| Scan shift of the routed netlists | every chain flushed, no mismatch | lane: 2 chains of 6,741 flops, 0 mismatches (`make check-scan-shift-corr_lane`) | lane-4 | met in the lane; top: 3 of 4 chains cut in top-5's tree stage |
 | Coverage | 90% lines and branches | lane 99.6% and 99.4%, top 96.1% and 92.9% | signoff coverage | met |
 | Mutants | 85% of 30 drawn, 70% of 20 in control logic | lane 30 of 30 and 20 of 20; top 26 of 30 and 16 of 20 on the RTL of 1c46666 | signoff mutants | met |
 
-### Whole sign-off run of the lane (run lane-3)
+### Whole sign-off run of the lane (run lane-4)
 
-`signoff run -j 8 signoff/corr_lane.toml` on the routed lane of run lane-3 (frozen RTL, router capped at six rounds)
-took 31 minutes. Its verdict was SIGNOFF FAIL, in part because rows of `signoff/pending` stood for checks that now pass
-(antenna, macros, placement, grid, equiv, rtl, gatesim, power, ir, corners, parasitics, sdc, exceptions); those rows
-are removed. What fails is listed in `signoff/pending`:
+`signoff run -j 7 --record signoff/corr_lane.toml` on the routed lane of run lane-4 took 30.5 minutes. Its verdict was
+SIGNOFF FAIL: 18 checks passed, and three failed only because rows of `signoff/pending` stood for checks that now
+pass (structure, constrained, record; the rows are removed). Six stay open, each listed in `signoff/pending`:
 
-| Check | Result on lane-3 |
+| Check | Result on lane-4 |
 |---|---|
-| Setup, func_h at SS | -64.4 ps on 60 endpoints, all clock-gate enables, which the flow's own timing leaves untimed (the flow read +75.7 ps) |
-| Hold | -7.3 ps at FF in func_h and func_l (6 endpoints); -54.1 ps at SS in scan_shift, scan_en to SE (24 endpoints) |
-| Routing, DRC, LVS | 3,198 router violations left after six rounds; 230 shorts and 2 opens traced; M4, M5 and V4 spacing in the sampled DRC windows |
-| Clocks | clock slew 301.6 ps at TT against 60 ps; the lane's tree: insertion 474.4 ps, skew 171.5 ps at SS (limit 80 ps) |
-| Electrical | 461 pins over the 0.32 ns slew limit at SS; scan_en has no port buffer |
-| Structure, scan | scan_in[0] and scan_in[1] unread: the tree stage's restitch dropped the chains' head nets (fixed in the flow, lane not rebuilt) |
-| Crossings | the core reset into the clock mux's synchronisers has no entry for scan_shift |
-| IR drop, power | 0.99% on VDD and 0.76% on VSS, against 1.5%; 22.6 mW on the workload |
-| Bench, coverage, mutants, equivalence, gate-level simulation | pass |
+| Setup, func_h at SS | -64.2 ps on 255 endpoints, the slot clock gates' enables first; func_l +458.1 ps, scan_shift +302.8 ps |
+| Hold | -9.5 ps at FF in every mode (6 endpoints, QN to SI); at SS +19.9 ps, and shift hold at SS now met |
+| Routing, DRC, LVS | 2,287 router violations after six rounds, 575 shorts traced in routing and 192 in LVS, no open net; 35 DRC markers (M4, M5 and V4 spacing) in the sampled windows |
+| Clocks | clock slew 226.0 ps at TT against 60 ps (492 of 13,488 pins); the lane's tree: insertion 460.2 ps, skew 161.9 ps at SS (limit 80 ps) |
+| Electrical | 267 pins over the 0.32 ns slew limit at SS (worst 0.459 ns), 72 at TT, 81 at FF |
+| IR drop, power | 0.99% on VDD and 0.76% on VSS, against 1.5%; 22.66 mW on the workload at TT |
+| Structure, crossings, bench, coverage, mutants, equivalence, gate-level simulation, grid, corners, parasitics, constraints | pass |
 
-The top is not routed in this pass: run top-4 stops at global routing, so the top has no GDS, no whole sign-off run,
-no IR figure and no flat timing, and `make signoff` has not been run from a clean clone. The routed lane's cells are
-drawn in `runs/corr_lane_route.png`.
+The top is not signed off in this pass: run top-5 has its tree and global route (`runs/top_5.rst`), and its detailed
+routing had not ended when the pass closed, so the top has no GDS, no whole sign-off run, no IR figure and no flat
+timing, and `make signoff` has not been run from a clean clone. The routed lane's cells are drawn in
+`runs/corr_lane_route.png`.
 
 The RTL is frozen at commit ee31f8e. After it, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
