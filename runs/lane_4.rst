@@ -148,3 +148,19 @@ Static IR drop is 0.99% on VDD (6.92 mV at ``delaybuf_57_clk_h``) and 0.76%
 on VSS, against 1.5% each. Bench, coverage, mutants, equivalence, gate-level
 simulation, the grid, parasitics, corners, constraints and exceptions pass.
 The run wrote the lane's figures to ``runs/signoff.csv``.
+
+Trial of a timing ECO on the routed lane
+----------------------------------------
+
+A first version of ``flow/eco.tcl`` (not a stage of the build) read this
+run's routed database with its SPEF at both corners, which reproduced
+sign-off's -64.2 ps and -9.5 ps, and repaired on it (4 threads, scratch
+folder): the slew repair buffered 57 nets (21 buffers), after which 49
+endpoints missed setup, and resizing 61 cells brought setup to +5.9 ps; 63
+hold buffers brought hold to +6.0 ps, all on the extracted wires and the
+estimates of the new ones. The legalisation let every cell move; 471 nets
+were touched and 387 had their wires taken off. The incremental detailed
+route then stopped 7 minutes into its first round with ``DRT-1231``, a scan
+enable pin (``cfg_code_freq[60]``) with no access point, and wrote no
+database. The script now locks the cells that the repair left alone during
+legalisation; that version has not been run.

@@ -1,0 +1,83 @@
+# Timing ECO on the routed database, on the parasitics extracted from it
+#
+# Not yet a stage of the build: a first trial on lane-4 (runs/lane_4.rst) repaired the timing on the SPEF, and its
+# detailed route then stopped on a pin with no access point (DRT-1231). This version, which locks the untouched
+# cells, has not been run.
+#
+# Global routing's wire model reads the lane's long select nets about 60 ps faster than the extracted route
+# (run lane-4), so the last setup, hold and slew misses are mended here, on the SPEF that the final stage wrote:
+# repair, legalise the new and resized cells, take the wires off every net whose pins changed or moved, and
+# route those nets again, incrementally.
+
+source flow/backend.tcl
+source flow/scan_enable.tcl
+
+read_db $out/5_route.odb
+read_slow_fast
+set ::clock_tree_built 1
+read_mode func_h
+set_parasitics
+dont_use_cells
+routing_layers
+foreach corner {SS FF} { read_spef -corner $corner $out/final.spef }
+report_worst_slack -max
+report_worst_slack -min
+
+# Where every cell stands now, to find the nets that the repair touches
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+free_scan_enable
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 6 -max_buffer_percent 2
+hold_scan_enable
+
+# Legalise only the new and resized cells: the cells that the repair left alone are locked in place. In the
+# first trial every cell was free to move, and the router then stopped on a flop's scan enable pin for which
+# it found no access point (DRT-1231, cfg_code_freq[60]).
+set locked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Take the wires off each net with a new, moved or resized cell on it
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+set unwired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unwired }
+}
+puts "eco: [dict size $touched] nets touched, $unwired unwired"
+global_route -end_incremental
+detailed_route -output_drc $out/5_route_eco_drc.rpt -droute_end_iter 6 -verbose 1
+
+set filler_cells [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+filler_placement $filler_cells
+global_connect
+write_db $out/5_route_eco.odb
