@@ -55,6 +55,11 @@ violations, against 3,198 in lane-3:
    Short                0    260     20    178      5    163      3      6
    eolKeepOut           0    396      0    262      0    331      0     27
 
+The violations cluster where lane-2's and lane-3's did, in the register file
+with its gated clock branches: 2,290 of the 2,324 lie in x 0 to 80 um and y
+40 to 100 um, and 1,005 in the one tile of 40 x 20 um at x 0 to 40 um, y 40
+to 60 um (counted from ``5_route_drc.rpt``).
+
 168,950 fillers went in, and the antenna check found no violation.
 
 Routed figures

@@ -75,6 +75,18 @@ worst setup path back at the collector's ``state_pilot[3]`` (-374.3 ps), the
 channel state read through the 96-way tree that limits the top since run
 top-3.
 
+Detailed route
+--------------
+
+``flow/route.tcl`` (6 rounds) ran on 12 threads from 05:29. Pin access took
+7.7 minutes, and the first pass 33.0 minutes (16.7 GB at its peak); it left
+98,057 violations, where the lane's first pass leaves about 35,000. Round 1
+stood at 80,866 violations at 60% after 20.6 minutes. At that pace the six
+rounds would have ended after the pass had to close, so the route was
+stopped, and the first pass alone was run again in a scratch folder to
+write its violation report for the next attempt. The top has no detailed
+route, final files or GDS from this run.
+
 Scan
 ----
 

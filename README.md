@@ -6,8 +6,9 @@ partitions (`corr_lane`, 12 channel slots each), and the top level (`corr_top`) 
 and Viterbi-decoded symbols in 15 SRAMs. It runs in two rate modes (H on `clk_h`, L on `clk_l` at half the rate) and in
 scan shift. The design is not signed off, and `signoff/pending` lists every open item. In this pass (runs lane-4 and
 top-5) the lane is routed to GDS with a router capped at six rounds, which leaves shorts and DRC violations, and its
-whole sign-off run is recorded; the top has its tree and global route and is being routed in detail. The top's clk_h
-timing misses its goal, and insertion delay and skew miss their limits.
+whole sign-off run is recorded; the top has its tree and global route, and its detailed route, which left 98,057
+violations after its first pass, was stopped. The top's clk_h timing misses its goal, and insertion delay and skew
+miss their limits.
 
 ![Placed corr_top, run top-4](runs/corr_top_place.png)
 
@@ -63,8 +64,8 @@ pass (structure, constrained, record; the rows are removed). Six stay open, each
 | Structure, crossings, bench, coverage, mutants, equivalence, gate-level simulation, grid, corners, parasitics, constraints | pass |
 
 The top is not signed off in this pass: run top-5 has its tree and global route (`runs/top_5.rst`), and its detailed
-routing had not ended when the pass closed, so the top has no GDS, no whole sign-off run, no IR figure and no flat
-timing, and `make signoff` has not been run from a clean clone. The routed lane's cells are drawn in
+route was stopped in its second round, so the top has no GDS, no whole sign-off run, no IR figure and no flat timing,
+and `make signoff` has not been run from a clean clone. The routed lane's cells are drawn in
 `runs/corr_lane_route.png`.
 
 The RTL is frozen at commit ee31f8e. After it, an RTL change needs a reason from a report, a review or a failing
