@@ -60,3 +60,5 @@ lane-4,corr_lane,route,func_h,clk_h,-64.2,-2166.5,-9.0,0,2324,49503,8567,64.5,ru
 lane-4,corr_lane,route,func_h,clk_l,1463.8,0.0,23.1,0,2324,49503,8567,64.5,runs/lane_4.rst
 top-5,corr_top,grt,func_h,clk_h,-374.3,-271347.0,-100.8,0,,124136,149133,64.7,runs/top_5.rst
 top-5,corr_top,grt,func_h,clk_l,1473.8,0.0,18.0,0,,124136,149133,64.7,runs/top_5.rst
+top-6,corr_top,cts,func_h,clk_h,-177.6,-108364.0,3.5,,,119466,148747,64.5,runs/top_6.rst
+top-6,corr_top,cts,func_h,clk_l,1477.0,0.0,17.0,,,119466,148747,64.5,runs/top_6.rst

@@ -87,6 +87,16 @@ stopped, and the first pass alone was run again in a scratch folder to
 write its violation report for the next attempt. The top has no detailed
 route, final files or GDS from this run.
 
+The first pass run again alone (11 threads, 38.5 minutes, scratch folder)
+counted 113,154 violations and wrote 55,294 markers to its report; the
+count differs from the 12-thread run's. Of the markers, 47,392 lie between
+x = 400 and 640 um, the middle quarter of the die, from the south edge up
+to the lane row, and 5,394 in the one 40 x 20 um tile at x 600 to 640 um,
+y 80 to 100 um, just under the lanes. Most are on M2 (end-of-line keep-outs,
+shorts, spacing), then M3 and M4; M5 to M7 carry a few thousand. The
+detailed router sees a crowding there that the global route, at 13% of the
+tracks over the whole die, does not show.
+
 Scan
 ----
 

@@ -65,7 +65,8 @@ pass (structure, constrained, record; the rows are removed). Six stay open, each
 
 The top is not signed off in this pass: run top-5 has its tree and global route (`runs/top_5.rst`), and its detailed
 route was stopped in its second round, so the top has no GDS, no whole sign-off run, no IR figure and no flat timing,
-and `make signoff` has not been run from a clean clone. The routed lane's cells are drawn in
+and `make signoff` has not been run from a clean clone. Run top-6 took the tree stage again with the scan restitch
+fix and the slew repair, to -177.6 ps of setup and met hold after the tree (`runs/top_6.rst`), and stops there. The routed lane's cells are drawn in
 `runs/corr_lane_route.png`.
 
 The RTL is frozen at commit ee31f8e. After it, an RTL change needs a reason from a report, a review or a failing
