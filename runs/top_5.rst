@@ -97,6 +97,14 @@ shorts, spacing), then M3 and M4; M5 to M7 carry a few thousand. The
 detailed router sees a crowding there that the global route, at 13% of the
 tracks over the whole die, does not show.
 
+The picture of the global-routed database (``runs/corr_top_grt.png``, drawn
+by ``scripts/placement_image.py``: flops blue, buffers orange, other logic
+grey, macros dark) shows why: nearly all of the top's logic stands in one
+block between the SRAM columns at about x = 400 to 640 um, while the south
+half of the die east and west of it is almost empty. Which units stand in
+that block has not been counted; spreading the logic over the free area is
+the first change to try before the next route.
+
 Scan
 ----
 

@@ -10,7 +10,7 @@ whole sign-off run is recorded; the top has its tree and global route, and its d
 violations after its first pass, was stopped. The top's clk_h timing misses its goal, and insertion delay and skew
 miss their limits.
 
-![Placed corr_top, run top-4](runs/corr_top_place.png)
+![corr_top after the tree and global route, run top-5: lanes along the north edge, SRAMs dark, the top's logic packed between the SRAM columns](runs/corr_top_grt.png)
 
 ## Targets and results
 
