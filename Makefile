@@ -84,8 +84,11 @@ $(LANE)/3_place.odb: $(LANE)/2_floorplan.odb $(LANE)/place.stamp
 	  $(OPENROAD) -log $(LANE)/place.log flow/place.tcl > /dev/null
 	@grep "^timing:" $(LANE)/place.log
 
+# The top is placed at 35% density: at 60% (runs top-4 and top-5) its logic stood in one block between the SRAM
+# columns, where the detailed router's first pass left most of its 98,057 violations, while the rest of the
+# south half stayed nearly empty; its cells fill 21.7% of the free area.
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.stamp
-	DESIGN=corr_top OUT=$(TOP) PLACE_DENSITY=0.60 SCAN_CHAINS="16 17 18 19" BLOCK_LIB_SS=$(LANE)/corr_lane_SS.lib \
+	DESIGN=corr_top OUT=$(TOP) PLACE_DENSITY=0.35 SCAN_CHAINS="16 17 18 19" BLOCK_LIB_SS=$(LANE)/corr_lane_SS.lib \
 	  $(OPENROAD) -log $(TOP)/place.log flow/place.tcl > /dev/null
 	@grep "^timing:" $(TOP)/place.log
 

@@ -11,7 +11,20 @@ read_mode func_h
 set_parasitics
 dont_use_cells
 routing_layers
-estimate_parasitics -placement
+
+# The top repairs on a global route's wires: on the placement estimate its trunks reach the lane clock pins
+# 115 ps sooner at FF than on the global route of the same database (239.6 against 355.1 ps at u_lane_4, run
+# top-5), so hold met at the tree stage came back as -114.5 ps at the lanes' sample inputs after global routing,
+# and its repair there ran for about 90 minutes on one thread. The lane keeps the placement estimate.
+if {$design eq "corr_top"} {
+  routing_reserve
+  set_global_routing_layer_adjustment M2-M3 0.1
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+} else {
+  estimate_parasitics -placement
+}
 
 # Mend the slew and load limits first: the tree stage chains the flops again, and the new scan wires made
 # slews of up to 1.55 ns on the top (run top-5), which the timing repair leaves alone
@@ -35,6 +48,7 @@ hold_scan_enable
 
 detailed_placement
 check_placement -verbose
+if {$design eq "corr_top"} { global_route -end_incremental }
 global_connect
 write_db $out/4_cts.odb
 

@@ -1,8 +1,9 @@
 # Timing ECO on the routed database, on the parasitics extracted from it
 #
-# Not yet a stage of the build: a first trial on lane-4 (runs/lane_4.rst) repaired the timing on the SPEF, and its
-# detailed route then stopped on a pin with no access point (DRT-1231). This version, which locks the untouched
-# cells, has not been run.
+# Not yet a stage of the build. A first trial on lane-4 (runs/lane_4.rst) repaired the timing on the SPEF, and its
+# detailed route then stopped on a pin with no access point (DRT-1231, cfg_code_freq[60] SE). This version, which
+# locks the untouched cells, stopped on the same pin in the first round of its route (run lane-4, second trial):
+# the moves of the untouched cells are not the cause, and the cause has not been found.
 #
 # Global routing's wire model reads the lane's long select nets about 60 ps faster than the extracted route
 # (run lane-4), so the last setup, hold and slew misses are mended here, on the SPEF that the final stage wrote:

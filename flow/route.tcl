@@ -13,7 +13,9 @@ routing_layers
 # does not route clean still reaches GDS and sign-off, which count its violations, within a working session. On
 # the lane (run lane-3) the rounds took 6 to 13 minutes each and slowed as the violations fell: 35,646 after the
 # first pass, 3,811 after round 5, 1,425 after round 9 and 306 after round 14, with 2 of 9 threads busy by then.
-detailed_route -output_drc $out/5_route_drc.rpt -droute_end_iter 6 -verbose 1
+# ROUTE_ROUNDS overrides the cap for a run by hand that must end sooner; the build leaves it unset.
+set rounds [expr {[info exists ::env(ROUTE_ROUNDS)] ? $::env(ROUTE_ROUNDS) : 6}]
+detailed_route -output_drc $out/5_route_drc.rpt -droute_end_iter $rounds -verbose 1
 write_db $out/5_2_route.odb
 
 # Fill the rows and connect supplies. The placer fills a gap beside a cell only with a filler of the cell's own

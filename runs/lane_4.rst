@@ -168,4 +168,14 @@ were touched and 387 had their wires taken off. The incremental detailed
 route then stopped 7 minutes into its first round with ``DRT-1231``, a scan
 enable pin (``cfg_code_freq[60]``) with no access point, and wrote no
 database. The script now locks the cells that the repair left alone during
-legalisation; that version has not been run.
+legalisation.
+
+That version ran once more on the same database (3 threads, scratch
+folder, commit of this record). The repair was the same: 57 nets buffered
+for slew, 61 cells resized for setup, 63 hold buffers. Legalisation moved
+the new and resized cells by at most 4.9 um (50.7 um in all), 313 nets were
+touched and 229 had their wires taken off. The incremental detailed route
+stopped again with ``DRT-1231`` on the same scan enable pin
+(``cfg_code_freq[60]``), 5.5 minutes into its first round, and wrote no
+database. The moves of the untouched cells are therefore not the cause; why
+the router finds no access point on that pin has not been traced.
