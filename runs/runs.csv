@@ -62,3 +62,8 @@ top-5,corr_top,grt,func_h,clk_h,-374.3,-271347.0,-100.8,0,,124136,149133,64.7,ru
 top-5,corr_top,grt,func_h,clk_l,1473.8,0.0,18.0,0,,124136,149133,64.7,runs/top_5.rst
 top-6,corr_top,cts,func_h,clk_h,-177.6,-108364.0,3.5,,,119466,148747,64.5,runs/top_6.rst
 top-6,corr_top,cts,func_h,clk_l,1477.0,0.0,17.0,,,119466,148747,64.5,runs/top_6.rst
+top-7,corr_top,place,func_h,clk_h,-317.5,-184659.9,37.2,,,110582,147622,64.1,runs/top_7.rst
+top-7,corr_top,place,func_h,hclk,-166.3,-326.9,40.4,,,110582,147622,64.1,runs/top_7.rst
+top-7,corr_top,place,func_h,smp_clk,-375.0,-745.1,41.3,,,110582,147622,64.1,runs/top_7.rst
+top-7,corr_top,place,func_l,clk_l,243.6,0.0,37.2,,,110582,147622,64.1,runs/top_7.rst
+top-7,corr_top,place,func_l,clk_h,706.4,0.0,44.2,,,110582,147622,64.1,runs/top_7.rst

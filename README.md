@@ -6,11 +6,12 @@ partitions (`corr_lane`, 12 channel slots each), and the top level (`corr_top`) 
 and Viterbi-decoded symbols in 15 SRAMs. It runs in two rate modes (H on `clk_h`, L on `clk_l` at half the rate) and in
 scan shift. The design is not signed off, and `signoff/pending` lists every open item. In this pass (runs lane-4 and
 top-5) the lane is routed to GDS with a router capped at six rounds, which leaves shorts and DRC violations, and its
-whole sign-off run is recorded; the top has its tree and global route, and its detailed route, which left 98,057
-violations after its first pass, was stopped. The top's clk_h timing misses its goal, and insertion delay and skew
-miss their limits.
+whole sign-off run is recorded; the top's detailed route of run top-5, which left 98,057 violations after its first
+pass where its logic was packed between the SRAM columns, was stopped, and run top-7 places the top again at 35%
+density and repairs it after the tree on a global route. The top is not routed. The top's clk_h timing misses its
+goal, and insertion delay and skew miss their limits.
 
-![corr_top after the tree and global route, run top-5: lanes along the north edge, SRAMs dark, the top's logic packed between the SRAM columns](runs/corr_top_grt.png)
+![corr_top placed at 35% density, run top-7: lanes along the north edge, SRAMs dark, the top's logic spread over the south half](runs/corr_top_place.png)
 
 ## Targets and results
 
@@ -24,10 +25,10 @@ its extracted SPEF, as sign-off reads them.
 
 | Target (Cluj-CORR requirements) | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -64.2 ps routed (sign-off); top -100.6 ps placed, -374.3 ps at global route | lane-4, top-4, top-5 | missed at both levels |
-| Core clock, mode L | 1,629.2 ps | lane +458.1 ps routed (sign-off); top +412.0 ps placed | lane-4, top-4 | met in the lane; top met at placement |
+| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -64.2 ps routed (sign-off); top -100.6 ps placed at 60% density, -374.3 ps at global route; -317.5 ps placed at 35% | lane-4, top-4, top-5, top-7 | missed at both levels |
+| Core clock, mode L | 1,629.2 ps | lane +458.1 ps routed (sign-off); top +412.0 ps placed at 60%, +243.6 ps at 35% | lane-4, top-4, top-7 | met in the lane; top met at placement |
 | Hold at SS and FF | no negative slack | lane -9.5 ps at FF, 6 endpoints (sign-off); top -100.8 ps at global route, 99 endpoints | lane-4, top-5 | missed |
-| Insertion delay | 595 ps from the block pin through a lane's mux | about 803 ps: trunk 342.3 ps to the lane pins (estimate) plus 460.2 ps in the routed lane | lane-4, top-5 | missed |
+| Insertion delay | 595 ps from the block pin through a lane's mux | about 930 ps: trunk 470.1 ps to the lane pins on a global route's estimate (340.6 ps on the placement estimate) plus 460.2 ps in the routed lane | lane-4, top-7 | missed |
 | Skew | 80 ps in a level, 100 ps lane to top | lane 161.9 ps at SS with derates, routed | lane-4 | missed; top not measured |
 | Outline | 4:1, lanes in one row along north | die 962.3 x 240.8 um (0.232 mm2), 8 lanes of 111.4 x 123.7 um | top-4 | met |
 | Lane utilisation | 58% | 58.31% at floorplan, 64.55% routed (`make check-utilisation-corr_lane`) | lane-4 | met at floorplan |
@@ -66,8 +67,12 @@ pass (structure, constrained, record; the rows are removed). Six stay open, each
 The top is not signed off in this pass: run top-5 has its tree and global route (`runs/top_5.rst`), and its detailed
 route was stopped in its second round, so the top has no GDS, no whole sign-off run, no IR figure and no flat timing,
 and `make signoff` has not been run from a clean clone. Run top-6 took the tree stage again with the scan restitch
-fix and the slew repair, to -177.6 ps of setup and met hold after the tree (`runs/top_6.rst`), and stops there. The routed lane's cells are drawn in
-`runs/corr_lane_route.png`.
+fix and the slew repair, to -177.6 ps of setup and met hold after the tree (`runs/top_6.rst`), and stops there. Run
+top-7 (`runs/top_7.rst`) places the top again at 35% density, which spreads its logic over the south half at the cost
+of placed setup (-317.5 ps against -100.6 ps), and finds that the clock trunks reach the lane pins about 115 ps later
+on a global route than on the placement estimate that balanced them; its repair after the tree runs on a global route.
+The routed lane's cells are drawn in `runs/corr_lane_route.png`, and run top-5's global-routed top in
+`runs/corr_top_grt.png`.
 
 The RTL is frozen at commit ee31f8e. After it, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
