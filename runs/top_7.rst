@@ -80,6 +80,33 @@ against 717.5 ps (lane pins plus lane-4's mean of 375.8 ps). The restitch
 gives each of the four chains 6,191 flops (746, 803, 737 and 905 clock
 groups).
 
-The repair after the tree began at 17:04 with the global route; at 18:27 its
-slew repair was under way on the global route's estimate (101,171 nets to
-check). Its end is recorded below.
+The repair after the tree began at 17:04 with the global route (its report
+was not written, as the stage routes without ``-verbose``). On the global
+route's estimate the slew repair buffered 415 nets (594 buffers) and resized
+41 cells. Setup then read -692.0 ps on 13,163 endpoints, and the repair of
+the worst path (2,563 cells resized, most of them to a faster threshold
+voltage) left -669.5 ps on 9,632 endpoints (``RSZ-0062``). Hold read -425.4 ps
+on 3,849 endpoints when its repair began, after about two hours.
+
+.. code-block:: text
+
+   setup  before -692.0 ps  TNS -1,268,143 ps  13,163 endpoints  worst ahb_hrdata[9] SI
+   setup  after  -669.5 ps  TNS   -591,998 ps   9,632 endpoints  worst ahb_hrdata[9] SI
+   hold   before -425.4 ps  TNS    -99,868 ps   3,849 endpoints  worst u_sample_fifo.input_word[25] SI
+
+The worst setup and hold endpoints are both scan inputs, at hops of the
+chains between an hclk flop and an smp_clk flop. The tree stage's restitch
+groups the flops by clock leaf and joins the groups in a snake through
+horizontal bands, so a chain passes from one clock's flops to another's
+wherever their groups meet; in func_h, with scan_en held at 0, the scan
+inputs' arcs are still timed, and hclk and smp_clk, which have no bounded
+crossing between them in the constraints (they meet only through the core
+clocks), are timed against each other as if synchronous. The spread
+placement has put more such groups side by side than run top-6's, whose
+tree stage read hclk at +773.8 ps. Two changes follow for the next run: the
+restitch should join groups of one clock before passing to the next, and
+the constraints should state what a hop between clock domains in a chain
+is in the functional modes, with its reason.
+
+The hold repair was still running at 19:35, when this run was stopped to
+record it; it wrote no database, so run top-7 ends without a repaired tree.

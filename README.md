@@ -8,7 +8,7 @@ scan shift. The design is not signed off, and `signoff/pending` lists every open
 top-5) the lane is routed to GDS with a router capped at six rounds, which leaves shorts and DRC violations, and its
 whole sign-off run is recorded; the top's detailed route of run top-5, which left 98,057 violations after its first
 pass where its logic was packed between the SRAM columns, was stopped, and run top-7 places the top again at 35%
-density and repairs it after the tree on a global route. The top is not routed. The top's clk_h timing misses its
+density, and its repair after the tree was stopped unfinished. The top is not routed. The top's clk_h timing misses its
 goal, and insertion delay and skew miss their limits.
 
 ![corr_top placed at 35% density, run top-7: lanes along the north edge, SRAMs dark, the top's logic spread over the south half](runs/corr_top_place.png)
@@ -70,7 +70,9 @@ and `make signoff` has not been run from a clean clone. Run top-6 took the tree 
 fix and the slew repair, to -177.6 ps of setup and met hold after the tree (`runs/top_6.rst`), and stops there. Run
 top-7 (`runs/top_7.rst`) places the top again at 35% density, which spreads its logic over the south half at the cost
 of placed setup (-317.5 ps against -100.6 ps), and finds that the clock trunks reach the lane pins about 115 ps later
-on a global route than on the placement estimate that balanced them; its repair after the tree runs on a global route.
+on a global route than on the placement estimate that balanced them. Its repair after the tree, on a global route,
+was stopped unfinished after two and a half hours, with its worst setup (-669.5 ps) and hold (-425.4 ps) at scan hops
+between hclk and smp_clk flops, which the next run's restitch and constraints must deal with.
 The routed lane's cells are drawn in `runs/corr_lane_route.png`, and run top-5's global-routed top in
 `runs/corr_top_grt.png`.
 
