@@ -19,7 +19,8 @@ Figures are from the runs named beside them, whose records are in `runs/`. The R
 commit ee31f8e. Run lane-4 took the placement of lane-3 (flow of 0f4849a) through the tree stage with the flow of
 e06314d and through repair, routing and the final files with that of 6c03a05. Run top-5 took the placement of top-4
 through the tree stage with the flow of e06314d, its repair with that of 6c03a05 less the slew repair and the scan_en
-budget, and its global route with that of 6c03a05, on the views of the routed lane of run lane-3. Figures before
+budget, and its global route with that of 6c03a05, on the views of the routed lane of run lane-3. Run top-7 placed
+the top again from top-4's floorplan with the flow of 7544a98, on the views of lane-4. Figures before
 detailed routing are estimates with placement or global-route parasitics; the lane's routed figures are read from
 its extracted SPEF, as sign-off reads them.
 
