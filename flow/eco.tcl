@@ -1,9 +1,10 @@
 # Timing ECO on the routed database, on the parasitics extracted from it
 #
 # Not yet a stage of the build. A first trial on lane-4 (runs/lane_4.rst) repaired the timing on the SPEF, and its
-# detailed route then stopped on a pin with no access point (DRT-1231, cfg_code_freq[60] SE). This version, which
+# detailed route then stopped on a pin with no access point (DRT-1231, cfg_code_freq[60] SE). A second, which
 # locks the untouched cells, stopped on the same pin in the first round of its route (run lane-4, second trial):
-# the moves of the untouched cells are not the cause, and the cause has not been found.
+# the moves of the untouched cells are not the cause. This version also unwires the nets of the cells beside
+# each changed one, whose pin access the change can block while their old wires stay fixed.
 #
 # Global routing's wire model reads the lane's long select nets about 60 ps faster than the extracted route
 # (run lane-4), so the last setup, hold and slew misses are mended here, on the SPEF that the final stage wrote:
@@ -69,6 +70,45 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# A changed cell also changes the pin access of the cells beside it in its row, whose nets keep their old wires:
+# the lane's trials stopped on such a pin (DRT-1231 at cfg_code_freq[60] SE, a net that the repair had not
+# touched). The nets of every cell within 0.5 um of a changed one in its row are unwired too.
+set units [$block getDbUnitsPerMicron]
+set reach [expr {round(0.5 * $units)}]
+set bucket_width [expr {2 * $units}]
+set rows [dict create]
+set changed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  set box [$inst getBBox]
+  for {set b [expr {[$box xMin] / $bucket_width}]} {$b <= [$box xMax] / $bucket_width} {incr b} {
+    dict lappend rows "[$box yMin],$b" $inst
+  }
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $inst
+  }
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  for {set b [expr {$x0 / $bucket_width}]} {$b <= $x1 / $bucket_width} {incr b} {
+    if {![dict exists $rows "[$box yMin],$b"]} continue
+    foreach other [dict get $rows "[$box yMin],$b"] {
+      set obox [$other getBBox]
+      if {[$obox xMax] < $x0 || [$obox xMin] > $x1} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+        dict set touched [$net getName] $net
+        incr neighbours
+      }
+    }
+  }
+}
+puts "eco: [llength $changed] cells changed, $neighbours nets added beside them"
 set unwired 0
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -83,7 +83,37 @@ dict for {chain tail} $tails {
   if {$net ne "NULL"} { drop_unloaded $net }
 }
 
-# Group flops by clock leaf net, and order groups by a snake through horizontal bands
+# The clock domain of a leaf net: walk up through the tree's buffers and gates to the first clock mux or port.
+# The sample domain's groups come first, the core's next and the bus domain's last, so that a chain steps between
+# domains only from smp_clk to the core clock and from the core clock to hclk, both of which the functional modes
+# bound as crossings. Groups in snake order alone (run top-7) joined hclk and smp_clk flops, which the functional
+# modes time as one synchronous pair, and its repair after the tree read -692.0 ps of setup and -425.4 ps of hold
+# at those scan inputs.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[regexp {^(u_[a-z_]*clock_mux)[^a-z_]} $name -> mux]} { return $mux }
+    set next ""
+    foreach input {A CLK} {
+      set iterm [$inst findITerm $input]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set next [$iterm getNet]; break }
+    }
+    if {$next eq ""} { return "" }
+    set net $next
+  }
+  return ""
+}
+proc domain_rank {root} {
+  if {[string match *smp* $root]} { return 0 }
+  if {[string match *ahb* $root] || $root eq "hclk"} { return 2 }
+  return 1
+}
+
+# Group flops by clock leaf net, and order groups by domain and then by a snake through horizontal bands
 set die [$block getDieArea]
 set bands [expr {2 * [llength $chains] + 2}]
 set band_height [expr {[$die dy] / double($bands)}]
@@ -97,6 +127,7 @@ proc snake_key {x y} {
   return [list $band [expr {$band % 2 ? -$x : $x}]]
 }
 set ranked {}
+set domains {}
 dict for {leaf names} $groups {
   set sx 0
   set sy 0
@@ -106,13 +137,17 @@ dict for {leaf names} $groups {
     set sy [expr {$sy + $y}]
   }
   set count [llength $names]
-  lappend ranked [list {*}[snake_key [expr {$sx / $count}] [expr {$sy / $count}]] $leaf]
+  set root [clock_root [$block findNet $leaf]]
+  if {$root eq ""} { error "scan: no clock mux or port found above the clock net $leaf" }
+  dict incr domains $root $count
+  lappend ranked [list [domain_rank $root] {*}[snake_key [expr {$sx / $count}] [expr {$sy / $count}]] $leaf]
 }
+dict for {root count} $domains { puts "scan: clock root $root (rank [domain_rank $root]) clocks $count flops" }
 
 # Within a group, go row by row in a snake, keeping each synchroniser's first stage just ahead of its next
 set order {}
-foreach item [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {
-  set names [dict get $groups [lindex $item 2]]
+foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $ranked]]] {
+  set names [dict get $groups [lindex $item 3]]
   set rows {}
   foreach name $names {
     lassign [dict get $flops $name] x y

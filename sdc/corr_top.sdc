@@ -150,6 +150,10 @@ set_input_delay 0.0 -clock $core_clock [get_ports scan_mode]
 # Every path between two asynchronous clocks is a synchroniser input, a reset synchroniser's clear, or FIFO and
 # bridge data held behind a synchronised pointer or toggle. Each is bounded by the faster clock's period, so that
 # Gray pointer bits and the data they cover arrive within one capture cycle, and has no hold check.
+# The scan chains cross domains too, once from smp_clk flops to core flops and once from core flops to hclk flops
+# (flow/scan_restitch.tcl orders them so, and never joins smp_clk and hclk flops). With scan_en held at 0 here such
+# a hop carries no functional data; it falls under the same bound, and mode scan_shift times it, hold included,
+# on scan_clk.
 proc bound {from to} {
   expr {min([get_property [get_clocks $from] period], [get_property [get_clocks $to] period])}
 }
