@@ -84,11 +84,14 @@ dict for {chain tail} $tails {
 }
 
 # The clock domain of a leaf net: walk up through the tree's buffers and gates to the first clock mux or port.
-# The sample domain's groups come first, the core's next and the bus domain's last, so that a chain steps between
-# domains only from smp_clk to the core clock and from the core clock to hclk, both of which the functional modes
-# bound as crossings. Groups in snake order alone (run top-7) joined hclk and smp_clk flops, which the functional
-# modes time as one synchronous pair, and its repair after the tree read -692.0 ps of setup and -425.4 ps of hold
-# at those scan inputs.
+# Every chain starts and ends on core flops, and the sample and bus domains' groups sit between core groups:
+# the core's groups in snake order are cut into thirds, and the order is core, smp_clk, core, hclk, core. A chain
+# then steps between domains only between the core clock and smp_clk or hclk, which the functional modes bound
+# as crossings, and its ports meet core flops, on whose clock the scan ports are constrained.
+# Groups in snake order alone (run top-7) joined hclk and smp_clk flops, which the functional modes time as one
+# synchronous pair; its repair after the tree read -692.0 ps of setup and -425.4 ps of hold at those scan inputs.
+# Run top-8 put the sample domain first, so that scan_in[16], constrained on the core clock, fed an smp_clk flop
+# through the core-to-smp_clk bound, which reads the core clock's mean latency as input delay (-404.6 ps).
 proc clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
@@ -108,9 +111,9 @@ proc clock_root {net} {
   return ""
 }
 proc domain_rank {root} {
-  if {[string match *smp* $root]} { return 0 }
-  if {[string match *ahb* $root] || $root eq "hclk"} { return 2 }
-  return 1
+  if {[string match *smp* $root]} { return 1 }
+  if {[string match *ahb* $root] || $root eq "hclk"} { return 3 }
+  return 0
 }
 
 # Group flops by clock leaf net, and order groups by domain and then by a snake through horizontal bands
@@ -143,6 +146,23 @@ dict for {leaf names} $groups {
   lappend ranked [list [domain_rank $root] {*}[snake_key [expr {$sx / $count}] [expr {$sy / $count}]] $leaf]
 }
 dict for {root count} $domains { puts "scan: clock root $root (rank [domain_rank $root]) clocks $count flops" }
+
+# Cut the core's groups, in snake order, into thirds ranked 0, 2 and 4
+set core_total 0
+foreach item $ranked {
+  if {[lindex $item 0] == 0} { incr core_total [llength [dict get $groups [lindex $item 3]]] }
+}
+set seen 0
+set reranked {}
+foreach item [lsort -integer -index 1 [lsort -integer -index 2 $ranked]] {
+  if {[lindex $item 0] == 0} {
+    set third [expr {min(3 * $seen / max($core_total, 1), 2)}]
+    incr seen [llength [dict get $groups [lindex $item 3]]]
+    lset item 0 [expr {2 * $third}]
+  }
+  lappend reranked $item
+}
+set ranked $reranked
 
 # Within a group, go row by row in a snake, keeping each synchroniser's first stage just ahead of its next
 set order {}
