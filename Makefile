@@ -94,7 +94,7 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.stamp
 
 # Clock tree, repair on the tree, routing, final files and GDS
 CTS_INPUTS = $(FLOW_BACKEND) flow/cts.tcl flow/scan_restitch.tcl $(wildcard sdc/$(1)*.sdc) \
-  $(wildcard flow/$(1)_cts.tcl flow/$(1)_trunk.tcl flow/$(1)_balance.tcl)
+  $(wildcard flow/$(1)_cts.tcl flow/$(1)_trunk.tcl flow/$(1)_gates.tcl flow/$(1)_balance.tcl)
 REPAIR_INPUTS = $(FLOW_BACKEND) flow/cts_repair.tcl flow/scan_enable.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
 GRT_INPUTS = $(FLOW_BACKEND) flow/global_route.tcl flow/scan_enable.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
 ROUTE_INPUTS = $(FLOW_BACKEND) flow/route.tcl $(wildcard sdc/$(1)*.sdc)

@@ -103,7 +103,8 @@ foreach entry $sram_clocks {
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
-# Balance the top's registers to the lanes
+# Bring the clock gates' branches to the ungated registers' arrival, then the top's registers to the lanes
+source flow/corr_top_gates.tcl
 source flow/corr_top_balance.tcl
 
 # Chain the scan flops again by clock leaf

@@ -4,7 +4,9 @@
 # detailed route then stopped on a pin with no access point (DRT-1231, cfg_code_freq[60] SE). A second, which
 # locks the untouched cells, stopped on the same pin in the first round of its route (run lane-4, second trial):
 # the moves of the untouched cells are not the cause. This version also unwires the nets of the cells beside
-# each changed one, whose pin access the change can block while their old wires stay fixed.
+# each changed one (141 cells changed, 989 nets unwired on lane-5), and stopped on the same pin all the same
+# (lane-5, third trial), so the pin's want of access does not come from wires left in place. A retry that read
+# the pin from the log found the message not yet written and was taken out.
 #
 # Global routing's wire model reads the lane's long select nets about 60 ps faster than the extracted route
 # (run lane-4), so the last setup, hold and slew misses are mended here, on the SPEF that the final stage wrote:
@@ -117,52 +119,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets touched, $unwired unwired"
 global_route -end_incremental
 
-# The router can still stop on a pin without an access point (DRT-1231) on a net that kept its wires. Its
-# message names the pin in the log (ECO_LOG, the session's -log file): unwire the nets of that cell and of
-# the cells within 1 um of it in its own and the neighbouring rows, and route again, at most three times.
-proc unwire_around {block inst} {
-  set units [$block getDbUnitsPerMicron]
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $units}]
-  set x1 [expr {[$box xMax] + $units}]
-  set y0 [expr {[$box yMin] - $units}]
-  set y1 [expr {[$box yMax] + $units}]
-  set count 0
-  foreach other [$block getInsts] {
-    set obox [$other getBBox]
-    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr count }
-    }
-  }
-  return $count
-}
-set log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : ""}]
-set seen {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out/5_route_eco_drc.rpt -droute_end_iter 6 -verbose 1} message]} break
-  if {$attempt >= 3 || ![string match *DRT-1231* $message] || $log eq ""} { error $message }
-  set in [open $log]
-  set text [read $in]
-  close $in
-  set fixed 0
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    if {[lsearch -exact $seen $pin] >= 0} continue
-    lappend seen $pin
-    set name [file dirname $pin]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
-    if {$inst eq "NULL"} { error "eco: no instance $name for pin $pin" }
-    puts "eco: attempt $attempt stopped at $pin, [unwire_around $block $inst] nets unwired around it"
-    incr fixed
-  }
-  if {$fixed == 0} { error $message }
-  global_route -start_incremental
-  global_route -end_incremental
-}
+detailed_route -output_drc $out/5_route_eco_drc.rpt -droute_end_iter 6 -verbose 1
 
 set filler_cells [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 filler_placement $filler_cells

@@ -67,3 +67,8 @@ top-7,corr_top,place,func_h,hclk,-166.3,-326.9,40.4,,,110582,147622,64.1,runs/to
 top-7,corr_top,place,func_h,smp_clk,-375.0,-745.1,41.3,,,110582,147622,64.1,runs/top_7.rst
 top-7,corr_top,place,func_l,clk_l,243.6,0.0,37.2,,,110582,147622,64.1,runs/top_7.rst
 top-7,corr_top,place,func_l,clk_h,706.4,0.0,44.2,,,110582,147622,64.1,runs/top_7.rst
+top-8,corr_top,place,func_h,clk_h,-297.0,-187863.6,36.1,,,110534,147629,64.1,runs/top_8.rst
+top-8,corr_top,place,func_h,hclk,784.4,0.0,40.8,,,110534,147629,64.1,runs/top_8.rst
+top-8,corr_top,place,func_h,smp_clk,4758.6,0.0,41.3,,,110534,147629,64.1,runs/top_8.rst
+top-8,corr_top,place,func_l,clk_l,262.5,0.0,36.1,,,110534,147629,64.1,runs/top_8.rst
+top-8,corr_top,place,func_l,clk_h,704.6,0.0,45.3,,,110534,147629,64.1,runs/top_8.rst

@@ -1,0 +1,30 @@
+Lane run 5: the lane rebuilt from its synthesis on an empty build folder
+========================================================================
+
+This run built the lane from the committed files alone, on a machine whose
+build folder was empty: ``make build/corr_lane/final.gds THREADS=8`` with
+the flow of commit 3e4f658 (frozen RTL of commit ee31f8e), from 20:32 to
+22:11, 1 hour 39 minutes for synthesis, floorplan, placement, tree, repair,
+global and detailed routing, final files and GDS.
+
+The one change to the lane's flow since run lane-4 is the tree stage's
+restitch, which now orders the clock groups by clock domain first. The lane
+has one domain below its clock mux (13,482 flops under ``u_clock_mux``), so
+its chains come out as before, 6,741 flops in each.
+
+Every figure that both runs report is the same, which shows that the flow
+repeats at a fixed thread count and that lane-4's figures stand for the
+committed files:
+
+.. code-block:: text
+
+   placement        clk_h -1.3 ps (2 endpoints), hold +11.8 ps
+   repair at tree   clk_h +10.9 ps, hold +6.0 ps
+   global route     clk_h -7.6 ps (1 endpoint), hold +3.3 ps, 47.86% usage, no overflow
+   detailed route   35,088 / 18,374 / 17,555 / 6,915 / 4,253 / 3,181 / 2,324 violations
+   final (SPEF)     clk_h -64.2 ps (255 endpoints, TNS -2,166.5 ps), hold -9.0 ps (6 endpoints)
+   clock tree       sinks 13,484, insertion 460.2 ps, mean 375.8 ps, skew 161.9 ps (func_h SS)
+
+The abstract written from the routed lane is byte for byte the one written
+from the placed lane (``cmp``), as ``flow/views.tcl`` widens every
+obstruction to the outline.

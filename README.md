@@ -4,33 +4,33 @@ Cluj-CORR is the pilot-data correlator of a dual-band GNSS/INS receiver, hardene
 corner (0.63 V, 100 C). It correlates four 4-bit I/Q sample streams against 96 tracking channels in eight identical lane
 partitions (`corr_lane`, 12 channel slots each), and the top level (`corr_top`) reduces the lanes' dumps to coherent sums
 and Viterbi-decoded symbols in 15 SRAMs. It runs in two rate modes (H on `clk_h`, L on `clk_l` at half the rate) and in
-scan shift. The design is not signed off, and `signoff/pending` lists every open item. In this pass (runs lane-4 and
-top-5) the lane is routed to GDS with a router capped at six rounds, which leaves shorts and DRC violations, and its
-whole sign-off run is recorded; the top's detailed route of run top-5, which left 98,057 violations after its first
-pass where its logic was packed between the SRAM columns, was stopped, and run top-7 places the top again at 35%
-density, and its repair after the tree was stopped unfinished. The top is not routed. The top's clk_h timing misses its
-goal, and insertion delay and skew miss their limits.
+scan shift. The design is not signed off, and `signoff/pending` lists every open item. In this pass the lane was rebuilt from
+the committed files on an empty build folder (run lane-5) and came out figure for figure as run lane-4: routed to GDS
+with a router capped at six rounds, which leaves shorts and DRC violations, and its whole sign-off run is OPEN on
+six checks. The top (run top-8) is placed at 35% density, its tree is built, and its repair after the tree had not
+ended when this pass closed; the top is not routed. The top's clk_h timing misses its goal, and insertion delay and
+skew miss their limits.
 
-![corr_top placed at 35% density, run top-7: lanes along the north edge, SRAMs dark, the top's logic spread over the south half](runs/corr_top_place.png)
+![corr_top placed at 35% density, run top-8: lanes along the north edge, SRAMs dark, the top's logic spread over the south half](runs/corr_top_place.png)
 
 ## Targets and results
 
 Figures are from the runs named beside them, whose records are in `runs/`. The RTL of both levels is the frozen RTL of
-commit ee31f8e. Run lane-4 took the placement of lane-3 (flow of 0f4849a) through the tree stage with the flow of
-e06314d and through repair, routing and the final files with that of 6c03a05. Run top-5 took the placement of top-4
-through the tree stage with the flow of e06314d, its repair with that of 6c03a05 less the slew repair and the scan_en
-budget, and its global route with that of 6c03a05, on the views of the routed lane of run lane-3. Run top-7 placed
-the top again from top-4's floorplan with the flow of 7544a98, on the views of lane-4. Figures before
-detailed routing are estimates with placement or global-route parasitics; the lane's routed figures are read from
-its extracted SPEF, as sign-off reads them.
+commit ee31f8e. Run lane-5 built the lane from synthesis to GDS with the flow of 3e4f658 (`make
+build/corr_lane/final.gds THREADS=8`) and repeats every figure of run lane-4 (placement of lane-3 with the flow of
+0f4849a, tree with that of e06314d, repair to GDS with that of 6c03a05), so lane-4's figures below stand for the
+committed files. Run top-8 placed the top with the flow of 3e4f658 on the placed lane-5's views and took its tree and
+repair on the routed lane-5's views; runs top-4, top-5 and top-7 are earlier placements and trees (`runs/`). Figures
+before detailed routing are estimates with placement or global-route parasitics; the lane's routed figures are read
+from its extracted SPEF, as sign-off reads them.
 
 | Target (Cluj-CORR requirements) | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -64.2 ps routed (sign-off); top -100.6 ps placed at 60% density, -374.3 ps at global route; -317.5 ps placed at 35% | lane-4, top-4, top-5, top-7 | missed at both levels |
-| Core clock, mode L | 1,629.2 ps | lane +458.1 ps routed (sign-off); top +412.0 ps placed at 60%, +243.6 ps at 35% | lane-4, top-4, top-7 | met in the lane; top met at placement |
-| Hold at SS and FF | no negative slack | lane -9.5 ps at FF, 6 endpoints (sign-off); top -100.8 ps at global route, 99 endpoints | lane-4, top-5 | missed |
+| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -64.2 ps routed (sign-off); top -100.6 ps placed at 60% density, -374.3 ps at global route; -297.0 ps placed at 35% | lane-4 and lane-5, top-4, top-5, top-8 | missed at both levels |
+| Core clock, mode L | 1,629.2 ps | lane +458.1 ps routed (sign-off); top +412.0 ps placed at 60%, +262.5 ps at 35% | lane-4 and lane-5, top-4, top-8 | met in the lane; top met at placement |
+| Hold at SS and FF | no negative slack | lane -9.5 ps at FF, 6 endpoints (sign-off); top -221.7 ps on 3,900 scan hops after the tree, before its hold repair, on a global route's estimate | lane-4 and lane-5, top-8 | missed |
 | Insertion delay | 595 ps from the block pin through a lane's mux | about 930 ps: trunk 470.1 ps to the lane pins on a global route's estimate (340.6 ps on the placement estimate) plus 460.2 ps in the routed lane | lane-4, top-7 | missed |
-| Skew | 80 ps in a level, 100 ps lane to top | lane 161.9 ps at SS with derates, routed | lane-4 | missed; top not measured |
+| Skew | 80 ps in a level, 100 ps lane to top | lane 161.9 ps at SS with derates, routed; in the top's tree the collector's gated registers come about 140 ps before the ungated ones at FF (placement estimate) | lane-4 and lane-5, top-8 | missed; top not routed |
 | Outline | 4:1, lanes in one row along north | die 962.3 x 240.8 um (0.232 mm2), 8 lanes of 111.4 x 123.7 um | top-4 | met |
 | Lane utilisation | 58% | 58.31% at floorplan, 64.55% routed (`make check-utilisation-corr_lane`) | lane-4 | met at floorplan |
 | Channels between lanes | at most 12 um | 10 um | top-4 | met |
@@ -49,13 +49,13 @@ its extracted SPEF, as sign-off reads them.
 | Coverage | 90% lines and branches | lane 99.6% and 99.4%, top 96.1% and 92.9% | signoff coverage | met |
 | Mutants | 85% of 30 drawn, 70% of 20 in control logic | lane 30 of 30 and 20 of 20; top 26 of 30 and 16 of 20 on the RTL of 1c46666 | signoff mutants | met |
 
-### Whole sign-off run of the lane (run lane-4)
+### Whole sign-off run of the lane (runs lane-4 and lane-5)
 
-`signoff run -j 7 --record signoff/corr_lane.toml` on the routed lane of run lane-4 took 30.5 minutes. Its verdict was
-SIGNOFF FAIL: 18 checks passed, and three failed only because rows of `signoff/pending` stood for checks that now
-pass (structure, constrained, record; the rows are removed). Six stay open, each listed in `signoff/pending`:
+`signoff run -j 4 --record signoff/corr_lane.toml` on the routed lane of run lane-5 took 45 minutes and wrote the
+same figures to `runs/signoff.csv` as run lane-4's. Its verdict is SIGNOFF OPEN: 20 checks pass, and six are open,
+each on a row of `signoff/pending` (routing, drc, lvs, slack, clocks, electrical):
 
-| Check | Result on lane-4 |
+| Check | Result on lane-4, repeated by lane-5 |
 |---|---|
 | Setup, func_h at SS | -64.2 ps on 255 endpoints, the slot clock gates' enables first; func_l +458.1 ps, scan_shift +302.8 ps |
 | Hold | -9.5 ps at FF in every mode (6 endpoints, QN to SI); at SS +19.9 ps, and shift hold at SS now met |
@@ -73,7 +73,11 @@ top-7 (`runs/top_7.rst`) places the top again at 35% density, which spreads its 
 of placed setup (-317.5 ps against -100.6 ps), and finds that the clock trunks reach the lane pins about 115 ps later
 on a global route than on the placement estimate that balanced them. Its repair after the tree, on a global route,
 was stopped unfinished after two and a half hours, with its worst setup (-669.5 ps) and hold (-425.4 ps) at scan hops
-between hclk and smp_clk flops, which the next run's restitch and constraints must deal with.
+between hclk and smp_clk flops. Run top-8 (`runs/top_8.rst`) orders the chains by clock domain, which removes those
+hops; its repair after the tree read -404.6 ps of setup at the first flop of a chain, an smp_clk flop fed from
+`scan_in[16]`, and -221.7 ps of hold on 3,900 scan hops from the collector's clock-gated registers to ungated ones,
+which the tree builder had not balanced. The flow now starts and ends every chain on core flops and puts delay
+buffers ahead of early clock gates (`flow/corr_top_gates.tcl`); no run has yet taken those changes past the tree.
 The routed lane's cells are drawn in `runs/corr_lane_route.png`, and run top-5's global-routed top in
 `runs/corr_top_grt.png`.
 
