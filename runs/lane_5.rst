@@ -28,3 +28,24 @@ committed files:
 The abstract written from the routed lane is byte for byte the one written
 from the placed lane (``cmp``), as ``flow/views.tcl`` widens every
 obstruction to the outline.
+
+Whole sign-off run
+------------------
+
+``signoff run -j 4 --record signoff/corr_lane.toml`` on this database took
+45 minutes (22:21 to 23:06, beside the top's repair) and left
+``runs/signoff.csv`` unchanged, as every figure equals lane-4's. Its
+verdict is SIGNOFF OPEN: 20 checks pass, and routing, drc, lvs, slack,
+clocks and electrical are open on their rows of ``signoff/pending``.
+
+Third ECO trial
+---------------
+
+``flow/eco.tcl`` on a copy of this run's routed database and SPEF (3
+threads, scratch folder) read -64.19 ps of setup and -9.55 ps of hold,
+changed 141 cells, and this time also unwired the nets of the cells within
+0.5 um of each changed one in its row (760 nets more, 989 unwired in all).
+Its detailed route stopped in the first round with ``DRT-1231`` on the same
+pin as before, ``cfg_code_freq[60]`` SE, and wrote no database. The pin's
+want of an access point therefore does not come from wires left in place;
+its cause is still open (``signoff/pending``, ``lane_eco``).

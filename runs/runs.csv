@@ -72,3 +72,6 @@ top-8,corr_top,place,func_h,hclk,784.4,0.0,40.8,,,110534,147629,64.1,runs/top_8.
 top-8,corr_top,place,func_h,smp_clk,4758.6,0.0,41.3,,,110534,147629,64.1,runs/top_8.rst
 top-8,corr_top,place,func_l,clk_l,262.5,0.0,36.1,,,110534,147629,64.1,runs/top_8.rst
 top-8,corr_top,place,func_l,clk_h,704.6,0.0,45.3,,,110534,147629,64.1,runs/top_8.rst
+lane-5,corr_lane,grt,func_h,clk_h,-7.6,-7.6,3.3,0,,49503,8567,64.5,runs/lane_5.rst
+lane-5,corr_lane,route,func_h,clk_h,-64.2,-2166.5,-9.0,0,2324,49503,8567,64.5,runs/lane_5.rst
+lane-5,corr_lane,route,func_h,clk_l,1463.8,0.0,23.1,0,2324,49503,8567,64.5,runs/lane_5.rst
