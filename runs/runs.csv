@@ -75,3 +75,5 @@ top-8,corr_top,place,func_l,clk_h,704.6,0.0,45.3,,,110534,147629,64.1,runs/top_8
 lane-5,corr_lane,grt,func_h,clk_h,-7.6,-7.6,3.3,0,,49503,8567,64.5,runs/lane_5.rst
 lane-5,corr_lane,route,func_h,clk_h,-64.2,-2166.5,-9.0,0,2324,49503,8567,64.5,runs/lane_5.rst
 lane-5,corr_lane,route,func_h,clk_l,1463.8,0.0,23.1,0,2324,49503,8567,64.5,runs/lane_5.rst
+top-8,corr_top,cts-setup-pass,func_h,clk_h,-404.6,-617678.0,-221.7,,,,,,runs/top_8.rst
+top-9,corr_top,cts-setup-pass,func_h,clk_h,-192.3,-363900.5,-131.2,,,,,,runs/top_9.rst

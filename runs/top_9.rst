@@ -59,3 +59,30 @@ endpoints are now scan inputs in the secondary-code sync
 trees are scan wires that the restitch laid and that the repair's slew
 repair buffers first (run top-8: 417 buffers in 274 nets); on top-8's tree
 the RTL's own worst path, into ``u_channels.ready[87]``, reads -325.0 ps.
+
+Repair after the tree
+---------------------
+
+The repair (``flow/cts_repair.tcl``, 7 threads) began at 00:06 with a
+global route of the top and its estimate, beside run top-8's repair and CI:
+
+.. code-block:: text
+
+   slew repair      313 slew and 7 capacitance misses: 467 buffers in 313 nets, 37 cells resized
+   setup            9,770 endpoints; the worst path's repair resized 2,645 cells (2,292 to a faster Vt),
+                    inserted 107 buffers, cloned 3 cells
+   setup after      -192.3 ps, 6,439 endpoints, worst scan_out[15]
+   hold             -131.2 ps, TNS -61,218.9 ps, 3,457 endpoints, worst u_collector.s4_base[216] SI
+
+Against run top-8 at the same point (-404.6 ps of setup on 9,089 endpoints;
+hold -221.7 ps, TNS -100,158.1 ps, on 3,900 endpoints), setup no longer ends
+at a crossing, and hold is 90 ps better. On the global route's estimate the
+same scan hop as in top-8 still misses hold worst: the gates were brought to
+the registers' arrival on the placement estimate, and the gated and ungated
+branches part again on the global route's wires. The worst setup endpoint
+is now a scan output, which the functional modes constrain on the core
+clock like the result stream.
+
+The hold repair had not ended when this session's runs were stopped at
+about 01:50, and wrote no database; nor had run top-8's, which began its
+hold repair at about 23:05.
