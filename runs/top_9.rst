@@ -2,8 +2,8 @@ Top run 9: chains that start and end on core flops, and clock gates brought to t
 ======================================================================================================
 
 This run took run top-8's placement (``build/corr_top/3_place.odb``, copied
-to a folder of its own) through the tree stage again with the flow of the
-commit that adds ``flow/corr_top_gates.tcl``, on the routed lane-5's views
+to a folder of its own) through the tree stage again with the flow of commit afe639c
+(which adds ``flow/corr_top_gates.tcl``), on the routed lane-5's views
 and mean latency (375.8 ps), 7 threads, from 00:00 to 00:06.
 
 Tree stage

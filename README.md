@@ -78,7 +78,7 @@ hops; its repair after the tree read -404.6 ps of setup at the first flop of a c
 `scan_in[16]`, and -221.7 ps of hold on 3,900 scan hops from the collector's clock-gated registers to ungated ones,
 which the tree builder had not balanced. The flow now starts and ends every chain on core flops and puts delay
 buffers ahead of early clock gates (`flow/corr_top_gates.tcl`). Run top-9 (`runs/top_9.rst`) took top-8's placement
-through the tree with both changes: after the repair's setup pass it reads -192.3 ps (worst at a scan output) against
+through the tree with both changes (flow of afe639c): after the repair's setup pass it reads -192.3 ps (worst at a scan output) against
 top-8's -404.6 ps, and hold before its repair -131.2 ps on 3,457 endpoints against -221.7 ps on 3,900. Neither
 run's hold repair had ended when this pass closed, so neither wrote a repaired tree.
 The routed lane's cells are drawn in `runs/corr_lane_route.png`, and run top-5's global-routed top in
