@@ -12,19 +12,14 @@ set_parasitics
 dont_use_cells
 routing_layers
 
-# The top repairs on a global route's wires: on the placement estimate its trunks reach the lane clock pins
-# 115 ps sooner at FF than on the global route of the same database (239.6 against 355.1 ps at u_lane_4, run
-# top-5), so hold met at the tree stage came back as -114.5 ps at the lanes' sample inputs after global routing,
-# and its repair there ran for about 90 minutes on one thread. The lane keeps the placement estimate.
-if {$design eq "corr_top"} {
-  routing_reserve
-  set_global_routing_layer_adjustment M2-M3 0.1
-  global_route -congestion_iterations 50
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-} else {
-  estimate_parasitics -placement
-}
+# Both levels repair on the placement estimate. The top repaired on a global route's wires in runs top-8 and
+# top-9, where each hold buffer is routed again before the next one is chosen: neither hold repair ended in
+# more than two hours, while on the placement estimate run top-11 met hold with 2,888 buffers in a 17-minute
+# stage. On a global route the top's hold reads worse than on the placement estimate of the same database
+# (-79.6 ps on 2,001 endpoints after run top-11's global route); a hold margin of 70 ps here, to cover that,
+# ran out of buffers (run top-10: RSZ-0060 after 23,464 buffers on 41,824 endpoints under the margin), so
+# the top keeps the margin of 6 ps, and the hold that its global route misses stays listed (flow/global_route.tcl).
+estimate_parasitics -placement
 
 # Mend the slew and load limits first: the tree stage chains the flops again, and the new scan wires made
 # slews of up to 1.55 ns on the top (run top-5), which the timing repair leaves alone
@@ -48,7 +43,6 @@ hold_scan_enable
 
 detailed_placement
 check_placement -verbose
-if {$design eq "corr_top"} { global_route -end_incremental }
 global_connect
 write_db $out/4_cts.odb
 

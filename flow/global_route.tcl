@@ -32,7 +32,14 @@ if {$design eq "corr_top"} {
 } else {
   repair_timing -setup -setup_margin 5
 }
-repair_timing -hold -hold_margin 6 -max_buffer_percent 5
+# The top's hold is repaired at the tree stage, with a margin for the global route's later clock arrival:
+# here each hold buffer is routed again before the next one is chosen, and run top-5's hold repair at this
+# stage placed 271 buffers in about 90 minutes on one thread. The hold that the top misses on this estimate
+# (-79.6 ps on 2,001 endpoints in run top-11) stays a listed miss until a repair on the routed database, which
+# flow/eco.tcl tries and which is not yet a stage of the build.
+if {$design ne "corr_top"} {
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 5
+}
 hold_scan_enable
 detailed_placement
 check_placement -verbose

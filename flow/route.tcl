@@ -13,8 +13,11 @@ routing_layers
 # does not route clean still reaches GDS and sign-off, which count its violations, within a working session. On
 # the lane (run lane-3) the rounds took 6 to 13 minutes each and slowed as the violations fell: 35,646 after the
 # first pass, 3,811 after round 5, 1,425 after round 9 and 306 after round 14, with 2 of 9 threads busy by then.
+# The top, with about four times the lane's instances, is capped at 3 rounds: run top-5's first pass alone took
+# 33 minutes on 11 threads and left 98,057 violations, and six rounds would not end within a working session.
 # ROUTE_ROUNDS overrides the cap for a run by hand that must end sooner; the build leaves it unset.
-set rounds [expr {[info exists ::env(ROUTE_ROUNDS)] ? $::env(ROUTE_ROUNDS) : 6}]
+set rounds [expr {$design eq "corr_top" ? 3 : 6}]
+if {[info exists ::env(ROUTE_ROUNDS)]} { set rounds $::env(ROUTE_ROUNDS) }
 detailed_route -output_drc $out/5_route_drc.rpt -droute_end_iter $rounds -verbose 1
 write_db $out/5_2_route.odb
 

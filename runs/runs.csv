@@ -77,3 +77,9 @@ lane-5,corr_lane,route,func_h,clk_h,-64.2,-2166.5,-9.0,0,2324,49503,8567,64.5,ru
 lane-5,corr_lane,route,func_h,clk_l,1463.8,0.0,23.1,0,2324,49503,8567,64.5,runs/lane_5.rst
 top-8,corr_top,cts-setup-pass,func_h,clk_h,-404.6,-617678.0,-221.7,,,,,,runs/top_8.rst
 top-9,corr_top,cts-setup-pass,func_h,clk_h,-192.3,-363900.5,-131.2,,,,,,runs/top_9.rst
+top-10,corr_top,cts-stopped,func_h,clk_h,-283.7,-377991.9,-49.2,,,,,,runs/top_10.rst
+top-11,corr_top,cts,func_h,clk_h,-284.1,-377876.3,5.8,,,120200,149205,64.7,runs/top_11.rst
+top-11,corr_top,cts,func_h,clk_l,1479.2,0.0,16.3,,,120200,149205,64.7,runs/top_11.rst
+top-11,corr_top,grt,func_h,clk_h,-293.4,-428844.0,-79.6,0,,120615,149315,64.8,runs/top_11.rst
+top-11,corr_top,grt,func_h,clk_l,1476.8,0.0,17.0,0,,120615,149315,64.8,runs/top_11.rst
+top-11,corr_top,grt,func_h,smp_clk,4741.3,0.0,-38.6,0,,120615,149315,64.8,runs/top_11.rst
