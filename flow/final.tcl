@@ -3,6 +3,25 @@
 source flow/backend.tcl
 
 read_db $out/5_route.odb
+
+# A net that bears the name of an instance makes the written netlist unreadable to Yosys and Verilator
+# ("Cannot add cell ... a signal with the same name was already created"): the top's tree stage names its
+# balance and gate delay buffers and their output nets alike (clk_h_balance_0, gate_delay_108_1), which stopped
+# sign-off's gate-level simulation of run top-11. Such nets take a suffix here, before the netlist and the
+# parasitics are written, so that both name them alike.
+set block [ord::get_db_block]
+set inst_names [dict create]
+foreach inst [$block getInsts] { dict set inst_names [$inst getName] 1 }
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $inst_names $name]} continue
+  set new ${name}_net
+  while {[$block findNet $new] ne "NULL" || [dict exists $inst_names $new]} { append new _x }
+  if {![$net rename $new]} { error "final: cannot rename net $name" }
+  incr renamed
+}
+puts "final: $renamed nets renamed apart from instances of the same name"
 read_slow_fast
 set ::clock_tree_built 1
 read_mode func_h

@@ -28,18 +28,20 @@ module corr_top_tb;
   logic         clk_h;
   logic         clk_l;
   logic         scan_clk;
-  logic         core_rst_n;
+  // The resets start low: a two-state simulator gives an undriven variable a random value at time 0, and a
+  // gate-level netlist's flops hold their initial values until the first clock edge under reset
+  logic         core_rst_n = 1'b0;
   logic         rate_sel;
   logic         scan_mode;
   logic         scan_en;
   logic [19:0]  scan_in;
   logic [19:0]  scan_out;
   logic         smp_clk;
-  logic         smp_rst_n;
+  logic         smp_rst_n = 1'b0;
   logic [31:0]  smp_data;
   logic         smp_rate;
   logic         hclk;
-  logic         ahb_hresetn;
+  logic         ahb_hresetn = 1'b0;
   logic         ahb_hsel;
   logic [15:0]  ahb_haddr;
   logic [1:0]   ahb_htrans;
@@ -540,6 +542,10 @@ module corr_top_tb;
     word_t word;
     bit    ready;
 
+    // The port is judged out of core reset only: under reset the flops behind it are cleared at the clock
+    // edges, and before the first of those edges a netlist's flops show their initial values
+    if (core_rst_n !== 1'b1) rx_waiting = 0;
+
     // A word offered and not taken must stay as it was
     if (rx_waiting) begin
       if (res_valid !== 1'b1) begin
@@ -567,12 +573,12 @@ module corr_top_tb;
     end
     res_ready = ready;
 
-    if (res_valid === 1'b1 && rx_select !== res_mode) begin
+    if (core_rst_n === 1'b1 && res_valid === 1'b1 && rx_select !== res_mode) begin
       fail("res_valid high while res_mode differs from the receiver's clock");
     end
-    rx_waiting = (res_valid === 1'b1) && !ready;
+    rx_waiting = (core_rst_n === 1'b1) && (res_valid === 1'b1) && !ready;
     rx_held_data = res_data;
-    if (res_valid === 1'b1 && ready) begin
+    if (core_rst_n === 1'b1 && res_valid === 1'b1 && ready) begin
       word.data = res_data;
       word.mode = res_mode;
       word.arrival = $realtime;
