@@ -511,9 +511,11 @@ module corr_top_tb;
     res_ready = 1'b0;
   end
 
+  // Under core reset res_mode is cleared to H at the clock edges; before the first of them a netlist's flop
+  // shows its initial value, which the receiver must not follow
   always @(negedge rx_clk) begin
     rx_mode_sync1 <= rx_mode_sync0;
-    rx_mode_sync0 <= res_mode;
+    rx_mode_sync0 <= (core_rst_n === 1'b1) ? res_mode : 1'b0;
   end
 
   initial begin
