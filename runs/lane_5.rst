@@ -49,3 +49,19 @@ Its detailed route stopped in the first round with ``DRT-1231`` on the same
 pin as before, ``cfg_code_freq[60]`` SE, and wrote no database. The pin's
 want of an access point therefore does not come from wires left in place;
 its cause is still open (``signoff/pending``, ``lane_eco``).
+
+Fourth ECO trial: the nets across the unwired nets' pins
+--------------------------------------------------------
+
+A probe ran ``flow/eco.tcl`` on this database up to its incremental global
+route (1 thread) and listed the cells around the pin that stops the
+router: ``cfg_code_freq[60]`` (SDFHx1, at 19.710, 103.950 um) and the 20
+cells within 1 um of it had kept their place and cell (141 cells changed
+in all, 1,073 nets touched, 989 unwired). The cells around the pin are not
+the cause. ``flow/eco_unwire.py`` then unwired the 15,883 routed nets whose
+M1 or M2 wires or V1 or V2 cuts cross one of the 17,298 pins of the nets
+without wires, and the detailed route (4 threads) passed the point where
+the earlier trials had stopped: its first pass reached 70% with 30,035
+violations and no DRT-1231, and was stopped there, for want of time, to
+free the cores for the top's sign-off run. Whether it ends clean, and how
+the repaired slack reads after it, is not known.

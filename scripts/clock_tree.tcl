@@ -22,7 +22,10 @@ puts "clock_tree: $design $mode $corner"
 # Take the functional clock of the mode, from its pin, with the derates on
 set clock [expr {$mode eq "func_l" ? "clk_l" : "clk_h"}]
 set sinks {}
-foreach pin [get_pins -hierarchical */CLK] {
+# Only the registers of that clock: the top's bus and sample domains have trees of their own, and counted with
+# the core's they made the top's skew read from a bus bridge register at 142.8 ps (run top-11, first reading)
+foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+  if {[get_property $pin lib_pin_name] ne "CLK"} continue
   set cell [get_cells -of_objects $pin]
   if {[string match ICG* [get_property $cell ref_name]]} continue
   # Leave out the muxes' own enable synchronisers, which sit on the raw clocks ahead of the mux

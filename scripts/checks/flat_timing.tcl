@@ -37,15 +37,17 @@ if {$level eq "corr_top"} {
 link_design $level
 puts "flat: linked $level, [llength [get_cells -hierarchical *]] instances"
 
-# Find the lane instances as the top's constraints do
+# Find the lane instances as the top's constraints do. The names are kept under a name of the script's own: the
+# top's SDC sets a global 'lanes' to the lane cells, which the second read of the parasitics took for names and
+# stopped on (Error 276, run top-11's first reading).
 if {$level eq "corr_top"} {
-  set lanes {}
-  foreach lane [get_cells -filter "ref_name == corr_lane" *] { lappend lanes [get_full_name $lane] }
-  set lanes [lsort $lanes]
-  puts "flat: lane instances [join $lanes { }]"
-  puts "flat: RESULT lanes [llength $lanes]"
+  set flat_lanes {}
+  foreach lane [get_cells -filter "ref_name == corr_lane" *] { lappend flat_lanes [get_full_name $lane] }
+  set flat_lanes [lsort $flat_lanes]
+  puts "flat: lane instances [join $flat_lanes { }]"
+  puts "flat: RESULT lanes [llength $flat_lanes]"
 } else {
-  set lanes {}
+  set flat_lanes {}
 }
 
 # Read parasitics: the level's own, then each lane's under its instance
@@ -62,7 +64,7 @@ proc read_parasitics {lanes} {
 if {$::env(NO_SPEF) eq "1"} {
   puts "flat: RESULT spef missing"
 } else {
-  read_parasitics $lanes
+  read_parasitics $flat_lanes
 }
 
 # Read the mode's constraints with the clocks propagated
@@ -93,7 +95,7 @@ puts "flat: RESULT empty_queries $empty_queries"
 # Read the parasitics again, because the SDC sets the port loads after the first read. Every file is read
 # again, because a second read of the top's SPEF alone drops the lane part of each net that crosses a lane pin.
 if {$::env(NO_SPEF) ne "1"} {
-  read_parasitics $lanes
+  read_parasitics $flat_lanes
 }
 
 # Count unannotated nets
