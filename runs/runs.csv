@@ -83,3 +83,6 @@ top-11,corr_top,cts,func_h,clk_l,1479.2,0.0,16.3,,,120200,149205,64.7,runs/top_1
 top-11,corr_top,grt,func_h,clk_h,-293.4,-428844.0,-79.6,0,,120615,149315,64.8,runs/top_11.rst
 top-11,corr_top,grt,func_h,clk_l,1476.8,0.0,17.0,0,,120615,149315,64.8,runs/top_11.rst
 top-11,corr_top,grt,func_h,smp_clk,4741.3,0.0,-38.6,0,,120615,149315,64.8,runs/top_11.rst
+top-11,corr_top,route,func_h,clk_h,-372.2,-533991.5,-96.3,0,913,120615,149315,64.8,runs/top_11.rst
+top-11,corr_top,route,func_h,clk_l,1480.1,0.0,15.6,0,913,120615,149315,64.8,runs/top_11.rst
+top-11,corr_top,route,func_h,smp_clk,4753.1,0.0,-63.8,0,913,120615,149315,64.8,runs/top_11.rst

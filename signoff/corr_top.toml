@@ -93,3 +93,14 @@ scheme = "synchroniser"
 from = ["u_mode_control.clk_sel", "u_clock_mux.enable_h_stage1*", "u_clock_mux.enable_l_stage1*"]
 gated_by = ["core_rst_n", "u_mode_control.clk_sel", "u_clock_mux.enable_h_stage1*", "u_clock_mux.enable_l_stage1*"]
 reason = "clock select from the mode controller, taken by the mux's two-stage enable synchronisers on each clock, each qualified by the other side's synchronised enable"
+
+# Ports that the interface fixes, which the structure check would otherwise take for faults
+[[allow]]
+what = "constant_output"
+names = ["res_data[100]", "res_data[101]", "res_data[102]", "res_data[127]"]
+reason = "result word bits that every kind holds at 0 (doc/interface.rst, Result words): bits 102:100 lie in a zero field of each of the four kinds, and bit 127 is the top bit of the kind field, whose kinds are 1 to 4"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the AHB-Lite slave takes a transfer when HTRANS is NONSEQ or SEQ (doc/interface.rst, Top transfers, AHB-Lite slave), which bit 1 alone tells apart from IDLE and BUSY"

@@ -4,48 +4,48 @@ Cluj-CORR is the pilot-data correlator of a dual-band GNSS/INS receiver, hardene
 corner (0.63 V, 100 C). It correlates four 4-bit I/Q sample streams against 96 tracking channels in eight identical lane
 partitions (`corr_lane`, 12 channel slots each), and the top level (`corr_top`) reduces the lanes' dumps to coherent sums
 and Viterbi-decoded symbols in 15 SRAMs. It runs in two rate modes (H on `clk_h`, L on `clk_l` at half the rate) and in
-scan shift. The design is not signed off, and `signoff/pending` lists every open item. In this pass the lane was rebuilt from
-the committed files on an empty build folder (run lane-5) and came out figure for figure as run lane-4: routed to GDS
-with a router capped at six rounds, which leaves shorts and DRC violations, and its whole sign-off run is OPEN on
-six checks. The top (run top-8) is placed at 35% density, its tree is built, and its repair after the tree had not
-ended when this pass closed; the top is not routed. The top's clk_h timing misses its goal, and insertion delay and
-skew miss their limits.
+scan shift. The design is not signed off, and `signoff/pending` lists every open item. Both levels are now routed to
+GDS: the lane (run lane-5, rebuilt from the committed files on an empty build folder, figure for figure as run
+lane-4) and, for the first time, the top (run top-11), with routers capped at six and three rounds, which leave
+rule violations. The lane's whole sign-off run is OPEN on six checks, and the top has had its first whole run
+(below). Both levels miss clk_h setup, hold, insertion delay and skew.
 
-![corr_top placed at 35% density, run top-8: lanes along the north edge, SRAMs dark, the top's logic spread over the south half](runs/corr_top_place.png)
+![corr_top routed, run top-11: lanes along the north edge, SRAMs dark, flops blue, buffers orange, the top's logic spread over the south half](runs/corr_top_route.png)
 
 ## Targets and results
 
 Figures are from the runs named beside them, whose records are in `runs/`. The RTL of both levels is the frozen RTL of
 commit ee31f8e. Run lane-5 built the lane from synthesis to GDS with the flow of 3e4f658 (`make
-build/corr_lane/final.gds THREADS=8`) and repeats every figure of run lane-4 (placement of lane-3 with the flow of
-0f4849a, tree with that of e06314d, repair to GDS with that of 6c03a05), so lane-4's figures below stand for the
-committed files. Run top-8 placed the top with the flow of 3e4f658 on the placed lane-5's views and took its tree and
-repair on the routed lane-5's views; runs top-4, top-5 and top-7 are earlier placements and trees (`runs/`). Figures
-before detailed routing are estimates with placement or global-route parasitics; the lane's routed figures are read
-from its extracted SPEF, as sign-off reads them.
+build/corr_lane/final.gds THREADS=8`) and repeats every figure of run lane-4, so lane-4's figures below stand for the
+committed files. The top of run top-11 has run top-8's placement (flow of 3e4f658, on the placed lane-5's views),
+run top-9's tree (flow of afe639c, on the routed lane-5's views), and the repair, global and detailed route, final
+files and GDS of the flow of d75d2ee and 97f75ae, run stage by stage with the Makefile's environment. Figures before
+detailed routing are estimates with placement or global-route parasitics; routed figures are read from the
+extracted SPEF.
 
 | Target (Cluj-CORR requirements) | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -64.2 ps routed (sign-off); top -100.6 ps placed at 60% density, -374.3 ps at global route; -297.0 ps placed at 35% | lane-4 and lane-5, top-4, top-5, top-8 | missed at both levels |
+| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -64.2 ps routed (sign-off); top -372.2 ps routed (final stage, 6,800 endpoints), -297.0 ps placed at 35% density, -100.6 ps placed at 60% | lane-4 and lane-5, top-11, top-8, top-4 | missed at both levels |
 | Core clock, mode L | 1,629.2 ps | lane +458.1 ps routed (sign-off); top +412.0 ps placed at 60%, +262.5 ps at 35% | lane-4 and lane-5, top-4, top-8 | met in the lane; top met at placement |
-| Hold at SS and FF | no negative slack | lane -9.5 ps at FF, 6 endpoints (sign-off); top -221.7 ps on 3,900 scan hops after the tree, before its hold repair, on a global route's estimate | lane-4 and lane-5, top-8 | missed |
-| Insertion delay | 595 ps from the block pin through a lane's mux | about 930 ps: trunk 470.1 ps to the lane pins on a global route's estimate (340.6 ps on the placement estimate) plus 460.2 ps in the routed lane | lane-4, top-7 | missed |
-| Skew | 80 ps in a level, 100 ps lane to top | lane 161.9 ps at SS with derates, routed; in the top's tree the collector's gated registers come about 140 ps before the ungated ones at FF (placement estimate) | lane-4 and lane-5, top-8 | missed; top not routed |
+| Hold at SS and FF | no negative slack | lane -9.5 ps at FF, 6 endpoints (sign-off); top -96.3 ps at FF on 2,445 endpoints routed (final stage), met at +5.8 ps on the placement estimate after its repair | lane-4 and lane-5, top-11 | missed |
+| Insertion delay | 595 ps from the block pin through a lane's mux | 845.8 ps through a lane and 894.3 ps to a top register at SS in func_h, 600.4 and 624.6 ps at FF, routed (`make check-clock-tree`); lane pins at 306.9 to 385.6 ps at SS | top-11 on lane-5 | missed |
+| Skew | 80 ps in a level, 100 ps lane to top | lane 161.9 ps at SS with derates, routed; top 394.2 ps within the level (SRAM clock pins from 500.1 ps, registers to 894.3 ps) and 345.7 ps lane to top at SS, 302.4 and 278.2 ps at FF | lane-4 and lane-5, top-11 | missed |
 | Outline | 4:1, lanes in one row along north | die 962.3 x 240.8 um (0.232 mm2), 8 lanes of 111.4 x 123.7 um | top-4 | met |
 | Lane utilisation | 58% | 58.31% at floorplan, 64.55% routed (`make check-utilisation-corr_lane`) | lane-4 | met at floorplan |
 | Channels between lanes | at most 12 um | 10 um | top-4 | met |
 | Routing layers | lane M1-M5, top M1-M7 | lane routed on M2-M5 | lane-4 | met |
 | Lane routing | no DRC violation | 2,287 router violations after six rounds, 192 shorts in LVS, 35 DRC markers sampled | lane-4 | missed: the router is capped at six rounds |
-| SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`) | lane-4 | met in the lane; top not counted |
-| Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off) | lane-4 | met in the lane; top not measured |
+| Top routing | no DRC violation | 913 router violations after three rounds, from 64,151 after its first pass | top-11 | missed: the router is capped at three rounds |
+| SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`); top with its lanes 13.8% of 485,238 cells (`make check-slvt-corr_top`) | lane-4, top-11 | met |
+| Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top not computed, as its sign-off run could not judge the workload's power (hclk at 2.442 ns in the bench, 2.5 ns in func_h) | lane-4, top-11 | met in the lane; top not measured |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
-| Top's own cells | about 18,000 (limit 54,000 at synthesis) | 83,316 at synthesis, with SRAMs and lane instances | top-4 | over the limit |
+| Top's own cells | about 18,000 (limit 54,000) | 76,918 counted by sign-off on the routed top, buffers and ties aside; 83,316 at synthesis, with SRAMs and lane instances | top-11, top-4 | over the limit |
 | Sample register to wipe-off | at most 4 cycles, equal in all lanes | 4 cycles in all 8 lanes (`make check-latencies`) | RTL | met |
 | Dump register to sum write | at most 7 cycles | 7 cycles over 48 words (`make check-latencies`) | RTL | met |
 | Sustained throughput | 12 core cycles a sample, no dump lost | 12.000 and 0 (lane bench), 11.99 and 0 (top bench) | lane and top benches | met |
 | Mode switch simulation | 5 switches each way, no runt, results equal to the model | top bench run `workload`: 10 switches, bit-exact after each | top bench | passes; the three top runs take 37.3 s against 40 s |
 | No control output unknown after reset | four-state Icarus run of `corr_top` | 0 unknown in 4,418 samples after the resets (`make check-four-state`) | RTL | met |
-| Scan shift of the routed netlists | every chain flushed, no mismatch | lane: 2 chains of 6,741 flops, 0 mismatches (`make check-scan-shift-corr_lane`) | lane-4 | met in the lane; top: 3 of 4 chains cut in top-5's tree stage |
+| Scan shift of the routed netlists | every chain flushed, no mismatch | lane: 2 chains of 6,741 flops, 0 mismatches (`make check-scan-shift-corr_lane`); top: 20 chains of 132,620 flops with the lanes', 0 mismatches (`make check-scan-shift-corr_top`) | lane-4, top-11 | met |
 | Coverage | 90% lines and branches | lane 99.6% and 99.4%, top 96.1% and 92.9% | signoff coverage | met |
 | Mutants | 85% of 30 drawn, 70% of 20 in control logic | lane 30 of 30 and 20 of 20; top 26 of 30 and 16 of 20 on the RTL of 1c46666 | signoff mutants | met |
 
@@ -65,24 +65,36 @@ each on a row of `signoff/pending` (routing, drc, lvs, slack, clocks, electrical
 | IR drop, power | 0.99% on VDD and 0.76% on VSS, against 1.5%; 22.66 mW on the workload at TT |
 | Structure, crossings, bench, coverage, mutants, equivalence, gate-level simulation, grid, corners, parasitics, constraints | pass |
 
-The top is not signed off in this pass: run top-5 has its tree and global route (`runs/top_5.rst`), and its detailed
-route was stopped in its second round, so the top has no GDS, no whole sign-off run, no IR figure and no flat timing,
-and `make signoff` has not been run from a clean clone. Run top-6 took the tree stage again with the scan restitch
-fix and the slew repair, to -177.6 ps of setup and met hold after the tree (`runs/top_6.rst`), and stops there. Run
-top-7 (`runs/top_7.rst`) places the top again at 35% density, which spreads its logic over the south half at the cost
-of placed setup (-317.5 ps against -100.6 ps), and finds that the clock trunks reach the lane pins about 115 ps later
-on a global route than on the placement estimate that balanced them. Its repair after the tree, on a global route,
-was stopped unfinished after two and a half hours, with its worst setup (-669.5 ps) and hold (-425.4 ps) at scan hops
-between hclk and smp_clk flops. Run top-8 (`runs/top_8.rst`) orders the chains by clock domain, which removes those
-hops; its repair after the tree read -404.6 ps of setup at the first flop of a chain, an smp_clk flop fed from
-`scan_in[16]`, and -221.7 ps of hold on 3,900 scan hops from the collector's clock-gated registers to ungated ones,
-which the tree builder had not balanced. The flow now starts and ends every chain on core flops and puts delay
-buffers ahead of early clock gates (`flow/corr_top_gates.tcl`). Run top-9 (`runs/top_9.rst`) took top-8's placement
-through the tree with both changes (flow of afe639c): after the repair's setup pass it reads -192.3 ps (worst at a scan output) against
-top-8's -404.6 ps, and hold before its repair -131.2 ps on 3,457 endpoints against -221.7 ps on 3,900. Neither
-run's hold repair had ended when this pass closed, so neither wrote a repaired tree.
-The routed lane's cells are drawn in `runs/corr_lane_route.png`, and run top-5's global-routed top in
-`runs/corr_top_grt.png`.
+### Whole sign-off run of the top (run top-11)
+
+`signoff run -j 11 --record signoff/corr_top.toml` ran on run top-11's routed top (flow of 97f75ae, bench of that
+commit) from 06:09. It was stopped after 2 hours 21 minutes, while its DRC windows ran, to end within this working session, so it has no verdict and wrote no record; the checks of routing, DRC, LVS, clocks, constraints, macros and levels had not reported. Its results, check by check:
+
+| Check | Result on top-11 |
+|---|---|
+| Design, bench, coverage, mutants, equivalence, RTL, grid, antenna, parasitics, corners | pass (equivalence with scan_en at 0 and the scan outputs left out; RTL proof with 12 of 77,399 points on 20,000 random cycles); the pending rows of the six that had been listed before routing made them read FAIL, and are taken out |
+| Size | 76,918 of the top's own cells, buffers and ties aside, against 54,000 |
+| Structure | 4 result-word bits constant (100 to 102 and 127) and `ahb_htrans[0]` unread, as `doc/interface.rst` specifies; listed under `[[allow]]` after the run, with which `--only structure` passes |
+| Crossings | 12 crossings in each functional mode and 11 in scan_shift have no `[[crossing]]` entry; the reset entry and three synchroniser entries do not match the netlist |
+| Gate-level simulation | 0 of 6: initial flop values before the first clocked reset (sample domain flops before smp_clk runs, the result port), and the review run's channel 14 from seed 3 on the routed netlist (`signoff/pending`) |
+| Placement | 520 cells more than 30 um from a tap (61.83 um at most) |
+| Power, IR drop | not judged: the workload runs hclk at 2.442 ns and func_h signs it off at 2.5 ns |
+| Electrical | 220 pins over the slew limit at SS, worst the clock mux's enable flops' set inputs on the core reset |
+| Slack | func_h setup -372.2 ps at SS on 6,784 of 53,439 endpoints (SRAM read data to the code streamer's write-data register), scan outputs -212.3 ps; hold -94.9 ps at FF on 2,422 endpoints; func_l setup met, hold -94.9 ps |
+| Routing, DRC, LVS, clocks, SDC, constraints, exceptions, macros, levels | not reported when the run was stopped; the router left 913 violations (236 shorts) after three rounds |
+
+How the top came to be routed is in the records of runs top-4 to top-11: top-5 stopped in its detailed route at 60%
+placement density (98,057 violations after the first pass); top-7 placed it again at 35%; top-8 ordered the scan
+chains by clock domain, and top-9 started and ended every chain on core flops and brought the early clock gates to
+the registers' arrival (`flow/corr_top_gates.tcl`); the repairs after the tree of top-7 to top-9, on a global
+route, did not end. Run top-11 repairs on the placement estimate (17 minutes, hold met with 2,888 buffers), routes
+globally without overflow and in detail to 913 violations, and a 70 ps hold margin at the tree stage, tried in run
+top-10, ran out of buffers. The routed lane's cells are drawn in `runs/corr_lane_route.png`, the routed top's in
+`runs/corr_top_route.png`.
+
+The trial ECO (`flow/eco.tcl`, not a stage) still stops with DRT-1231 on the lane; a probe found the pin's cell and
+its neighbours unchanged, and with the nets that cross the unwired nets' pins unwired as well
+(`flow/eco_unwire.py`) its route passed that point, but was stopped unfinished (runs/lane_5.rst).
 
 The RTL is frozen at commit ee31f8e. After it, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
