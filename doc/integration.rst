@@ -244,7 +244,9 @@ Scan
 The block has 20 scan chains, ``scan_in[19:0]`` and ``scan_out[19:0]``. Chains
 2k and 2k+1 run through lane k and chains 16 to 19 through the top's own
 flops. Scan shift runs on ``scan_clk`` at 100 MHz with ``scan_mode`` and
-``scan_en`` both 1.
+``scan_en`` both 1, and ``core_rst_n``, ``smp_rst_n`` and ``ahb_hresetn`` held
+released (high) for the whole of the shift: the reset synchronisers and the
+clock muxes' enable flops are not in the chains.
 
 The chains are stitched after placement in the order of a snake through
 horizontal bands of each level, and the flow cuts them into chains of equal

@@ -88,7 +88,10 @@ set_input_delay {*}$outside -max $smp_max $smp_inputs
 set_input_delay {*}$outside -min 0.0 $smp_inputs
 
 # Navigation processor bus, south edge
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+# ahb_hresetn is asserted asynchronously but released on an hclk edge, as AHB-Lite requires, and the slave
+# takes it as a synchronous reset (doc/interface.rst, Resets at the ports), so it is timed as a bus input. An assertion
+# between edges is held for several hclk cycles, so a flop that samples it late still resets.
+set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq}]
 if {$mode eq "scan_shift"} {
   set outside [at_mean_arrival scan_clk]
@@ -130,10 +133,11 @@ if {$mode eq "scan_shift"} {
 }
 
 # Asynchronous and static inputs
-# The resets are asserted asynchronously and released through reset synchronisers. Bound each to one
-# period of the fastest clock it meets, and drop hold, which has no meaning on an asynchronous input.
-set_max_delay 814.6 -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n ahb_hresetn}]
-set_false_path -hold -from [get_ports {core_rst_n smp_rst_n ahb_hresetn}]
+# core_rst_n and smp_rst_n are asserted and released asynchronously and reach flops only through reset
+# synchronisers. Bound each to one period of the fastest clock it meets, and drop hold, which has no meaning
+# on an asynchronous input.
+set_max_delay 814.6 -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n smp_rst_n}]
 
 # rate_sel only requests a mode switch and is taken by a synchroniser
 set_max_delay 814.6 -ignore_clock_latency -from [get_ports rate_sel]

@@ -24,6 +24,9 @@ sdc = ["sdc/corr_top_scan_shift.sdc"]
 
 # Supply currents for the drop analysis: the requirements' SRAM figures; the lanes bring their own run's power
 [power]
+# The workload run with hclk at four clk_h cycles (3.258 ns), as the bench's three runs put it at three (2.444 ns),
+# faster than the 2.5 ns at which func_h signs hclk off
+workload = "test=workload +turns=600 +aligned +hclk_ratio=4"
 macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeram_256x128 = 1.5
 macro_mw.fakeram7_256x256 = 3.0
@@ -54,9 +57,21 @@ reason = "scan flops are swapped in after synthesis and chained after global pla
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "smp_rst_n", "ahb_hresetn"]
+from = ["core_rst_n", "smp_rst_n"]
 modes = ["func_h", "func_l"]
 reason = "raw resets, asserted asynchronously and released by a reset synchroniser in each domain they reach"
+
+[[crossing]]
+scheme = "static"
+from = ["core_rst_n"]
+modes = ["scan_shift"]
+reason = "core reset, held released for the whole of a scan shift (doc/integration.rst, Scan); the clock mux's enable flops and the lanes' reset synchronisers are not in the chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_bridge.bus_bridge_reset_n", "u_sample_fifo.u_write_reset.rst_n_sync"]
+modes = ["func_h", "func_l"]
+reason = "a synchronised reset of one domain that also resets the other half of a crossing: the bus bridge half's reset into the core bridge half's reset synchroniser, the FIFO write side's reset into the read side's"
 
 [[crossing]]
 scheme = "static"
@@ -80,18 +95,18 @@ reason = "bridge fields, held while the request or acknowledge toggle that cover
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sample_fifo.write_gray*", "u_sample_fifo.read_gray*", "u_sample_fifo.dropped_gray*", "u_sample_fifo.overflow_toggle"]
-reason = "Gray-coded FIFO pointers and drop count, and the overflow toggle, each taken by a two-stage synchroniser"
+from = ["u_sample_fifo.u_write_gray_sync.d*", "u_sample_fifo.read_gray*", "u_sample_fifo.dropped_gray*", "u_sample_fifo.dropped_count[15]", "u_sample_fifo.overflow_toggle"]
+reason = "Gray-coded FIFO pointers and drop count, and the overflow toggle, each taken by a two-stage synchroniser; synthesis names the write pointer's register after the synchroniser's input and keeps the drop count's top bit, which equals its Gray code's, as the binary count's"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_bridge.request", "u_ahb_bridge.ack", "u_global_registers.irq"]
-reason = "request and acknowledge levels of the AHB bridge, and the interrupt level"
+from = ["u_ahb_bridge.request", "u_ahb_bridge.ack", "irq"]
+reason = "request and acknowledge levels of the AHB bridge, and the interrupt level, whose register synthesis names after its output"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mode_control.clk_sel", "u_clock_mux.enable_h_stage1*", "u_clock_mux.enable_l_stage1*"]
-gated_by = ["core_rst_n", "u_mode_control.clk_sel", "u_clock_mux.enable_h_stage1*", "u_clock_mux.enable_l_stage1*"]
+from = ["clk_sel", "u_clock_mux.enable_h_stage1*", "u_clock_mux.enable_l_stage1*"]
+gated_by = ["core_rst_n", "clk_sel", "u_clock_mux.enable_h_stage1*", "u_clock_mux.enable_l_stage1*"]
 reason = "clock select from the mode controller, taken by the mux's two-stage enable synchronisers on each clock, each qualified by the other side's synchronised enable"
 
 # Ports that the interface fixes, which the structure check would otherwise take for faults

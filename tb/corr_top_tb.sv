@@ -23,6 +23,7 @@ module corr_top_tb;
   int          smp_trim_ps;
   bit          aligned;
   bit          bus_grid;
+  int          hclk_ratio;
 
   // Ports
   logic         clk_h;
@@ -158,8 +159,13 @@ module corr_top_tb;
     end
     half_l_ps = 2 * half_h_ps;
     half_smp_h_ps = 12 * half_h_ps;
+    // An aligned run puts hclk on the clk_h grid, three clk_h cycles a bus cycle unless +hclk_ratio names more;
+    // the power run takes four, so that hclk is no faster than the 2.5 ns at which func_h signs it off
     if (aligned) begin
-      half_hclk_ps = 3 * half_h_ps;
+      if (!$value$plusargs("hclk_ratio=%d", hclk_ratio) || hclk_ratio < 3) begin
+        hclk_ratio = 3;
+      end
+      half_hclk_ps = hclk_ratio * half_h_ps;
     end
     $display("%s: seed %0d, clk_h %0d ps, clk_l %0d ps, smp_clk %0d ps, hclk %0d ps", test_name, seed,
              2 * half_h_ps, 2 * half_l_ps, 2 * half_smp_h_ps, 2 * half_hclk_ps);
