@@ -267,3 +267,42 @@ coverage,mutants`` on the bench of commit 7cf384e passed both (3 of 3, 2 of
 
 The repair and global-route scripts that this run used differ from those
 of commit d75d2ee in comments only.
+
+Second whole sign-off run
+-------------------------
+
+``signoff run -j 11 --record signoff/corr_top.toml`` ran on the same routed
+database at commit 8328579 (ahb_hresetn timed as an hclk input, the
+crossings listed under the netlist's names, the power workload with hclk at
+four clk_h cycles) and ended after 4 hours 15 minutes with SIGNOFF FAIL:
+16 checks pass (lock, design, structure, bench, equiv, coverage, mutants,
+rtl, grid, parasitics, corners, macros, sdc, constrained, exceptions,
+goals), and it wrote 16 figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   FAIL  crossings    15 of 16: core_rst_n reaches the lanes' core_rst_n pins, no flip-flop
+   FAIL  power, ir    the power.workload string named no run
+   OPEN  gatesim      0 of 6 (FIFO overflow at turn 0; review seed 3, channel 14 at -10.49 deg)
+   OPEN  size         76,918 cells against 54,000
+   OPEN  placement    520 cells more than 30 um from a tap, 61.83 um at most
+   OPEN  routing      4 of 29: the router's 913 violations
+   OPEN  drc          3 of 10 on 485 of 2,425 windows (M4.AUX.3 58, M4.S.2 52, M4.S.1 36)
+   OPEN  lvs          6 of 7: 110 shorts, no open
+   OPEN  slack        48 of 72: func_h setup -372.2 ps SS, -212.6 TT, -116.7 FF; hold -92.9 SS,
+                      -94.9 FF; scan_shift setup -983.6 ps, hold -418.7 ps at SS
+   OPEN  clocks       21 of 27: port register skew 62.4 ps (40.7 allowed), clock slew 131.4 ps at TT
+   OPEN  electrical   220 pins over 0.32 ns at SS, worst 0.579 ns
+   OPEN  levels       the lane's run is OPEN
+
+After it, with an entry of scheme ``other`` for the lanes' reset pins and
+the workload named ``test=workload,turns=600,aligned +hclk_ratio=4``
+(commit after 8328579): ``--only crossings`` passed 17 of 17, and
+``--only power,ir`` passed power (301.19 mW) and failed IR: 2.17% on VDD
+and 2.10% on VSS against 1.5%, the worst at clock buffers near x 560 to
+600 um; with the lane's 0.99% the sum is 3.16% against 3%.
+
+The RTL fixes of ``top_rtl_fixes_held`` (``signoff/pending``) were tried on a
+branch: its synthesised netlist passes the workload and resets gate-level
+tests, its placement reads -207.6 ps on 1,520 endpoints (run top-8: -297.0
+ps on 3,232), and its mutant draw catches 25 of 30, so it is not merged.

@@ -26,7 +26,7 @@ sdc = ["sdc/corr_top_scan_shift.sdc"]
 [power]
 # The workload run with hclk at four clk_h cycles (3.258 ns), as the bench's three runs put it at three (2.444 ns),
 # faster than the 2.5 ns at which func_h signs hclk off
-workload = "test=workload +turns=600 +aligned +hclk_ratio=4"
+workload = "test=workload,turns=600,aligned +hclk_ratio=4"
 macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeram_256x128 = 1.5
 macro_mw.fakeram7_256x256 = 3.0
@@ -54,6 +54,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and chained after global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_lane_*.core_rst_n"]
+reason = "the core reset's pin of each hardened lane, which takes it through the lane's own reset synchronisers, checked by the lane's sign-off run"
 
 [[crossing]]
 scheme = "reset"

@@ -37,7 +37,7 @@ extracted SPEF.
 | Lane routing | no DRC violation | 2,287 router violations after six rounds, 192 shorts in LVS, 35 DRC markers sampled | lane-4 | missed: the router is capped at six rounds |
 | Top routing | no DRC violation | 913 router violations after three rounds, from 64,151 after its first pass | top-11 | missed: the router is capped at three rounds |
 | SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`); top with its lanes 13.8% of 485,238 cells (`make check-slvt-corr_top`) | lane-4, top-11 | met |
-| Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top not computed, as its sign-off run could not judge the workload's power (hclk at 2.442 ns in the bench, 2.5 ns in func_h) | lane-4, top-11 | met in the lane; top not measured |
+| Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 2.17% on VDD and 2.10% on VSS at 301.19 mW (`signoff run --only power,ir`), 3.16% with the lane's | lane-4, top-11 | met in the lane; missed at the top |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
 | Top's own cells | about 18,000 (limit 54,000) | 76,918 counted by sign-off on the routed top, buffers and ties aside; 83,316 at synthesis, with SRAMs and lane instances | top-11, top-4 | over the limit |
 | Sample register to wipe-off | at most 4 cycles, equal in all lanes | 4 cycles in all 8 lanes (`make check-latencies`) | RTL | met |
@@ -66,6 +66,13 @@ each on a row of `signoff/pending` (routing, drc, lvs, slack, clocks, electrical
 | Structure, crossings, bench, coverage, mutants, equivalence, gate-level simulation, grid, corners, parasitics, constraints | pass |
 
 ### Whole sign-off run of the top (run top-11)
+
+The second whole run (commit 8328579, 4 hours 15 minutes, `runs/top_11.rst`) ended SIGNOFF FAIL: 16 checks pass,
+crossings failed on the lanes' reset pins and power and IR on the workload's name (both mended in the configuration
+after it: `--only crossings` passes 17 of 17, `--only power,ir` gives 301.19 mW and an IR drop of 2.17% on VDD and
+2.10% on VSS against 1.5%), and gatesim, size, placement, routing, DRC (58 M4.AUX.3 markers the most), LVS (110
+shorts), slack, clocks, electrical and levels are open, each on a row of `signoff/pending`. The first whole run's
+results follow.
 
 `signoff run -j 11 --record signoff/corr_top.toml` ran on run top-11's routed top (flow of 97f75ae, bench of that
 commit) from 06:09. It was stopped after 2 hours 21 minutes, while its DRC windows ran, to end within this working session, so it has no verdict and wrote no record; the checks of routing, DRC, LVS, clocks, constraints, macros and levels had not reported. Its results, check by check:
