@@ -1421,6 +1421,7 @@ module corr_top_tb;
     load_memory_codes(1'b1);
     configure_globals();
     configure_channels();
+    check_aiding_rates();
     configure(ADDR_START_LEVEL, 32'd4);
     configure(ADDR_SKIP_LEVEL, 32'd8);
   endtask
@@ -1489,6 +1490,27 @@ module corr_top_tb;
     plan[40].acquisition = 1;
     plan[79].acquisition = 1;
   endfunction
+
+  // Every channel's AIDING_RATE register takes a nonzero write and is read back: a channel without a planned rate
+  // gets a pattern of its own (bit 23 and the channel number in both bytes), which is read back and then written
+  // back to 0, and a channel with a rate reads its written value. A rate register that misses its write, its
+  // clock or its reset is seen in any channel, not only in the one in eight that the plan aids.
+  task automatic check_aiding_rates();
+    int          errors_before;
+    logic [23:0] pattern[CHANNELS];
+    errors_before = errors;
+    foreach (plan[c]) begin
+      pattern[c] = (plan[c].active && plan[c].aiding_rate != 0) ? plan[c].aiding_rate
+                                                                : {1'b1, 7'(c), 8'(c), 8'(~c)};
+      if (pattern[c] != plan[c].aiding_rate || !plan[c].active) configure(collector_address(c, 4), 32'(pattern[c]));
+    end
+    foreach (plan[c]) expect_read(collector_address(c, 4), 32'(pattern[c]), 32'h00FF_FFFF);
+    foreach (plan[c]) begin
+      if (!(plan[c].active && plan[c].aiding_rate != 0)) configure(collector_address(c, 4), 32'h0);
+    end
+    note($sformatf("AIDING_RATE written and read back in all %0d channels: %0d errors", CHANNELS,
+                   errors - errors_before));
+  endtask
 
   // Read back the frequency shadows of every active slot, which pass through the slot's read terms
   task automatic check_shadows();

@@ -83,7 +83,7 @@ module corr_code_streamer (
   logic             load_half;
   logic [3:0][31:0] load_data;
   logic [1:0][127:0] load_merged;
-  logic [127:0]     load_old;
+  logic [1:0][127:0] load_old;
   logic [7:0]       load_address;
 
   // Macros
@@ -356,7 +356,10 @@ module corr_code_streamer (
     end
   end
 
-  assign load_old = bank_read_data[load_sat[3:2]];
+  // The old row of the written macro, taken from the pair of its own side: the merged copy of a side is loaded
+  // only when load_sat[3] names that side, so a mux over all four macros would only add a path across the die
+  assign load_old[0] = load_sat[2] ? bank_read_data[1] : bank_read_data[0];
+  assign load_old[1] = load_sat[2] ? bank_read_data[3] : bank_read_data[2];
 
   // Keep one copy of the merged row for macros 0 and 1 and one for macros 2
   // and 3, because the two pairs are placed on either side of the top's pins.
@@ -365,9 +368,9 @@ module corr_code_streamer (
     for (int side = 0; side < 2; side++) begin
       if ((load_state == LOAD_MERGE) && (load_sat[3] == 1'(side))) begin
         if (load_half) begin
-          load_merged[side] <= {load_data[3], load_data[2], load_old[63:0]};
+          load_merged[side] <= {load_data[3], load_data[2], load_old[side][63:0]};
         end else begin
-          load_merged[side] <= {load_old[127:64], load_data[1], load_data[0]};
+          load_merged[side] <= {load_old[side][127:64], load_data[1], load_data[0]};
         end
       end
     end

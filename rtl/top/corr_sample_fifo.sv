@@ -181,8 +181,10 @@ module corr_sample_fifo (
     overflow_toggle_seen <= overflow_toggle_core;
   end
 
+  // The toggle's reset to 0 by smp_rst_n, or its first clock after power-up, is not a drop: it reaches the core
+  // while the read side is still in reset, as the write side's reset holds the read side's until it ends
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !read_reset_n) begin
       overflow <= 1'b0;
     end else begin
       overflow <= overflow_toggle_core ^ overflow_toggle_seen;
