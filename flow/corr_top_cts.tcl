@@ -10,6 +10,16 @@ dont_use_cells
 routing_layers
 set block [ord::get_db_block]
 
+# Give each load of a tie net a tie cell of its own beside it. Synthesis maps every constant to one tie cell
+# (hilomap -singleton, shared with the lane), and on the routed top of run top-11 one TIEHIx1 drove 24 pins
+# across the die, the clock mux's enable flops' set inputs and the bus bridge's reset synchronisers among
+# them, with slews of 0.54 to 0.58 ns at SS against the 0.32 ns limit: the 11 worst pins of the electrical check.
+foreach tie_pin {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  set lib_pin [lindex [get_lib_pins */$tie_pin] 0]
+  if {$lib_pin eq ""} { error "cts: no library pin $tie_pin" }
+  repair_tie_fanout -separation 2 $lib_pin
+}
+
 # Lay the lane trunks by hand, on fast mux and gate cells
 speed_clock_cells
 detailed_placement
