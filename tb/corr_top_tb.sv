@@ -1462,6 +1462,7 @@ module corr_top_tb;
     if (!$test$plusargs("no_switch")) switch_sequence();
     // The lost counts run from each slot's start, so one reading covers the window and the switches
     drain_phase("workload", lost);
+    check_decoder_status();
     check_switches();
     check_meetings();
     $display("FIGURE dumps_lost %0d", lost);
@@ -1478,6 +1479,25 @@ module corr_top_tb;
   // epochs last 317 turns in mode L.
   localparam int DECODED_CHANNELS[4] = '{24, 36, 48, 60};
 
+  // The other memory codes of 32 chips fit the two buffer halves, so only a longer code changes segments. Slot 2
+  // of lanes 2 and 3 takes an E1 memory code of 48 chips, three segments, whose interval ends within the run.
+  localparam int SEGMENT_CHANNELS[2] = '{26, 38};
+
+  // An E1 symbol is one epoch, so its hold is read only at the join, a few cycles after the write. Slot 9 of
+  // lanes 2 and 3 runs E5a instead, whose symbols of two epochs add into a hold that the other channels of
+  // the group have written over the bus in between.
+  localparam int HOLD_CHANNELS[2] = '{33, 45};
+
+  // Change a planned channel's band and code length without drawing again, so the other channels keep their plan
+  function automatic void replan_channel(int c, int band, int code_len);
+    plan[c].band = band;
+    plan[c].stream = band;
+    plan[c].code_len = code_len;
+    plan[c].gold[0] = (band == BAND_E5A) ? {2'b00, 14'h3FFF, 2'b00, E5A_R1_TAPS} : 32'h0;
+    plan[c].gold[1] = (band == BAND_E5A) ? {2'b00, 14'(32'h0A53 + c), 2'b00, E5A_R2_TAPS} : 32'h0;
+    plan[c].gold[2] = (band == BAND_E5A) ? {2'b00, 14'(32'h1C69 + c), 2'b00, E5A_R2_TAPS} : 32'h0;
+  endfunction
+
   function automatic void plan_workload();
     plan_globals(2, 15, 2, 2);
     plan_all(CHANNELS, 32, 16);
@@ -1486,6 +1506,8 @@ module corr_top_tb;
       plan[DECODED_CHANNELS[n]].hard = 0;
       plan[DECODED_CHANNELS[n]].code_len = 64;
     end
+    foreach (SEGMENT_CHANNELS[n]) replan_channel(SEGMENT_CHANNELS[n], BAND_E1, 48);
+    foreach (HOLD_CHANNELS[n]) replan_channel(HOLD_CHANNELS[n], BAND_E5A, 16);
     plan[5].acquisition = 1;
     plan[40].acquisition = 1;
     plan[79].acquisition = 1;
