@@ -86,3 +86,11 @@ top-11,corr_top,grt,func_h,smp_clk,4741.3,0.0,-38.6,0,,120615,149315,64.8,runs/t
 top-11,corr_top,route,func_h,clk_h,-372.2,-533991.5,-96.3,0,913,120615,149315,64.8,runs/top_11.rst
 top-11,corr_top,route,func_h,clk_l,1480.1,0.0,15.6,0,913,120615,149315,64.8,runs/top_11.rst
 top-11,corr_top,route,func_h,smp_clk,4753.1,0.0,-63.8,0,913,120615,149315,64.8,runs/top_11.rst
+top-12,corr_top,place,func_h,clk_h,-219.9,-130131.4,38.9,0.0990,,110477,147450,64.0,runs/top_12.rst
+top-12,corr_top,place,func_h,clk_l,1478.6,0.0,42.8,0.0990,,110477,147450,64.0,runs/top_12.rst
+top-12,corr_top,place,func_h,hclk,-156.8,-156.8,37.9,0.0990,,110477,147450,64.0,runs/top_12.rst
+top-12,corr_top,place,func_h,smp_clk,-365.6,-365.6,40.5,0.0990,,110477,147450,64.0,runs/top_12.rst
+top-12,corr_top,cts,func_h,clk_h,-202.2,-135728.2,4.8,,,120816,149085,64.7,runs/top_12.rst
+top-12,corr_top,cts,func_h,clk_l,1479.3,0.0,16.3,,,120816,149085,64.7,runs/top_12.rst
+top-12,corr_top,cts,func_h,hclk,826.3,0.0,7.7,,,120816,149085,64.7,runs/top_12.rst
+top-12,corr_top,cts,func_h,smp_clk,4724.2,0.0,7.7,,,120816,149085,64.7,runs/top_12.rst

@@ -10,6 +10,12 @@ lane-4) and, for the first time, the top (run top-11), with routers capped at si
 rule violations. The lane's whole sign-off run is OPEN on six checks, and the top has had its first whole run
 (below). Both levels miss clk_h setup, hold, insertion delay and skew.
 
+Run top-12 built the top again on the RTL of commit c8ff3c2 (the sample FIFO's overflow report and the code
+streamer's old row, below), with taps added under the lanes, the top's M5 straps at 5.4 um and a tie cell for each
+tie load. It placed at -219.9 ps and repaired its tree to -202.2 ps (top-11: -284.1 ps), and its placement now
+passes the tap check, but its global-route stage stopped on one buffer that legalisation could not place
+(DPL-0036, `runs/top_12.rst`), so it has no routed database and the routed figures below are top-11's.
+
 ![corr_top routed, run top-11: lanes along the north edge, SRAMs dark, flops blue, buffers orange, the top's logic spread over the south half](runs/corr_top_route.png)
 
 ## Targets and results
@@ -25,7 +31,7 @@ extracted SPEF.
 
 | Target (Cluj-CORR requirements) | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -64.2 ps routed (sign-off); top -372.2 ps routed (final stage, 6,800 endpoints), -297.0 ps placed at 35% density, -100.6 ps placed at 60% | lane-4 and lane-5, top-11, top-8, top-4 | missed at both levels |
+| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -64.2 ps routed (sign-off); top -372.2 ps routed (final stage, 6,800 endpoints); on the RTL of c8ff3c2 -219.9 ps placed at 35% density and -202.2 ps after the tree's repair (placement estimate); -100.6 ps placed at 60% | lane-4 and lane-5, top-11, top-12, top-4 | missed at both levels |
 | Core clock, mode L | 1,629.2 ps | lane +458.1 ps routed (sign-off); top +412.0 ps placed at 60%, +262.5 ps at 35% | lane-4 and lane-5, top-4, top-8 | met in the lane; top met at placement |
 | Hold at SS and FF | no negative slack | lane -9.5 ps at FF, 6 endpoints (sign-off); top -96.3 ps at FF on 2,445 endpoints routed (final stage), met at +5.8 ps on the placement estimate after its repair | lane-4 and lane-5, top-11 | missed |
 | Insertion delay | 595 ps from the block pin through a lane's mux | 845.8 ps through a lane and 894.3 ps to a top register at SS in func_h, 600.4 and 624.6 ps at FF, routed (`make check-clock-tree`); lane pins at 306.9 to 385.6 ps at SS | top-11 on lane-5 | missed |
@@ -43,11 +49,22 @@ extracted SPEF.
 | Sample register to wipe-off | at most 4 cycles, equal in all lanes | 4 cycles in all 8 lanes (`make check-latencies`) | RTL | met |
 | Dump register to sum write | at most 7 cycles | 7 cycles over 48 words (`make check-latencies`) | RTL | met |
 | Sustained throughput | 12 core cycles a sample, no dump lost | 12.000 and 0 (lane bench), 11.99 and 0 (top bench) | lane and top benches | met |
-| Mode switch simulation | 5 switches each way, no runt, results equal to the model | top bench run `workload`: 10 switches, bit-exact after each | top bench | passes; the three top runs take 37.3 s against 40 s |
+| Mode switch simulation | 5 switches each way, no runt, results equal to the model | top bench run `workload`: 10 switches, bit-exact after each | top bench | passes; the three top runs take 38.5 s against 40 s with the machine half loaded |
 | No control output unknown after reset | four-state Icarus run of `corr_top` | 0 unknown in 4,418 samples after the resets (`make check-four-state`) | RTL | met |
 | Scan shift of the routed netlists | every chain flushed, no mismatch | lane: 2 chains of 6,741 flops, 0 mismatches (`make check-scan-shift-corr_lane`); top: 20 chains of 132,620 flops with the lanes', 0 mismatches (`make check-scan-shift-corr_top`) | lane-4, top-11 | met |
 | Coverage | 90% lines and branches | lane 99.6% and 99.4%, top 96.1% and 92.9% | signoff coverage | met |
-| Mutants | 85% of 30 drawn, 70% of 20 in control logic | lane 30 of 30 and 20 of 20; top 26 of 30 and 16 of 20 on the RTL of 1c46666 | signoff mutants | met |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | lane 30 of 30 and 20 of 20; top 26 of 30 and 19 of 20 on the bench of 42e74c2 | signoff mutants | met |
+
+### `make signoff` from a clean clone
+
+`make signoff THREADS=4 SIGNOFF_JOBS=4` was started at 16:21 on a clean clone of commit 87071ff with an empty build
+folder. The lane went from synthesis to GDS and its views in 2 hours 28 minutes on 4 threads, with the same final
+timing as run lane-5 (-64.2 ps setup, -9.0 ps hold in the final stage's reading), the same router violation count
+(2,324 in its last round) and abstract and slow and fast Liberty views equal byte for byte to lane-5's; the top then
+placed at -219.9 ps, as run top-12 did. The run was stopped in the top's tree repair at the end of the working
+session. Its placement being top-12's, its global route can be expected to meet the same legalisation failure. No sign-off run
+and no own check came from it, so `make signoff` from a clean clone has still not run to its end
+(`signoff/pending`, make_signoff_clean_clone).
 
 ### Whole sign-off run of the lane (runs lane-4 and lane-5)
 
@@ -104,7 +121,9 @@ its neighbours unchanged, and with the nets that cross the unwired nets' pins un
 (`flow/eco_unwire.py`) its route passed that point, but was stopped unfinished (runs/lane_5.rst).
 
 The RTL is frozen at commit ee31f8e. After it, an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message.
+test, named in its commit message. Commit c8ff3c2 is the one such change so far: the sample FIFO's overflow report
+is held at 0 while its read side is in reset (the gate-level runs of top-11 failed on a false overflow), and the
+code streamer takes the old row of a read-modify-write from its own side's two SRAMs (top-11's worst routed path).
 
 ## Building and testing
 
