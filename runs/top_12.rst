@@ -99,3 +99,9 @@ Not run
 
 Detailed route, final files, GDS and every sign-off check that needs them. The clock tree figures
 (``make check-clock-tree``) and flat timing were not run on this tree.
+
+After this run, ``make check-four-state`` failed on the RTL it was built from: Icarus cannot elaborate the
+code streamer's ``load_old[side][127:64]``, a loop variable's index into a packed two-dimensional array. The
+next commit declares the two old rows as an unpacked array with the same logic; the four-state check (0
+unknown in 4,418 samples) and the latency check pass on it, and sign-off's design, bench and coverage
+checks pass.

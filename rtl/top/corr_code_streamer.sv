@@ -83,7 +83,7 @@ module corr_code_streamer (
   logic             load_half;
   logic [3:0][31:0] load_data;
   logic [1:0][127:0] load_merged;
-  logic [1:0][127:0] load_old;
+  logic [127:0]     load_old [2];
   logic [7:0]       load_address;
 
   // Macros

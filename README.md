@@ -123,7 +123,11 @@ its neighbours unchanged, and with the nets that cross the unwired nets' pins un
 The RTL is frozen at commit ee31f8e. After it, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message. Commit c8ff3c2 is the one such change so far: the sample FIFO's overflow report
 is held at 0 while its read side is in reset (the gate-level runs of top-11 failed on a false overflow), and the
-code streamer takes the old row of a read-modify-write from its own side's two SRAMs (top-11's worst routed path).
+code streamer takes the old row of a read-modify-write from its own side's two SRAMs (top-11's worst routed path). Its
+first form indexed a packed two-dimensional array with a loop variable, which Icarus cannot elaborate, so
+`make check-four-state` failed on it; the next commit declares the two old rows as an unpacked array, with the same
+logic, and the four-state and latency checks pass again. Run top-12 and the clean-clone build were made from the
+first form.
 
 ## Building and testing
 
