@@ -61,7 +61,7 @@ extracted SPEF.
 folder. The lane went from synthesis to GDS and its views in 2 hours 28 minutes on 4 threads, with the same final
 timing as run lane-5 (-64.2 ps setup, -9.0 ps hold in the final stage's reading), the same router violation count
 (2,324 in its last round) and abstract and slow and fast Liberty views equal byte for byte to lane-5's; the top then
-placed at -219.9 ps, as run top-12 did. The run was stopped in the top's tree repair at the end of the working
+placed at -219.9 ps, as run top-12 did. The run was stopped in the top's global route (from 19:47) at the end of the working
 session. Its placement being top-12's, its global route can be expected to meet the same legalisation failure. No sign-off run
 and no own check came from it, so `make signoff` from a clean clone has still not run to its end
 (`signoff/pending`, make_signoff_clean_clone).
