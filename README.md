@@ -14,14 +14,17 @@ Run top-12 built the top again on the RTL of commit c8ff3c2 (the sample FIFO's o
 streamer's old row, below), with taps added under the lanes, the top's M5 straps at 5.4 um and a tie cell for each
 tie load. It placed at -219.9 ps and repaired its tree to -202.2 ps (top-11: -284.1 ps), and its placement now
 passes the tap check, but its global-route stage stopped on one buffer that legalisation could not place
-(DPL-0036, `runs/top_12.rst`), so it has no routed database and the routed figures below are top-11's.
+(DPL-0036, `runs/top_12.rst`), so it has no routed database and the routed figures below are top-11's. Its placement
+is drawn in `runs/corr_top_place.png`.
 
 ![corr_top routed, run top-11: lanes along the north edge, SRAMs dark, flops blue, buffers orange, the top's logic spread over the south half](runs/corr_top_route.png)
 
 ## Targets and results
 
-Figures are from the runs named beside them, whose records are in `runs/`. The RTL of both levels is the frozen RTL of
-commit ee31f8e. Run lane-5 built the lane from synthesis to GDS with the flow of 3e4f658 (`make
+Figures are from the runs named beside them, whose records are in `runs/`. The RTL of the lane and of top runs up to
+top-11 is the frozen RTL of commit ee31f8e; run top-12 was built from the RTL of c8ff3c2 and the flow of 87071ff
+(placement by `make build/corr_top/3_place.odb THREADS=8`, the tree, its repair and the global route by hand with the
+Makefile's environment), and its figures are estimates on placement or global-route parasitics. Run lane-5 built the lane from synthesis to GDS with the flow of 3e4f658 (`make
 build/corr_lane/final.gds THREADS=8`) and repeats every figure of run lane-4, so lane-4's figures below stand for the
 committed files. The top of run top-11 has run top-8's placement (flow of 3e4f658, on the placed lane-5's views),
 run top-9's tree (flow of afe639c, on the routed lane-5's views), and the repair, global and detailed route, final
