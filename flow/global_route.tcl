@@ -41,7 +41,44 @@ if {$design ne "corr_top"} {
   repair_timing -hold -hold_margin 6 -max_buffer_percent 5
 }
 hold_scan_enable
-detailed_placement
+# Cells that the repairs laid over a macro, reported before the legalisation. On run top-12 the slew repair
+# laid one buffer (load_slew48450) where no row lay within the legaliser's default window of 500 sites and
+# 100 rows (27 um each way), and the stage stopped with DPL-0036 and no database. Such a point lies in the
+# middle of a lane (111.4 by 123.7 um) or over the decoder's two abutting SRAMs, each more than 27 um from a
+# row, so the top's window is 70 um each way, past half a lane's height; the legaliser searches nearest
+# sites first, so a cell that has a row within the default window is laid where it was before.
+proc report_cells_over_macros {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box macro x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        puts [format "over macro: %s at (%.2f, %.2f) um over %s" [$inst getName] \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $macro]
+        incr count
+        break
+      }
+    }
+  }
+  puts "over macro: $count cells before legalisation"
+}
+if {$design eq "corr_top"} {
+  report_cells_over_macros
+  detailed_placement -max_displacement {70 70}
+} else {
+  detailed_placement
+}
 check_placement -verbose
 global_route -end_incremental
 write_db $out/5_1_grt.odb
