@@ -94,3 +94,12 @@ top-12,corr_top,cts,func_h,clk_h,-202.2,-135728.2,4.8,,,120816,149085,64.7,runs/
 top-12,corr_top,cts,func_h,clk_l,1479.3,0.0,16.3,,,120816,149085,64.7,runs/top_12.rst
 top-12,corr_top,cts,func_h,hclk,826.3,0.0,7.7,,,120816,149085,64.7,runs/top_12.rst
 top-12,corr_top,cts,func_h,smp_clk,4724.2,0.0,7.7,,,120816,149085,64.7,runs/top_12.rst
+lane-6,corr_lane,grt,func_h,clk_h,-7.6,-7.6,3.3,0,,49503,8567,64.5,runs/top_13.rst
+lane-6,corr_lane,route,func_h,clk_h,-64.2,-2166.5,-9.0,0,2324,49503,8567,64.5,runs/top_13.rst
+top-13,corr_top,place,func_h,clk_h,-219.9,-130131.4,38.9,0.0990,,110477,147450,64.0,runs/top_13.rst
+top-13,corr_top,cts,func_h,clk_h,-202.2,-135728.2,4.8,,,120816,149085,64.7,runs/top_13.rst
+top-13,corr_top,grt,func_h,clk_h,-416.3,-365394.8,-351.7,0,,121713,149304,64.8,runs/top_13.rst
+top-13,corr_top,grt,func_h,smp_clk,4745.7,0.0,3.0,0,,121713,149304,64.8,runs/top_13.rst
+top-13,corr_top,route,func_h,clk_h,-450.2,-409880.7,-278.4,0,3340,121713,149304,64.8,runs/top_13.rst
+top-13,corr_top,route,func_h,clk_l,1479.8,0.0,15.6,0,3340,121713,149304,64.8,runs/top_13.rst
+top-13,corr_top,route,func_h,smp_clk,4748.8,0.0,-1.6,0,3340,121713,149304,64.8,runs/top_13.rst

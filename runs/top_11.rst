@@ -118,8 +118,8 @@ clock branches 166 ps apart. The first reading (14 threads, before the
 renaming) gave -372.2 ps on 6,898 endpoints and -96.3 ps on 2,420; the
 extraction's result differs a little between the two thread counts.
 
-The routed top is drawn in ``runs/corr_top_route.png`` (cells only: lanes
-and SRAMs dark, flops blue, buffers orange).
+The routed top was drawn in ``runs/corr_top_route.png`` (cells only: lanes
+and SRAMs dark, flops blue, buffers orange), which now shows run top-13.
 
 Own checks on the routed top
 ----------------------------

@@ -1,0 +1,106 @@
+Top run 13: make signoff from a clean clone, routed with the wider legalisation window
+=====================================================================================
+
+This run is ``make signoff THREADS=12 SIGNOFF_JOBS=12`` on a clean clone of commit 6650b65 with an empty
+build folder, started at 21:57:48 with an empty ``HOME``. The top's synthesis was started at the same time
+by ``make build/corr_top/synth.v`` in the same clone and folder (159 s), so that it did not wait for the
+lane. Its RTL is that of commit 7d3f1c1, and its flow differs from run top-12's only in the legalisation
+after the top's global-route repairs (``flow/global_route.tcl``): cells laid over a macro are listed
+first, and the top's window is 70 um each way.
+
+Lane (lane-6)
+-------------
+
+The lane went from synthesis to GDS and its four views in 44 minutes 34 seconds (21:57:48 to 22:42:22),
+its detailed route taking 24 minutes on 12 threads. Every figure equals run lane-5's, made on 8
+threads, and the clean-clone lane of commit 87071ff, made on 4:
+
+.. code-block:: text
+
+   placement        clk_h -1.3 ps (2 endpoints), hold +11.8 ps
+   repair at tree   clk_h +10.9 ps, hold +6.0 ps
+   global route     clk_h -7.6 ps (1 endpoint), hold +3.3 ps
+   detailed route   2,324 violations after its last round
+   final (SPEF)     clk_h -64.2 ps (255 endpoints, TNS -2,166.5 ps), hold -9.0 ps (6 endpoints)
+
+Top placement, tree and global route
+------------------------------------
+
+The floorplan, placement (22:43 to 23:00), tree (23:04) and its repair (23:13) gave run top-12's figures:
+-219.9 ps placed on 1,616 endpoints, -202.2 ps and +4.8 ps of hold after the tree's repair, 120,816 cells.
+The global route ended without overflow after 28 extra iterations, on 17.20% of the tracks and
+2,471,781 um of wire, as in top-12; the slew repair buffered 546 nets (873 buffers) and the worst path's
+setup repair resized 2,147 cells and inserted 31 buffers, as in top-12.
+
+Before the legalisation the stage listed 236 cells that the repairs had laid over a macro, all of them
+buffers of the slew repair (``wire*``), over lanes 2 to 4, the code streamer's SRAMs and the collector's
+sum SRAMs:
+
+.. code-block:: text
+
+   over macro: wire48545 at (328.05, 72.09) um over u_code_streamer.g_bank\[0\].u_code_sram.u_macro
+   over macro: wire48575 at (561.17, 180.36) um over u_lane_4
+   over macro: 236 cells before legalisation
+   [INFO DPL-0005] Max displacement: +/- 1296 sites horizontally, +/- 259 rows vertically.
+   Total Placement Failures:          0
+   max displacement           53.4 u
+
+The legalisation placed every cell, the farthest 53.4 um from where the repair had laid it, so the
+stage wrote ``5_1_grt.odb`` where top-12's had stopped (DPL-0036). Its report on the global route's
+estimate reads -416.3 ps of setup on 4,005 endpoints and -351.7 ps of hold on 3,919 endpoints (top-11:
+-293.4 and -79.6 ps). The stage ran from 23:13 to 00:45.
+
+Detailed route and final files
+------------------------------
+
+.. code-block:: text
+
+   pass 0   15.1 minutes   86,796 violations   (top-11: 64,151)
+   round 1  13.9 minutes   21,993              (13,192)
+   round 2   9.9 minutes   17,873              (10,127)
+   round 3   6.2 minutes    3,340              (913)
+
+The 3,340 violations left are end-of-line keep-outs (1,315), shorts (888, 347 of them on M2), metal
+spacing (479), end-of-line spacing (293) and cut spacing on V3 and V4 (216). The final stage's reading
+on the extracted SPEF, func_h:
+
+.. code-block:: text
+
+   clock     setup     TNS (ps)    endpoints   hold      endpoints
+   clk_h     -450.2    -409,881    4,857       -278.4    5,172
+   clk_l     +1,479.8                          +15.6
+   hclk      +821.3                            +7.4
+   smp_clk   +4,748.8                          -1.6      1
+   cells 121,713, cell area 149,303.8 um2, 64.78% of the core
+
+The worst setup path runs from ``u_collector.s3_join_q[14]`` to ``u_collector.s4_addend[84]`` (-450.2
+ps), with the collector's ``s2_hold_i`` and ``u_channels.ready`` next (-447.1 and -399.4 ps). Run top-11
+(RTL of commit ee31f8e) read -372.2 ps of setup and -96.3 ps of hold.
+
+The routed top is drawn in ``runs/corr_top_route.png`` by ``scripts/placement_image.py`` on ``final.odb``
+(lanes and SRAMs dark, flops blue, buffers orange).
+
+Cause of the hold misses
+------------------------
+
+A probe timed the worst hold path at FF on the routed database and its SPEF (``report_checks
+-format full_clock_expanded``). It runs from ``u_collector.u_channels.hold_copy[71]`` to
+``g_channel[32].hold0_stored[7]``, whose clocks arrive at 422.6 and 795.2 ps. The capture branch
+loses 305 ps in two wires:
+
+.. code-block:: text
+
+   clkbuf_5_9_0_clk/Y (321.2, 82.9 um)  ->  clkbuf_leaf_81_clk/A (450.6, 83.4 um)   wire 183.4 ps, slew 550.9 ps
+   clkbuf_leaf_81_clk/Y                 ->  g_channel[32].u_gate_hold0/CLK (371.6)   wire 121.3 ps, slew 366.5 ps
+
+The net ``clknet_5_9_0_clk`` carries 189.5 um of M5, 73.5 um of M4 and 56.9 um of M6, 2.5 times its
+129 um span, to four leaf buffers at x 450 um, and ``clknet_leaf_81_clk`` takes the clock 80 um back
+west to four of the collector's hold clock gates near x 370 um. The tree database (``4_cts.odb``) has
+these cells at the same places, so the leaf buffers were laid far from the clock gates that they drive
+at the tree stage, and the hold repair there, on the placement estimate, did not see the routed wires. The next run must correct
+the clock gates' clustering at the tree stage before any later stage is worth running.
+
+Not run
+-------
+
+The hold ECO on the routed database, flat timing and the scan-shift simulation on this database.

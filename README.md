@@ -17,7 +17,7 @@ passes the tap check, but its global-route stage stopped on one buffer that lega
 (DPL-0036, `runs/top_12.rst`), so it has no routed database and the routed figures below are top-11's. Its placement
 is drawn in `runs/corr_top_place.png`.
 
-![corr_top routed, run top-11: lanes along the north edge, SRAMs dark, flops blue, buffers orange, the top's logic spread over the south half](runs/corr_top_route.png)
+![corr_top routed, run top-13: lanes along the north edge, SRAMs dark, flops blue, buffers orange, the top's logic spread over the south half](runs/corr_top_route.png)
 
 ## Targets and results
 
@@ -116,7 +116,7 @@ chains by clock domain, and top-9 started and ended every chain on core flops an
 the registers' arrival (`flow/corr_top_gates.tcl`); the repairs after the tree of top-7 to top-9, on a global
 route, did not end. Run top-11 repairs on the placement estimate (17 minutes, hold met with 2,888 buffers), routes
 globally without overflow and in detail to 913 violations, and a 70 ps hold margin at the tree stage, tried in run
-top-10, ran out of buffers. The routed lane's cells are drawn in `runs/corr_lane_route.png`, the routed top's in
+top-10, ran out of buffers. The routed lane's cells are drawn in `runs/corr_lane_route.png`, the routed top of run top-13 in
 `runs/corr_top_route.png`.
 
 The trial ECO (`flow/eco.tcl`, not a stage) still stops with DRT-1231 on the lane; a probe found the pin's cell and
