@@ -95,12 +95,90 @@ loses 305 ps in two wires:
 
 The net ``clknet_5_9_0_clk`` carries 189.5 um of M5, 73.5 um of M4 and 56.9 um of M6, 2.5 times its
 129 um span, to four leaf buffers at x 450 um, and ``clknet_leaf_81_clk`` takes the clock 80 um back
-west to four of the collector's hold clock gates near x 370 um. The tree database (``4_cts.odb``) has
-these cells at the same places, so the leaf buffers were laid far from the clock gates that they drive
-at the tree stage, and the hold repair there, on the placement estimate, did not see the routed wires. The next run must correct
-the clock gates' clustering at the tree stage before any later stage is worth running.
+west to four of the collector's hold clock gates near x 370 um. These four gates stood at x 447 to 453
+um in the placed database (``3_place.odb``, ICGx1) and stand at x 366 to 374 um in the tree database
+(``4_1_tree.odb``, ICGx2), while the leaf buffer sits where they were placed. The stage's two
+legalisations report 0.6 and 20.0 um of largest displacement, so what moved the gates 80 um within
+the stage is not yet known. The tree builder takes the 898 clock gates as macro sinks ("Clock net clk
+for macros has 898 sinks") and clusters them in groups of up to 4 within 247.3 um (CTS-0029), against
+the 8,971 registers of ``clk_regs``. The hold repair at the tree stage, on the placement estimate, did
+not correct the long wires. The next run must find where the gates move and keep each cluster's buffer
+beside its gates, before any later stage is worth running.
+
+Sign-off runs
+-------------
+
+The lane's run (``signoff run -j 12 signoff/corr_lane.toml``, 01:38 to about 01:58) ended SIGNOFF OPEN as
+lane-5's did: 20 checks pass, and routing, drc, lvs, slack, clocks and electrical are open. Its lock check
+read N/A in the clean clone's folder, where it found no lock to compare; ``signoff run --only lock`` passes
+on both levels in the working checkout.
+
+The top's run started at about 01:59 and was killed by the kernel about 21 minutes later, out of memory: its
+process held 29.7 GB, while a flat timing check (two OpenSTA sessions) ran beside it by hand. It had printed:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 60 s
+   PASS  structure    7 of 7 items passed, 108 s
+   PASS  equiv        6 of 6 items passed, 127 s
+   PASS  design       14 of 14 items passed, 136 s
+   PASS  bench        10 of 10 items passed, 193 s
+   PASS  coverage     3 of 3 items passed, 354 s
+   OPEN  gatesim      4 of 6 items passed, 590 s
+   PASS  mutants      2 of 2 items passed, 1201 s
+   PASS  rtl          7 of 7 items passed, 1376 s
+
+In the gate-level runs 11 of 12 pass on each netlist, the synthesised and the routed; the review run from
+seed 3 fails on both at channel 14's first interval (-10.49 deg against 10 deg), as it does at RTL. Run
+top-11's gate-level runs had all failed on the sample FIFO's false overflow, which commit c8ff3c2 removed.
+The top's placement, routing, DRC, LVS, slack, clocks, electrical, power and IR checks did not report, so
+this run has no verdict for the top. The make target then went on to ``make checks``, as its recipe does
+after a failed step.
+
+Own checks
+----------
+
+``make check-clock-tree`` (by hand, 2 threads, beside the sign-off run) failed on 20 figures:
+
+.. code-block:: text
+
+   case          insertion through a lane   to a top register   skew in the top   lane to top
+   func_h SS     912.7 ps                   1,130.0 ps          523.5 ps          473.2 ps
+   func_h FF     666.1                      851.8               461.8             387.8
+   func_l SS     926.0                      1,126.6             523.7             524.1
+   func_l FF     680.8                      850.0               461.9             434.0
+
+The lane's own skew is 161.9 ps at SS and 126.2 ps at FF, as in lane-5.
+
+``make check-flat-timing`` (by hand, the top's and the eight lanes' routed netlists and SPEF) failed:
+
+.. code-block:: text
+
+   mode        corner    setup ps   hold ps
+   func_h      SS          -450.2    -260.1
+   func_h      FF          -174.4    -279.8
+   func_l      SS            63.3    -260.1
+   func_l      FF           292.6    -279.8
+   scan_shift  SS         -1089.5    -382.6
+   scan_shift  FF          -751.9    -305.1
+
+The make target's own ``make checks``, from about 02:20 to 03:20, after the killed sign-off run:
+
+.. code-block:: text
+
+   check-four-state          PASS 0 unknown in 4,418 control-output samples
+   check-latencies           PASS sample to wipe-off 4 cycles in all 8 lanes, dump to sum write 7 cycles
+   check-slvt-corr_lane      PASS 6,580 of 47,699 standard cells SLVT (13.8%)
+   check-slvt-corr_top       PASS 67,520 of 486,291 standard cells SLVT (13.9%), the lanes' included
+   check-utilisation-*       PASS lane 58.31% at the floorplan, layers up to M5; top layers up to M7
+   check-scan-shift-corr_lane  PASS 2 chains, 13,482 flops, 0 mismatches
+   check-scan-shift-corr_top   PASS 20 chains, 132,620 flops, 0 mismatches in 138,320 bits (Verilator build 1,254 s)
+   check-flat-timing         FAIL the figures above, equal to the run by hand
+
+``make signoff`` ended at 03:20 with a failure (``rc=2``), 5 hours 13 minutes after its start.
 
 Not run
 -------
 
-The hold ECO on the routed database, flat timing and the scan-shift simulation on this database.
+The top's sign-off checks after the nine above (placement, routing, DRC, LVS, slack, clocks, electrical,
+power, IR, crossings and the rest), and the hold ECO on the routed database.

@@ -4,70 +4,65 @@ Cluj-CORR is the pilot-data correlator of a dual-band GNSS/INS receiver, hardene
 corner (0.63 V, 100 C). It correlates four 4-bit I/Q sample streams against 96 tracking channels in eight identical lane
 partitions (`corr_lane`, 12 channel slots each), and the top level (`corr_top`) reduces the lanes' dumps to coherent sums
 and Viterbi-decoded symbols in 15 SRAMs. It runs in two rate modes (H on `clk_h`, L on `clk_l` at half the rate) and in
-scan shift. The design is not signed off, and `signoff/pending` lists every open item. Both levels are now routed to
-GDS: the lane (run lane-5, rebuilt from the committed files on an empty build folder, figure for figure as run
-lane-4) and, for the first time, the top (run top-11), with routers capped at six and three rounds, which leave
-rule violations. The lane's whole sign-off run is OPEN on six checks, and the top has had its first whole run
-(below). Both levels miss clk_h setup, hold, insertion delay and skew.
+scan shift. The design is not signed off, and `signoff/pending` lists every open item. Both levels are routed to
+GDS, with routers capped at six rounds (lane) and three (top), which leave rule violations. The lane's whole
+sign-off run is OPEN on six checks. Both levels miss clk_h setup, hold, insertion delay and skew.
 
-Run top-12 built the top again on the RTL of commit c8ff3c2 (the sample FIFO's overflow report and the code
-streamer's old row, below), with taps added under the lanes, the top's M5 straps at 5.4 um and a tie cell for each
-tie load. It placed at -219.9 ps and repaired its tree to -202.2 ps (top-11: -284.1 ps), and its placement now
-passes the tap check, but its global-route stage stopped on one buffer that legalisation could not place
-(DPL-0036, `runs/top_12.rst`), so it has no routed database and the routed figures below are top-11's. Its placement
-is drawn in `runs/corr_top_place.png`.
+Run top-13 is `make signoff` on a clean clone of commit 6650b65 (RTL of 7d3f1c1): the lane (run lane-6, every figure
+equal to lane-5's) and the top from synthesis to GDS, then `signoff run` on each level (`runs/top_13.rst`). The top's
+global-route stage, which stopped on an unplaced buffer in run top-12, now legalises the 236 buffers that its slew
+repair lays over macros, and the top routes again. Its routed timing is worse than run top-11's (setup -450.2 against
+-372.2 ps, hold -278.4 against -96.3 ps). The worst hold path's late clock comes from the top's tree, which lays leaf
+buffers up to 130 um from the collector's clock gates that they drive. The routed top is drawn below.
 
 ![corr_top routed, run top-13: lanes along the north edge, SRAMs dark, flops blue, buffers orange, the top's logic spread over the south half](runs/corr_top_route.png)
 
 ## Targets and results
 
-Figures are from the runs named beside them, whose records are in `runs/`. The RTL of the lane and of top runs up to
-top-11 is the frozen RTL of commit ee31f8e; run top-12 was built from the RTL of c8ff3c2 and the flow of 87071ff
-(placement by `make build/corr_top/3_place.odb THREADS=8`, the tree, its repair and the global route by hand with the
-Makefile's environment), and its figures are estimates on placement or global-route parasitics. Run lane-5 built the lane from synthesis to GDS with the flow of 3e4f658 (`make
-build/corr_lane/final.gds THREADS=8`) and repeats every figure of run lane-4, so lane-4's figures below stand for the
-committed files. The top of run top-11 has run top-8's placement (flow of 3e4f658, on the placed lane-5's views),
-run top-9's tree (flow of afe639c, on the routed lane-5's views), and the repair, global and detailed route, final
-files and GDS of the flow of d75d2ee and 97f75ae, run stage by stage with the Makefile's environment. Figures before
-detailed routing are estimates with placement or global-route parasitics; routed figures are read from the
-extracted SPEF.
+Figures are from the runs named beside them, whose records are in `runs/`. Runs lane-6 and top-13 are `make signoff
+THREADS=12 SIGNOFF_JOBS=12` on a clean clone of commit 6650b65, whose RTL is that of 7d3f1c1: they are the figures of
+the committed files. Runs lane-5 (flow of 3e4f658) and lane-4 gave the lane the same figures on 8 threads. The top of
+run top-11 was built stage by stage from the frozen RTL of commit ee31f8e with the flows of 3e4f658 to 97f75ae
+(`runs/top_11.rst`), and stands beside top-13 as the best routed top so far. Figures before detailed routing are
+estimates with placement or global-route parasitics; routed figures are read from the extracted SPEF.
 
 | Target (Cluj-CORR requirements) | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -64.2 ps routed (sign-off); top -372.2 ps routed (final stage, 6,800 endpoints); on the RTL of c8ff3c2 -219.9 ps placed at 35% density and -202.2 ps after the tree's repair (placement estimate); -100.6 ps placed at 60% | lane-4 and lane-5, top-11, top-12, top-4 | missed at both levels |
+| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -64.2 ps routed (sign-off); top -450.2 ps routed (final stage, 4,857 endpoints), -372.2 ps in top-11; -219.9 ps placed at 35% density and -202.2 ps after the tree's repair (placement estimate); -100.6 ps placed at 60% | lane-4 to lane-6, top-13, top-11, top-4 | missed at both levels |
 | Core clock, mode L | 1,629.2 ps | lane +458.1 ps routed (sign-off); top +412.0 ps placed at 60%, +262.5 ps at 35% | lane-4 and lane-5, top-4, top-8 | met in the lane; top met at placement |
-| Hold at SS and FF | no negative slack | lane -9.5 ps at FF, 6 endpoints (sign-off); top -96.3 ps at FF on 2,445 endpoints routed (final stage), met at +5.8 ps on the placement estimate after its repair | lane-4 and lane-5, top-11 | missed |
-| Insertion delay | 595 ps from the block pin through a lane's mux | 845.8 ps through a lane and 894.3 ps to a top register at SS in func_h, 600.4 and 624.6 ps at FF, routed (`make check-clock-tree`); lane pins at 306.9 to 385.6 ps at SS | top-11 on lane-5 | missed |
-| Skew | 80 ps in a level, 100 ps lane to top | lane 161.9 ps at SS with derates, routed; top 394.2 ps within the level (SRAM clock pins from 500.1 ps, registers to 894.3 ps) and 345.7 ps lane to top at SS, 302.4 and 278.2 ps at FF | lane-4 and lane-5, top-11 | missed |
+| Hold at SS and FF | no negative slack | lane -9.5 ps at FF, 6 endpoints (sign-off); top -278.4 ps on 5,172 endpoints routed (final stage), -96.3 ps in top-11, met at +4.8 ps on the placement estimate after its repair | lane-4 to lane-6, top-13, top-11 | missed |
+| Insertion delay | 595 ps from the block pin through a lane's mux | 912.7 ps through a lane and 1,130.0 ps to a top register at SS in func_h, 666.1 and 851.8 ps at FF, routed (`make check-clock-tree`); top-11 845.8 and 894.3 ps at SS | top-13 on lane-6, top-11 | missed |
+| Skew | 80 ps in a level, 100 ps lane to top | lane 161.9 ps at SS with derates, routed; top 523.5 ps within the level and 473.2 ps lane to top at SS, 461.8 and 387.8 ps at FF (top-11: 394.2 and 345.7 ps at SS) | lane-4 to lane-6, top-13, top-11 | missed |
 | Outline | 4:1, lanes in one row along north | die 962.3 x 240.8 um (0.232 mm2), 8 lanes of 111.4 x 123.7 um | top-4 | met |
 | Lane utilisation | 58% | 58.31% at floorplan, 64.55% routed (`make check-utilisation-corr_lane`) | lane-4 | met at floorplan |
 | Channels between lanes | at most 12 um | 10 um | top-4 | met |
 | Routing layers | lane M1-M5, top M1-M7 | lane routed on M2-M5 | lane-4 | met |
 | Lane routing | no DRC violation | 2,287 router violations after six rounds, 192 shorts in LVS, 35 DRC markers sampled | lane-4 | missed: the router is capped at six rounds |
-| Top routing | no DRC violation | 913 router violations after three rounds, from 64,151 after its first pass | top-11 | missed: the router is capped at three rounds |
-| SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`); top with its lanes 13.8% of 485,238 cells (`make check-slvt-corr_top`) | lane-4, top-11 | met |
-| Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 2.17% on VDD and 2.10% on VSS at 301.19 mW (`signoff run --only power,ir`), 3.16% with the lane's | lane-4, top-11 | met in the lane; missed at the top |
+| Top routing | no DRC violation | 3,340 router violations after three rounds, from 86,796 after its first pass (top-11: 913) | top-13 | missed: the router is capped at three rounds |
+| SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`); top with its lanes 13.9% of 486,291 cells (`make check-slvt-corr_top`) | lane-6, top-13 | met |
+| Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 2.17% on VDD and 2.10% on VSS at 301.19 mW (`signoff run --only power,ir`), 3.16% with the lane's; not judged on top-13, whose sign-off run was killed before its IR check | lane-4 to lane-6, top-11 | met in the lane; missed at the top |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
 | Top's own cells | about 18,000 (limit 54,000) | 76,918 counted by sign-off on the routed top, buffers and ties aside; 83,316 at synthesis, with SRAMs and lane instances | top-11, top-4 | over the limit |
-| Sample register to wipe-off | at most 4 cycles, equal in all lanes | 4 cycles in all 8 lanes (`make check-latencies`) | RTL | met |
-| Dump register to sum write | at most 7 cycles | 7 cycles over 48 words (`make check-latencies`) | RTL | met |
+| Sample register to wipe-off | at most 4 cycles, equal in all lanes | 4 cycles in all 8 lanes (`make check-latencies`) | RTL of 7d3f1c1, in top-13's make checks | met |
+| Dump register to sum write | at most 7 cycles | 7 cycles over 48 words (`make check-latencies`) | RTL of 7d3f1c1, in top-13's make checks | met |
 | Sustained throughput | 12 core cycles a sample, no dump lost | 12.000 and 0 (lane bench), 11.99 and 0 (top bench) | lane and top benches | met |
 | Mode switch simulation | 5 switches each way, no runt, results equal to the model | top bench run `workload`: 10 switches, bit-exact after each | top bench | passes; the three top runs take 38.5 s against 40 s with the machine half loaded |
-| No control output unknown after reset | four-state Icarus run of `corr_top` | 0 unknown in 4,418 samples after the resets (`make check-four-state`) | RTL | met |
-| Scan shift of the routed netlists | every chain flushed, no mismatch | lane: 2 chains of 6,741 flops, 0 mismatches (`make check-scan-shift-corr_lane`); top: 20 chains of 132,620 flops with the lanes', 0 mismatches (`make check-scan-shift-corr_top`) | lane-4, top-11 | met |
+| No control output unknown after reset | four-state Icarus run of `corr_top` | 0 unknown in 4,418 samples after the resets (`make check-four-state`) | RTL of 7d3f1c1, in top-13's make checks | met |
+| Scan shift of the routed netlists | every chain flushed, no mismatch | lane: 2 chains of 6,741 flops, 0 mismatches (`make check-scan-shift-corr_lane`); top: 20 chains of 132,620 flops with the lanes', 0 mismatches in 138,320 bits (`make check-scan-shift-corr_top`) | lane-6, top-13 | met |
 | Coverage | 90% lines and branches | lane 99.6% and 99.4%, top 96.1% and 92.9% | signoff coverage | met |
 | Mutants | 85% of 30 drawn, 70% of 20 in control logic | lane 30 of 30 and 20 of 20; top 26 of 30 and 19 of 20 on the bench of 42e74c2 | signoff mutants | met |
 
 ### `make signoff` from a clean clone
 
-`make signoff THREADS=4 SIGNOFF_JOBS=4` was started at 16:21 on a clean clone of commit 87071ff with an empty build
-folder. The lane went from synthesis to GDS and its views in 2 hours 28 minutes on 4 threads, with the same final
-timing as run lane-5 (-64.2 ps setup, -9.0 ps hold in the final stage's reading), the same router violation count
-(2,324 in its last round) and abstract and slow and fast Liberty views equal byte for byte to lane-5's; the top then
-placed at -219.9 ps, as run top-12 did. The run was stopped in the top's global route (from 19:47) at the end of the working
-session. Its placement being top-12's, its global route can be expected to meet the same legalisation failure. No sign-off run
-and no own check came from it, so `make signoff` from a clean clone has still not run to its end
-(`signoff/pending`, make_signoff_clean_clone).
+`make signoff THREADS=12 SIGNOFF_JOBS=12` ran on a clean clone of commit 6650b65 with an empty build folder and an
+empty `HOME`, from 21:57 (run top-13, `runs/top_13.rst`). The lane took 45 minutes from synthesis to GDS and its
+views, and the top 3 hours (synthesis beside the lane; placement and tree 30 minutes, global route and its repairs
+1 hour 32 minutes, detailed route 45 minutes on 12 threads, final files and GDS). The lane's sign-off run then
+ended SIGNOFF OPEN on the same six checks as lane-5's. The top's sign-off run was killed by the kernel out of
+memory after 21 minutes and nine checks (its process held 29.7 GB while a flat timing check ran beside it by
+hand), so it gave no verdict. The target then ran `make checks`: four-state, latencies, SLVT share, utilisation and scan shift pass at both levels, and
+flat timing fails (below). The target ended at 03:20 with a failure, after 5 hours 13 minutes. `make signoff` has
+therefore run from a clean clone to its end once, without a sign-off verdict for the top (`signoff/pending`, make_signoff_clean_clone).
 
 ### Whole sign-off run of the lane (runs lane-4 and lane-5)
 
@@ -86,6 +81,9 @@ each on a row of `signoff/pending` (routing, drc, lvs, slack, clocks, electrical
 | Structure, crossings, bench, coverage, mutants, equivalence, gate-level simulation, grid, corners, parasitics, constraints | pass |
 
 ### Whole sign-off run of the top (run top-11)
+
+Run top-13's sign-off run of the top was killed out of memory after nine checks (above), so the last whole run of
+the top is still top-11's.
 
 The second whole run (commit 8328579, 4 hours 15 minutes, `runs/top_11.rst`) ended SIGNOFF FAIL: 16 checks pass,
 crossings failed on the lanes' reset pins and power and IR on the workload's name (both mended in the configuration
