@@ -103,3 +103,4 @@ top-13,corr_top,grt,func_h,smp_clk,4745.7,0.0,3.0,0,,121713,149304,64.8,runs/top
 top-13,corr_top,route,func_h,clk_h,-450.2,-409880.7,-278.4,0,3340,121713,149304,64.8,runs/top_13.rst
 top-13,corr_top,route,func_h,clk_l,1479.8,0.0,15.6,0,3340,121713,149304,64.8,runs/top_13.rst
 top-13,corr_top,route,func_h,smp_clk,4748.8,0.0,-1.6,0,3340,121713,149304,64.8,runs/top_13.rst
+top-14,corr_top,place,func_h,clk_h,-197.5,-186871.0,,,,,,,runs/top_14.rst
