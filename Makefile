@@ -94,7 +94,7 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.stamp
 
 # Clock tree, repair on the tree, routing, final files and GDS
 CTS_INPUTS = $(FLOW_BACKEND) flow/cts.tcl flow/scan_restitch.tcl $(wildcard sdc/$(1)*.sdc) \
-  $(wildcard flow/$(1)_cts.tcl flow/$(1)_trunk.tcl flow/$(1)_gates.tcl flow/$(1)_balance.tcl)
+  $(wildcard flow/$(1)_cts.tcl flow/$(1)_trunk.tcl flow/$(1)_gates.tcl flow/$(1)_balance.tcl flow/$(1)_scan_balance.tcl)
 REPAIR_INPUTS = $(FLOW_BACKEND) flow/cts_repair.tcl flow/scan_enable.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
 GRT_INPUTS = $(FLOW_BACKEND) flow/global_route.tcl flow/scan_enable.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
 ROUTE_INPUTS = $(FLOW_BACKEND) flow/route.tcl $(wildcard sdc/$(1)*.sdc)
@@ -162,9 +162,10 @@ check-clock-tree-fails: $(LANE)/clock_tree_func_h_SS.txt
 	@echo "check-clock-tree-fails: the damaged copy failed as expected"
 
 # The top's back end, on the routed lane's views
-$(TOP)/4_1_tree.odb: $(TOP)/3_place.odb $(TOP)/cts.stamp $(LANE)/clock_tree_func_h_SS.txt $(LANE)/corr_lane_SS.lib \
-  $(LANE)/corr_lane_FF.lib
+$(TOP)/4_1_tree.odb: $(TOP)/3_place.odb $(TOP)/cts.stamp $(LANE)/clock_tree_func_h_SS.txt \
+  $(LANE)/clock_tree_scan_shift_SS.txt $(LANE)/corr_lane_SS.lib $(LANE)/corr_lane_FF.lib
 	$(TOP_ENV) SCAN_CHAINS="16 17 18 19" LANE_LATENCY=$(LANE)/clock_tree_func_h_SS.txt \
+	  LANE_SCAN_LATENCY=$(LANE)/clock_tree_scan_shift_SS.txt \
 	  $(OPENROAD) -log $(TOP)/cts.log flow/corr_top_cts.tcl > /dev/null
 $(TOP)/4_cts.odb: $(TOP)/4_1_tree.odb $(TOP)/repair.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/cts_repair.log flow/cts_repair.tcl > /dev/null

@@ -20,8 +20,45 @@ foreach tie_pin {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 2 $lib_pin
 }
 
+# Put each clock gate at the centre of the cells that it clocks before the tree builder runs. The builder
+# moves every gate there itself, but it lays the tree above the gates to the spots where placement left
+# them: in run top-13's tree 351 of the 906 gates sat more than 40 um from the leaf buffer that drives them
+# (123 um at most), after the builder had moved them by 34 um on average and 115 um at most, and the
+# collector's hold registers' gated clock arrived about 300 ps late at FF through two such leaf wires.
+proc place_gates_at_sinks {} {
+  set block [ord::get_db_block]
+  set moved 0
+  set total 0.0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    if {$count == 0} continue
+    set box [$inst getBBox]
+    set x [expr {round($sum_x / $count - [$box getDX] / 2.0)}]
+    set y [expr {round($sum_y / $count - [$box getDY] / 2.0)}]
+    set total [expr {$total + abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  if {$moved == 0} { error "cts: no clock gate with a clocked cell found" }
+  puts [format "cts: %d clock gates put at the centre of the cells that they clock, %.1f um on average" $moved \
+    [expr {$total / $moved / [$block getDbUnitsPerMicron]}]]
+}
+
 # Lay the lane trunks by hand, on fast mux and gate cells
 speed_clock_cells
+place_gates_at_sinks
 detailed_placement
 source flow/corr_top_trunk.tcl
 
@@ -116,6 +153,8 @@ foreach entry $sram_clocks {
 # Bring the clock gates' branches to the ungated registers' arrival, then the top's registers to the lanes
 source flow/corr_top_gates.tcl
 source flow/corr_top_balance.tcl
+# Then the sample and bus domains' scan clock to the core's tree below its mux
+source flow/corr_top_scan_balance.tcl
 
 # Chain the scan flops again by clock leaf
 source flow/scan_restitch.tcl

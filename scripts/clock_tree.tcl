@@ -19,8 +19,8 @@ if {$stage_db eq "final.odb"} {
 }
 puts "clock_tree: $design $mode $corner"
 
-# Take the functional clock of the mode, from its pin, with the derates on
-set clock [expr {$mode eq "func_l" ? "clk_l" : "clk_h"}]
+# Take the core clock of the mode, from its pin, with the derates on
+set clock [dict get {func_h clk_h func_l clk_l scan_shift scan_clk} $mode]
 set sinks {}
 # Only the registers of that clock: the top's bus and sample domains have trees of their own, and counted with
 # the core's they made the top's skew read from a bus bridge register at 142.8 ps (run top-11, first reading)

@@ -186,3 +186,12 @@ set_max_delay 814.6 -ignore_clock_latency -from [get_clocks clk_h] -to [get_cloc
 set_false_path -hold -from [get_clocks clk_h] -to [get_clocks clk_l]
 set_max_delay 814.6 -ignore_clock_latency -from [get_clocks clk_l] -to [get_clocks clk_h]
 set_false_path -hold -from [get_clocks clk_l] -to [get_clocks clk_h]
+# In shift the core registers run on scan_clk, and clk_sel, a core register, feeds each mux's enable
+# synchroniser, which runs on the raw clk_h or clk_l: a synchroniser input like the enables above. Timed as
+# synchronous, it read -1,089.5 ps of setup at SS on run top-13 (make check-flat-timing, mode scan_shift).
+if {$mode eq "scan_shift"} {
+  foreach clock {clk_h clk_l} {
+    set_max_delay 814.6 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks $clock]
+    set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks $clock]
+  }
+}

@@ -80,11 +80,6 @@ modes = ["func_h", "func_l"]
 reason = "a synchronised reset of one domain that also resets the other half of a crossing: the bus bridge half's reset into the core bridge half's reset synchroniser, the FIFO write side's reset into the read side's"
 
 [[crossing]]
-scheme = "static"
-from = ["scan_mode"]
-reason = "test mode select, held for the whole of a test"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rate_sel"]
 reason = "mode request from outside, taken by the mode controller's synchroniser"
