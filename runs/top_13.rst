@@ -177,8 +177,54 @@ The make target's own ``make checks``, from about 02:20 to 03:20, after the kill
 
 ``make signoff`` ended at 03:20 with a failure (``rc=2``), 5 hours 13 minutes after its start.
 
+Whole sign-off run of the top, alone
+------------------------------------
+
+In the next working session ``signoff run -j 8 signoff/corr_top.toml`` ran again on this routed top (commit
+5d3c7cd, whose flow, RTL and configuration equal 6650b65's), with nothing else memory-heavy beside it.
+It took 2 hours 55 minutes, its largest process held 34.1 GB, and it ended SIGNOFF FAIL:
+
+.. code-block:: text
+
+   PASS  lock, structure, design, equiv, bench, coverage, grid, rtl, mutants, parasitics, corners, power,
+         macros, exceptions, constrained, sdc, goals (17 checks)
+   FAIL  crossings    16 of 17: the entry for scan_mode matches no crossing (the SDC times scan_mode on the
+                      core clock since commit 340e1d9)
+   FAIL  placement    4 of 5: nothing fails under its pending row (the taps of run top-12 pass)
+   FAIL  ir           2 of 3: nothing fails under its pending row: 1.35% on VDD (9.5 mV) and 1.32% on VSS
+                      at 300.28 mW, against 1.5%; with the lane's 0.99%, 2.34% against 3%
+   FAIL  record       10 of 18: the run was made without --record, and runs/signoff.csv holds top-11's figures
+   OPEN  size         76,730 cells against 54,000
+   OPEN  gatesim      4 of 6 (review run, seed 3, on both netlists)
+   OPEN  routing      4 of 32: 3,205 router violations, 855 shorts among them; 787 shorts traced
+   OPEN  drc          3 of 15: M4.AUX.3 198, M4.S.1 162, M4.S.2 138, V4 31, M5.S.2 20 markers and fewer
+   OPEN  lvs          6 of 7: 299 shorts, no open
+   OPEN  slack        46 of 72 (below)
+   OPEN  clocks       21 of 27: port registers' skew 61.1 ps at SS (40.7 allowed), clock slew 400.8 ps at TT
+   OPEN  electrical   10 of 19: 719 pins over 0.32 ns at SS, worst 0.823 ns (place27917/A, the join path)
+   OPEN  levels       the lane's run is OPEN
+
+.. code-block:: text
+
+   mode        corner   setup ps   hold ps   other
+   func_h      SS         -450.2    -260.1   scan outputs -227.8; pulse width -61.0 at 5 clock pins
+   func_h      TT         -271.4    -268.8
+   func_h      FF         -174.4    -279.8
+   func_l      SS         +135.6    -260.1
+   func_l      TT         +256.7    -268.8
+   func_l      FF         +335.3    -279.8
+   scan_shift  SS       -1,089.5    -382.6   removal -351.3, output hold -275.6
+   scan_shift  TT         -868.5    -327.9
+   scan_shift  FF         +331.8    -305.1
+
+The worst setup path in scan_shift runs from ``clk_sel`` (on scan_clk in shift) into the muxes' enable
+synchronisers on the raw clk_h and clk_l, timed as synchronous; the worst hold paths in scan_shift run
+from the bus domain's registers, clocked about 480 ps before the core's in shift, into core registers.
+Commit a0c5bf4 bounds the first as a synchroniser input, balances the scan clock of the bus and sample
+domains to the core's, and takes the crossing entry for scan_mode out; ``runs/top_15.rst`` records the
+build that followed.
+
 Not run
 -------
 
-The top's sign-off checks after the nine above (placement, routing, DRC, LVS, slack, clocks, electrical,
-power, IR, crossings and the rest), and the hold ECO on the routed database.
+The hold ECO on the routed database.

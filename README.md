@@ -80,33 +80,28 @@ each on a row of `signoff/pending` (routing, drc, lvs, slack, clocks, electrical
 | IR drop, power | 0.99% on VDD and 0.76% on VSS, against 1.5%; 22.66 mW on the workload at TT |
 | Structure, crossings, bench, coverage, mutants, equivalence, gate-level simulation, grid, corners, parasitics, constraints | pass |
 
-### Whole sign-off run of the top (run top-11)
+### Whole sign-off run of the top (run top-13)
 
-Run top-13's sign-off run of the top was killed out of memory after nine checks (above), so the last whole run of
-the top is still top-11's.
+`signoff run -j 8 signoff/corr_top.toml` ran alone on the routed top of run top-13 (commit 5d3c7cd, whose flow,
+RTL and configuration equal 6650b65's) in 2 hours 55 minutes, with 34.1 GB in its largest process, and ended
+SIGNOFF FAIL (`runs/top_13.rst`). Seventeen checks pass: lock, structure, design, equivalence, bench, coverage,
+grid, RTL, mutants, parasitics, corners, power, macros, exceptions, constrained, SDC and goals.
 
-The second whole run (commit 8328579, 4 hours 15 minutes, `runs/top_11.rst`) ended SIGNOFF FAIL: 16 checks pass,
-crossings failed on the lanes' reset pins and power and IR on the workload's name (both mended in the configuration
-after it: `--only crossings` passes 17 of 17, `--only power,ir` gives 301.19 mW and an IR drop of 2.17% on VDD and
-2.10% on VSS against 1.5%), and gatesim, size, placement, routing, DRC (58 M4.AUX.3 markers the most), LVS (110
-shorts), slack, clocks, electrical and levels are open, each on a row of `signoff/pending`. The first whole run's
-results follow.
-
-`signoff run -j 11 --record signoff/corr_top.toml` ran on run top-11's routed top (flow of 97f75ae, bench of that
-commit) from 06:09. It was stopped after 2 hours 21 minutes, while its DRC windows ran, to end within this working session, so it has no verdict and wrote no record; the checks of routing, DRC, LVS, clocks, constraints, macros and levels had not reported. Its results, check by check:
-
-| Check | Result on top-11 |
+| Check | Result on top-13 |
 |---|---|
-| Design, bench, coverage, mutants, equivalence, RTL, grid, antenna, parasitics, corners | pass (equivalence with scan_en at 0 and the scan outputs left out; RTL proof with 12 of 77,399 points on 20,000 random cycles); the pending rows of the six that had been listed before routing made them read FAIL, and are taken out |
-| Size | 76,918 of the top's own cells, buffers and ties aside, against 54,000 |
-| Structure | 4 result-word bits constant (100 to 102 and 127) and `ahb_htrans[0]` unread, as `doc/interface.rst` specifies; listed under `[[allow]]` after the run, with which `--only structure` passes |
-| Crossings | 12 crossings in each functional mode and 11 in scan_shift have no `[[crossing]]` entry; the reset entry and three synchroniser entries do not match the netlist |
-| Gate-level simulation | 0 of 6: initial flop values before the first clocked reset (sample domain flops before smp_clk runs, the result port), and the review run's channel 14 from seed 3 on the routed netlist (`signoff/pending`) |
-| Placement | 520 cells more than 30 um from a tap (61.83 um at most) |
-| Power, IR drop | not judged: the workload runs hclk at 2.442 ns and func_h signs it off at 2.5 ns |
-| Electrical | 220 pins over the slew limit at SS, worst the clock mux's enable flops' set inputs on the core reset |
-| Slack | func_h setup -372.2 ps at SS on 6,784 of 53,439 endpoints (SRAM read data to the code streamer's write-data register), scan outputs -212.3 ps; hold -94.9 ps at FF on 2,422 endpoints; func_l setup met, hold -94.9 ps |
-| Routing, DRC, LVS, clocks, SDC, constraints, exceptions, macros, levels | not reported when the run was stopped; the router left 913 violations (236 shorts) after three rounds |
+| Crossings | FAIL, 16 of 17: the entry for `scan_mode` matches no crossing, since the SDC times it on the core clock; commit a0c5bf4 takes the entry out |
+| Placement, IR drop | FAIL only on their pending rows, which nothing fails under: the taps pass, and the static drop is 1.35% on VDD and 1.32% on VSS at 300.28 mW (1.5% allowed), 2.34% with the lane's 0.99% (3% allowed); both rows are taken out |
+| Record | FAIL: the run was made without `--record`, so `runs/signoff.csv` keeps top-11's figures (`signoff/pending`, corr_top:record) |
+| Size | 76,730 of the top's own cells against 54,000 |
+| Gate-level simulation | 4 of 6: 11 of 12 runs on each netlist; the review run from seed 3 fails as at RTL |
+| Routing, DRC, LVS | 3,205 router violations (855 shorts), 787 shorts traced; 3 of 15 DRC rules (M4.AUX.3 198, M4.S.1 162, M4.S.2 138 markers); 299 shorts in LVS, no open |
+| Slack | func_h setup -450.2 ps at SS, -271.4 ps at TT, -174.4 ps at FF; hold -260.1 ps at SS and -279.8 ps at FF in both functional modes; func_l setup met (+135.6 ps at SS); scan_shift setup -1,089.5 ps and hold -382.6 ps at SS; pulse width -61.0 ps at 5 clock pins |
+| Clocks | port registers' skew 61.1 ps at SS (40.7 ps allowed), clock slew 400.8 ps at TT (60 ps allowed) |
+| Electrical | 719 pins over the 0.32 ns slew limit at SS, the worst 0.823 ns on the collector's join path |
+| Levels | the lane's run is OPEN |
+
+Run top-11's second whole run (commit 8328579, 4 hours 15 minutes, `runs/top_11.rst`) had ended SIGNOFF FAIL with
+16 checks passing, and its first was stopped in its DRC; both are recorded in `runs/top_11.rst`.
 
 How the top came to be routed is in the records of runs top-4 to top-11: top-5 stopped in its detailed route at 60%
 placement density (98,057 violations after the first pass); top-7 placed it again at 35%; top-8 ordered the scan
