@@ -40,7 +40,7 @@ estimates with placement or global-route parasitics; routed figures are read fro
 | Lane routing | no DRC violation | 2,287 router violations after six rounds, 192 shorts in LVS, 35 DRC markers sampled | lane-4 | missed: the router is capped at six rounds |
 | Top routing | no DRC violation | 3,340 router violations after three rounds, from 86,796 after its first pass (top-11: 913) | top-13 | missed: the router is capped at three rounds |
 | SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`); top with its lanes 13.9% of 486,291 cells (`make check-slvt-corr_top`) | lane-6, top-13 | met |
-| Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 2.17% on VDD and 2.10% on VSS at 301.19 mW (`signoff run --only power,ir`), 3.16% with the lane's; not judged on top-13, whose sign-off run was killed before its IR check | lane-4 to lane-6, top-11 | met in the lane; missed at the top |
+| Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 1.35% on VDD and 1.32% on VSS at 300.28 mW (sign-off, workload with the lanes' own power), 2.34% with the lane's; top-11 read 2.17% before the wider M5 straps of top-12 | lane-4 to lane-6, top-13 | met |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
 | Top's own cells | about 18,000 (limit 54,000) | 76,918 counted by sign-off on the routed top, buffers and ties aside; 83,316 at synthesis, with SRAMs and lane instances | top-11, top-4 | over the limit |
 | Sample register to wipe-off | at most 4 cycles, equal in all lanes | 4 cycles in all 8 lanes (`make check-latencies`) | RTL of 7d3f1c1, in top-13's make checks | met |
