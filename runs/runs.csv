@@ -104,3 +104,7 @@ top-13,corr_top,route,func_h,clk_h,-450.2,-409880.7,-278.4,0,3340,121713,149304,
 top-13,corr_top,route,func_h,clk_l,1479.8,0.0,15.6,0,3340,121713,149304,64.8,runs/top_13.rst
 top-13,corr_top,route,func_h,smp_clk,4748.8,0.0,-1.6,0,3340,121713,149304,64.8,runs/top_13.rst
 top-14,corr_top,place,func_h,clk_h,-197.5,-186871.0,,,,,,,runs/top_14.rst
+top-15,corr_top,place,func_h,clk_h,-219.9,-130131.4,38.9,,,,,,runs/top_15.rst
+top-15,corr_top,cts,func_h,clk_h,-206.0,-144496.0,1.6,,,,,,runs/top_15.rst
+top-15,corr_top,grt,func_h,clk_h,-373.9,-439178.2,-131.9,0,,,,,runs/top_15.rst
+top-15,corr_top,route,func_h,clk_h,-405.2,-527461.2,-137.2,0,3159,121467,149294,64.8,runs/top_15.rst

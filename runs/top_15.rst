@@ -83,3 +83,54 @@ branch clocks its registers at 377.5 ps, and the ungated registers' tree (``clk_
 ``s2_hold_i`` at 601.7 ps, with 101.3, 62.1 and 51.3 ps in three of its wires on the global route's
 estimate. The gates were brought to the ungated registers' arrival on the placement estimate, where the
 two trees agreed; on the global route's wires the ungated tree is slower.
+
+Detailed route and final files
+------------------------------
+
+.. code-block:: text
+
+   pass 0   14.2 minutes   68,900 violations   (top-13: 86,796)
+   round 1  11.6 minutes   20,242              (21,993)
+   round 2   7.6 minutes   16,904              (17,873)
+   round 3   4.4 minutes    3,159              (3,340)
+
+The final stage's reading on the extracted SPEF, func_h:
+
+.. code-block:: text
+
+   clock     setup     TNS (ps)    endpoints   hold      endpoints
+   clk_h     -405.2    -527,461    6,796       -137.2    2,861
+   clk_l     +1,479.4                          +15.5
+   hclk      +827.3                            +7.6
+   smp_clk   +4,751.4                          -20.6     2
+   cells 121,467, cell area 149,293.7 um2, 64.78% of the core
+   top-13:   clk_h setup -450.2 ps (4,857 endpoints, TNS -409,881 ps), hold -278.4 ps (5,172 endpoints)
+
+The worst routed setup is 45 ps better and the worst hold 141 ps better than top-13's, but the total
+setup slack is worse, on more endpoints.
+
+Probes on the routed database
+-----------------------------
+
+``scripts/clock_tree.tcl`` was run by hand on this run's ``final.odb`` and SPEF in func_h (not through make,
+which is why ``make check-clock-tree`` has no record of it):
+
+.. code-block:: text
+
+   case        insertion through a lane   to a top register   skew in the top   lane to top
+   func_h SS   1,006.2 ps                 949.3 ps            382.9 ps          439.7 ps
+   func_h FF   755.4                      673.7               304.6             386.4
+   top-13 SS   912.7                      1,130.0             523.5             473.2
+
+An OpenSTA session on the SPEF in mode scan_shift read setup +109.5 ps and hold -145.1 ps (the bus
+bridge's request address into ``reg_address``, bus domain to core), against -1,089.5 and -382.6 ps in
+top-13's sign-off run; the removal of the bridge's core reset synchroniser reads -121.3 ps.
+
+Not run
+-------
+
+``signoff run`` on this routed top, ``make check-flat-timing``, the clock tree figures in func_l, the routed
+picture (``runs/corr_top_route.png`` is still top-13's) and a hold repair on the routed database. After the
+run, a ``make`` in the same folder rebuilt the tree and repair databases once more, since the checkout
+had given ``scripts/clock_tree.tcl`` a newer date; it was stopped before global routing, and the routed
+and final databases were not touched.

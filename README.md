@@ -9,11 +9,12 @@ GDS, with routers capped at six rounds (lane) and three (top), which leave rule 
 sign-off run is OPEN on six checks. Both levels miss clk_h setup, hold, insertion delay and skew.
 
 Run top-13 is `make signoff` on a clean clone of commit 6650b65 (RTL of 7d3f1c1): the lane (run lane-6, every figure
-equal to lane-5's) and the top from synthesis to GDS, then `signoff run` on each level (`runs/top_13.rst`). The top's
-global-route stage, which stopped on an unplaced buffer in run top-12, now legalises the 236 buffers that its slew
-repair lays over macros, and the top routes again. Its routed timing is worse than run top-11's (setup -450.2 against
--372.2 ps, hold -278.4 against -96.3 ps). The worst hold path's late clock comes from the top's tree, which lays leaf
-buffers up to 130 um from the collector's clock gates that they drive. The routed top is drawn below.
+equal to lane-5's) and the top from synthesis to GDS (`runs/top_13.rst`). Its whole sign-off run of the top, made
+again alone, ended SIGNOFF FAIL with 17 checks passing and the IR drop met. Run top-15 (commit a0c5bf4,
+`runs/top_15.rst`) places the top's clock gates before the tree builder, which had moved them away from the leaf
+buffers it laid for them, and balances the scan clock in shift: routed, clk_h setup reads -405.2 ps and hold
+-137.2 ps against top-13's -450.2 and -278.4 ps, and shift setup is met. It has no sign-off run yet. The picture
+below is top-13's routed top.
 
 ![corr_top routed, run top-13: lanes along the north edge, SRAMs dark, flops blue, buffers orange, the top's logic spread over the south half](runs/corr_top_route.png)
 
@@ -28,17 +29,17 @@ estimates with placement or global-route parasitics; routed figures are read fro
 
 | Target (Cluj-CORR requirements) | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -64.2 ps routed (sign-off); top -450.2 ps routed (final stage, 4,857 endpoints), -372.2 ps in top-11; -219.9 ps placed at 35% density and -202.2 ps after the tree's repair (placement estimate); -100.6 ps placed at 60% | lane-4 to lane-6, top-13, top-11, top-4 | missed at both levels |
+| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -64.2 ps routed (sign-off); top -405.2 ps routed in top-15 (final stage, 6,796 endpoints), -450.2 ps in top-13 (sign-off), -372.2 ps in top-11; -219.9 ps placed at 35% density; -100.6 ps placed at 60% | lane-4 to lane-6, top-15, top-13, top-11, top-4 | missed at both levels |
 | Core clock, mode L | 1,629.2 ps | lane +458.1 ps routed (sign-off); top +412.0 ps placed at 60%, +262.5 ps at 35% | lane-4 and lane-5, top-4, top-8 | met in the lane; top met at placement |
-| Hold at SS and FF | no negative slack | lane -9.5 ps at FF, 6 endpoints (sign-off); top -278.4 ps on 5,172 endpoints routed (final stage), -96.3 ps in top-11, met at +4.8 ps on the placement estimate after its repair | lane-4 to lane-6, top-13, top-11 | missed |
-| Insertion delay | 595 ps from the block pin through a lane's mux | 912.7 ps through a lane and 1,130.0 ps to a top register at SS in func_h, 666.1 and 851.8 ps at FF, routed (`make check-clock-tree`); top-11 845.8 and 894.3 ps at SS | top-13 on lane-6, top-11 | missed |
-| Skew | 80 ps in a level, 100 ps lane to top | lane 161.9 ps at SS with derates, routed; top 523.5 ps within the level and 473.2 ps lane to top at SS, 461.8 and 387.8 ps at FF (top-11: 394.2 and 345.7 ps at SS) | lane-4 to lane-6, top-13, top-11 | missed |
+| Hold at SS and FF | no negative slack | lane -9.5 ps at FF, 6 endpoints (sign-off); top -137.2 ps on 2,861 endpoints routed in top-15 (final stage), -279.8 ps at FF in top-13 (sign-off); shift hold -145.1 ps at SS in top-15 against -382.6 ps | lane-4 to lane-6, top-15, top-13 | missed |
+| Insertion delay | 595 ps from the block pin through a lane's mux | top-15 at SS in func_h: 1,006.2 ps through a lane and 949.3 ps to a top register (755.4 and 673.7 ps at FF), by `scripts/clock_tree.tcl` by hand; top-13 912.7 and 1,130.0 ps (`make check-clock-tree`) | top-15, top-13 on lane-6 | missed |
+| Skew | 80 ps in a level, 100 ps lane to top | lane 161.9 ps at SS with derates, routed; top-15 382.9 ps within the top and 439.7 ps lane to top at SS (304.6 and 386.4 ps at FF); top-13 523.5 and 473.2 ps at SS | lane-4 to lane-6, top-15, top-13 | missed |
 | Outline | 4:1, lanes in one row along north | die 962.3 x 240.8 um (0.232 mm2), 8 lanes of 111.4 x 123.7 um | top-4 | met |
 | Lane utilisation | 58% | 58.31% at floorplan, 64.55% routed (`make check-utilisation-corr_lane`) | lane-4 | met at floorplan |
 | Channels between lanes | at most 12 um | 10 um | top-4 | met |
 | Routing layers | lane M1-M5, top M1-M7 | lane routed on M2-M5 | lane-4 | met |
 | Lane routing | no DRC violation | 2,287 router violations after six rounds, 192 shorts in LVS, 35 DRC markers sampled | lane-4 | missed: the router is capped at six rounds |
-| Top routing | no DRC violation | 3,340 router violations after three rounds, from 86,796 after its first pass (top-11: 913) | top-13 | missed: the router is capped at three rounds |
+| Top routing | no DRC violation | 3,159 router violations after three rounds in top-15 (3,340 in top-13) | top-15, top-13 | missed: the router is capped at three rounds |
 | SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`); top with its lanes 13.9% of 486,291 cells (`make check-slvt-corr_top`) | lane-6, top-13 | met |
 | Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 1.35% on VDD and 1.32% on VSS at 300.28 mW (sign-off, workload with the lanes' own power), 2.34% with the lane's; top-11 read 2.17% before the wider M5 straps of top-12 | lane-4 to lane-6, top-13 | met |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
