@@ -77,7 +77,7 @@ The worst setup path runs from ``u_collector.s3_join_q[14]`` to ``u_collector.s4
 ps), with the collector's ``s2_hold_i`` and ``u_channels.ready`` next (-447.1 and -399.4 ps). Run top-11
 (RTL of commit ee31f8e) read -372.2 ps of setup and -96.3 ps of hold.
 
-The routed top is drawn in ``runs/corr_top_route.png`` by ``scripts/placement_image.py`` on ``final.odb``
+The routed top was drawn in ``runs/corr_top_route.png`` (since replaced by run top-15's) by ``scripts/placement_image.py`` on ``final.odb``
 (lanes and SRAMs dark, flops blue, buffers orange).
 
 Cause of the hold misses

@@ -129,8 +129,10 @@ top-13's sign-off run; the removal of the bridge's core reset synchroniser reads
 Not run
 -------
 
-``signoff run`` on this routed top, ``make check-flat-timing``, the clock tree figures in func_l, the routed
-picture (``runs/corr_top_route.png`` is still top-13's) and a hold repair on the routed database. After the
+``signoff run`` on this routed top, ``make check-flat-timing``, the clock tree figures in func_l, and a hold repair on the routed database. After the
 run, a ``make`` in the same folder rebuilt the tree and repair databases once more, since the checkout
 had given ``scripts/clock_tree.tcl`` a newer date; it was stopped before global routing, and the routed
 and final databases were not touched.
+
+The routed top is drawn in ``runs/corr_top_route.png`` by ``scripts/placement_image.py`` on this run's
+``final.odb``; it replaces top-13's picture.

@@ -14,17 +14,19 @@ again alone, ended SIGNOFF FAIL with 17 checks passing and the IR drop met. Run 
 `runs/top_15.rst`) places the top's clock gates before the tree builder, which had moved them away from the leaf
 buffers it laid for them, and balances the scan clock in shift: routed, clk_h setup reads -405.2 ps and hold
 -137.2 ps against top-13's -450.2 and -278.4 ps, and shift setup is met. It has no sign-off run yet. The picture
-below is top-13's routed top.
+below is top-15's routed top.
 
-![corr_top routed, run top-13: lanes along the north edge, SRAMs dark, flops blue, buffers orange, the top's logic spread over the south half](runs/corr_top_route.png)
+![corr_top routed, run top-15: lanes along the north edge, SRAMs dark, flops blue, buffers orange, the top's logic spread over the south half](runs/corr_top_route.png)
 
 ## Targets and results
 
 Figures are from the runs named beside them, whose records are in `runs/`. Runs lane-6 and top-13 are `make signoff
-THREADS=12 SIGNOFF_JOBS=12` on a clean clone of commit 6650b65, whose RTL is that of 7d3f1c1: they are the figures of
-the committed files. Runs lane-5 (flow of 3e4f658) and lane-4 gave the lane the same figures on 8 threads. The top of
-run top-11 was built stage by stage from the frozen RTL of commit ee31f8e with the flows of 3e4f658 to 97f75ae
-(`runs/top_11.rst`), and stands beside top-13 as the best routed top so far. Figures before detailed routing are
+THREADS=12 SIGNOFF_JOBS=12` on a clean clone of commit 6650b65, whose RTL is that of 7d3f1c1. Run top-15 is `make
+top-final THREADS=12` at commit a0c5bf4 on lane-6's views, with the same RTL: its flow is that of the committed files
+(later commits change records only), and it has no sign-off run; its insertion and skew figures come from
+`scripts/clock_tree.tcl` run by hand on its routed database. Runs lane-5 (flow of 3e4f658) and lane-4 gave the lane
+the same figures on 8 threads. The top of run top-11 was built stage by stage from the frozen RTL of commit ee31f8e
+with the flows of 3e4f658 to 97f75ae (`runs/top_11.rst`). Figures before detailed routing are
 estimates with placement or global-route parasitics; routed figures are read from the extracted SPEF.
 
 | Target (Cluj-CORR requirements) | Specification | Measured | Run | Status |
@@ -110,7 +112,7 @@ chains by clock domain, and top-9 started and ended every chain on core flops an
 the registers' arrival (`flow/corr_top_gates.tcl`); the repairs after the tree of top-7 to top-9, on a global
 route, did not end. Run top-11 repairs on the placement estimate (17 minutes, hold met with 2,888 buffers), routes
 globally without overflow and in detail to 913 violations, and a 70 ps hold margin at the tree stage, tried in run
-top-10, ran out of buffers. The routed lane's cells are drawn in `runs/corr_lane_route.png`, the routed top of run top-13 in
+top-10, ran out of buffers. The routed lane's cells are drawn in `runs/corr_lane_route.png`, the routed top of run top-15 in
 `runs/corr_top_route.png`.
 
 The trial ECO (`flow/eco.tcl`, not a stage) still stops with DRT-1231 on the lane; a probe found the pin's cell and
