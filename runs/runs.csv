@@ -108,3 +108,4 @@ top-15,corr_top,place,func_h,clk_h,-219.9,-130131.4,38.9,,,,,,runs/top_15.rst
 top-15,corr_top,cts,func_h,clk_h,-206.0,-144496.0,1.6,,,,,,runs/top_15.rst
 top-15,corr_top,grt,func_h,clk_h,-373.9,-439178.2,-131.9,0,,,,,runs/top_15.rst
 top-15,corr_top,route,func_h,clk_h,-405.2,-527461.2,-137.2,0,3159,121467,149294,64.8,runs/top_15.rst
+top-15,corr_top,signoff,func_h,clk_h,-405.2,-524300.0,-116.7,0,3152,121467,149294,64.8,runs/top_15.rst

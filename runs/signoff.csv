@@ -17,17 +17,18 @@ corr_lane,timed_endpoints,95585
 corr_lane,wire_length_um,470438
 corr_top,bench_cycles_per_sample,11.99
 corr_top,bench_dumps_lost,0
-corr_top,bench_workload_end_ns,34453
-corr_top,bench_workload_start_ns,28578
-corr_top,cell_area_um2,18296.3
+corr_top,bench_workload_end_ns,40256
+corr_top,bench_workload_start_ns,34380
+corr_top,cell_area_um2,18273.4
 corr_top,core_area_um2,230470
 corr_top,die_area_um2,231769
-corr_top,excepted_endpoints,876
-corr_top,exceptions,30
-corr_top,hold_slack_ns,-0.418719
+corr_top,excepted_endpoints,880
+corr_top,exceptions,32
+corr_top,hold_slack_ns,-0.145145
 corr_top,max_delays_ns,2.4438
 corr_top,period_ns,0.8146
-corr_top,setup_slack_ns,-0.983602
-corr_top,synth_cells,83293
+corr_top,power_mw,118.549
+corr_top,setup_slack_ns,-0.405196
+corr_top,synth_cells,83088
 corr_top,timed_endpoints,186564
-corr_top,wire_length_um,2.13197e+06
+corr_top,wire_length_um,2.1961e+06

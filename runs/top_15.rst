@@ -126,10 +126,62 @@ An OpenSTA session on the SPEF in mode scan_shift read setup +109.5 ps and hold 
 bridge's request address into ``reg_address``, bus domain to core), against -1,089.5 and -382.6 ps in
 top-13's sign-off run; the removal of the bridge's core reset synchroniser reads -121.3 ps.
 
+Whole sign-off run
+------------------
+
+``signoff run -j 8 --record signoff/corr_top.toml`` ran alone on this routed top, in a checkout of commit
+16351f6 (the flow of a0c5bf4, the records of later commits), from 10:34 to 12:57: 2 hours 23 minutes, 35.0 GB
+in its largest process. It ended SIGNOFF OPEN, the first run of the top that is not FAIL: 20 checks pass
+(lock, design, structure, equivalence, bench, placement, coverage, crossings, mutants, RTL, grid, power,
+parasitics, corners, IR drop, macros, constraints, exceptions, SDC, goals), and nine are open on their
+pending rows (gatesim, size, routing, drc, lvs, slack, clocks, electrical, levels). It wrote 17 figures to
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   check        top-15 (this run)                                   top-13
+   crossings    16 of 16 pass                                       16 of 17 (stale scan_mode entry)
+   slack        53 of 72 items pass                                 46 of 72
+     func_h SS  setup -405.2 ps (6,779 of 53,439), hold -116.7 ps   setup -450.2, hold -260.1
+     func_h TT  setup -204.2 ps, hold -123.2 ps                     -271.4, -268.8
+     func_h FF  setup -90.0 ps, hold -132.3 ps (2,719 endpoints)    -174.4, -279.8
+     func_l     setup met; hold -116.7 SS, -123.2 TT, -132.3 FF     setup met; hold as func_h
+     scan_shift setup, hold, removal and output hold met            -1,089.5 setup, -382.6 hold
+     outputs    scan_out[3] setup -263.7 ps at SS (from u_lane_1)   -227.8
+   clocks       18 of 27; port registers' skew 112.0 ps at SS       21 of 27; 61.1 ps
+                (40.7 ps allowed, 130 of 135 over), clock slew
+                230.5 ps at TT (333 of 24,782 pins)                 400.8 ps (398 pins)
+   electrical   667 pins over 0.32 ns at SS, 230 at TT, 193 at FF;  719, 333, 288
+                worst 0.873 ns at a hold gate's enable
+   routing      3,152 router violations, 866 of them shorts; no     3,205 and 855
+                open among 107,390 signal nets
+   drc          3 of 16 rules pass; M4.AUX.3 184, M4.S.2 152,       3 of 15
+                M4.S.1 150, V4 26, M5.S.2 22 markers (485 of 2,425
+                windows)
+   lvs          271 shorts traced, no open                          299
+   ir           0.53% on VDD, 0.61% on VSS, without the lanes'      1.35% and 1.32% at 300.28 mW,
+                power (118.55 mW)                                   with the lanes' power
+   size         76,730 of the top's own cells against 54,000        76,730
+   gatesim      4 of 6: the review run from seed 3 fails on both    4 of 6, the same
+                netlists, as at RTL
+   levels       corr_lane: no run of its own has judged this GDS    the lane's run is OPEN
+
+The lane's views and GDS here are copies of lane-6's in this run's own build folder, which no sign-off
+run of the lane has judged: the levels check fails on that, and the power and IR checks took the lanes'
+power from Liberty only, which gives none. The drop of this run therefore leaves out the lanes'
+currents, and the figures that stand for the top with its lanes remain top-13's (1.35% and 1.32%). The
+power figure written to ``runs/signoff.csv`` (118.55 mW) has the same gap, so a later record with the lanes'
+power will read higher.
+
+Shift timing now passes in sign-off: the hold of -145.1 ps that an OpenSTA session read on the SPEF
+(above) is not among sign-off's misses, which use the scan_shift SDC's own clocks and case analysis. The
+port registers' skew is worse than top-13's (112.0 against 61.1 ps): res_data's registers sit on the
+ungated register tree, which reads slow on the routed wires (the hold misses of the global route).
+
 Not run
 -------
 
-``signoff run`` on this routed top, ``make check-flat-timing``, the clock tree figures in func_l, and a hold repair on the routed database. After the
+``make check-flat-timing``, the clock tree figures in func_l, and a hold repair on the routed database. After the
 run, a ``make`` in the same folder rebuilt the tree and repair databases once more, since the checkout
 had given ``scripts/clock_tree.tcl`` a newer date; it was stopped before global routing, and the routed
 and final databases were not touched.

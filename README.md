@@ -13,8 +13,9 @@ equal to lane-5's) and the top from synthesis to GDS (`runs/top_13.rst`). Its wh
 again alone, ended SIGNOFF FAIL with 17 checks passing and the IR drop met. Run top-15 (commit a0c5bf4,
 `runs/top_15.rst`) places the top's clock gates before the tree builder, which had moved them away from the leaf
 buffers it laid for them, and balances the scan clock in shift: routed, clk_h setup reads -405.2 ps and hold
--137.2 ps against top-13's -450.2 and -278.4 ps, and shift setup is met. It has no sign-off run yet. The picture
-below is top-15's routed top.
+-137.2 ps against top-13's -450.2 and -278.4 ps. Its whole sign-off run, made alone with `--record`, ended
+SIGNOFF OPEN with 20 checks passing, the top's first run that is not FAIL, and scan shift passes there. The
+picture below is top-15's routed top.
 
 ![corr_top routed, run top-15: lanes along the north edge, SRAMs dark, flops blue, buffers orange, the top's logic spread over the south half](runs/corr_top_route.png)
 
@@ -23,17 +24,17 @@ below is top-15's routed top.
 Figures are from the runs named beside them, whose records are in `runs/`. Runs lane-6 and top-13 are `make signoff
 THREADS=12 SIGNOFF_JOBS=12` on a clean clone of commit 6650b65, whose RTL is that of 7d3f1c1. Run top-15 is `make
 top-final THREADS=12` at commit a0c5bf4 on lane-6's views, with the same RTL: its flow is that of the committed files
-(later commits change records only), and it has no sign-off run; its insertion and skew figures come from
-`scripts/clock_tree.tcl` run by hand on its routed database. Runs lane-5 (flow of 3e4f658) and lane-4 gave the lane
+(later commits change records only); its whole sign-off run was made alone on its routed database in a checkout
+of 16351f6, and its insertion and skew figures come from `scripts/clock_tree.tcl` run by hand on that database. Runs lane-5 (flow of 3e4f658) and lane-4 gave the lane
 the same figures on 8 threads. The top of run top-11 was built stage by stage from the frozen RTL of commit ee31f8e
 with the flows of 3e4f658 to 97f75ae (`runs/top_11.rst`). Figures before detailed routing are
 estimates with placement or global-route parasitics; routed figures are read from the extracted SPEF.
 
 | Target (Cluj-CORR requirements) | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -64.2 ps routed (sign-off); top -405.2 ps routed in top-15 (final stage, 6,796 endpoints), -450.2 ps in top-13 (sign-off), -372.2 ps in top-11; -219.9 ps placed at 35% density; -100.6 ps placed at 60% | lane-4 to lane-6, top-15, top-13, top-11, top-4 | missed at both levels |
+| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -64.2 ps routed (sign-off); top -405.2 ps routed in top-15 (sign-off, 6,779 endpoints; -90.0 ps at FF), -450.2 ps in top-13 (sign-off), -372.2 ps in top-11; -219.9 ps placed at 35% density; -100.6 ps placed at 60% | lane-4 to lane-6, top-15, top-13, top-11, top-4 | missed at both levels |
 | Core clock, mode L | 1,629.2 ps | lane +458.1 ps routed (sign-off); top +412.0 ps placed at 60%, +262.5 ps at 35% | lane-4 and lane-5, top-4, top-8 | met in the lane; top met at placement |
-| Hold at SS and FF | no negative slack | lane -9.5 ps at FF, 6 endpoints (sign-off); top -137.2 ps on 2,861 endpoints routed in top-15 (final stage), -279.8 ps at FF in top-13 (sign-off); shift hold -145.1 ps at SS in top-15 against -382.6 ps | lane-4 to lane-6, top-15, top-13 | missed |
+| Hold at SS and FF | no negative slack | lane -9.5 ps at FF, 6 endpoints (sign-off); top -116.7 ps at SS and -132.3 ps at FF (2,719 endpoints) in top-15 (sign-off), -279.8 ps at FF in top-13 (sign-off); shift timing met in top-15's sign-off run, against -382.6 ps of hold in top-13's | lane-4 to lane-6, top-15, top-13 | missed |
 | Insertion delay | 595 ps from the block pin through a lane's mux | top-15 at SS in func_h: 1,006.2 ps through a lane and 949.3 ps to a top register (755.4 and 673.7 ps at FF), by `scripts/clock_tree.tcl` by hand; top-13 912.7 and 1,130.0 ps (`make check-clock-tree`) | top-15, top-13 on lane-6 | missed |
 | Skew | 80 ps in a level, 100 ps lane to top | lane 161.9 ps at SS with derates, routed; top-15 382.9 ps within the top and 439.7 ps lane to top at SS (304.6 and 386.4 ps at FF); top-13 523.5 and 473.2 ps at SS | lane-4 to lane-6, top-15, top-13 | missed |
 | Outline | 4:1, lanes in one row along north | die 962.3 x 240.8 um (0.232 mm2), 8 lanes of 111.4 x 123.7 um | top-4 | met |
@@ -41,9 +42,9 @@ estimates with placement or global-route parasitics; routed figures are read fro
 | Channels between lanes | at most 12 um | 10 um | top-4 | met |
 | Routing layers | lane M1-M5, top M1-M7 | lane routed on M2-M5 | lane-4 | met |
 | Lane routing | no DRC violation | 2,287 router violations after six rounds, 192 shorts in LVS, 35 DRC markers sampled | lane-4 | missed: the router is capped at six rounds |
-| Top routing | no DRC violation | 3,159 router violations after three rounds in top-15 (3,340 in top-13) | top-15, top-13 | missed: the router is capped at three rounds |
+| Top routing | no DRC violation | 3,152 router violations after three rounds in top-15 (sign-off; 866 shorts, 271 in LVS), 3,205 in top-13 | top-15, top-13 | missed: the router is capped at three rounds |
 | SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`); top with its lanes 13.9% of 486,291 cells (`make check-slvt-corr_top`) | lane-6, top-13 | met |
-| Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 1.35% on VDD and 1.32% on VSS at 300.28 mW (sign-off, workload with the lanes' own power), 2.34% with the lane's; top-11 read 2.17% before the wider M5 straps of top-12 | lane-4 to lane-6, top-13 | met |
+| Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 1.35% on VDD and 1.32% on VSS at 300.28 mW (sign-off, workload with the lanes' own power), 2.34% with the lane's; top-15's run read 0.53% and 0.61% without the lanes' power (its lane views had no lane run of their own); top-11 read 2.17% before the wider M5 straps of top-12 | lane-4 to lane-6, top-13 | met |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
 | Top's own cells | about 18,000 (limit 54,000) | 76,918 counted by sign-off on the routed top, buffers and ties aside; 83,316 at synthesis, with SRAMs and lane instances | top-11, top-4 | over the limit |
 | Sample register to wipe-off | at most 4 cycles, equal in all lanes | 4 cycles in all 8 lanes (`make check-latencies`) | RTL of 7d3f1c1, in top-13's make checks | met |
@@ -83,25 +84,28 @@ each on a row of `signoff/pending` (routing, drc, lvs, slack, clocks, electrical
 | IR drop, power | 0.99% on VDD and 0.76% on VSS, against 1.5%; 22.66 mW on the workload at TT |
 | Structure, crossings, bench, coverage, mutants, equivalence, gate-level simulation, grid, corners, parasitics, constraints | pass |
 
-### Whole sign-off run of the top (run top-13)
+### Whole sign-off run of the top (run top-15)
 
-`signoff run -j 8 signoff/corr_top.toml` ran alone on the routed top of run top-13 (commit 5d3c7cd, whose flow,
-RTL and configuration equal 6650b65's) in 2 hours 55 minutes, with 34.1 GB in its largest process, and ended
-SIGNOFF FAIL (`runs/top_13.rst`). Seventeen checks pass: lock, structure, design, equivalence, bench, coverage,
-grid, RTL, mutants, parasitics, corners, power, macros, exceptions, constrained, SDC and goals.
+`signoff run -j 8 --record signoff/corr_top.toml` ran alone on the routed top of run top-15 (flow of commit
+a0c5bf4, in a checkout of 16351f6) in 2 hours 23 minutes, with 35.0 GB in its largest process, and ended SIGNOFF
+OPEN (`runs/top_15.rst`). Twenty checks pass: lock, design, structure, equivalence, bench, placement, coverage,
+crossings, mutants, RTL, grid, power, parasitics, corners, IR drop, macros, constraints, exceptions, SDC and
+goals. Nine are open, each on its row in `signoff/pending`:
 
-| Check | Result on top-13 |
-|---|---|
-| Crossings | FAIL, 16 of 17: the entry for `scan_mode` matches no crossing, since the SDC times it on the core clock; commit a0c5bf4 takes the entry out |
-| Placement, IR drop | FAIL only on their pending rows, which nothing fails under: the taps pass, and the static drop is 1.35% on VDD and 1.32% on VSS at 300.28 mW (1.5% allowed), 2.34% with the lane's 0.99% (3% allowed); both rows are taken out |
-| Record | FAIL: the run was made without `--record`, so `runs/signoff.csv` keeps top-11's figures (`signoff/pending`, corr_top:record) |
-| Size | 76,730 of the top's own cells against 54,000 |
-| Gate-level simulation | 4 of 6: 11 of 12 runs on each netlist; the review run from seed 3 fails as at RTL |
-| Routing, DRC, LVS | 3,205 router violations (855 shorts), 787 shorts traced; 3 of 15 DRC rules (M4.AUX.3 198, M4.S.1 162, M4.S.2 138 markers); 299 shorts in LVS, no open |
-| Slack | func_h setup -450.2 ps at SS, -271.4 ps at TT, -174.4 ps at FF; hold -260.1 ps at SS and -279.8 ps at FF in both functional modes; func_l setup met (+135.6 ps at SS); scan_shift setup -1,089.5 ps and hold -382.6 ps at SS; pulse width -61.0 ps at 5 clock pins |
-| Clocks | port registers' skew 61.1 ps at SS (40.7 ps allowed), clock slew 400.8 ps at TT (60 ps allowed) |
-| Electrical | 719 pins over the 0.32 ns slew limit at SS, the worst 0.823 ns on the collector's join path |
-| Levels | the lane's run is OPEN |
+| Check | Result on top-15 | top-13 |
+|---|---|---|
+| Slack | func_h setup -405.2 ps at SS, -204.2 ps at TT, -90.0 ps at FF; hold -116.7 ps at SS and -132.3 ps at FF in both functional modes; func_l setup met; scan_shift met; scan_out[3] setup -263.7 ps at SS | setup -450.2 ps, hold -279.8 ps, shift setup -1,089.5 ps and hold -382.6 ps |
+| Clocks | port registers' skew 112.0 ps at SS (40.7 ps allowed), clock slew 230.5 ps at TT (60 ps allowed) | 61.1 ps, 400.8 ps |
+| Electrical | 667 pins over the 0.32 ns slew limit at SS, the worst 0.873 ns at a hold gate's enable | 719 pins |
+| Routing, DRC, LVS | 3,152 router violations (866 shorts), no open; 3 of 16 DRC rules (M4.AUX.3 184, M4.S.2 152, M4.S.1 150 markers); 271 shorts in LVS | 3,205; 3 of 15; 299 |
+| Size | 76,730 of the top's own cells against 54,000 | the same |
+| Gate-level simulation | 4 of 6: the review run from seed 3 fails on both netlists, as at RTL | the same |
+| Levels | no run of the lane has judged the copy of lane-6's GDS that this run read | the lane's run is OPEN |
+
+The IR check passed at 0.53% on VDD and 0.61% on VSS, but without the lanes' currents, since the lane's views
+had no lane run of their own; the figures with the lanes' power are top-13's (1.35% and 1.32%, 2.34% with the
+lane's own). Run top-13's whole run (commit 5d3c7cd, 2 hours 55 minutes) had ended SIGNOFF FAIL with 17 checks
+passing, on a stale crossing entry that a0c5bf4 removes (`runs/top_13.rst`).
 
 Run top-11's second whole run (commit 8328579, 4 hours 15 minutes, `runs/top_11.rst`) had ended SIGNOFF FAIL with
 16 checks passing, and its first was stopped in its DRC; both are recorded in `runs/top_11.rst`.
