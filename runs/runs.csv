@@ -109,3 +109,5 @@ top-15,corr_top,cts,func_h,clk_h,-206.0,-144496.0,1.6,,,,,,runs/top_15.rst
 top-15,corr_top,grt,func_h,clk_h,-373.9,-439178.2,-131.9,0,,,,,runs/top_15.rst
 top-15,corr_top,route,func_h,clk_h,-405.2,-527461.2,-137.2,0,3159,121467,149294,64.8,runs/top_15.rst
 top-15,corr_top,signoff,func_h,clk_h,-405.2,-524300.0,-116.7,0,3152,121467,149294,64.8,runs/top_15.rst
+lane-7,corr_lane,cts,func_h,clk_h,2.3,0.0,5.8,,,47727,8447,63.6,runs/lane_7.rst
+lane-7,corr_lane,route,func_h,clk_h,-50.6,-1405.9,-11.0,0,4692,47951,8467,63.8,runs/lane_7.rst

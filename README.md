@@ -123,6 +123,11 @@ The trial ECO (`flow/eco.tcl`, not a stage) still stops with DRT-1231 on the lan
 its neighbours unchanged, and with the nets that cross the unwired nets' pins unwired as well
 (`flow/eco_unwire.py`) its route passed that point, but was stopped unfinished (runs/lane_5.rst).
 
+Run lane-7 split the lane's 208 slot clock gates into 1,186 copies beside their registers
+(`flow/cts_split.tcl`, outside the build): the routed insertion delay fell from 460.2 to 385.2 ps at SS and
+setup from -64.2 to -50.6 ps, but the skew stayed at 158.1 ps and the router left 4,692 violations in the same
+region, against 2,324, so the build keeps `flow/cts.tcl` (`runs/lane_7.rst`).
+
 The RTL is frozen at commit ee31f8e. After it, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message. Commit c8ff3c2 is the one such change so far: the sample FIFO's overflow report
 is held at 0 while its read side is in reset (the gate-level runs of top-11 failed on a false overflow), and the
