@@ -178,10 +178,31 @@ Shift timing now passes in sign-off: the hold of -145.1 ps that an OpenSTA sessi
 port registers' skew is worse than top-13's (112.0 against 61.1 ps): res_data's registers sit on the
 ungated register tree, which reads slow on the routed wires (the hold misses of the global route).
 
+Flat timing
+-----------
+
+``make check-flat-timing`` ran in the same checkout on this routed top and the eight lanes of lane-6 (each lane
+by ``-path``), two OpenSTA sessions at a time, in 26 minutes 43 seconds and 8.4 GB, and failed with 76
+problems:
+
+.. code-block:: text
+
+   mode        corner  setup (ps)  hold (ps)  worst hold endpoint
+   func_h      SS        -405.2     -116.7    u_collector...g_channel[26].hold1_stored[10]/D
+   func_h      FF         -90.0     -136.5    u_lane_4/data_q[15]/D
+   func_l      SS         +39.1     -116.7    as func_h SS
+   func_l      FF        +271.7     -132.2    u_collector...g_channel[8].hold1_stored[0]/SI
+   scan_shift  SS         +42.1     -116.7    as func_h SS
+   scan_shift  FF        +272.5     -145.1    reg_address[0]/D, from the bus bridge
+
+The setup figures equal the sign-off run's. Two hold misses are flat timing's own: -136.5 ps at FF inside lane 4,
+where the lane alone reads -9.5 ps, and -145.1 ps in shift at FF from the bus domain into the core, which the
+sign-off run, passing scan_shift, does not report. Neither has been traced yet.
+
 Not run
 -------
 
-``make check-flat-timing``, the clock tree figures in func_l, and a hold repair on the routed database. After the
+The clock tree figures in func_l, and a hold repair on the routed database. After the
 run, a ``make`` in the same folder rebuilt the tree and repair databases once more, since the checkout
 had given ``scripts/clock_tree.tcl`` a newer date; it was stopped before global routing, and the routed
 and final databases were not touched.
