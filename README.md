@@ -12,8 +12,8 @@ Run top-13 is `make signoff` on a clean clone of commit 6650b65 (RTL of 7d3f1c1)
 equal to lane-5's) and the top from synthesis to GDS (`runs/top_13.rst`). Its whole sign-off run of the top, made
 again alone, ended SIGNOFF FAIL with 17 checks passing and the IR drop met. Run top-15 (commit a0c5bf4,
 `runs/top_15.rst`) places the top's clock gates before the tree builder, which had moved them away from the leaf
-buffers it laid for them, and balances the scan clock in shift: routed, clk_h setup reads -405.2 ps and hold
--137.2 ps against top-13's -450.2 and -278.4 ps. Its whole sign-off run, made alone with `--record`, ended
+buffers it laid for them, and balances the scan clock in shift: in its sign-off run clk_h setup reads -405.2 ps and
+hold -132.3 ps at FF against top-13's -450.2 and -279.8 ps. Its whole sign-off run, made alone with `--record`, ended
 SIGNOFF OPEN with 20 checks passing, the top's first run that is not FAIL, and scan shift passes there. The
 picture below is top-15's routed top.
 
@@ -24,7 +24,7 @@ picture below is top-15's routed top.
 Figures are from the runs named beside them, whose records are in `runs/`. Runs lane-6 and top-13 are `make signoff
 THREADS=12 SIGNOFF_JOBS=12` on a clean clone of commit 6650b65, whose RTL is that of 7d3f1c1. Run top-15 is `make
 top-final THREADS=12` at commit a0c5bf4 on lane-6's views, with the same RTL: its flow is that of the committed files
-(later commits change records only); its whole sign-off run was made alone on its routed database in a checkout
+(later commits change records, and add `flow/cts_split.tcl` outside the build); its whole sign-off run was made alone on its routed database in a checkout
 of 16351f6, and its insertion and skew figures come from `scripts/clock_tree.tcl` run by hand on that database. Runs lane-5 (flow of 3e4f658) and lane-4 gave the lane
 the same figures on 8 threads. The top of run top-11 was built stage by stage from the frozen RTL of commit ee31f8e
 with the flows of 3e4f658 to 97f75ae (`runs/top_11.rst`). Figures before detailed routing are
