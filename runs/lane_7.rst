@@ -64,3 +64,6 @@ skew is unchanged (158.1 ps) and the router leaves twice the violations. It is n
 ``flow/cts.tcl`` stays the tree stage, and ``flow/cts_split.tcl`` is kept, outside the build, as the record of
 this run. No sign-off run was made on lane-7, the top was not built on it, and no scan-shift, equivalence or
 gate-level run has checked the split netlist.
+
+The routed lane-7 is drawn in ``runs/corr_lane_7_route.png`` (``scripts/placement_image.py`` on its
+``final.odb``; flops blue, buffers orange).
