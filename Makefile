@@ -15,7 +15,7 @@ CORNERS := SS TT FF
 # The lane database that the top's views and clock figures come from
 LANE_VIEW_DB ?= final.odb
 
-.PHONY: check-clock-tree check-clock-tree-fails signoff ci-steps lane-cts lane-route lane-final top-cts top-route top-final model-test all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
+.PHONY: check-clock-tree check-clock-tree-fails signoff ci-steps lane-cts lane-route lane-eco lane-final top-cts top-route top-final model-test all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
         ci check-design-files check-floorplan check-floorplan-fails early early-lane early-top signoff-design clean FORCE
 
 all: lane top
@@ -98,6 +98,7 @@ CTS_INPUTS = $(FLOW_BACKEND) flow/cts.tcl flow/scan_restitch.tcl $(wildcard sdc/
 REPAIR_INPUTS = $(FLOW_BACKEND) flow/cts_repair.tcl flow/scan_enable.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
 GRT_INPUTS = $(FLOW_BACKEND) flow/global_route.tcl flow/scan_enable.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
 ROUTE_INPUTS = $(FLOW_BACKEND) flow/route.tcl $(wildcard sdc/$(1)*.sdc)
+ECO_INPUTS = $(FLOW_BACKEND) flow/eco.tcl flow/scan_enable.tcl $(wildcard sdc/$(1)*.sdc)
 FINAL_INPUTS = $(FLOW_BACKEND) flow/final.tcl flow/report.tcl flow/gds.sh $(wildcard sdc/$(1)*.sdc)
 
 build/%/cts.stamp: FORCE
@@ -108,6 +109,8 @@ build/%/grt.stamp: FORCE
 	@$(STAMP) $@ $(call GRT_INPUTS,$*)
 build/%/route.stamp: FORCE
 	@$(STAMP) $@ $(call ROUTE_INPUTS,$*)
+build/%/eco.stamp: FORCE
+	@$(STAMP) $@ $(call ECO_INPUTS,$*)
 build/%/final.stamp: FORCE
 	@$(STAMP) $@ $(call FINAL_INPUTS,$*)
 
@@ -125,14 +128,19 @@ $(LANE)/5_1_grt.odb: $(LANE)/4_cts.odb $(LANE)/grt.stamp
 	@grep "^timing:" $(LANE)/grt.log
 $(LANE)/5_route.odb: $(LANE)/5_1_grt.odb $(LANE)/route.stamp
 	$(LANE_ENV) $(OPENROAD) -log $(LANE)/route.log flow/route.tcl > /dev/null
-$(LANE)/final.odb: $(LANE)/5_route.odb $(LANE)/final.stamp
-	$(LANE_ENV) $(OPENROAD) -log $(LANE)/final.log flow/final.tcl > /dev/null
+# The lane's last setup and hold misses are repaired on its extracted wires, and every net is routed again
+$(LANE)/5_3_eco.odb: $(LANE)/5_route.odb $(LANE)/eco.stamp
+	$(LANE_ENV) $(OPENROAD) -log $(LANE)/eco.log flow/eco.tcl > /dev/null
+	@grep "^eco:" $(LANE)/eco.log
+$(LANE)/final.odb: $(LANE)/5_3_eco.odb $(LANE)/final.stamp
+	$(LANE_ENV) FINAL_SOURCE=5_3_eco.odb $(OPENROAD) -log $(LANE)/final.log flow/final.tcl > /dev/null
 	@grep "^timing:" $(LANE)/final.log
 $(LANE)/final.gds: $(LANE)/final.odb
 	flow/gds.sh corr_lane $(LANE)
 
 lane-cts: $(LANE)/4_cts.odb
 lane-route: $(LANE)/5_route.odb
+lane-eco: $(LANE)/5_3_eco.odb
 lane-final: $(LANE)/final.gds
 
 # Lane clock tree figures, one mode and corner a session; the top balances to the slow func_h mean.

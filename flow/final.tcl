@@ -2,7 +2,9 @@
 
 source flow/backend.tcl
 
-read_db $out/5_route.odb
+# The routed database: the lane's comes from its ECO stage (flow/eco.tcl), the top's from the route stage
+set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_route.odb"}]
+read_db $out/$source
 
 # A net that bears the name of an instance makes the written netlist unreadable to Yosys and Verilator
 # ("Cannot add cell ... a signal with the same name was already created"): the top's tree stage names its

@@ -111,3 +111,8 @@ top-15,corr_top,route,func_h,clk_h,-405.2,-527461.2,-137.2,0,3159,121467,149294,
 top-15,corr_top,signoff,func_h,clk_h,-405.2,-524300.0,-116.7,0,3152,121467,149294,64.8,runs/top_15.rst
 lane-7,corr_lane,cts,func_h,clk_h,2.3,0.0,5.8,,,47727,8447,63.6,runs/lane_7.rst
 lane-7,corr_lane,route,func_h,clk_h,-50.6,-1405.9,-11.0,0,4692,47951,8467,63.8,runs/lane_7.rst
+lane-8,corr_lane,grt,func_h,clk_h,-7.6,-7.6,3.3,0,,49503,8567,64.5,runs/lane_8.rst
+lane-8,corr_lane,route,func_h,clk_h,-64.2,-2166.5,-9.0,0,2324,49503,8567,64.5,runs/lane_8.rst
+lane-9,corr_lane,route,func_h,clk_h,-52.0,-69.1,2.2,0,2230,49587,8574,64.6,runs/lane_8.rst
+lane-9,corr_lane,route,func_h,clk_l,1464.0,0.0,23.1,0,2230,49587,8574,64.6,runs/lane_8.rst
+lane-9,corr_lane,signoff,func_h,clk_h,-52.0,-69.1,3.5,0,2170,49587,8521,,runs/lane_8.rst

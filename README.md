@@ -6,7 +6,10 @@ partitions (`corr_lane`, 12 channel slots each), and the top level (`corr_top`) 
 and Viterbi-decoded symbols in 15 SRAMs. It runs in two rate modes (H on `clk_h`, L on `clk_l` at half the rate) and in
 scan shift. The design is not signed off, and `signoff/pending` lists every open item. Both levels are routed to
 GDS, with routers capped at six rounds (lane) and three (top), which leave rule violations. The lane's whole
-sign-off run is OPEN on six checks. Both levels miss clk_h setup, hold, insertion delay and skew.
+sign-off run is OPEN on six checks. The lane now ends its back end with a timing ECO on its routed wires
+(`flow/eco.tcl`, run lane-9): its sign-off run reads clk_h setup -52.0 ps on 4 endpoints, against -64.2 ps on
+255, and hold met in every mode and corner. Both levels still miss clk_h setup, insertion delay and skew, and the
+top misses hold.
 
 Run top-13 is `make signoff` on a clean clone of commit 6650b65 (RTL of 7d3f1c1): the lane (run lane-6, every figure
 equal to lane-5's) and the top from synthesis to GDS (`runs/top_13.rst`). Its whole sign-off run of the top, made
@@ -32,16 +35,16 @@ estimates with placement or global-route parasitics; routed figures are read fro
 
 | Target (Cluj-CORR requirements) | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -64.2 ps routed (sign-off); top -405.2 ps routed in top-15 (sign-off, 6,779 endpoints; -90.0 ps at FF), -450.2 ps in top-13 (sign-off), -372.2 ps in top-11; -219.9 ps placed at 35% density; -100.6 ps placed at 60% | lane-4 to lane-6, top-15, top-13, top-11, top-4 | missed at both levels |
+| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -52.0 ps on 4 endpoints after the ECO stage (lane-9, sign-off), -64.2 ps on 255 before it (lane-4 to lane-8); top -405.2 ps routed in top-15 (sign-off, 6,779 endpoints; -90.0 ps at FF), -450.2 ps in top-13 (sign-off), -372.2 ps in top-11; -219.9 ps placed at 35% density; -100.6 ps placed at 60% | lane-9, lane-4 to lane-8, top-15, top-13, top-11, top-4 | missed at both levels |
 | Core clock, mode L | 1,629.2 ps | lane +458.1 ps routed (sign-off); top +412.0 ps placed at 60%, +262.5 ps at 35% | lane-4 and lane-5, top-4, top-8 | met in the lane; top met at placement |
-| Hold at SS and FF | no negative slack | lane -9.5 ps at FF, 6 endpoints (sign-off); top -116.7 ps at SS and -132.3 ps at FF (2,719 endpoints) in top-15 (sign-off), -279.8 ps at FF in top-13 (sign-off); shift timing met in top-15's sign-off run, against -382.6 ps of hold in top-13's | lane-4 to lane-6, top-15, top-13 | missed |
+| Hold at SS and FF | no negative slack | lane met after the ECO stage, +3.5 ps worst (lane-9, sign-off), -9.5 ps at FF on 6 endpoints before it (lane-4 to lane-8); top -116.7 ps at SS and -132.3 ps at FF (2,719 endpoints) in top-15 (sign-off), -279.8 ps at FF in top-13 (sign-off); shift timing met in top-15's sign-off run, against -382.6 ps of hold in top-13's | lane-9, lane-4 to lane-8, top-15, top-13 | met in the lane; missed in the top |
 | Insertion delay | 595 ps from the block pin through a lane's mux | top-15 at SS in func_h: 1,006.2 ps through a lane and 949.3 ps to a top register (755.4 and 673.7 ps at FF), by `scripts/clock_tree.tcl` by hand; top-13 912.7 and 1,130.0 ps (`make check-clock-tree`) | top-15, top-13 on lane-6 | missed |
 | Skew | 80 ps in a level, 100 ps lane to top | lane 161.9 ps at SS with derates, routed; top-15 382.9 ps within the top and 439.7 ps lane to top at SS (304.6 and 386.4 ps at FF); top-13 523.5 and 473.2 ps at SS | lane-4 to lane-6, top-15, top-13 | missed |
 | Outline | 4:1, lanes in one row along north | die 962.3 x 240.8 um (0.232 mm2), 8 lanes of 111.4 x 123.7 um | top-4 | met |
 | Lane utilisation | 58% | 58.31% at floorplan, 64.55% routed (`make check-utilisation-corr_lane`) | lane-4 | met at floorplan |
 | Channels between lanes | at most 12 um | 10 um | top-4 | met |
 | Routing layers | lane M1-M5, top M1-M7 | lane routed on M2-M5 | lane-4 | met |
-| Lane routing | no DRC violation | 2,287 router violations after six rounds, 192 shorts in LVS, 35 DRC markers sampled | lane-4 | missed: the router is capped at six rounds |
+| Lane routing | no DRC violation | 2,170 router violations listed by sign-off after the ECO stage's six rounds, 218 shorts in LVS, 64 DRC markers sampled (lane-9); 2,287, 192 and 35 before it (lane-4) | lane-9, lane-4 | missed: the router is capped at six rounds |
 | Top routing | no DRC violation | 3,152 router violations after three rounds in top-15 (sign-off; 866 shorts, 271 in LVS), 3,205 in top-13 | top-15, top-13 | missed: the router is capped at three rounds |
 | SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`); top with its lanes 13.9% of 486,291 cells (`make check-slvt-corr_top`) | lane-6, top-13 | met |
 | Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 1.35% on VDD and 1.32% on VSS at 300.28 mW (sign-off, workload with the lanes' own power), 2.34% with the lane's; top-15's run read 0.53% and 0.61% without the lanes' power (its lane views had no lane run of their own); top-11 read 2.17% before the wider M5 straps of top-12 | lane-4 to lane-6, top-13 | met |
@@ -120,9 +123,15 @@ globally without overflow and in detail to 913 violations, and a 70 ps hold marg
 top-10, ran out of buffers. The routed lane's cells are drawn in `runs/corr_lane_route.png`, the routed top of run top-15 in
 `runs/corr_top_route.png`.
 
-The trial ECO (`flow/eco.tcl`, not a stage) still stops with DRT-1231 on the lane; a probe found the pin's cell and
-its neighbours unchanged, and with the nets that cross the unwired nets' pins unwired as well
-(`flow/eco_unwire.py`) its route passed that point, but was stopped unfinished (runs/lane_5.rst).
+The lane's ECO stage (`flow/eco.tcl`, `make lane-eco`) extracts the routed wires, repairs slew, setup and hold on
+them, legalises only the new and resized cells, takes the wires off every signal and clock net and routes them
+again in detail. Its earlier forms, which unwired only the touched nets, stopped with DRT-1231 on lane-4 and lane-5
+(`runs/lane_5.rst`); this one routed all six rounds in run lane-9 (8 threads, 2 hours 5 minutes beside the top's
+runs, `runs/lane_8.rst`), whose sign-off run is OPEN on the same six checks as lane-4's: setup -52.0 ps on 4
+endpoints, hold met, 2,170 router violations, 212 pins over the slew limit at SS with the worst at 0.707 ns
+(0.459 ns before). Run lane-8 rebuilt the lane on a new machine with the flow of 9faadac and repeated lane-6's
+figures at every stage. The top's build after this commit takes its lane views from lane-9's flow; no top has
+been built on them yet.
 
 Run lane-7 split the lane's 208 slot clock gates into 1,186 copies beside their registers
 (`flow/cts_split.tcl`, outside the build): the routed insertion delay fell from 460.2 to 385.2 ps at SS and
@@ -142,14 +151,16 @@ first form.
 
 You need the `signoff` command installed on the machine (the project's sign-off), Yosys with `read_slang`, OpenROAD and
 OpenSTA, Verilator 5, Icarus Verilog, Python 3.11 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME/platforms/asap7`. Make `build/` a link to a scratch folder if you want runs to survive a clean checkout.
+`$FLOW_HOME/platforms/asap7`. Make `build/` a link to a scratch folder if you want runs to survive a clean checkout. Run the back-end targets
+without `-j`: the top's floorplan stamp builds the lane's abstract in a make of its own, and `make -j 2 top-final`
+ran the lane's synthesis and placement twice at once in one folder, where one placement failed (`runs/lane_8.rst`).
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement, the floorplan and scan check (and its planted failure), and `signoff run --early` on both levels. `.ci/run` calls it. |
 | `make` | Synthesises and places both levels, lane first, and writes the lane's abstract and timing views. |
 | `make lane-place`, `make top-place` | One level through placement; every stage saves a database under `build/LEVEL/`. |
-| `make lane-final`, `make top-final` | One level through the clock tree, repair, global and detailed routing, the final files (netlist, DEF, SPEF) and GDS. The top takes the routed lane's abstract and timing views; `LANE_VIEW_DB=4_cts.odb` lets it start on the lane's tree-stage views instead. |
+| `make lane-final`, `make top-final` | One level through the clock tree, repair, global and detailed routing (and, for the lane, the ECO stage), the final files (netlist, DEF, SPEF) and GDS. The top takes the routed lane's abstract and timing views; `LANE_VIEW_DB=4_cts.odb` lets it start on the lane's tree-stage views instead. |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then `make checks`. It takes hours and runs outside CI. |
 | `make checks`, `make checks-fails` | The project's own checks (four-state simulation, fixed latencies, SLVT share, utilisation and layers, scan shift, flat timing), and each one's run on a damaged input, which must fail. `make check-clock-tree` judges insertion delay and skew. |
 
