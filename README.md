@@ -133,6 +133,12 @@ endpoints, hold met, 2,170 router violations, 212 pins over the slew limit at SS
 figures at every stage. The top's build after this commit takes its lane views from lane-9's flow; no top has
 been built on them yet.
 
+Run top-16 rebuilt the top on lane-8 with the flow of 9faadac, to its global route, and repeated top-15's
+figures at every stage (`runs/top_16.rst`); it was stopped as its detailed route began. A probe on it found
+the likely cause of the top's hold misses: routed alone, the clock nets arrive within 37 ps of the placement
+estimate, but in the full global route a few hundred of them, upper levels of the ungated register tree
+among them, detour 150 to 300 um round the collector's congested lower layers, while M7 stays nearly empty.
+
 Run lane-7 split the lane's 208 slot clock gates into 1,186 copies beside their registers
 (`flow/cts_split.tcl`, outside the build): the routed insertion delay fell from 460.2 to 385.2 ps at SS and
 setup from -64.2 to -50.6 ps, but the skew stayed at 158.1 ps and the router left 4,692 violations in the same
