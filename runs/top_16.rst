@@ -14,8 +14,11 @@ What ran
 
 ``make top-final THREADS=12`` at commit 9faadac, after the lane of run lane-8 (``runs/lane_8.rst``), from
 19:00. The top's synthesis came from the first start (``make -j 2``), whose lane part was run again. The run
-was stopped at 23:51, as the detailed route began, for the end of the working session; no detailed route, final files or sign-off run
-of this top exist.
+was stopped at 23:51 for the end of the working session, while its global-route stage was still writing
+its reports: the stage had written ``5_1_grt.odb`` and its figures below, and make deleted that database
+when the stage was stopped, after the guide probe below had read it. ``4_cts.odb`` (the tree and its
+repair) is the latest database of this run, drawn in ``runs/corr_top_16_cts.png`` by
+``scripts/placement_image.py``. No detailed route, final files or sign-off run of this top exist.
 
 Results
 -------

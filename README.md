@@ -24,7 +24,7 @@ picture below is top-15's routed top.
 
 ## Targets and results
 
-Figures are from the runs named beside them, whose records are in `runs/`. Runs lane-6 and top-13 are `make signoff
+Figures are from the runs named beside them, whose records are in `runs/`. Run lane-9 is `flow/eco.tcl` and `flow/final.tcl` of commit c35d508 on run lane-8's routed lane (`make top-final THREADS=12` at commit 9faadac), at 8 threads, with its whole sign-off run on its files; lane-9's picture is `runs/corr_lane_9_route.png`. Runs lane-6 and top-13 are `make signoff
 THREADS=12 SIGNOFF_JOBS=12` on a clean clone of commit 6650b65, whose RTL is that of 7d3f1c1. Run top-15 is `make
 top-final THREADS=12` at commit a0c5bf4 on lane-6's views, with the same RTL: its flow is that of the committed files
 (later commits change records, and add `flow/cts_split.tcl` outside the build); its whole sign-off run was made alone on its routed database in a checkout
@@ -134,7 +134,8 @@ figures at every stage. The top's build after this commit takes its lane views f
 been built on them yet.
 
 Run top-16 rebuilt the top on lane-8 with the flow of 9faadac, to its global route, and repeated top-15's
-figures at every stage (`runs/top_16.rst`); it was stopped as its detailed route began. A probe on it found
+figures at every stage (`runs/top_16.rst`); it was stopped at the end of its global-route stage, whose
+database make then deleted, so its tree-stage database, drawn in `runs/corr_top_16_cts.png`, is its latest. A probe on it found
 the likely cause of the top's hold misses: routed alone, the clock nets arrive within 37 ps of the placement
 estimate, but in the full global route a few hundred of them, upper levels of the ungated register tree
 among them, detour 150 to 300 um round the collector's congested lower layers, while M7 stays nearly empty.
