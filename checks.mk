@@ -25,9 +25,9 @@ level_database = $(if $(filter corr_top,$(1)),$(TOP_DATABASE),$(LANE_DATABASE) $
 
 CHECK_TARGETS := check-four-state check-latencies check-slvt-corr_lane check-slvt-corr_top \
                  check-utilisation-corr_lane check-utilisation-corr_top check-scan-shift-corr_lane \
-                 check-scan-shift-corr_top check-flat-timing
+                 check-scan-shift-corr_top check-flat-timing check-clock-tree
 CHECK_FAIL_TARGETS := check-four-state-fails check-latencies-fails check-slvt-fails check-utilisation-fails \
-                      check-scan-shift-fails check-flat-timing-fails
+                      check-scan-shift-fails check-flat-timing-fails check-clock-tree-fails
 
 # The per-level targets come from pattern rules, which make skips for phony targets, so they are left out here
 .PHONY: checks checks-fails check-four-state check-latencies check-flat-timing $(CHECK_FAIL_TARGETS) check-slvt \
