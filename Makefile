@@ -15,7 +15,7 @@ CORNERS := SS TT FF
 # The lane database that the top's views and clock figures come from
 LANE_VIEW_DB ?= final.odb
 
-.PHONY: check-clock-tree check-clock-tree-fails signoff ci-steps lane-cts lane-route lane-eco lane-final top-cts top-route top-final model-test all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
+.PHONY: bench-cases bench-cases-fails check-clock-tree check-clock-tree-fails signoff ci-steps lane-cts lane-route lane-eco lane-final top-cts top-route top-final model-test all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
         ci check-design-files check-floorplan check-floorplan-fails early early-lane early-top signoff-design clean FORCE
 
 all: lane top
@@ -251,6 +251,19 @@ signoff: lane-final lane-views top-final
 	signoff run -j $(SIGNOFF_JOBS) signoff/corr_top.toml || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# Top testbench cases of tests/top_cases.txt, built as the bench check builds the bench
+bench-cases:
+	$(PYTHON) scripts/bench_cases.py
+
+# A case list that names an unknown test must fail
+bench-cases-fails:
+	mkdir -p build/bench_cases_damaged
+	printf 'unknown_case  +test=no_such_test\n' > build/bench_cases_damaged/cases.txt
+	! $(PYTHON) scripts/bench_cases.py --cases build/bench_cases_damaged/cases.txt --out build/bench_cases \
+	    > build/bench_cases_damaged/check.log 2>&1
+	grep -q "unknown_case: FAIL" build/bench_cases_damaged/check.log
+	@echo "bench-cases-fails: the damaged list failed as expected"
 
 # Reference model tests
 model-test:
