@@ -316,7 +316,9 @@ is no flow control. A sample that finds the 16-entry FIFO full, or arrives
 while the core is in reset, is dropped and counted in ``DROPPED``. The router
 turns at most one sample every 12 core cycles, so the front end must not send
 faster than 102.3 Msps in mode H or 51.15 Msps in mode L, and during a mode
-switch it must send at 51.15 Msps (see the specification's mode switch).
+switch it must send at 51.15 Msps (see the specification's mode switch). A
+slow drift above these rates is allowed when ``SKIP_LEVEL`` is below 16,
+because skips at ``SKIP_LEVEL`` remove it.
 
 AHB-Lite slave
 --------------
@@ -365,7 +367,8 @@ A change of ``rate_sel`` is seen at the ports in this order.
    which at least 16 are cycles of the new clock.
 #. ``res_valid`` stays low and ``res_ready`` is ignored for 32 more cycles of
    the new clock. Turns resume at once with one skip turn, and an event word
-   of code 1 (skip turn) and one of code 2 (mode change) are queued.
+   of code 1 (skip turn) and one of code 2 (mode change) are queued. While
+   ``CTRL`` ``run`` is 0 the switch issues no skip turn and no code-1 event.
 #. The result stream resumes on the new clock.
 
 A further change of ``rate_sel`` during a switch is acted on after the switch
@@ -486,7 +489,8 @@ Global registers
      - RW
      - 4
      - [4:0] FIFO level at which turns start, and to which a skip at the
-       skip level returns it (minus one)
+       skip level returns it (minus one). At most 14, and at most 11 when
+       the block switches modes
    * - 0x18
      - ``SKIP_LEVEL``
      - RW
@@ -639,8 +643,9 @@ A live register is written at once while the slot is stopped. While the slot
 runs, a write to it is ignored and it reads the slot's live value. The same
 holds for ``CTRL`` bits 11:1, which read their live values. ``CTRL`` bit 0 is
 always taken: 1 arms the slot (a running slot restarts at the next sync turn),
-and 0 disarms it and stops a running slot after its next epoch's dump. It
-reads 1 while the slot is armed or runs without a pending stop. A shadow
+and 0 disarms it and stops a running slot after its next epoch's dump. An arm
+cancels a pending stop. It reads 1 while the slot is armed or runs without a
+pending stop. A shadow
 register reads back the value written and is loaded into the slot at start and
 at each epoch.
 
@@ -791,7 +796,7 @@ Decoder and sync registers
      - RW
      - 0x00002000
      - [4:0] ``SHIFT`` of the prompt, [15:8] ``EPOCHS`` per search (0 means
-       256)
+       256). Change ``EPOCHS`` only while no context is enabled
    * - 0x0184
      - ``SYNC_STATUS``
      - RW
@@ -963,7 +968,9 @@ Event (kind 4)
      - Code 1: [8] 1 for the skip turn of a mode switch, 0 for one at the
        skip level, [6:4] samples discarded, [3:0] steps skipped.
        Code 2: [0] the new mode (0 H, 1 L). Code 3: samples dropped for a
-       full FIFO since the last overflow report, saturating at 65,535
+       full FIFO since the last overflow report, saturating at 65,535.
+       Drops while an overflow report is pending are added to it, so no
+       overflow report is lost
 
 The event source holds one pending event of each code. An event that finds its
 own code still pending, because the result port is stalled, is lost and sets
@@ -1013,9 +1020,16 @@ resource, or states that their order is free.
      - The write takes effect between two operations of that channel,
        because a register access waits while an operation of the same channel
        is in the pipeline, and the lane's words wait while the access is.
-       Whether it lands before or after a given dump is free, so write
-       ``STATE`` and the aiding registers between the channel's epochs when
-       the outcome matters.
+       Every dump word is an operation, so a write can land between two words
+       of one epoch, and the epoch then uses the old value for its earlier
+       words and the new one for the later. Whether it lands before or after a
+       given word is free, so write the aiding registers between the
+       channel's epochs when the outcome matters. The join of a pair waits
+       for the decision, up to 3,552 cycles after the pair is sent, and
+       decides the close from ``STATE`` as it then stands, so a ``STATE``
+       write before the join is used by the join. Write ``STATE`` at least
+       3,600 core cycles after the channel's last epoch and before its next
+       one, for example while its slot is stopped.
    * - A lane word that needs its sum bank in the cycle in which the add stage
        writes it
      - Sum SRAM
@@ -1023,7 +1037,10 @@ resource, or states that their order is free.
    * - A collector global register write and a dump word in flight
      - Secondary codes and band registers
      - The word may use the old or the new value. Program the codes and band
-       registers before the channels of that band start.
+       registers before the channels of that band start. The join is an
+       operation of its own and decides the close again, so a change of a
+       ``BAND_*`` register while the band's channels run can also move the end
+       of an interval.
    * - A sync answer and tap 0 of the same channel
      - Collector channel state
      - A tap 0 taken before the answer arrived advances first, and the answer
@@ -1097,6 +1114,11 @@ resource, or states that their order is free.
    * - A prompt in the cycle of a ``SYNC_CONTEXT`` write to its context
      - Sync context
      - The prompt is discarded.
+   * - A ``SYNC_CONTEXT`` write while a prompt waits for that context
+     - Sync context
+     - The write discards the waiting prompt, so a search that the write
+       aborts never answers, and one that it restarts begins with the next
+       prompt.
    * - A search that ends while the previous sync result word still waits
      - Sync result word
      - The collector is answered, and the word is dropped and counted in
