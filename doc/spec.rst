@@ -690,6 +690,8 @@ wiped and the rotated pilot prompt I, sign-extended to 32 bits, goes to the
 sync unit. The sync unit answers with the pilot chip of the channel's next
 epoch. The collector stores the chip before it, sets ``found``, and the next
 tap 0 advances to the reported chip and clears ``acquisition`` and ``found``.
+That tap 0 still counts the channel as in acquisition, so the last-chip rule
+does not end its symbol.
 An answer for a channel that is not in acquisition is ignored. An answer
 passes four delay registers, reads the channel's control bits from the third
 and writes from the fourth, in stage two's slot, and selection takes no
@@ -909,9 +911,11 @@ crosses back. The core half turns the request into one register bus access: a
 data. The address decoder passes it to the unit that owns the range, and that
 unit answers with one acknowledge pulse, read data and an error flag in any
 later cycle. An address that no unit owns is answered with an error in the
-next cycle. The request crosses by a four-phase handshake, so an access takes
-about two ``hclk`` cycles and four core cycles plus the unit's own time. There
-is no write buffering, so a write has taken effect when its AHB transfer ends.
+next cycle. The request crosses by a four-phase handshake. An access takes
+about five ``hclk`` cycles and five core cycles plus the unit's own time, so a
+global register's data phase lasts 6 or 7 ``hclk`` cycles in mode H and 7 or 8
+in mode L. There is no write buffering, so a write has taken effect when its
+AHB transfer ends.
 
 Slot register accesses are carried to the lane as one configuration transfer
 each, and the bus waits for the lane's acknowledge. The configuration bridge
@@ -1643,7 +1647,10 @@ For the IR analysis each 256x64 and 256x128 macro draws 1.5 mW and each
 256x256 macro 3 mW, so the 15 macros draw 27 mW (43 mA at 0.63 V), all of it
 in the south band. The logic's power is taken from the activity of the
 sustained workload run of the top testbench, and the sign-off run measures
-each level's static drop against its 1.5%. No IR figure has been measured yet.
+each level's static drop against its 1.5%. With the lanes' power the top reads
+1.35% on VDD and 1.32% on VSS (run ``top-13``, ``runs/top_13.rst``), and the
+lane reads 0.99% on VDD and 0.76% on VSS (run ``lane-4``,
+``runs/lane_4.rst``).
 
 Cell counts
 -----------
