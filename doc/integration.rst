@@ -37,11 +37,12 @@ them only to run the block's own timing.
      - ``sdc/corr_top_func_h.sdc``, ``sdc/corr_top_func_l.sdc`` and
        ``sdc/corr_top_scan_shift.sdc``, with the port budgets below
 
-The Makefile builds the views from a clean checkout. At present it writes the
-lane's LEF and its Liberty at SS, TT and FF from the placed lane (``make
-lane-views``), which the top's flow reads. The routed and extracted views of
-both levels and the top's own views are not built yet, and until they are,
-every timing figure is an estimate from placement.
+The Makefile builds the views from a clean checkout. ``make lane-final`` and
+``make top-final`` route and extract each level and write its GDS, netlist,
+DEF and SPEF, and ``make lane-views`` writes the lane's LEF and its Liberty at
+SS, TT and FF from the routed lane, which the top's flow reads. The top's own
+LEF and Liberty are not built yet. Routed timing figures are read from the
+extracted SPEF.
 
 Figures that rest on the SRAM macros' Liberty views are estimates, because
 those views are typical only and carry a 10% derate in the block's timing.
@@ -125,9 +126,11 @@ Result stream receiver clock
 The ``res_*`` ports run on the block's core clock and are timed against the
 mean clock arrival at the block's result port registers, not against the clock
 pins. The clock reaches those registers through the block's clock trunk and
-the top's own mux, about 550 ps after ``clk_h`` or ``clk_l`` enters the block,
-which is most of a cycle in mode H. Against the pin, the 367 ps output budget
-could not be met.
+the top's own mux. The budget for that delay is 550 ps, most of a cycle in
+mode H. On the routed top of run ``top-15`` (``runs/top_15.rst``) the latest
+clock arrival at a top register in mode H is 949.3 ps at SS and 673.7 ps at
+FF.
+Against the pin, the 367 ps output budget could not be met.
 
 You must therefore clock the receiver of ``res_*`` with a clock whose arrival
 at the receiver's registers matches the block's insertion delay to its result
@@ -255,7 +258,9 @@ register runs on ``scan_clk``, capture included. Only scan shift is
 constrained and timed (mode ``scan_shift``), and ``scan_en`` must be low in
 the functional modes, where the constraints hold it at 0. In run ``lane-1``
 each lane chain holds 6,741 flops, so one load of the lane chains takes about
-67 us at 100 MHz. The top's chains are not stitched yet.
+67 us at 100 MHz. The top's chains 16 to 19 are stitched too, and in run
+``top-13`` (``runs/top_13.rst``) scan shift passes through all 20 chains of
+the routed netlists, 132,620 flops with the lanes', without a mismatch.
 
 
 Pin orders
@@ -315,4 +320,6 @@ the chip's own budget covers on top of the block's 3%.
 
 For the IR analysis each 256x64 and 256x128 SRAM draws 1.5 mW and each 256x256
 SRAM 3 mW, 27 mW in all, and the logic's power comes from the activity of the
-block's sustained workload run. No IR figure has been measured yet.
+block's sustained workload run. With the lanes' power the top reads 1.35% on
+VDD and 1.32% on VSS (run ``top-13``, ``runs/top_13.rst``), and the lane reads
+0.99% on VDD and 0.76% on VSS (run ``lane-4``, ``runs/lane_4.rst``).
