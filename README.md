@@ -5,7 +5,8 @@ corner (0.63 V, 100 C). It correlates four 4-bit I/Q sample streams against 96 t
 partitions (`corr_lane`, 12 channel slots each), and the top level (`corr_top`) reduces the lanes' dumps to coherent sums
 and Viterbi-decoded symbols in 15 SRAMs. It runs in two rate modes (H on `clk_h`, L on `clk_l` at half the rate) and in
 scan shift. The design is not signed off, and `signoff/pending` lists every open item. Both levels are routed to
-GDS, with routers capped at six rounds (lane) and three (top), which leave rule violations. The lane's whole
+GDS, with routers capped at six rounds (lane) and three (top), which leave rule violations. The Makefile writes LEF and
+Liberty views for the lane only, and the top's own are not built. The lane's whole
 sign-off run is OPEN on six checks. The lane now ends its back end with a timing ECO on its routed wires
 (`flow/eco.tcl`, run lane-9): its sign-off run reads clk_h setup -52.0 ps on 4 endpoints, against -64.2 ps on
 255, and hold met in every mode and corner. Both levels still miss clk_h setup, insertion delay and skew, and the
