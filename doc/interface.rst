@@ -1024,12 +1024,13 @@ resource, or states that their order is free.
        of one epoch, and the epoch then uses the old value for its earlier
        words and the new one for the later. Whether it lands before or after a
        given word is free, so write the aiding registers between the
-       channel's epochs when the outcome matters. The join of a pair waits
-       for the decision, up to 3,552 cycles after the pair is sent, and
-       decides the close from ``STATE`` as it then stands, so a ``STATE``
-       write before the join is used by the join. Write ``STATE`` at least
-       3,600 core cycles after the channel's last epoch and before its next
-       one, for example while its slot is stopped.
+       channel's epochs when the outcome matters. Without ``hard`` the join
+       of a pair waits for the decision, which comes up to 3,552 cycles after
+       the pair is sent, and every join decides the close from ``STATE`` as
+       it then stands, so a ``STATE`` write before the join is used by the
+       join. Write ``STATE`` at least 3,600 core cycles after the channel's
+       last epoch and before its next one, for example while its slot is
+       stopped.
    * - A lane word that needs its sum bank in the cycle in which the add stage
        writes it
      - Sum SRAM
