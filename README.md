@@ -166,11 +166,12 @@ ran the lane's synthesis and placement twice at once in one folder, where one pl
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement, the floorplan and scan check (and its planted failure), and `signoff run --early` on both levels. `.ci/run` calls it. |
-| `make` | Synthesises and places both levels, lane first, and writes the lane's abstract and timing views. |
+| `make` | Builds the lane through its ECO stage and final files and writes its abstract and timing views from them, then synthesises and places the top on those views. |
 | `make lane-place`, `make top-place` | One level through placement; every stage saves a database under `build/LEVEL/`. |
 | `make lane-final`, `make top-final` | One level through the clock tree, repair, global and detailed routing (and, for the lane, the ECO stage), the final files (netlist, DEF, SPEF) and GDS. The top takes the routed lane's abstract and timing views; `LANE_VIEW_DB=4_cts.odb` lets it start on the lane's tree-stage views instead. |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then `make checks`. It takes hours and runs outside CI. |
-| `make checks`, `make checks-fails` | The project's own checks (four-state simulation, fixed latencies, SLVT share, utilisation and layers, scan shift, flat timing), and each one's run on a damaged input, which must fail. `make check-clock-tree` judges insertion delay and skew. |
+| `make checks`, `make checks-fails` | The project's own checks (four-state simulation, fixed latencies, SLVT share, utilisation and layers, scan shift, flat timing, insertion delay and skew), and each one's run on a damaged input, which must fail. |
+| `make bench-cases` | Builds the top testbench as the bench check does and runs each case of `tests/top_cases.txt`, the port-level cases of the faults that the RTL has been mended for. `make bench-cases-fails` gives it a list with an unknown test, which must fail. |
 
 ## Repository
 
