@@ -101,7 +101,7 @@
       "tb/corr_ref_top_pkg.sv",
       "tb/corr_top_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [
       "tests/cases/top_reference_script.hex",
       "tests/cases/top_reference_results.hex"
