@@ -144,14 +144,15 @@
     end
     if (value !== 32'h16) fail($sformatf("IRQ_STATUS 0x%02h after the switch, expected 0x16", value));
 
-    // The path gives trials 8 and 9, then the switch's skip event and its mode event
+    // The path gives trials 8 and 9, then the switch's skip event. Its mode event follows, after any skip
+    // at the level that found the skip code free once the stream resumed.
     position = received.size();
     rx_ready_percent = 100;
     wait_core_turns(4);
     events_since(position, words);
     foreach (words[k]) note($sformatf("taken: %s", describe(words[k])));
     if (words.size() < 4) begin
-      fail($sformatf("%0d event words taken after the switch, expected 4", words.size()));
+      fail($sformatf("%0d event words taken after the switch, expected at least 4", words.size()));
     end else begin
       if (!is_level_skip(words[0], trials[7]) || !is_level_skip(words[1], trials[8])) begin
         fail("the events of trials 8 and 9 did not come first");
@@ -159,13 +160,15 @@
       if (int'(words[2][111:108]) != EVENT_SKIP || words[2][8] !== 1'b1) begin
         fail($sformatf("third event is not the switch's skip event: %s", describe(words[2])));
       end
-      if (int'(words[3][111:108]) != EVENT_MODE || words[3][0] !== 1'b1) begin
-        fail($sformatf("fourth event is not the change to mode L: %s", describe(words[3])));
+      found = 0;
+      for (int k = 3; k < words.size(); k++) begin
+        if (int'(words[k][111:108]) != EVENT_MODE) continue;
+        found++;
+        if (words[k][0] !== 1'b1 || words[k][95:64] !== words[2][95:64]) begin
+          fail($sformatf("mode event %s against the switch's skip turn %0d", describe(words[k]), words[2][95:64]));
+        end
       end
-      if (words[2][95:64] !== words[3][95:64]) begin
-        fail($sformatf("the mode event names turn %0d, the switch's skip event turn %0d", words[3][95:64],
-                       words[2][95:64]));
-      end
+      if (found != 1) fail($sformatf("%0d mode events after the switch, expected 1", found));
     end
   endtask
 
@@ -190,7 +193,7 @@
     end
     pattern = "";
     for (int n = position; n < received.size(); n++) begin
-      gap = (n == position) ? 0 : int'((received[n].arrival - received[n - 1].arrival) / ps(2 * half_h_ps) + 0.5);
+      gap = (n == position) ? 0 : int'((received[n].arrival - received[n - 1].arrival) / ps(2 * half_h_ps));
       pattern = {pattern, $sformatf(" k%0d+%0d", received[n].data[127:124], gap)};
       if (n > position && gap != 1) begin
         fail($sformatf("word %0d taken %0d cycles after the one before", n - position + 1, gap));
