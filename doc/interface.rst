@@ -965,9 +965,12 @@ Event (kind 4)
        Code 2: [0] the new mode (0 H, 1 L). Code 3: samples dropped for a
        full FIFO since the last overflow report, saturating at 65,535
 
-The event source holds one pending event of each code. An event that finds its
-own code still pending, because the result port is stalled, is lost and sets
-``IRQ_STATUS`` bit 4.
+The event source holds one pending event of each code. A skip-turn or
+mode-change event that finds its own code still pending, because the result
+port is stalled, is lost. The pending event is kept and sent, and every lost
+event sets ``IRQ_STATUS`` bit 4, also after the bit has been cleared. An
+overflow report is never lost, because the samples dropped while it is pending
+are added to its count.
 
 
 Concurrent requests
@@ -1069,9 +1072,14 @@ resource, or states that their order is free.
        same cycle
      - ``IRQ_STATUS``
      - The bit stays set.
-   * - A second event of one code while the first is still pending
+   * - A second skip-turn or mode-change event while the first of its code is
+       still pending
      - Event source
-     - The second event is lost and sets ``IRQ_STATUS`` bit 4.
+     - The first event is kept and sent. The second is lost and sets
+       ``IRQ_STATUS`` bit 4.
+   * - A FIFO overflow while an overflow report is pending
+     - Event source
+     - The dropped samples are added to the pending report's count.
    * - A ``SYNC_TURN`` write for a turn number that has passed
      - Router
      - The sync turn waits until ``TURN_COUNT`` comes round to that number

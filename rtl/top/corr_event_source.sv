@@ -77,19 +77,18 @@ module corr_event_source (
         overflow_count <= 16'd0;
       end
 
-      // Record an event that finds its own code still pending
-      if ((skip_event && skip_pending && !take_skip) || (mode_event && mode_pending && !take_mode)) begin
-        lost <= 1'b1;
-      end
+      // Flag an event that finds its own code still pending
+      lost <= (skip_event && skip_pending && !take_skip) || (mode_event && mode_pending && !take_mode);
     end
   end
 
+  // Keep a pending event until it is taken
   always_ff @(posedge clk) begin
-    if (skip_event) begin
+    if (skip_event && (!skip_pending || take_skip)) begin
       skip_pending_turn <= skip_turn;
       skip_pending_payload <= {skip_resume, 1'b0, skip_discarded, skip_steps};
     end
-    if (mode_event) begin
+    if (mode_event && (!mode_pending || take_mode)) begin
       mode_pending_turn <= turn_count;
       mode_pending_mode <= mode;
     end

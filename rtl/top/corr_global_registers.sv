@@ -59,7 +59,6 @@ module corr_global_registers (
   logic [4:0]  irq_status;
   logic [4:0]  irq_enable;
   logic [4:0]  irq_set;
-  logic        event_lost_seen;
 
   assign word = reg_address[5:2];
   assign legal = (reg_address[15:6] == 10'd0) && (reg_address[1:0] == 2'd0) && (word <= WORD_IRQ_ENABLE);
@@ -124,11 +123,7 @@ module corr_global_registers (
   end
 
   // Collect interrupts, write 1 to clear
-  always_ff @(posedge clk) begin
-    event_lost_seen <= event_lost;
-  end
-
-  assign irq_set = {event_lost && !event_lost_seen, overflow, mode_event, skip_event, sync_issued};
+  assign irq_set = {event_lost, overflow, mode_event, skip_event, sync_issued};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
