@@ -30,6 +30,9 @@ module corr_result_stream #(
   logic [INDEX_BITS-1:0] grant_offset;
   logic                  taken;
   logic                  load;
+  logic                  load_empty;
+  logic                  load_taken;
+  logic                  refill;
 
   // Pick the first valid source at or after the pointer
   assign rotated = SOURCES'({source_valid, source_valid} >> pointer);
@@ -49,36 +52,40 @@ module corr_result_stream #(
 
   always_comb begin
     source_ready = '0;
-    if (grant_valid && !staged_valid && rst_n) begin
+    if (refill && rst_n) begin
       source_ready[grant] = 1'b1;
     end
   end
+
+  // Offer a word until it is taken
+  assign taken = res_valid & res_ready;
+  assign empty = ~res_valid;
+
+  // Refill the stage in the cycle that it loads the output register.
+  // res_ready arrives late, so it joins each term through one gate.
+  assign load_empty = staged_valid & ~res_valid & ~hold;
+  assign load_taken = staged_valid & res_valid & ~hold;
+  assign load = load_empty | (load_taken & res_ready);
+  assign refill = grant_valid & (~staged_valid | load_empty | (load_taken & res_ready));
 
   // Stage the granted word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged_valid <= 1'b0;
       pointer <= '0;
-    end else if (!staged_valid) begin
-      if (grant_valid) begin
-        staged_valid <= 1'b1;
-        pointer <= grant + 1'b1;
-      end
+    end else if (refill) begin
+      staged_valid <= 1'b1;
+      pointer <= grant + 1'b1;
     end else if (load) begin
       staged_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!staged_valid && grant_valid) begin
+    if (refill) begin
       staged_data <= source_data[grant];
     end
   end
-
-  // Offer a word until it is taken
-  assign taken = res_valid & res_ready;
-  assign load = staged_valid & (~res_valid | taken) & ~hold;
-  assign empty = ~res_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
