@@ -79,7 +79,9 @@ for name, plusargs in cases:
     code = run([str(binary), *plusargs, period], log, args.timeout)
     seconds = time.monotonic() - start
     lines = log.read_text(errors="replace").splitlines()
-    last = lines[-1].strip() if lines else ""
+    # Skip the simulator's own report, whose lines begin with "- "
+    own = [line for line in lines if not line.startswith("- ")]
+    last = own[-1].strip() if own else ""
     bad = [line for line in lines if line.startswith(("BENCH FAIL", "%Error", "%Fatal")) or "$error" in line
            or "Assertion failed" in line]
     if code is None:

@@ -165,7 +165,7 @@ ran the lane's synthesis and placement twice at once in one folder, where one pl
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement, the floorplan and scan check (and its planted failure), and `signoff run --early` on both levels. `.ci/run` calls it. |
+| `make ci` | The test command: the model's tests, the top testbench cases (`make bench-cases` and its failing list), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement, the floorplan and scan check (and its planted failure), and `signoff run --early` on both levels. `.ci/run` calls it. |
 | `make` | Builds the lane through its ECO stage and final files and writes its abstract and timing views from them, then synthesises and places the top on those views. |
 | `make lane-place`, `make top-place` | One level through placement; every stage saves a database under `build/LEVEL/`. |
 | `make lane-final`, `make top-final` | One level through the clock tree, repair, global and detailed routing (and, for the lane, the ECO stage), the final files (netlist, DEF, SPEF) and GDS. The top takes the routed lane's abstract and timing views; `LANE_VIEW_DB=4_cts.odb` lets it start on the lane's tree-stage views instead. |
