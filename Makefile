@@ -256,8 +256,8 @@ signoff: lane-final lane-views top-final
 bench-cases:
 	$(PYTHON) scripts/bench_cases.py
 
-# A case list that names an unknown test must fail
-bench-cases-fails:
+# A case list that names an unknown test must fail; it reuses the build of bench-cases, so runs after it
+bench-cases-fails: bench-cases
 	mkdir -p build/bench_cases_damaged
 	printf 'unknown_case  +test=no_such_test\n' > build/bench_cases_damaged/cases.txt
 	! $(PYTHON) scripts/bench_cases.py --cases build/bench_cases_damaged/cases.txt --out build/bench_cases \
