@@ -566,6 +566,55 @@ package corr_ref_top_pkg;
     return word;
   endfunction
 
+  // Match one channel's sum words from the design against the reference's readouts of that
+  // channel, both in order. A readout whose buffer reopened is cut off: the design sends a
+  // first part of it, possibly nothing, and counts it in OVERRUN. Returns the readouts not
+  // sent whole; a word that neither continues the current readout nor begins a later one is
+  // reported in problems.
+  function automatic int cut_readouts(const ref result_queue_t expected, const ref result_queue_t got,
+                                      input int sums, ref string problems[$]);
+    int readouts;
+    int current;
+    int index;
+    int missing;
+    int later;
+    readouts = expected.size() / sums;
+    current = 0;
+    index = 0;
+    missing = 0;
+    foreach (got[n]) begin
+      if (current < readouts && got[n] === expected[current * sums + index]) begin
+        index++;
+        if (index == sums) begin
+          current++;
+          index = 0;
+        end
+        continue;
+      end
+
+      // Skip the cut-off readouts up to the one that this word begins
+      later = -1;
+      for (int r = current + 1; r < readouts && later < 0; r++) begin
+        if (got[n] === expected[r * sums]) later = r;
+      end
+      if (later < 0) begin
+        problems.push_back($sformatf("sum word %0d (ch %0d k %0d interval %0d) begins no later readout", n,
+                                     got[n][123:117], got[n][116:114], got[n][113:110]));
+        continue;
+      end
+      missing += later - current;
+      current = later;
+      index = 1;
+    end
+
+    // A readout left part-way and those never begun are cut off too
+    if (index != 0) begin
+      missing++;
+      current++;
+    end
+    return missing + readouts - current;
+  endfunction
+
   // ------------------------------------------------------------------
   // Viterbi decoder
 

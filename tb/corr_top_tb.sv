@@ -2206,6 +2206,8 @@ module corr_top_tb;
                    check.compared, check.wrong));
   endtask
 
+  `include "cases/corr_top_case_collector.svh"
+
   // ------------------------------------------------------------------
   // Watchdog
 
@@ -2280,6 +2282,8 @@ module corr_top_tb;
       "reset_ahb": run_reset_ahb();
       "resets": run_resets();
       "review": run_review();
+      "readout_reuse": run_readout_reuse();
+      "readout_label": run_readout_label();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     counting_cycles = 1'b0;
