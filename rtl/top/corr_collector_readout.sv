@@ -55,6 +55,9 @@ module corr_collector_readout
   logic                     chosen_b;
   logic                     chosen_newer;
   logic                     chosen_buffer;
+  logic                     reuse_pending;
+  logic                     reuse_active;
+  logic                     reuse_start;
   logic                     dropped;
   logic                     chosen_valid;
   logic                     start;
@@ -116,10 +119,17 @@ module corr_collector_readout
   assign chosen_buffer = (chosen_a && chosen_b) ? !chosen_newer : chosen_b;
   assign start = !active && chosen_valid && (chosen_a || chosen_b);
 
+  // A buffer that reopens takes back its readout, whether pending, starting in this cycle or
+  // under way. The reuse comes from stage two, where no readout word of its channel can be
+  // decided, so the words already decided read the closed interval's rows.
+  assign reuse_pending = reuse_valid && pending[{reuse_channel, reuse_buffer}];
+  assign reuse_active = reuse_valid && active && reuse_channel == read_channel
+                        && reuse_buffer == read_buffer;
+  assign reuse_start = reuse_valid && reuse_channel == chosen && reuse_buffer == chosen_buffer;
+
   // Pending flags
   always_comb begin
     pending_next = pending;
-    dropped = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
       if (start && chosen_select[c] && !chosen_buffer) begin
         pending_next[2 * c] = 1'b0;
@@ -128,14 +138,15 @@ module corr_collector_readout
         pending_next[2 * c + 1] = 1'b0;
       end
     end
-    if (reuse_valid && pending[{reuse_channel, reuse_buffer}]) begin
+    if (reuse_pending) begin
       pending_next[{reuse_channel, reuse_buffer}] = 1'b0;
-      dropped = 1'b1;
     end
     if (close_valid) begin
       pending_next[{close_channel, close_buffer}] = 1'b1;
     end
   end
+
+  assign dropped = reuse_pending || reuse_active;
 
   // Count a dropped readout one cycle later
   always_ff @(posedge clk) begin
@@ -158,12 +169,14 @@ module corr_collector_readout
       read_buffer <= 1'b0;
       read_index <= '0;
     end else if (start) begin
-      active <= 1'b1;
+      active <= !reuse_start;
       read_channel <= chosen;
       read_lane <= lane_of(chosen);
       read_slot <= slot_of(chosen);
       read_buffer <= chosen_buffer;
       read_index <= '0;
+    end else if (reuse_active) begin
+      active <= 1'b0;
     end else if (read_taken) begin
       if (read_index == 3'(SUMS - 1)) begin
         active <= 1'b0;
