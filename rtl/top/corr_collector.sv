@@ -268,12 +268,14 @@ module corr_collector
   );
 
   logic         close_valid;
+  logic [3:1]   close_interval;
   logic         reuse_valid;
   logic         read_valid;
   logic [6:0]   read_channel;
   logic [2:0]   read_lane;
   logic [3:0]   read_slot;
   logic         read_buffer;
+  logic [3:0]   readout_interval;
   logic [2:0]   read_index;
   logic         read_taken;
   logic         load_valid;
@@ -287,6 +289,7 @@ module corr_collector
     .close_valid   (close_valid),
     .close_channel (s4_channel),
     .close_buffer  (s4_buffer),
+    .close_interval (close_interval),
     .reuse_valid   (reuse_valid),
     .reuse_channel (s2_channel),
     .reuse_buffer  (s2_buffer),
@@ -296,6 +299,7 @@ module corr_collector
     .read_lane     (read_lane),
     .read_slot     (read_slot),
     .read_buffer   (read_buffer),
+    .read_interval (readout_interval),
     .read_index    (read_index),
     .read_taken    (read_taken),
     .load_valid    (load_valid),
@@ -350,6 +354,7 @@ module corr_collector
   logic [2:0]             operation_lane;
   logic [2:0]             operation_index;
   logic                   operation_buffer;
+  logic [3:0]             operation_interval;
   logic [2:0]             operation_bank;
   logic [7:0]             operation_row;
   logic [95:0]            operation_select;
@@ -368,6 +373,7 @@ module corr_collector
   logic [25:0]            s1_i;
   logic [25:0]            s1_q;
   logic                   s1_buffer;
+  logic [3:0]             s1_readout_interval;
   logic                   s1_write;
   logic [1:0]             s1_offset;
   logic [7:0]             s1_row_a;
@@ -572,6 +578,7 @@ module corr_collector
     operation_lane <= decide_lane;
     operation_index <= decide_index;
     operation_buffer <= read_buffer;
+    operation_interval <= readout_interval;
     operation_bank <= bank_of(decide_channel);
     operation_row <= decide_row;
     operation_select <= decide_select;
@@ -664,6 +671,7 @@ module corr_collector
     s1_i <= grant_i;
     s1_q <= grant_q;
     s1_buffer <= operation_buffer;
+    s1_readout_interval <= operation_interval;
     s1_write <= channel_write;
     s1_offset <= channel_offset;
     s1_write_data <= channel_data;
@@ -712,7 +720,6 @@ module corr_collector
   logic        first;
   logic        row_buffer;
   logic [7:0]  row;
-  logic [3:0]  closed_interval;
   logic [31:0] channel_read;
 
   assign band = (state_band == 2'd3) ? BAND_E1 : state_band;
@@ -770,7 +777,6 @@ module corr_collector
   // Sum row of the operation
   assign row_buffer = (s1_kind == KIND_READOUT) ? s1_buffer : e_buffer;
   assign row = row_buffer ? s1_row_b : s1_row_a;
-  assign closed_interval = state_interval - 4'(state_interval[0] != s1_buffer);
 
   // Stage two registers
   logic [7:0]        s2_row;
@@ -833,7 +839,7 @@ module corr_collector
     s2_write <= s1_write;
     s2_offset <= s1_offset;
     s2_write_data <= s1_write_data;
-    s2_interval <= (s1_kind == KIND_READOUT) ? closed_interval : state_interval;
+    s2_interval <= (s1_kind == KIND_READOUT) ? s1_readout_interval : state_interval;
     s2_select <= s1_select;
     s2_band_field <= state_band;
     s2_rate <= read_rate;
@@ -1304,6 +1310,7 @@ module corr_collector
 
   // Close the buffer after the interval's last join
   assign close_valid = s4_join && s4_interval_end;
+  assign close_interval = s4_interval[3:1];
 
   // Readout word: kind 1, channel, sum index, interval count, I, Q
   assign load_valid = s4_valid && s4_kind == KIND_READOUT;

@@ -12,6 +12,7 @@ module corr_collector_readout
   input  logic         close_valid,
   input  logic [6:0]   close_channel,
   input  logic         close_buffer,
+  input  logic [3:1]   close_interval,
 
   // First epoch of an interval in a buffer
   input  logic         reuse_valid,
@@ -25,6 +26,7 @@ module corr_collector_readout
   output logic [2:0]   read_lane,
   output logic [3:0]   read_slot,
   output logic         read_buffer,
+  output logic [3:0]   read_interval,
   output logic [2:0]   read_index,
   input  logic         read_taken,
 
@@ -55,6 +57,9 @@ module corr_collector_readout
   logic                     chosen_b;
   logic                     chosen_newer;
   logic                     chosen_buffer;
+  logic [2*CHANNELS-1:0][3:1] closed_count;
+  logic [3:1]               chosen_count_a;
+  logic [3:1]               chosen_count_b;
   logic                     reuse_pending;
   logic                     reuse_active;
   logic                     reuse_start;
@@ -84,6 +89,14 @@ module corr_collector_readout
       newer <= '0;
     end else if (close_valid) begin
       newer[close_channel] <= close_buffer;
+    end
+  end
+
+  // Keep the interval count of each closed buffer. Bit 0 of a count is its buffer, so only
+  // bits 3:1 come in and are stored.
+  always_ff @(posedge clk) begin
+    if (close_valid) begin
+      closed_count[{close_channel, close_buffer}] <= close_interval;
     end
   end
 
@@ -118,6 +131,16 @@ module corr_collector_readout
   assign chosen_newer = |(chosen_select & newer);
   assign chosen_buffer = (chosen_a && chosen_b) ? !chosen_newer : chosen_b;
   assign start = !active && chosen_valid && (chosen_a || chosen_b);
+
+  // Closed counts of the chosen channel
+  always_comb begin
+    chosen_count_a = '0;
+    chosen_count_b = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      chosen_count_a = chosen_count_a | ({3{chosen_select[c]}} & closed_count[2 * c]);
+      chosen_count_b = chosen_count_b | ({3{chosen_select[c]}} & closed_count[2 * c + 1]);
+    end
+  end
 
   // A buffer that reopens takes back its readout, whether pending, starting in this cycle or
   // under way. The reuse comes from stage two, where no readout word of its channel can be
@@ -167,6 +190,7 @@ module corr_collector_readout
       read_lane <= '0;
       read_slot <= '0;
       read_buffer <= 1'b0;
+      read_interval <= '0;
       read_index <= '0;
     end else if (start) begin
       active <= !reuse_start;
@@ -174,6 +198,7 @@ module corr_collector_readout
       read_lane <= lane_of(chosen);
       read_slot <= slot_of(chosen);
       read_buffer <= chosen_buffer;
+      read_interval <= {chosen_buffer ? chosen_count_b : chosen_count_a, chosen_buffer};
       read_index <= '0;
     end else if (reuse_active) begin
       active <= 1'b0;
