@@ -707,8 +707,9 @@ Global collector registers.
      - ``OVERRUN``
      - RW
      - 0
-     - [15:0] readouts dropped because an interval opened in a buffer whose
-       readout had not started, saturating at 65,535. A write clears it
+     - [15:0] readouts cut off because their buffer reopened before their
+       last word was read, whether or not they had sent a word, saturating at
+       65,535. A write clears it
 
 Other addresses from 0x0080 to 0x00FF end with ERROR. Channel c has its
 registers at 0x3000 + 0x20 c, and offsets 0x10 to 0x1C of a channel end with
@@ -879,7 +880,7 @@ channel's ``TAPS`` - 1 sums, in sum order (sum k is pilot tap k, so sum
    * - 116:114
      - Sum index k
    * - 113:110
-     - Interval count of the channel, modulo 16
+     - Count of the interval that was closed, modulo 16
    * - 109:64
      - 0
    * - 63:32

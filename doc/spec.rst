@@ -736,8 +736,12 @@ that ends an interval, the buffer is closed. The readout engine takes the
 lowest channel with a closed buffer and reads its ``TAPS`` - 1 rows, one
 result word at a time, into the result register, without clearing them. The
 next interval uses the other buffer, so a channel keeps ``TAPS`` - 1 coherent
-sums in each buffer. If an interval opens in a buffer whose readout has not
-started, that readout is dropped and ``OVERRUN`` counts it.
+sums in each buffer. Every word of a readout carries the count of the interval
+that was closed, which is kept with the closed buffer, so a write of ``STATE``
+after the close does not change it. A readout whose buffer reopens before its
+last word has been read is cut off. Its remaining words are never sent, and
+``OVERRUN`` counts it, whether or not it has sent a word. No readout is sent
+twice.
 
 The results are exact when each decision and each sync answer arrives before
 the channel's next tap 0, each join is taken before that tap 0, and each
@@ -1723,7 +1727,11 @@ conditions stated in this document: every configuration access in the window
 between two turns, every code segment in time, every dump drained before the
 slot's next epoch, every decision, sync answer and join before the channel's
 next tap 0, every readout finished before its buffer reopens, and no symbol
-pair overrun in the decoder.
+pair overrun in the decoder. When readouts are cut off, the design's sum words
+of a channel are the model's readouts in order, each either whole, cut to its
+first words or left out, and the readouts not sent whole number ``OVERRUN``.
+The function ``cut_readouts`` of ``model/collector.py`` and
+``tb/corr_ref_top_pkg.sv`` checks this.
 
 Top testbench
 -------------

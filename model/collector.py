@@ -133,10 +133,13 @@ class Collector:
     Dump words are given in each lane's port order. Outputs collect in
     `symbols`, `acquisitions` and `results`, and those of one channel come in
     the collector's order. Outputs of different channels may interleave in
-    any order at the ports. A closed buffer is read out at once, so the model
-    never drops a readout and its OVERRUN count stays 0. The model is exact
-    when each decision and each acq_done arrives before the channel's next
-    tap 0.
+    any order at the ports. A closed buffer is read out at once, labelled
+    with the count of the interval that was closed, so the model never cuts
+    off a readout and its OVERRUN count stays 0. The design cuts off a
+    readout whose buffer reopens before its last word has been read, and
+    `cut_readouts` judges its sum words against the model's. The model is
+    exact when each decision and each acq_done arrives before the channel's
+    next tap 0.
     """
 
     def __init__(self, taps=6):
@@ -394,6 +397,45 @@ def result_word(channel, index, interval, i, q):
             | (interval & 0xF) << 110
             | (i & MASK32) << 32
             | (q & MASK32))
+
+
+def cut_readouts(expected, got, sums):
+    """Match one channel's sum words from the design against the model's.
+
+    Both lists are in order. A readout whose buffer reopened is cut off: the
+    design sends a first part of it, possibly nothing, and counts it in
+    OVERRUN. Returns the number of readouts not sent whole and a list of
+    problems, one for each word that neither continues the current readout
+    nor begins a later one.
+    """
+    readouts = len(expected) // sums
+    current = 0
+    index = 0
+    missing = 0
+    problems = []
+    for n, word in enumerate(got):
+        if current < readouts and word == expected[current * sums + index]:
+            index += 1
+            if index == sums:
+                current += 1
+                index = 0
+            continue
+
+        # Skip the cut-off readouts up to the one that this word begins
+        later = next((r for r in range(current + 1, readouts) if word == expected[r * sums]), None)
+        if later is None:
+            channel, k, interval, _, _ = parse_result(word)
+            problems.append(f"sum word {n} (ch {channel} k {k} interval {interval}) begins no later readout")
+            continue
+        missing += later - current
+        current = later
+        index = 1
+
+    # A readout left part-way and those never begun are cut off too
+    if index:
+        missing += 1
+        current += 1
+    return missing + readouts - current, problems
 
 
 def parse_result(word):

@@ -23,7 +23,9 @@ the samples it discards, and the place of each mode change come from the
 event words of the design (model.router.parse_event). TURN_COUNT,
 SKIP_COUNT and SYNC_TURN are exact between turns. STATUS gives only the
 mode, running and sync-armed bits, and DROPPED reads 0, because the rest
-depends on timing.
+depends on timing. The model sends every sum readout whole and OVERRUN
+reads 0, so compare the design's sum words of a run that held res_ready
+low with model.collector.cut_readouts.
 """
 
 from model.collector import Collector

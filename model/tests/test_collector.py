@@ -356,3 +356,57 @@ def test_buffer_reuse_starts_fresh():
         epoch(model, 30, [(n + 1, -(n + 1))] * 5)
     sums = [parse_result(w) for w in model.results if parse_result(w)[1] == 0]
     assert [(s[2], s[3], s[4]) for s in sums] == [(0, 3, -3), (1, 7, -7), (2, 11, -11)]
+
+
+def readouts_of_one_channel(intervals, taps=4):
+    """Sum words of channel 30 over a number of one-pair intervals."""
+    model = Collector(taps)
+    model.write(BAND_E1, band_word(1, 2, 0, 1))
+    model.write(channel_address(30, CTRL), E1 | 0x10)
+    for n in range(2 * intervals):
+        epoch(model, 30, [(n + 1 + t, -(n + 1)) for t in range(taps - 1)])
+    return model.results
+
+
+def test_readout_label_is_the_closed_interval():
+    print("checking that a STATE write after a close leaves the readout's interval count")
+    model = Collector()
+    model.write(BAND_E1, band_word(1, 2, 0, 1))
+    model.write(channel_address(30, CTRL), E1 | 0x10)
+    for n in range(4):
+        epoch(model, 30, [(n + 1, 0)] * 5)
+    state = model.read(channel_address(30, STATE))
+    model.write(channel_address(30, STATE), (state & ~0xF00000) | 9 << 20)
+    assert [parse_result(w)[2] for w in model.results] == [0] * 5 + [1] * 5
+    epoch(model, 30, [(1, 0)] * 5)
+    epoch(model, 30, [(1, 0)] * 5)
+    assert [parse_result(w)[2] for w in model.results[10:]] == [10] * 5
+
+
+def test_cut_readouts():
+    print("checking the readout rule: cut-off readouts counted, doubled or foreign words found")
+    expected = readouts_of_one_channel(5)
+    sums = 3
+    assert len(expected) == 5 * sums
+    readout = [expected[r * sums:(r + 1) * sums] for r in range(5)]
+
+    # Every readout whole
+    assert collector.cut_readouts(expected, expected, sums) == (0, [])
+
+    # Readout 1 never begun, readout 2 cut after one word, readout 4 cut after two
+    got = readout[0] + readout[2][:1] + readout[3] + readout[4][:2]
+    assert collector.cut_readouts(expected, got, sums) == (3, [])
+
+    # Nothing sent
+    assert collector.cut_readouts(expected, [], sums) == (5, [])
+
+    # A readout sent twice: the second copy begins no later readout
+    missing, problems = collector.cut_readouts(expected, readout[0] + readout[3] + readout[3], sums)
+    assert len(problems) == sums
+    assert missing == 3
+
+    # Readout 1 labelled as 1 but carrying rows of interval 3
+    foreign = [w & ~(0xF << 110) | 1 << 110 for w in readout[3]]
+    missing, problems = collector.cut_readouts(expected, readout[0] + foreign + readout[2], sums)
+    assert len(problems) == sums
+    assert missing == 3
