@@ -2208,6 +2208,8 @@ module corr_top_tb;
                    check.compared, check.wrong));
   endtask
 
+  `include "cases/corr_top_case_collector.svh"
+
   // ------------------------------------------------------------------
   // Watchdog
 
@@ -2284,6 +2286,8 @@ module corr_top_tb;
       "review": run_review();
       "event_loss": run_event_loss();
       "result_rate": run_result_rate();
+      "readout_reuse": run_readout_reuse();
+      "readout_label": run_readout_label();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     counting_cycles = 1'b0;

@@ -12,6 +12,7 @@ module corr_collector_readout
   input  logic         close_valid,
   input  logic [6:0]   close_channel,
   input  logic         close_buffer,
+  input  logic [3:1]   close_interval,
 
   // First epoch of an interval in a buffer
   input  logic         reuse_valid,
@@ -25,6 +26,7 @@ module corr_collector_readout
   output logic [2:0]   read_lane,
   output logic [3:0]   read_slot,
   output logic         read_buffer,
+  output logic [3:0]   read_interval,
   output logic [2:0]   read_index,
   input  logic         read_taken,
 
@@ -55,6 +57,12 @@ module corr_collector_readout
   logic                     chosen_b;
   logic                     chosen_newer;
   logic                     chosen_buffer;
+  logic [2*CHANNELS-1:0][3:1] closed_count;
+  logic [3:1]               chosen_count_a;
+  logic [3:1]               chosen_count_b;
+  logic                     reuse_pending;
+  logic                     reuse_active;
+  logic                     reuse_start;
   logic                     dropped;
   logic                     chosen_valid;
   logic                     start;
@@ -81,6 +89,14 @@ module corr_collector_readout
       newer <= '0;
     end else if (close_valid) begin
       newer[close_channel] <= close_buffer;
+    end
+  end
+
+  // Keep the interval count of each closed buffer. Bit 0 of a count is its buffer, so only
+  // bits 3:1 come in and are stored.
+  always_ff @(posedge clk) begin
+    if (close_valid) begin
+      closed_count[{close_channel, close_buffer}] <= close_interval;
     end
   end
 
@@ -116,10 +132,27 @@ module corr_collector_readout
   assign chosen_buffer = (chosen_a && chosen_b) ? !chosen_newer : chosen_b;
   assign start = !active && chosen_valid && (chosen_a || chosen_b);
 
+  // Closed counts of the chosen channel
+  always_comb begin
+    chosen_count_a = '0;
+    chosen_count_b = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      chosen_count_a = chosen_count_a | ({3{chosen_select[c]}} & closed_count[2 * c]);
+      chosen_count_b = chosen_count_b | ({3{chosen_select[c]}} & closed_count[2 * c + 1]);
+    end
+  end
+
+  // A buffer that reopens takes back its readout, whether pending, starting in this cycle or
+  // under way. The reuse comes from stage two, where no readout word of its channel can be
+  // decided, so the words already decided read the closed interval's rows.
+  assign reuse_pending = reuse_valid && pending[{reuse_channel, reuse_buffer}];
+  assign reuse_active = reuse_valid && active && reuse_channel == read_channel
+                        && reuse_buffer == read_buffer;
+  assign reuse_start = reuse_valid && reuse_channel == chosen && reuse_buffer == chosen_buffer;
+
   // Pending flags
   always_comb begin
     pending_next = pending;
-    dropped = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
       if (start && chosen_select[c] && !chosen_buffer) begin
         pending_next[2 * c] = 1'b0;
@@ -128,14 +161,15 @@ module corr_collector_readout
         pending_next[2 * c + 1] = 1'b0;
       end
     end
-    if (reuse_valid && pending[{reuse_channel, reuse_buffer}]) begin
+    if (reuse_pending) begin
       pending_next[{reuse_channel, reuse_buffer}] = 1'b0;
-      dropped = 1'b1;
     end
     if (close_valid) begin
       pending_next[{close_channel, close_buffer}] = 1'b1;
     end
   end
+
+  assign dropped = reuse_pending || reuse_active;
 
   // Count a dropped readout one cycle later
   always_ff @(posedge clk) begin
@@ -156,14 +190,18 @@ module corr_collector_readout
       read_lane <= '0;
       read_slot <= '0;
       read_buffer <= 1'b0;
+      read_interval <= '0;
       read_index <= '0;
     end else if (start) begin
-      active <= 1'b1;
+      active <= !reuse_start;
       read_channel <= chosen;
       read_lane <= lane_of(chosen);
       read_slot <= slot_of(chosen);
       read_buffer <= chosen_buffer;
+      read_interval <= {chosen_buffer ? chosen_count_b : chosen_count_a, chosen_buffer};
       read_index <= '0;
+    end else if (reuse_active) begin
+      active <= 1'b0;
     end else if (read_taken) begin
       if (read_index == 3'(SUMS - 1)) begin
         active <= 1'b0;
