@@ -1907,6 +1907,20 @@ and ``+no_switch`` leaves them out of ``workload``. ``+test=reset_core``,
 12 channels, at the clock phases of the other plusargs. None of these is a
 sign-off run.
 
+``+test=bus_reset_late_answer`` checks that an access abandoned at
+``ahb_hresetn`` cannot answer a later one. Channels 0 to 23 run E1 codes of
+32 chips in step with hard decisions, so their pairs reach the decoder
+together every second epoch, and the other 72 slots hold known
+``CARR_FREQ`` values. The run abandons three accesses while they wait with
+``ahb_hreadyout`` low: a ``VIT_CHANNEL`` read while the decoder works off
+the pairs, and a slot ``STATUS`` read held by each of two mode switches (H
+to L and back). ``ahb_hresetn`` is asserted 2 to 20 ``hclk`` cycles into the
+data phase and held 2 to 6 cycles, both set by ``+seed``. From the first
+cycle after each release, 160 back-to-back accesses to the idle slots'
+``CARR_FREQ``, every fourth a write, must end with OKAY, and every read must
+return its own register. The results are bit-exact, and no dump is lost. It
+is not a sign-off run.
+
 Every channel sends its symbol pairs to the decoder, so in every run a
 channel's next pair, and for a decoded channel its next epoch, must come after
 the decision (see the decoder's schedule). A turn of mode L takes two code
@@ -1940,6 +1954,10 @@ steps, so mode L sets the limit. The runs are loaded as follows.
      - 3 to 8 chips, 0.124
      - 24 turns in mode H
      - 22 turns for one epoch with 7 channels pending
+   * - 24 E1 channels, hard (``bus_reset_late_answer``)
+     - 32 chips, 0.124
+     - 129 turns
+     - 74 turns for a pair of 2 epochs with 24 channels pending
 
 The limit of 296 turns is the decoder's bound of 3,552 cycles with all 96
 channels pending, and the limits of 19 and 22 turns follow from the same

@@ -2206,6 +2206,8 @@ module corr_top_tb;
                    check.compared, check.wrong));
   endtask
 
+  `include "cases/corr_top_case_bridge.svh"
+
   // ------------------------------------------------------------------
   // Watchdog
 
@@ -2280,6 +2282,7 @@ module corr_top_tb;
       "reset_ahb": run_reset_ahb();
       "resets": run_resets();
       "review": run_review();
+      "bus_reset_late_answer": run_bus_reset_late_answer();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     counting_cycles = 1'b0;
