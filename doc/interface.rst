@@ -411,8 +411,9 @@ in the first cycle after a release is handled as follows.
 * An AHB access that starts in the first cycle after ``ahb_hresetn`` is
   released is accepted. The slave takes ``ahb_hresetn`` as a synchronous
   reset, released on an ``hclk`` edge, and the access waits with
-  ``ahb_hreadyout`` low until both halves of the bridge are out of reset, then
-  completes normally.
+  ``ahb_hreadyout`` low until both halves of the bridge are out of reset and
+  the unit of an access abandoned by the reset has answered, then completes
+  normally.
 
 
 Register map
@@ -1048,7 +1049,8 @@ resource, or states that their order is free.
    * - An AHB access and ``ahb_hresetn``
      - AHB bridge
      - The transfer is abandoned. A write already issued on the core side may
-       or may not take effect.
+       or may not take effect. Its answer is discarded, and the next access
+       waits for that answer before it is issued.
    * - A result readout and a mode switch
      - Result port
      - The word offered on ``res_data`` when the switch starts is taken on the

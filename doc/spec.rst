@@ -1245,7 +1245,12 @@ The effect of each reset alone is as follows.
    ``ahb_irq`` low, and both halves of the bridge are cleared. A core-side
    access that the bridge has already issued still completes in its unit,
    so a write that was in flight may or may not take effect, and its
-   acknowledge is discarded. The core logic runs on undisturbed.
+   acknowledge is discarded. The core half marks an issued access as
+   pending until its unit answers, and only ``core_rst_n`` clears that
+   mark. The core half issues no new access while the mark is set, so an
+   access that starts after the release waits with ``ahb_hreadyout`` low
+   until the abandoned one has been answered, and then completes with its
+   own register. The core logic runs on undisturbed.
 
 While a domain is in reset its ports take nothing: no sample is written during
 ``smp_rst_n`` or ``core_rst_n``, no AHB transfer is accepted during

@@ -19,6 +19,7 @@ module corr_ahb_bridge (
   // Core side
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        rst_n,
   input  logic        irq,
   output logic        reg_request,
   output logic        reg_write,
@@ -61,6 +62,8 @@ module corr_ahb_bridge (
   logic        irq_bus;
   core_state_t core_state;
   logic        request_core;
+  logic        issue;
+  logic        pending;
   logic        ack;
   logic [31:0] ack_data;
   logic        ack_error;
@@ -189,6 +192,19 @@ module corr_ahb_bridge (
     .q   (request_core)
   );
 
+  // Track the issued access until its target answers. The flag sees only the core reset, because a
+  // bus reset clears the core half while the targets still answer, and a new access must not take
+  // that late acknowledge for its own.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= (pending || reg_request) && !reg_ack;
+    end
+  end
+
+  assign issue = (core_state == CORE_IDLE) && request_core && !pending;
+
   always_ff @(posedge clk) begin
     if (!core_bridge_reset_n) begin
       core_state <= CORE_IDLE;
@@ -198,7 +214,7 @@ module corr_ahb_bridge (
       reg_request <= 1'b0;
       case (core_state)
         CORE_IDLE: begin
-          if (request_core) begin
+          if (issue) begin
             reg_request <= 1'b1;
             core_state <= CORE_WAIT;
           end
@@ -223,7 +239,7 @@ module corr_ahb_bridge (
   end
 
   always_ff @(posedge clk) begin
-    if ((core_state == CORE_IDLE) && request_core) begin
+    if (issue) begin
       reg_write <= request_write;
       reg_address <= request_address;
       reg_write_data <= request_data;

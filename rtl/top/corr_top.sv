@@ -311,6 +311,7 @@ module corr_top (
     .ahb_irq        (ahb_irq),
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .rst_n          (rst_n),
     .irq            (irq),
     .reg_request    (reg_request),
     .reg_write      (reg_write),
