@@ -1916,10 +1916,10 @@ sign-off run.
 ``ahb_hresetn`` cannot answer a later one. Channels 0 to 23 run E1 codes of
 32 chips in step with hard decisions, so their pairs reach the decoder
 together every second epoch, and the other 72 slots hold known
-``CARR_FREQ`` values. The run abandons three accesses while they wait with
-``ahb_hreadyout`` low: a ``VIT_CHANNEL`` read while the decoder works off
-the pairs, and a slot ``STATUS`` read held by each of two mode switches (H
-to L and back). ``ahb_hresetn`` is asserted 2 to 20 ``hclk`` cycles into the
+``CARR_FREQ`` values. The run abandons five accesses while they wait with
+``ahb_hreadyout`` low: three ``VIT_CHANNEL`` reads in turn while the decoder
+is busy with the pairs, and a slot ``STATUS`` read held by each of two mode
+switches (H to L and back). ``ahb_hresetn`` is asserted 2 to 20 ``hclk`` cycles into the
 data phase and held 2 to 6 cycles, both set by ``+seed``. From the first
 cycle after each release, 160 back-to-back accesses to the idle slots'
 ``CARR_FREQ``, every fourth a write, must end with OKAY, and every read must

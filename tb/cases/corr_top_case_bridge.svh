@@ -136,20 +136,20 @@
   endtask
 
   // Abandon a VIT_CHANNEL read that waits for the decoder, trying again at the next pairs if it was answered
-  task automatic decoder_episode();
+  task automatic decoder_episode(int episode);
     bit busy;
     bit abandoned;
     abandoned = 0;
     for (int attempt = 0; attempt < 3 && !abandoned; attempt++) begin
       wait_decoder_busy(busy);
       if (!busy) break;
-      abandon_access(1'b0, 16'h4000, reset_delay(0), reset_hold(0), abandoned);
+      abandon_access(1'b0, 16'h4000 + 16'(32 * episode), reset_delay(episode), reset_hold(episode), abandoned);
     end
     if (!abandoned) begin
       fail("no VIT_CHANNEL read could be abandoned while it waited for the decoder");
       return;
     end
-    burst_after_release("decoder wait");
+    burst_after_release($sformatf("decoder wait %0d", episode));
   endtask
 
   // Abandon a slot STATUS read that a mode switch holds, while the switch runs
@@ -164,7 +164,7 @@
         if (!switching) begin
           fail($sformatf("switch %0d: STATUS never showed the switch", number));
         end else begin
-          abandon_access(1'b0, slot_address(number, 10), reset_delay(1 + number), reset_hold(1 + number),
+          abandon_access(1'b0, slot_address(number, 10), reset_delay(3 + number), reset_hold(3 + number),
                          abandoned);
           if (!abandoned) fail($sformatf("switch %0d: the slot STATUS read was not held by the switch", number));
           else burst_after_release($sformatf("switch %0d hold", number));
@@ -177,7 +177,10 @@
     int lost;
     setup_step_load();
     start_phase();
-    decoder_episode();
+
+    // Abandon three reads in turn while the decoder is busy, because a late answer that comes between two
+    // accesses' waits does no harm
+    for (int episode = 0; episode < 3; episode++) decoder_episode(episode);
     wait_core_turns(20);
     switch_episode(0, 1'b1);
     wait_core_turns(20);
