@@ -2209,6 +2209,7 @@ module corr_top_tb;
   endtask
 
   `include "cases/corr_top_case_collector.svh"
+  `include "cases/corr_top_case_bridge.svh"
 
   // ------------------------------------------------------------------
   // Watchdog
@@ -2288,6 +2289,7 @@ module corr_top_tb;
       "result_rate": run_result_rate();
       "readout_reuse": run_readout_reuse();
       "readout_label": run_readout_label();
+      "bus_reset_late_answer": run_bus_reset_late_answer();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     counting_cycles = 1'b0;
