@@ -683,7 +683,7 @@ package corr_ref_top_pkg;
       return value;
     endfunction
 
-    function decision_t pair(int channel, logic [15:0] soft0, logic [15:0] soft1);
+    virtual function decision_t pair(int channel, logic [15:0] soft0, logic [15:0] soft1);
       corr_ref_decoder_channel state;
       int q0;
       int q1;

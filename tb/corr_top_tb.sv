@@ -2191,6 +2191,8 @@ module corr_top_tb;
     if (errors_in_bits != 0) fail($sformatf("%0d decoded bits differ from the bits sent", errors_in_bits));
   endtask
 
+  `include "cases/corr_top_case_decoder.svh"
+
   // ------------------------------------------------------------------
   // Reference check
   //
@@ -2280,6 +2282,8 @@ module corr_top_tb;
       "reset_ahb": run_reset_ahb();
       "resets": run_resets();
       "review": run_review();
+      "decoder_control": run_decoder_control();
+      "decoder_phase": run_decoder_phase();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     counting_cycles = 1'b0;
