@@ -1101,6 +1101,11 @@ resource, or states that their order is free.
      - Sync result word
      - The collector is answered, and the word is dropped and counted in
        ``SYNC_DROPPED``.
+   * - A ``VIT_CONTROL`` write while the engine decodes a pair
+     - Decoder engine
+     - The pair is decoded with the ``INVERT`` and ``THRESHOLD`` of the cycle
+       in which the engine took it, and the pairs that the engine takes after
+       the write use the new values.
    * - A ``VIT_CHANNEL`` restart and pairs of that channel
      - Decoder channel state
      - Pairs that arrived before the access are decoded first, and pairs after

@@ -859,10 +859,12 @@ one. The bound was reached in a simulation of the decoder alone with bursts
 of all 96 channels on consecutive cycles, which is not kept in the
 repository, and it is not proved.
 
-``SHIFT`` applies to pairs that arrive after a write of ``VIT_CONTROL``, and
-``INVERT`` and ``THRESHOLD`` to pairs that the engine takes after it, which
-can include pairs that arrived before it. To change them for a known set of
-pairs, write them while no pair is pending.
+``SHIFT`` applies to pairs that arrive after a write of ``VIT_CONTROL``. The
+engine registers ``INVERT`` and ``THRESHOLD`` in the cycle in which it takes a
+pair and decodes the whole pair with those values, so a write applies to the
+pairs that the engine takes after it, which can include pairs that arrived
+before it. To change them for a known set of pairs, write them while no pair
+is pending.
 
 After a reset the decoder clears all metric and survivor rows, which takes 256
 cycles, so the first pairs after a reset can take up to 256 cycles longer.

@@ -85,6 +85,8 @@ module corr_viterbi_engine (
   logic [2:0]   held;
   logic         align;
   logic [6:0]   start;
+  logic         pair_invert;
+  logic [6:0]   pair_threshold;
   logic         read_issued;
   logic [63:0]  old_row;
   logic [27:0]  low_first;
@@ -245,6 +247,15 @@ module corr_viterbi_engine (
     end
   end
 
+  // Hold INVERT and THRESHOLD from the cycle that takes the pair. Loading in
+  // every idle cycle keeps the pending search's pair_start off these enables.
+  always_ff @(posedge clk) begin
+    if (mode == IDLE) begin
+      pair_invert <= invert;
+      pair_threshold <= threshold;
+    end
+  end
+
   // Register every metric row read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -306,7 +317,7 @@ module corr_viterbi_engine (
     // Cost the even state's zero branch and its complement a beat ahead
     assign group = {index, beat == 2'd2, 2'(b)};
     assign branch[1] = ^({1'b0, group, 1'b0} & G1);
-    assign branch[0] = (^({1'b0, group, 1'b0} & G2)) ^ invert;
+    assign branch[0] = (^({1'b0, group, 1'b0} & G2)) ^ pair_invert;
 
     always_ff @(posedge clk) begin
       if (reading && ((beat == 2'd1) || (beat == 2'd2))) begin
@@ -389,7 +400,7 @@ module corr_viterbi_engine (
   assign best_decision = decisions[best_state];
   assign best_register = {best_state, best_decision};
   assign sign1 = ^(best_register & G1);
-  assign sign2 = (^(best_register & G2)) ^ invert;
+  assign sign2 = (^(best_register & G2)) ^ pair_invert;
   assign growth = best_metric - start;
 
   always_ff @(posedge clk) begin
@@ -412,7 +423,7 @@ module corr_viterbi_engine (
   always_ff @(posedge clk) begin
     if ((mode == PAIR) && (count == DECIDE)) begin
       if (step[3:0] == 4'd15) begin
-        last_spare <= {align ^ (growth > threshold), best_metric};
+        last_spare <= {align ^ (growth > pair_threshold), best_metric};
       end else begin
         last_spare <= {align, start};
       end
