@@ -790,10 +790,26 @@ pair's first, and then the decision's first sign is the second symbol of the
 step and its second sign is the sign of this pair's second symbol, which the
 next step decodes. After every window of 16 steps the decoder takes the growth
 of the best metric since the end of the previous window, and if it exceeds
-``THRESHOLD`` the phase bit toggles for the next pair. A misaligned stream
-fits no path of the code and its metric grows steadily, while an aligned one
-grows only with the channel errors. The decoded bits of the window in which
-the phase moves are not valid.
+``THRESHOLD`` the phase bit toggles for the next pair. The two windows that
+follow a move are not judged, although their ends still take the best metric
+as the next reference. The decoder keeps the phase bits of the last two
+windows for this. The rule adds no cycle to a pair, so the decision latency
+given under Schedule is unchanged.
+
+A misaligned stream fits no path of the code, so its best metric grows
+steadily. On an aligned stream the metric of the path that was sent grows only
+with the channel errors, and in a window without errors the best metric can
+grow by no more than the lead that it had over the sent path's metric at the
+start of the window. After a move that lead shrinks as the survivors
+re-converge onto the sent path. For error-free symbols of one magnitude it can
+still be three magnitudes 16 steps after the move (9 at full scale), which a
+clean misaligned stream often does not exceed in its first window, but after
+32 steps it is 0 whatever the metrics were at the move. Both figures are the
+worst case over the code's trellis, computed by
+``model/tests/test_viterbi.py``. After a restart every metric is 0 and the
+lead is 0 as well. An aligned, error-free stream of one magnitude therefore
+never moves the phase, from a restart or after a move. The decoded bits of the
+window in which the phase moves are not valid.
 
 Traceback
 ~~~~~~~~~
@@ -1010,7 +1026,10 @@ Path metrics
    f = (0, 3, 5, 6, 1, 2, 4, 7). Rows 0 and 7 never move, and their spare
    bytes hold the channel's state: the step number (60:56) and the previous
    second symbol quantised (63:61) in row 0, and the best metric at the end of
-   the last window (62:56) and the phase bit (63) in row 7.
+   the last window (62:56) and the phase bit (63) in row 7. The spare byte of
+   logical row 1 holds the phase bits of the two windows before the current
+   one, the later in bit 56 and the earlier in bit 57, and the other spare
+   bytes are 0.
 
 Survivors
    Channel c uses macro c div 32, rows 8 (c mod 32) to 8 (c mod 32) + 7. Step

@@ -88,6 +88,7 @@ class Channel:
         self.held = 0
         self.align = 0
         self.start = 0
+        self.phases = (0, 0)
 
     def status(self):
         return (self.step
@@ -181,11 +182,14 @@ class Decoder:
         else:
             decision = Decision(channel, c1, c2)
 
-        # Judge the pair phase by the metric growth of each window
+        # Judge the pair phase by the metric growth of each window, except in
+        # the two windows after a move, while the paths re-converge
         step = state.step
         if step % WINDOW == WINDOW - 1:
+            settling = state.align != state.phases[0] or state.phases[0] != state.phases[1]
+            state.phases = (state.align, state.phases[0])
             growth = (new[best] - state.start) & METRIC_MASK
-            if growth > self.threshold:
+            if growth > self.threshold and not settling:
                 state.align ^= 1
             state.start = new[best]
 

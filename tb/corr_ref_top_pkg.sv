@@ -591,6 +591,7 @@ package corr_ref_top_pkg;
     int         held;
     bit         align;
     logic [6:0] start;
+    bit [1:0]   phases;
 
     function new();
       restart();
@@ -603,6 +604,7 @@ package corr_ref_top_pkg;
       held = 0;
       align = 0;
       start = '0;
+      phases = '0;
     endfunction
 
     function logic [31:0] status();
@@ -699,6 +701,7 @@ package corr_ref_top_pkg;
       logic [6:0] even;
       logic [6:0] odd;
       logic [6:0] growth;
+      bit settling;
       int best;
       int previous;
       int step;
@@ -756,11 +759,13 @@ package corr_ref_top_pkg;
         result.sign1 = c2;
       end
 
-      // Judge the pair phase by the metric growth of each window
+      // Judge the pair phase by the metric growth of each window, except in the two windows after a move
       step = state.step;
       if (step % VIT_WINDOW == VIT_WINDOW - 1) begin
+        settling = state.align != state.phases[0] || state.phases[0] != state.phases[1];
+        state.phases = {state.phases[0], state.align};
         growth = fresh[best] - state.start;
-        if (int'(growth) > threshold) state.align = ~state.align;
+        if (int'(growth) > threshold && !settling) state.align = ~state.align;
         state.start = fresh[best];
       end
 

@@ -138,6 +138,54 @@ def test_aligned_stream_keeps_its_phase():
     assert decoder.channels[1].align == 0
 
 
+@pytest.mark.parametrize("seed", range(20, 30))
+def test_late_pairs_move_the_phase_once(seed):
+    rng = random.Random(seed)
+    bits = [rng.getrandbits(1) for _ in range(120)]
+    soft = [0] + transmit(bits, None, rng)[:-1]
+    decoder = make_decoder(threshold=4)
+    moves = []
+    for k in range(len(soft) // 2):
+        before = decoder.channels[6].align
+        decoder.pair(6, soft[2 * k], soft[2 * k + 1])
+        if decoder.channels[6].align != before:
+            moves.append(k)
+    print(f"seed {seed}: phase moves at steps {moves}")
+    assert decoder.channels[6].align == 1
+    assert len(moves) == 1
+
+
+def path_costs(steps, origin):
+    """Least code weight from state difference `origin` to every state difference."""
+    costs = {origin: 0}
+    for _ in range(steps):
+        new = {}
+        for state, weight in costs.items():
+            for bit in (0, 1):
+                c1, c2 = viterbi.encode(bit, state)
+                target = viterbi.next_state(state, bit)
+                new[target] = min(new.get(target, 1 << 20), weight + c1 + c2)
+        costs = new
+    return costs
+
+
+def worst_lead(steps):
+    """Largest lead of a wrong state over the sent path's state after `steps` clean steps."""
+    worst = 0
+    for origin in range(viterbi.STATES):
+        costs = path_costs(steps, origin)
+        worst = max(worst, costs[0] - min(costs.values()))
+    return worst
+
+
+def test_two_windows_let_the_paths_re_converge():
+    # Whatever the metrics at a move, the sent path's state holds the best
+    # metric after two windows of clean symbols of one magnitude
+    print(f"worst lead in symbols: {worst_lead(16)} after 16 steps, {worst_lead(2 * 16)} after 32")
+    assert worst_lead(16) > 0
+    assert worst_lead(2 * 16) == 0
+
+
 def test_shifted_phase_decision_uses_hard_second_sign():
     decoder = make_decoder()
     decoder.channels[9].align = 1

@@ -85,6 +85,10 @@ module corr_viterbi_engine (
   logic [2:0]   held;
   logic         align;
   logic [6:0]   start;
+  logic [1:0]   phases;
+  logic [1:0]   next_phases;
+  logic [7:0]   low_spare;
+  logic         settling;
   logic         pair_invert;
   logic [6:0]   pair_threshold;
   logic         read_issued;
@@ -287,6 +291,9 @@ module corr_viterbi_engine (
         align <= old_row[63];
         start <= old_row[62:56];
       end
+      if (count == 5'd6) begin
+        phases <= old_row[57:56];
+      end
     end
   end
 
@@ -419,11 +426,15 @@ module corr_viterbi_engine (
     end
   end
 
-  // Judge the pair phase at the end of every window of 16 steps
+  // Judge the pair phase at the end of every window of 16 steps, except in
+  // the two windows after a move, while the survivors re-converge
+  assign settling = (align != phases[0]) || (phases[0] != phases[1]);
+  assign next_phases = (step[3:0] == 4'd15) ? {phases[0], align} : phases;
+
   always_ff @(posedge clk) begin
     if ((mode == PAIR) && (count == DECIDE)) begin
       if (step[3:0] == 4'd15) begin
-        last_spare <= {align ^ (growth > pair_threshold), best_metric};
+        last_spare <= {align ^ (!settling && (growth > pair_threshold)), best_metric};
       end else begin
         last_spare <= {align, start};
       end
@@ -440,6 +451,15 @@ module corr_viterbi_engine (
       2'd1: write_row = physical(rotation, (beat == 2'd2) ? 3'd3 : 3'd2);
       2'd2: write_row = physical(rotation, (beat == 2'd2) ? 3'd5 : 3'd4);
       default: write_row = physical(rotation, 3'd6);
+    endcase
+  end
+
+  // Fill the spare byte of a low row: the state in row 0, the phases in row 1
+  always_comb begin
+    case (done_index)
+      2'd0: low_spare = {symbol1, step + 5'd1};
+      2'd1: low_spare = {6'd0, next_phases};
+      default: low_spare = 8'd0;
     endcase
   end
 
@@ -484,7 +504,7 @@ module corr_viterbi_engine (
           metric_enable[channel[6:5]] = 1'b1;
           metric_write = 1'b1;
           metric_address = {channel[4:0], write_row};
-          metric_write_data = {(done_index == 2'd0) ? {symbol1, step + 5'd1} : 8'd0, low_second, low_first};
+          metric_write_data = {low_spare, low_second, low_first};
         end
         if (writing && (beat == 2'd3) && (done_index != 2'd3)) begin
           metric_enable[channel[6:5]] = 1'b1;
