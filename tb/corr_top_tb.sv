@@ -2192,6 +2192,7 @@ module corr_top_tb;
   endtask
 
   `include "cases/corr_top_case_decoder.svh"
+  `include "cases/corr_top_case_events.svh"
 
   // ------------------------------------------------------------------
   // Reference check
@@ -2284,6 +2285,8 @@ module corr_top_tb;
       "review": run_review();
       "decoder_control": run_decoder_control();
       "decoder_phase": run_decoder_phase();
+      "event_loss": run_event_loss();
+      "result_rate": run_result_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     counting_cycles = 1'b0;
