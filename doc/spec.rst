@@ -1935,21 +1935,22 @@ and ``+no_switch`` leaves them out of ``workload``. ``+test=reset_core``,
 12 channels, at the clock phases of the other plusargs. None of these is a
 sign-off run.
 
-Two decoder cases, listed with their plusargs in ``tests/top_cases.txt``, are
-not sign-off runs either. In ``+test=decoder_phase`` five E5b channels carry
-clean full-scale data with one epoch a symbol and one pair an interval, and
-``VIT_CONTROL`` is 0x00000408. Each channel opens on the second symbol of a
-pair (``STATE`` 0x3FF01F7F), so every pair is one symbol off. ``VIT_CHANNEL``
-of each channel is read every 80 turns until it has decoded 66 pairs, and its
-phase must move exactly once, to 1. In ``+test=decoder_control`` sixteen such
-channels with codes of 8 chips run in step with ``hard`` clear, so their pairs
-reach the decoder together every second epoch, and ``INVERT`` is toggled 0 to
-60 turns after six of those epochs. Every joined prompt must be the one that a
-single value of ``INVERT`` gives for its pair. The reference decodes each pair
-that arrives from 80 turns before a write to the turn after it with both
-values and keeps every channel state whose decision gives the design's prompt
-sum. The run does not compare decoded bit words, and each channel's
-``VIT_CHANNEL`` must equal one of the states kept for it.
+Two decoder cases, which ``make bench-cases`` runs with the plusargs listed in
+``tests/top_cases.txt``, are not sign-off runs either. In
+``+test=decoder_phase`` five E5b channels carry clean full-scale data with one
+epoch a symbol and one pair an interval, and ``VIT_CONTROL`` is 0x00000408.
+Each channel opens on the second symbol of a pair (``STATE`` 0x3FF01F7F), so
+every pair is one symbol off. ``VIT_CHANNEL`` of each channel is read every 80
+turns until it has decoded 66 pairs, and its phase must move exactly once,
+to 1. In ``+test=decoder_control`` sixteen such channels with codes of 8 chips
+run in step with ``hard`` clear, so their pairs reach the decoder together
+every second epoch, and ``INVERT`` is toggled 0 to 60 turns after six of those
+epochs. Every joined prompt must be the one that a single value of ``INVERT``
+gives for its pair. The reference decodes each pair that arrives from 80 turns
+before a write to the turn after it with both values and keeps every channel
+state whose decision gives the design's prompt sum. The run does not compare
+decoded bit words, and each channel's ``VIT_CHANNEL`` must equal one of the
+states kept for it.
 
 Every channel sends its symbol pairs to the decoder, so in every run a
 channel's next pair, and for a decoded channel its next epoch, must come after
