@@ -796,10 +796,26 @@ pair's first, and then the decision's first sign is the second symbol of the
 step and its second sign is the sign of this pair's second symbol, which the
 next step decodes. After every window of 16 steps the decoder takes the growth
 of the best metric since the end of the previous window, and if it exceeds
-``THRESHOLD`` the phase bit toggles for the next pair. A misaligned stream
-fits no path of the code and its metric grows steadily, while an aligned one
-grows only with the channel errors. The decoded bits of the window in which
-the phase moves are not valid.
+``THRESHOLD`` the phase bit toggles for the next pair. The two windows that
+follow a move are not judged, although their ends still take the best metric
+as the next reference. The decoder keeps the phase bits of the last two
+windows for this. The rule adds no cycle to a pair, so the decision latency
+given under Schedule is unchanged.
+
+A misaligned stream fits no path of the code, so its best metric grows
+steadily. On an aligned stream the metric of the path that was sent grows only
+with the channel errors, and in a window without errors the best metric can
+grow by no more than the lead that it had over the sent path's metric at the
+start of the window. After a move that lead shrinks as the survivors
+re-converge onto the sent path. For error-free symbols of one magnitude it can
+still be three magnitudes 16 steps after the move (9 at full scale), which a
+clean misaligned stream often does not exceed in its first window, but after
+32 steps it is 0 whatever the metrics were at the move. Both figures are the
+worst case over the code's trellis, computed by
+``model/tests/test_viterbi.py``. After a restart every metric is 0 and the
+lead is 0 as well. An aligned, error-free stream of one magnitude therefore
+never moves the phase, from a restart or after a move. The decoded bits of the
+window in which the phase moves are not valid.
 
 Traceback
 ~~~~~~~~~
@@ -865,10 +881,12 @@ one. The bound was reached in a simulation of the decoder alone with bursts
 of all 96 channels on consecutive cycles, which is not kept in the
 repository, and it is not proved.
 
-``SHIFT`` applies to pairs that arrive after a write of ``VIT_CONTROL``, and
-``INVERT`` and ``THRESHOLD`` to pairs that the engine takes after it, which
-can include pairs that arrived before it. To change them for a known set of
-pairs, write them while no pair is pending.
+``SHIFT`` applies to pairs that arrive after a write of ``VIT_CONTROL``. The
+engine registers ``INVERT`` and ``THRESHOLD`` in the cycle in which it takes a
+pair and decodes the whole pair with those values, so a write applies to the
+pairs that the engine takes after it, which can include pairs that arrived
+before it. To change them for a known set of pairs, write them while no pair
+is pending.
 
 After a reset the decoder clears all metric and survivor rows, which takes 256
 cycles, so the first pairs after a reset can take up to 256 cycles longer.
@@ -1016,7 +1034,10 @@ Path metrics
    f = (0, 3, 5, 6, 1, 2, 4, 7). Rows 0 and 7 never move, and their spare
    bytes hold the channel's state: the step number (60:56) and the previous
    second symbol quantised (63:61) in row 0, and the best metric at the end of
-   the last window (62:56) and the phase bit (63) in row 7.
+   the last window (62:56) and the phase bit (63) in row 7. The spare byte of
+   logical row 1 holds the phase bits of the two windows before the current
+   one, the later in bit 56 and the earlier in bit 57, and the other spare
+   bytes are 0.
 
 Survivors
    Channel c uses macro c div 32, rows 8 (c mod 32) to 8 (c mod 32) + 7. Step
@@ -1940,6 +1961,23 @@ cycle after each release, 160 back-to-back accesses to the idle slots'
 ``CARR_FREQ``, every fourth a write, must end with OKAY, and every read must
 return its own register. The results are bit-exact, and no dump is lost. It
 is not a sign-off run.
+
+Two decoder cases, which ``make bench-cases`` runs with the plusargs listed in
+``tests/top_cases.txt``, are not sign-off runs either. In
+``+test=decoder_phase`` five E5b channels carry clean full-scale data with one
+epoch a symbol and one pair an interval, and ``VIT_CONTROL`` is 0x00000408.
+Each channel opens on the second symbol of a pair (``STATE`` 0x3FF01F7F), so
+every pair is one symbol off. ``VIT_CHANNEL`` of each channel is read every 80
+turns until it has decoded 66 pairs, and its phase must move exactly once,
+to 1. In ``+test=decoder_control`` sixteen such channels with codes of 8 chips
+run in step with ``hard`` clear, so their pairs reach the decoder together
+every second epoch, and ``INVERT`` is toggled 0 to 60 turns after six of those
+epochs. Every joined prompt must be the one that a single value of ``INVERT``
+gives for its pair. The reference decodes each pair that arrives from 80 turns
+before a write to the turn after it with both values and keeps every channel
+state whose decision gives the design's prompt sum. The run does not compare
+decoded bit words, and each channel's ``VIT_CHANNEL`` must equal one of the
+states kept for it.
 
 Every channel sends its symbol pairs to the decoder, so in every run a
 channel's next pair, and for a decoded channel its next epoch, must come after

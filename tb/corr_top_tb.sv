@@ -2191,6 +2191,7 @@ module corr_top_tb;
     if (errors_in_bits != 0) fail($sformatf("%0d decoded bits differ from the bits sent", errors_in_bits));
   endtask
 
+  `include "cases/corr_top_case_decoder.svh"
   `include "cases/corr_top_case_events.svh"
 
   // ------------------------------------------------------------------
@@ -2285,6 +2286,8 @@ module corr_top_tb;
       "reset_ahb": run_reset_ahb();
       "resets": run_resets();
       "review": run_review();
+      "decoder_control": run_decoder_control();
+      "decoder_phase": run_decoder_phase();
       "event_loss": run_event_loss();
       "result_rate": run_result_rate();
       "readout_reuse": run_readout_reuse();
