@@ -59,7 +59,7 @@ sources = files + sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb").r
 fresh = (binary.is_file() and stamp.is_file() and stamp.read_text() == " ".join(command)
          and all((ROOT / name).stat().st_mtime < binary.stat().st_mtime for name in sources))
 if fresh:
-    print(f"{NAME}: reusing {binary.relative_to(ROOT)}", flush=True)
+    print(f"{NAME}: reusing {binary}", flush=True)
 else:
     print(f"{NAME}: building the testbench with Verilator (-j 2)", flush=True)
     start = time.monotonic()
@@ -98,7 +98,7 @@ for name, plusargs in cases:
         failed.append(name)
         for line in bad[:5]:
             print(f"{NAME}: {name}: {line.strip()}", flush=True)
-    print(f"{NAME}: {name}: {'FAIL ' + reason if reason else 'PASS'} ({seconds:.1f} s, {log.relative_to(ROOT)})",
+    print(f"{NAME}: {name}: {'FAIL ' + reason if reason else 'PASS'} ({seconds:.1f} s, {log})",
           flush=True)
 
 verdict(NAME, not failed, f"{len(cases) - len(failed)} of {len(cases)} cases pass"
