@@ -27,7 +27,7 @@ CHECK_TARGETS := check-four-state check-latencies check-slvt-corr_lane check-slv
                  check-utilisation-corr_lane check-utilisation-corr_top check-scan-shift-corr_lane \
                  check-scan-shift-corr_top check-flat-timing
 CHECK_FAIL_TARGETS := check-four-state-fails check-latencies-fails check-slvt-fails check-utilisation-fails \
-                      check-scan-shift-fails check-flat-timing-fails
+                      check-scan-shift-fails check-flat-timing-fails check-clock-mux-fails
 
 # The per-level targets come from pattern rules, which make skips for phony targets, so they are left out here
 .PHONY: checks checks-fails check-four-state check-latencies check-flat-timing $(CHECK_FAIL_TARGETS) check-slvt \
@@ -55,6 +55,22 @@ check-four-state-fails:
 	    > $(CHECKS)/four_state_damaged/check.log 2>&1
 	grep -q "res_valid is unknown" $(CHECKS)/four_state_damaged/check.log
 	@echo "check-four-state-fails: the damaged copy failed as expected"
+
+# The top testbench's mode switches on a copy of the clock mux whose clk_l enable rises while clk_h still runs.
+# The run ends with $finish either way, so the verdict is read from its log.
+CLOCK_MUX_DAMAGED := $(CHECKS)/clock_mux_damaged
+bench_files = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("designs/corr_top.json"))["bench"]["files"]))')
+check-clock-mux-fails:
+	$(CHECK_PYTHON) tests/cases/damage_clock_mux.py $(CLOCK_MUX_DAMAGED)
+	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Itb \
+	  --top-module corr_top_tb -Mdir $(CLOCK_MUX_DAMAGED)/obj tb/models/*.v \
+	  $(subst rtl/common/corr_clock_mux.sv,$(CLOCK_MUX_DAMAGED)/corr_clock_mux.sv,$(call rtl_files,corr_top)) \
+	  $(bench_files) > $(CLOCK_MUX_DAMAGED)/build.log 2>&1
+	$(CLOCK_MUX_DAMAGED)/obj/Vcorr_top_tb +test=mode_switch +aligned +period_ns=0.8146 \
+	  > $(CLOCK_MUX_DAMAGED)/check.log 2>&1 || true
+	tail -n 1 $(CLOCK_MUX_DAMAGED)/check.log | grep -qx "BENCH FAIL"
+	grep -Eq "u_clock_mux.u_phase_monitor: (runt|high phase)" $(CLOCK_MUX_DAMAGED)/check.log
+	@echo "check-clock-mux-fails: the damaged copy failed as expected"
 
 # Sample register to wipe-off and dump register to sum write (Verilator)
 check-latencies:

@@ -17,6 +17,9 @@ module corr_top_tb;
   // Clock periods in ps, all derived from clk_h so that the rates match
   int          half_h_ps;
   int          half_l_ps;
+  int          clk_l_offset_ps;
+  int          clk_l_step_ps;
+  int          clk_l_shift_ps;
   int          half_smp_h_ps;
   int          half_hclk_ps;
   int          half_scan_ps;
@@ -159,6 +162,12 @@ module corr_top_tb;
     end
     half_l_ps = 2 * half_h_ps;
     half_smp_h_ps = 12 * half_h_ps;
+
+    // clk_l runs at a phase of its own, which +seed draws from the first fifth of a clk_h half period, so
+    // no clk_l edge meets a clk_h edge here or after the phase steps of the mode switches
+    clk_l_offset_ps = 1 + (seed * 29) % (half_h_ps / 5 - 1);
+    clk_l_step_ps = 4 * half_h_ps / 5;
+    clk_l_shift_ps = 0;
     // An aligned run puts hclk on the clk_h grid, three clk_h cycles a bus cycle unless +hclk_ratio names more;
     // the power run takes four, so that hclk is no faster than the 2.5 ns at which func_h signs it off
     if (aligned) begin
@@ -167,8 +176,8 @@ module corr_top_tb;
       end
       half_hclk_ps = hclk_ratio * half_h_ps;
     end
-    $display("%s: seed %0d, clk_h %0d ps, clk_l %0d ps, smp_clk %0d ps, hclk %0d ps", test_name, seed,
-             2 * half_h_ps, 2 * half_l_ps, 2 * half_smp_h_ps, 2 * half_hclk_ps);
+    $display("%s: seed %0d, clk_h %0d ps, clk_l %0d ps %0d ps after clk_h, smp_clk %0d ps, hclk %0d ps", test_name,
+             seed, 2 * half_h_ps, 2 * half_l_ps, clk_l_offset_ps, 2 * half_smp_h_ps, 2 * half_hclk_ps);
     fork
       forever begin
         #(ps(half_h_ps));
@@ -178,14 +187,17 @@ module corr_top_tb;
         clk_h = 1'b0;
       end
       begin
-        // Keep clk_l on the clk_h grid in every run; an edge of its own costs a whole evaluation of the design
-        #(ps(half_h_ps));
+        // A low phase takes any pending shift, so clk_l moves to a new phase without a short phase
+        int shift_ps;
+        #(ps(half_h_ps + clk_l_offset_ps));
         forever begin
           last_rise_l = $realtime;
           clk_l = 1'b1;
           #(ps(half_l_ps));
           clk_l = 1'b0;
-          #(ps(half_l_ps));
+          shift_ps = clk_l_shift_ps;
+          clk_l_shift_ps = 0;
+          #(ps(half_l_ps + shift_ps));
         end
       end
       begin
@@ -289,6 +301,64 @@ module corr_top_tb;
       note($sformatf("clock %s: shortest high %0.3f ns, low %0.3f ns over %0d edges", name,
                      record.shortest_high, record.shortest_low, record.edges));
     end
+  endfunction
+
+  // Clock mux outputs
+  //
+  // A monitor bound to corr_clock_mux measures the output of each of the nine muxes from the mux's own
+  // ports, as the bench may not reach inside dut. A gate-level netlist has no corr_clock_mux module where
+  // synthesis flattened it, so there only the muxes of RTL lanes are watched.
+
+  import corr_clock_mux_monitor_pkg::*;
+
+  bind corr_clock_mux corr_clock_mux_monitor u_phase_monitor (
+    .clk_out (clk_out),
+    .rst_n   (rst_n)
+  );
+
+  // Fail on a phase shorter than half a clk_h period, or on a high phase longer than a clk_l one, which two
+  // open gates make
+  function automatic void mux_phase_check();
+    realtime     runt_limit;
+    realtime     overlap_limit;
+    mux_phases_t mux;
+    realtime     shortest;
+    realtime     longest;
+    int          fewest;
+    bit          measured;
+    measured = 0;
+    runt_limit = ps(half_h_ps - 1);
+    overlap_limit = ps(half_l_ps + 1);
+    if (muxes.size() == 0) begin
+      fail("no clock mux output was watched");
+      return;
+    end
+    foreach (muxes[n]) begin
+      mux = muxes[n];
+      if (n == 0 || mux.edges < fewest) fewest = mux.edges;
+      if (mux.edges < 3) begin
+        fail($sformatf("%s: too few edges (%0d) to measure", mux.name, mux.edges));
+        continue;
+      end
+      if (mux.shortest_high < runt_limit) begin
+        fail($sformatf("%s: runt high phase of %0.3f ns from %0.3f ns", mux.name, mux.shortest_high,
+                       mux.shortest_high_at));
+      end
+      if (mux.shortest_low < runt_limit) begin
+        fail($sformatf("%s: runt low phase of %0.3f ns from %0.3f ns", mux.name, mux.shortest_low,
+                       mux.shortest_low_at));
+      end
+      if (mux.longest_high > overlap_limit) begin
+        fail($sformatf("%s: high phase of %0.3f ns from %0.3f ns, longer than clk_l's", mux.name, mux.longest_high,
+                       mux.longest_high_at));
+      end
+      if (!measured || mux.shortest_high < shortest) shortest = mux.shortest_high;
+      if (mux.shortest_low < shortest) shortest = mux.shortest_low;
+      if (!measured || mux.longest_high > longest) longest = mux.longest_high;
+      measured = 1;
+    end
+    note($sformatf("%0d clock mux outputs: shortest phase %0.3f ns, longest high %0.3f ns, at least %0d edges each",
+                   muxes.size(), shortest, longest, fewest));
   endfunction
 
   // ------------------------------------------------------------------
@@ -1600,6 +1670,12 @@ module corr_top_tb;
 
 
 
+  function automatic int clk_l_phase_ps();
+    int period_ps;
+    period_ps = 2 * half_h_ps;
+    return ((int'((last_rise_l - last_rise_h) * 1000.0) % period_ps) + period_ps) % period_ps;
+  endfunction
+
   // One mode switch with a readout in flight; the front end moves on another sample. At a stalled
   // switch the receiver holds the next offered sum for 200 ns, and rate_sel changes inside that time.
   task automatic mode_switch(int number, bit to_low, int front_offset, bit stall);
@@ -1609,6 +1685,14 @@ module corr_top_tb;
     logic [31:0] dropped_after;
     realtime     started;
     int          cycles;
+
+    // Move clk_l on by a fifth of its period before each H to L switch but the first, while no mux selects it
+    if (to_low && number > 0) begin
+      clk_l_shift_ps = clk_l_step_ps;
+      wait (clk_l_shift_ps == 0);
+      @(posedge clk_l);
+    end
+
     level_before = 0;
     fifo_level(level_before);
     reg_read(ADDR_DROPPED, dropped_before);
@@ -1630,6 +1714,7 @@ module corr_top_tb;
 
     // The front end moves to 51.15 Msps a few samples before rate_sel rises
     if (to_low) begin
+      note($sformatf("switch %0d: clk_l rises %0d ps after a clk_h rising edge", number, clk_l_phase_ps()));
       front_rate_target = 1'b1;
       front_rate_change_at = sent_samples.size();
       wait (smp_rate_slow === 1'b1);
@@ -2288,6 +2373,7 @@ module corr_top_tb;
     phase_check("smp_clk", phase_smp, half_smp_h_ps - smp_trim_ps);
     phase_check("hclk", phase_hclk, half_hclk_ps);
     phase_check("receiver clock", phase_rx, half_h_ps);
+    mux_phase_check();
     $display("%s: %0d clk_h cycles, %0d AHB accesses (%0d ERROR), %0d result words (%0d sums, %0d bits, %0d sync, %0d events), %0d errors",
              test_name, core_cycles, ahb_accesses, ahb_errors, received.size(), words_by_kind[1], words_by_kind[2],
              words_by_kind[3], words_by_kind[4], errors);
