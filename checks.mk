@@ -25,12 +25,12 @@ level_database = $(if $(filter corr_top,$(1)),$(TOP_DATABASE),$(LANE_DATABASE) $
 
 CHECK_TARGETS := check-four-state check-latencies check-slvt-corr_lane check-slvt-corr_top \
                  check-utilisation-corr_lane check-utilisation-corr_top check-scan-shift-corr_lane \
-                 check-scan-shift-corr_top check-flat-timing
+                 check-scan-shift-corr_top check-flat-timing check-clock-mux
 CHECK_FAIL_TARGETS := check-four-state-fails check-latencies-fails check-slvt-fails check-utilisation-fails \
                       check-scan-shift-fails check-flat-timing-fails check-clock-mux-fails
 
 # The per-level targets come from pattern rules, which make skips for phony targets, so they are left out here
-.PHONY: checks checks-fails check-four-state check-latencies check-flat-timing $(CHECK_FAIL_TARGETS) check-slvt \
+.PHONY: checks checks-fails check-four-state check-latencies check-flat-timing check-clock-mux $(CHECK_FAIL_TARGETS) check-slvt \
         check-utilisation check-scan-shift
 
 # Every check, each one run even when an earlier one fails
@@ -56,20 +56,29 @@ check-four-state-fails:
 	grep -q "res_valid is unknown" $(CHECKS)/four_state_damaged/check.log
 	@echo "check-four-state-fails: the damaged copy failed as expected"
 
-# The top testbench's mode switches on a copy of the clock mux whose clk_l enable rises while clk_h still runs.
-# The run ends with $finish either way, so the verdict is read from its log.
-CLOCK_MUX_DAMAGED := $(CHECKS)/clock_mux_damaged
+# No runt or overlap at the nine clock mux outputs in the top testbench's workload run (Verilator). The signoff
+# bench may not reach inside the design, so only this build adds the monitor bound to corr_clock_mux. The run
+# ends with $finish either way, and the monitors print after it, so the verdict is read from the log.
+CLOCK_MUX_RUN := +test=workload +turns=600 +aligned +period_ns=0.8146
 bench_files = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("designs/corr_top.json"))["bench"]["files"]))')
+clock_mux_bench = verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Itb \
+  --top-module corr_top_tb -Mdir $(2)/obj tb/models/*.v $(1) $(bench_files) tb/corr_clock_mux_monitor.sv \
+  > $(2)/build.log 2>&1
+check-clock-mux:
+	mkdir -p $(CHECKS)/clock_mux
+	$(call clock_mux_bench,$(call rtl_files,corr_top),$(CHECKS)/clock_mux)
+	$(CHECKS)/clock_mux/obj/Vcorr_top_tb $(CLOCK_MUX_RUN) > $(CHECKS)/clock_mux/check.log 2>&1
+	grep -qx "BENCH PASS" $(CHECKS)/clock_mux/check.log
+	! grep "^clock_mux: FAIL" $(CHECKS)/clock_mux/check.log
+	test $$(grep -c "^clock_mux: PASS" $(CHECKS)/clock_mux/check.log) -eq 9
+	@echo "check-clock-mux: PASS 9 clock mux outputs without a runt or overlap"
+
+# A copy of the clock mux whose clk_l enable rises while clk_h still runs
 check-clock-mux-fails:
-	$(CHECK_PYTHON) tests/cases/damage_clock_mux.py $(CLOCK_MUX_DAMAGED)
-	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Itb \
-	  --top-module corr_top_tb -Mdir $(CLOCK_MUX_DAMAGED)/obj tb/models/*.v \
-	  $(subst rtl/common/corr_clock_mux.sv,$(CLOCK_MUX_DAMAGED)/corr_clock_mux.sv,$(call rtl_files,corr_top)) \
-	  $(bench_files) > $(CLOCK_MUX_DAMAGED)/build.log 2>&1
-	$(CLOCK_MUX_DAMAGED)/obj/Vcorr_top_tb +test=mode_switch +aligned +period_ns=0.8146 \
-	  > $(CLOCK_MUX_DAMAGED)/check.log 2>&1 || true
-	tail -n 1 $(CLOCK_MUX_DAMAGED)/check.log | grep -qx "BENCH FAIL"
-	grep -Eq "u_clock_mux.u_phase_monitor: (runt|high phase)" $(CLOCK_MUX_DAMAGED)/check.log
+	$(CHECK_PYTHON) tests/cases/damage_clock_mux.py $(CHECKS)/clock_mux_damaged
+	$(call clock_mux_bench,$(subst rtl/common/corr_clock_mux.sv,$(CHECKS)/clock_mux_damaged/corr_clock_mux.sv,$(call rtl_files,corr_top)),$(CHECKS)/clock_mux_damaged)
+	$(CHECKS)/clock_mux_damaged/obj/Vcorr_top_tb $(CLOCK_MUX_RUN) > $(CHECKS)/clock_mux_damaged/check.log 2>&1 || true
+	grep -Eq "^clock_mux: FAIL .*u_clock_mux.u_phase_monitor: (runt|high phase)" $(CHECKS)/clock_mux_damaged/check.log
 	@echo "check-clock-mux-fails: the damaged copy failed as expected"
 
 # Sample register to wipe-off and dump register to sum write (Verilator)

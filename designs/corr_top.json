@@ -99,7 +99,6 @@
     "files": [
       "tb/corr_ref_lane_pkg.sv",
       "tb/corr_ref_top_pkg.sv",
-      "tb/corr_clock_mux_monitor.sv",
       "tb/corr_top_tb.sv"
     ],
     "inc": [],

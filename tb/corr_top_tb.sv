@@ -303,64 +303,6 @@ module corr_top_tb;
     end
   endfunction
 
-  // Clock mux outputs
-  //
-  // A monitor bound to corr_clock_mux measures the output of each of the nine muxes from the mux's own
-  // ports, as the bench may not reach inside dut. A gate-level netlist has no corr_clock_mux module where
-  // synthesis flattened it, so there only the muxes of RTL lanes are watched.
-
-  import corr_clock_mux_monitor_pkg::*;
-
-  bind corr_clock_mux corr_clock_mux_monitor u_phase_monitor (
-    .clk_out (clk_out),
-    .rst_n   (rst_n)
-  );
-
-  // Fail on a phase shorter than half a clk_h period, or on a high phase longer than a clk_l one, which two
-  // open gates make
-  function automatic void mux_phase_check();
-    realtime     runt_limit;
-    realtime     overlap_limit;
-    mux_phases_t mux;
-    realtime     shortest;
-    realtime     longest;
-    int          fewest;
-    bit          measured;
-    measured = 0;
-    runt_limit = ps(half_h_ps - 1);
-    overlap_limit = ps(half_l_ps + 1);
-    if (muxes.size() == 0) begin
-      fail("no clock mux output was watched");
-      return;
-    end
-    foreach (muxes[n]) begin
-      mux = muxes[n];
-      if (n == 0 || mux.edges < fewest) fewest = mux.edges;
-      if (mux.edges < 3) begin
-        fail($sformatf("%s: too few edges (%0d) to measure", mux.name, mux.edges));
-        continue;
-      end
-      if (mux.shortest_high < runt_limit) begin
-        fail($sformatf("%s: runt high phase of %0.3f ns from %0.3f ns", mux.name, mux.shortest_high,
-                       mux.shortest_high_at));
-      end
-      if (mux.shortest_low < runt_limit) begin
-        fail($sformatf("%s: runt low phase of %0.3f ns from %0.3f ns", mux.name, mux.shortest_low,
-                       mux.shortest_low_at));
-      end
-      if (mux.longest_high > overlap_limit) begin
-        fail($sformatf("%s: high phase of %0.3f ns from %0.3f ns, longer than clk_l's", mux.name, mux.longest_high,
-                       mux.longest_high_at));
-      end
-      if (!measured || mux.shortest_high < shortest) shortest = mux.shortest_high;
-      if (mux.shortest_low < shortest) shortest = mux.shortest_low;
-      if (!measured || mux.longest_high > longest) longest = mux.longest_high;
-      measured = 1;
-    end
-    note($sformatf("%0d clock mux outputs: shortest phase %0.3f ns, longest high %0.3f ns, at least %0d edges each",
-                   muxes.size(), shortest, longest, fewest));
-  endfunction
-
   // ------------------------------------------------------------------
   // Output timing monitor
   //
@@ -2373,7 +2315,6 @@ module corr_top_tb;
     phase_check("smp_clk", phase_smp, half_smp_h_ps - smp_trim_ps);
     phase_check("hclk", phase_hclk, half_hclk_ps);
     phase_check("receiver clock", phase_rx, half_h_ps);
-    mux_phase_check();
     $display("%s: %0d clk_h cycles, %0d AHB accesses (%0d ERROR), %0d result words (%0d sums, %0d bits, %0d sync, %0d events), %0d errors",
              test_name, core_cycles, ahb_accesses, ahb_errors, received.size(), words_by_kind[1], words_by_kind[2],
              words_by_kind[3], words_by_kind[4], errors);

@@ -3,7 +3,8 @@
 #
 # Writes corr_clock_mux.sv into OUT_DIR with the clk_l side requesting its clock without waiting for the
 # clk_h side to stop, and gating clk_l from the first synchroniser stage, so the clk_l enable rises while
-# clk_h still runs. The top testbench must then report a runt or overlapping phase at a mux output.
+# clk_h still runs. The clock mux monitors (tb/corr_clock_mux_monitor.sv) must then report a runt or an
+# overlapping phase.
 # Run as: python3 tests/cases/damage_clock_mux.py OUT_DIR
 
 import pathlib
