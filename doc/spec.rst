@@ -1779,21 +1779,36 @@ that ``model/top.py`` made from the same script
 ``tests/cases/gen_top_cases.py``), so the port of the model is checked against
 the model.
 
-``+period_ns`` sets the ``clk_h`` period. ``clk_l`` has twice that period,
-with every rising edge on a rising edge of ``clk_h``, and ``smp_clk`` has 12
-or 24 times it, so the sample rate and the wheel rate match exactly in each
-mode. ``hclk`` runs at 2.5 ns and ``scan_clk`` at 10 ns, and ``hclk`` and
-``smp_clk`` start at phases set by ``+seed``. With ``+aligned`` every rising
-edge of ``hclk`` and ``smp_clk`` also falls on a rising edge of ``clk_h``,
-``hclk`` runs at three ``clk_h`` periods (2.44 ns) and ``scan_clk`` stays low,
-which shortens the simulation by about a third. ``+bus_grid`` builds the grid
-from the bus clock instead: ``hclk`` runs at 2.502 ns, ``clk_h`` at a third of
-it (0.834 ns, a period 2.4% longer than the specified 814.6 ps, in place of
-``+period_ns``), and ``smp_clk`` and ``scan_clk`` at 12 ``clk_h`` periods, so
-every clock changes only on ``clk_h`` edges. The testbench fails on a clock
-phase shorter than half a period, including its own switched receiver clock,
-on a ``res_*`` output that changes away from a core clock edge, and on an
-``ahb_*`` output that changes away from an ``hclk`` edge.
+``+period_ns`` sets the ``clk_h`` period. ``clk_l`` has twice that period and
+a phase of its own. Its rising edges come 1 ps to a fifth of a ``clk_h`` half
+period (80 ps at 814.6 ps) after a rising edge of ``clk_h``, at an offset set
+by ``+seed``, so no ``clk_l`` edge meets a ``clk_h`` edge. ``smp_clk`` has 12
+or 24 times the ``clk_h`` period, so the sample rate and the wheel rate match
+exactly in each mode. ``hclk`` runs at 2.5 ns and ``scan_clk`` at 10 ns, and
+``hclk`` and ``smp_clk`` start at phases set by ``+seed``. With ``+aligned``
+every rising edge of ``hclk`` and ``smp_clk`` also falls on a rising edge of
+``clk_h``, ``hclk`` runs at three ``clk_h`` periods (2.44 ns) and
+``scan_clk`` stays low, which shortens the simulation by about a third.
+``+bus_grid`` builds the grid from the bus clock instead: ``hclk`` runs at
+2.502 ns, ``clk_h`` at a third of it (0.834 ns, a period 2.4% longer than the
+specified 814.6 ps, in place of ``+period_ns``), and ``smp_clk`` and
+``scan_clk`` at 12 ``clk_h`` periods, so every clock but ``clk_l`` changes
+only on ``clk_h`` edges. The testbench fails on a clock phase shorter than
+half a period, including its own switched receiver clock, on a ``res_*``
+output that changes away from a core clock edge, and on an ``ahb_*`` output
+that changes away from an ``hclk`` edge.
+
+The sign-off testbench may not reach inside the design, so it cannot see the
+nine clock mux outputs. ``make check-clock-mux`` builds the same testbench
+with ``tb/corr_clock_mux_monitor.sv``, which binds a monitor to every
+``corr_clock_mux``, and runs ``workload`` with its sign-off plusargs. Each
+monitor measures the mux's ``clk_h`` and ``clk_l`` inputs and its output from
+the first rising edge after ``core_rst_n`` is first released, on through
+later resets, and reads only the mux's own ports. An output phase shorter
+than the shortest ``clk_h`` phase less 1 ps is a runt, and a high phase longer
+than the longest ``clk_l`` high phase plus 1 ps means that both gates were
+open. The check passes when the run ends with ``BENCH PASS`` and all nine
+monitors report neither, each over at least three edges.
 
 ``designs/corr_top.json`` names the three runs below with their plusargs, and
 the sign-off command adds ``+period_ns``. Every run writes ``START_LEVEL`` and
@@ -1825,9 +1840,15 @@ for the satellites that its E1 channels use.
        window for the power activity.
 
        Five H to L and five L to H switches follow at once, alternating,
-       under the same load with ``res_ready`` toggling. The first switch each
-       way stalls a word of the first sum readout. The receiver holds the next
-       offered sum with ``res_ready`` low for 200 ns, and ``rate_sel`` changes
+       under the same load with ``res_ready`` toggling. Before each H to L
+       switch but the first, while every mux selects ``clk_h``, the
+       testbench lengthens one low phase of ``clk_l`` by a fifth of its
+       period. The five H to L switches, and the L to H switch after each,
+       therefore meet five phases of ``clk_l``, in both halves of the
+       ``clk_h`` cycle, and the run prints the phase at each H to L switch.
+       The first switch each way stalls a word of the first sum readout. The
+       receiver holds the next offered sum with ``res_ready`` low for 200 ns,
+       and ``rate_sel`` changes
        inside that time. That word must not be withdrawn or changed, and
        ``res_mode`` must not change before it is taken. Each of the other
        eight switches waits at most 4 turns for an offered sum and then starts
@@ -2044,6 +2065,14 @@ aligned pairs have not been seen to fail, and neither have the register sweep
 of ``resets`` and the two checks after the last switch of ``workload``, which
 came with the three-run bench.
 
+``make check-clock-mux-fails`` builds the testbench and the mux monitors on a
+copy of ``corr_clock_mux`` whose ``clk_l`` side requests its clock without
+waiting for ``clk_h`` and gates ``clk_l`` from its first synchroniser stage
+(``tests/cases/damage_clock_mux.py``). In ``workload`` at seed 1, on commit
+f2ca0f0, every one of the nine monitors reports a runt low phase of 0.109 ns
+and a high phase of 1.169 ns, while the testbench's own checks pass and the
+run ends with ``BENCH PASS``.
+
 The runs leave these points unchecked:
 
 * They use short codes (3 to 64 chips), so an epoch lasts 24 to 634 turns
@@ -2081,8 +2110,19 @@ The runs leave these points unchecked:
   measured by an assertion.
 * The FIFO level after a switch is checked not to grow, not to equal the level
   before, because the front end's own rate change moves it.
-* A runt pulse inside the block is judged from the outputs only: every result
-  word is compared, and every output change must fall on a clock edge.
+* Runts are looked for at the nine mux outputs only by ``make
+  check-clock-mux``, in ``workload`` at RTL. The sign-off runs judge a runt
+  from the ports alone, and they pass on a mux that makes runts (above).
+  ``resets``, with its core reset, ``review`` and the gate-level runs are not
+  watched at the muxes by any check. In the zero-delay simulation a mux
+  output is the clock of every register behind it, so the clock trees, their
+  delays and jitter are not simulated. The two clocks meet at five relative
+  phases, one for each H to L switch and the L to H switch after it.
+* A mux whose ``clk_l`` side skips only its wait for ``clk_h`` and keeps both
+  synchroniser stages should give no runt at a clock ratio of 2, because the
+  ``clk_h`` side stops before the ``clk_l`` enable has passed two stages.
+  This follows from the mux's timing and was not run. The runs therefore do
+  not show that this wait is there.
 * Scan, ``scan_mode`` and ``scan_en`` are held at 0, and ``ahb_irq`` is
   checked only for the sync-turn bit and across ``ahb_hresetn``.
 * Configuration writes to a running slot, the disarm of a running slot and
