@@ -1779,12 +1779,12 @@ that ``model/top.py`` made from the same script
 ``tests/cases/gen_top_cases.py``), so the port of the model is checked against
 the model.
 
-``+period_ns`` sets the ``clk_h`` period. ``clk_l`` has twice that period and
-a phase of its own. Its rising edges come 1 ps to a fifth of a ``clk_h`` half
-period (80 ps at 814.6 ps) after a rising edge of ``clk_h``, at an offset set
-by ``+seed``, so no ``clk_l`` edge meets a ``clk_h`` edge. ``smp_clk`` has 12
-or 24 times the ``clk_h`` period, so the sample rate and the wheel rate match
-exactly in each mode. ``hclk`` runs at 2.5 ns and ``scan_clk`` at 10 ns, and
+``+period_ns`` sets the ``clk_h`` period. ``clk_l`` has twice that period,
+with every rising edge on a rising edge of ``clk_h`` until the mode switches
+of ``workload``, which move it off that grid (see below). An edge of its own
+costs a whole evaluation of the design, so ``clk_l`` stays on the grid where
+no mux selects it. ``smp_clk`` has 12 or 24 times the ``clk_h`` period, so the
+sample rate and the wheel rate match exactly in each mode. ``hclk`` runs at 2.5 ns and ``scan_clk`` at 10 ns, and
 ``hclk`` and ``smp_clk`` start at phases set by ``+seed``. With ``+aligned``
 every rising edge of ``hclk`` and ``smp_clk`` also falls on a rising edge of
 ``clk_h``, ``hclk`` runs at three ``clk_h`` periods (2.44 ns) and
@@ -1792,8 +1792,8 @@ every rising edge of ``hclk`` and ``smp_clk`` also falls on a rising edge of
 ``+bus_grid`` builds the grid from the bus clock instead: ``hclk`` runs at
 2.502 ns, ``clk_h`` at a third of it (0.834 ns, a period 2.4% longer than the
 specified 814.6 ps, in place of ``+period_ns``), and ``smp_clk`` and
-``scan_clk`` at 12 ``clk_h`` periods, so every clock but ``clk_l`` changes
-only on ``clk_h`` edges. The testbench fails on a clock phase shorter than
+``scan_clk`` at 12 ``clk_h`` periods, so every clock changes only on
+``clk_h`` edges. The testbench fails on a clock phase shorter than
 half a period, including its own switched receiver clock, on a ``res_*``
 output that changes away from a core clock edge, and on an ``ahb_*`` output
 that changes away from an ``hclk`` edge.
@@ -1840,12 +1840,15 @@ for the satellites that its E1 channels use.
        window for the power activity.
 
        Five H to L and five L to H switches follow at once, alternating,
-       under the same load with ``res_ready`` toggling. Before each H to L
-       switch but the first, while every mux selects ``clk_h``, the
-       testbench lengthens one low phase of ``clk_l`` by a fifth of its
-       period. The five H to L switches, and the L to H switch after each,
-       therefore meet five phases of ``clk_l``, in both halves of the
-       ``clk_h`` cycle, and the run prints the phase at each H to L switch.
+       under the same load with ``res_ready`` toggling. While every mux
+       selects ``clk_h``, the testbench lengthens one low phase of ``clk_l``
+       before each H to L switch: before the first by 1 ps to a fifth of a
+       ``clk_h`` half period (80 ps at 814.6 ps), an offset set by
+       ``+seed``, and before each later one by a fifth of the ``clk_l``
+       period. No ``clk_l`` edge then meets a ``clk_h`` edge, and the five H
+       to L switches, and the L to H switch after each, meet five phases of
+       ``clk_l``, in both halves of the ``clk_h`` cycle. The run prints the
+       phase at each H to L switch.
        The first switch each way stalls a word of the first sum readout. The
        receiver holds the next offered sum with ``res_ready`` low for 200 ns,
        and ``rate_sel`` changes
@@ -2069,7 +2072,8 @@ came with the three-run bench.
 copy of ``corr_clock_mux`` whose ``clk_l`` side requests its clock without
 waiting for ``clk_h`` and gates ``clk_l`` from its first synchroniser stage
 (``tests/cases/damage_clock_mux.py``). In ``workload`` at seed 1, on commit
-f2ca0f0, every one of the nine monitors reports a runt low phase of 0.109 ns
+f2ca0f0 (whose ``clk_l`` left the grid at the start of the run, with the same
+phases at the switches), every one of the nine monitors reports a runt low phase of 0.109 ns
 and a high phase of 1.169 ns, while the testbench's own checks pass and the
 run ends with ``BENCH PASS``.
 
@@ -2114,7 +2118,8 @@ The runs leave these points unchecked:
   check-clock-mux``, in ``workload`` at RTL. The sign-off runs judge a runt
   from the ports alone, and they pass on a mux that makes runts (above).
   ``resets``, with its core reset, ``review`` and the gate-level runs are not
-  watched at the muxes by any check. In the zero-delay simulation a mux
+  watched at the muxes by any check, and in ``resets`` and ``review``
+  ``clk_l`` stays on the ``clk_h`` grid. In the zero-delay simulation a mux
   output is the clock of every register behind it, so the clock trees, their
   delays and jitter are not simulated. The two clocks meet at five relative
   phases, one for each H to L switch and the L to H switch after it.

@@ -76,12 +76,22 @@ simulation has no delays. Only the monitors see this fault.
    * - Damaged mux
      - not run
      - runt of 0.109 ns and high phase of 1.169 ns at all nine
-   * - Three sign-off runs, wall time
+   * - Three sign-off runs, wall time in ``signoff run --only design,bench`` (both PASS)
+     - 15.0, 5.4 and 8.6 s (29.0 s) at a load of about 6
+     - 15.7, 5.6 and 8.5 s (29.7 s) at a load of about 8 (commit after f2ca0f0); 23.8, 8.5 and 13.2 s
+       (45.5 s) at f2ca0f0, where ``clk_l`` ran off the grid from the start
+   * - Three sign-off runs, wall time, hand build
      - 20.4, 7.1 and 11.4 s (38.9 s) at a load of 20; 18.7, 6.6 and 9.9 s (35.1 s) at a load of 13
-     - not timed on a build of its own
+     - not built
    * - The same runs with the nine monitors (``make check-clock-mux``'s build)
      - not built
      - 25.4, 9.4 and 14.6 s (49.4 s) at a load of 13, all ``BENCH PASS`` with nine monitors passing
+
+At f2ca0f0 ``clk_l`` ran off the ``clk_h`` grid from the start of every run, and the sign-off bench check
+then read 45.5 s for the three runs, over its 40 s. ``clk_l`` now stays on the grid until the first H to L
+switch of ``workload`` and takes the same seeded offset there, so the switches meet the same five phases
+(30, 355, 680, 191 and 516 ps, printed by the sign-off run) and the three runs take 29.7 s. ``make
+check-clock-mux`` and its damaged run were not repeated on that commit.
 
 Each monitor watches both input clocks as well as the output, so the build of ``make check-clock-mux``
 runs about 40% longer than the sign-off testbench. The monitors are not in the sign-off testbench, so this

@@ -2,6 +2,8 @@
 
 `timescale 1ns / 1ps
 
+// Declare the phase record in a package. Verilator 5.046 emits a struct declared inside the bound module
+// once for each bound instance, and the C++ build then fails on the repeated definition.
 package corr_clock_mux_monitor_pkg;
 
   typedef struct {

@@ -163,8 +163,8 @@ module corr_top_tb;
     half_l_ps = 2 * half_h_ps;
     half_smp_h_ps = 12 * half_h_ps;
 
-    // clk_l runs at a phase of its own, which +seed draws from the first fifth of a clk_h half period, so
-    // no clk_l edge meets a clk_h edge here or after the phase steps of the mode switches
+    // clk_l leaves the clk_h grid for the mode switches, at an offset that +seed draws from the first fifth of
+    // a clk_h half period, so no clk_l edge meets a clk_h edge there or after the later phase steps
     clk_l_offset_ps = 1 + (seed * 29) % (half_h_ps / 5 - 1);
     clk_l_step_ps = 4 * half_h_ps / 5;
     clk_l_shift_ps = 0;
@@ -176,8 +176,8 @@ module corr_top_tb;
       end
       half_hclk_ps = hclk_ratio * half_h_ps;
     end
-    $display("%s: seed %0d, clk_h %0d ps, clk_l %0d ps %0d ps after clk_h, smp_clk %0d ps, hclk %0d ps", test_name,
-             seed, 2 * half_h_ps, 2 * half_l_ps, clk_l_offset_ps, 2 * half_smp_h_ps, 2 * half_hclk_ps);
+    $display("%s: seed %0d, clk_h %0d ps, clk_l %0d ps (%0d ps off the grid at switches), smp_clk %0d ps, hclk %0d ps",
+             test_name, seed, 2 * half_h_ps, 2 * half_l_ps, clk_l_offset_ps, 2 * half_smp_h_ps, 2 * half_hclk_ps);
     fork
       forever begin
         #(ps(half_h_ps));
@@ -187,9 +187,10 @@ module corr_top_tb;
         clk_h = 1'b0;
       end
       begin
-        // A low phase takes any pending shift, so clk_l moves to a new phase without a short phase
+        // Keep clk_l on the clk_h grid until a shift moves it; an edge of its own costs a whole evaluation of
+        // the design. A low phase takes any pending shift, so clk_l moves without a short phase.
         int shift_ps;
-        #(ps(half_h_ps + clk_l_offset_ps));
+        #(ps(half_h_ps));
         forever begin
           last_rise_l = $realtime;
           clk_l = 1'b1;
@@ -1628,9 +1629,10 @@ module corr_top_tb;
     realtime     started;
     int          cycles;
 
-    // Move clk_l on by a fifth of its period before each H to L switch but the first, while no mux selects it
-    if (to_low && number > 0) begin
-      clk_l_shift_ps = clk_l_step_ps;
+    // Move clk_l off the grid before the first H to L switch and on by a fifth of its period before each later
+    // one, while no mux selects it
+    if (to_low) begin
+      clk_l_shift_ps = (number == 0) ? clk_l_offset_ps : clk_l_step_ps;
       wait (clk_l_shift_ps == 0);
       @(posedge clk_l);
     end
