@@ -78,7 +78,7 @@ simulation has no delays. Only the monitors see this fault.
      - runt of 0.109 ns and high phase of 1.169 ns at all nine
    * - Three sign-off runs, wall time in ``signoff run --only design,bench`` (both PASS)
      - 15.0, 5.4 and 8.6 s (29.0 s) at a load of about 6
-     - 15.7, 5.6 and 8.5 s (29.7 s) at a load of about 8 (commit after f2ca0f0); 23.8, 8.5 and 13.2 s
+     - 15.7, 5.6 and 8.5 s (29.7 s) at a load of about 8 (commit 54ea840); 23.8, 8.5 and 13.2 s
        (45.5 s) at f2ca0f0, where ``clk_l`` ran off the grid from the start
    * - Three sign-off runs, wall time, hand build
      - 20.4, 7.1 and 11.4 s (38.9 s) at a load of 20; 18.7, 6.6 and 9.9 s (35.1 s) at a load of 13
