@@ -17,6 +17,9 @@ module corr_top_tb;
   // Clock periods in ps, all derived from clk_h so that the rates match
   int          half_h_ps;
   int          half_l_ps;
+  int          clk_l_offset_ps;
+  int          clk_l_step_ps;
+  int          clk_l_shift_ps;
   int          half_smp_h_ps;
   int          half_hclk_ps;
   int          half_scan_ps;
@@ -159,6 +162,12 @@ module corr_top_tb;
     end
     half_l_ps = 2 * half_h_ps;
     half_smp_h_ps = 12 * half_h_ps;
+
+    // clk_l leaves the clk_h grid for the mode switches, at an offset that +seed draws from the first fifth of
+    // a clk_h half period, so no clk_l edge meets a clk_h edge there or after the later phase steps
+    clk_l_offset_ps = 1 + (seed * 29) % (half_h_ps / 5 - 1);
+    clk_l_step_ps = 4 * half_h_ps / 5;
+    clk_l_shift_ps = 0;
     // An aligned run puts hclk on the clk_h grid, three clk_h cycles a bus cycle unless +hclk_ratio names more;
     // the power run takes four, so that hclk is no faster than the 2.5 ns at which func_h signs it off
     if (aligned) begin
@@ -167,8 +176,8 @@ module corr_top_tb;
       end
       half_hclk_ps = hclk_ratio * half_h_ps;
     end
-    $display("%s: seed %0d, clk_h %0d ps, clk_l %0d ps, smp_clk %0d ps, hclk %0d ps", test_name, seed,
-             2 * half_h_ps, 2 * half_l_ps, 2 * half_smp_h_ps, 2 * half_hclk_ps);
+    $display("%s: seed %0d, clk_h %0d ps, clk_l %0d ps (%0d ps off the grid at switches), smp_clk %0d ps, hclk %0d ps",
+             test_name, seed, 2 * half_h_ps, 2 * half_l_ps, clk_l_offset_ps, 2 * half_smp_h_ps, 2 * half_hclk_ps);
     fork
       forever begin
         #(ps(half_h_ps));
@@ -178,14 +187,18 @@ module corr_top_tb;
         clk_h = 1'b0;
       end
       begin
-        // Keep clk_l on the clk_h grid in every run; an edge of its own costs a whole evaluation of the design
+        // Keep clk_l on the clk_h grid until a shift moves it; an edge of its own costs a whole evaluation of
+        // the design. A low phase takes any pending shift, so clk_l moves without a short phase.
+        int shift_ps;
         #(ps(half_h_ps));
         forever begin
           last_rise_l = $realtime;
           clk_l = 1'b1;
           #(ps(half_l_ps));
           clk_l = 1'b0;
-          #(ps(half_l_ps));
+          shift_ps = clk_l_shift_ps;
+          clk_l_shift_ps = 0;
+          #(ps(half_l_ps + shift_ps));
         end
       end
       begin
@@ -1600,6 +1613,12 @@ module corr_top_tb;
 
 
 
+  function automatic int clk_l_phase_ps();
+    int period_ps;
+    period_ps = 2 * half_h_ps;
+    return ((int'((last_rise_l - last_rise_h) * 1000.0) % period_ps) + period_ps) % period_ps;
+  endfunction
+
   // One mode switch with a readout in flight; the front end moves on another sample. At a stalled
   // switch the receiver holds the next offered sum for 200 ns, and rate_sel changes inside that time.
   task automatic mode_switch(int number, bit to_low, int front_offset, bit stall);
@@ -1609,6 +1628,15 @@ module corr_top_tb;
     logic [31:0] dropped_after;
     realtime     started;
     int          cycles;
+
+    // Move clk_l off the grid before the first H to L switch and on by a fifth of its period before each later
+    // one, while no mux selects it
+    if (to_low) begin
+      clk_l_shift_ps = (number == 0) ? clk_l_offset_ps : clk_l_step_ps;
+      wait (clk_l_shift_ps == 0);
+      @(posedge clk_l);
+    end
+
     level_before = 0;
     fifo_level(level_before);
     reg_read(ADDR_DROPPED, dropped_before);
@@ -1630,6 +1658,7 @@ module corr_top_tb;
 
     // The front end moves to 51.15 Msps a few samples before rate_sel rises
     if (to_low) begin
+      note($sformatf("switch %0d: clk_l rises %0d ps after a clk_h rising edge", number, clk_l_phase_ps()));
       front_rate_target = 1'b1;
       front_rate_change_at = sent_samples.size();
       wait (smp_rate_slow === 1'b1);
