@@ -155,6 +155,15 @@ first form indexed a packed two-dimensional array with a loop variable, which Ic
 logic, and the four-state and latency checks pass again. Run top-12 and the clean-clone build were made from the
 first form.
 
+The second such change mends seven faults of the top's own RTL that port-level tests found (commits 3b29048 to
+a3374dc, merged at 80c795e): the Viterbi engine leaves the two windows after a pair-phase move unjudged and takes
+`INVERT` and `THRESHOLD` once for each pair, the collector cuts off and counts a readout whose buffer reopens and
+keeps each closed buffer's interval count, the event source keeps a pending event and reports every loss, the
+result stream refills its stage in the cycle in which it loads `res_data`, and the AHB bridge issues no access while
+one abandoned at `ahb_hresetn` is unanswered. Each has a case in `tests/top_cases.txt` that failed on the RTL before
+it and passes after it (`make bench-cases`, `runs/top_repair_cases.rst`). Every figure of the top in this README
+comes from the RTL before this repair: no top built on the repaired RTL has been routed yet.
+
 ## Building and testing
 
 You need the `signoff` command installed on the machine (the project's sign-off), Yosys with `read_slang`, OpenROAD and
