@@ -119,3 +119,6 @@ lane-9,corr_lane,signoff,func_h,clk_h,-52.0,-69.1,3.5,0,2170,49587,8521,,runs/la
 top-16,corr_top,place,func_h,clk_h,-219.9,-130131.4,38.9,,,,,,runs/top_16.rst
 top-16,corr_top,cts,func_h,clk_h,-206.0,-144496.0,1.6,,,,,,runs/top_16.rst
 top-16,corr_top,grt,func_h,clk_h,-373.9,-439178.2,-131.9,0,,121467,149294,64.8,runs/top_16.rst
+lane-10,corr_lane,place,func_h,clk_h,-1.3,-1.3,11.8,,,,,,runs/lane_10.rst
+lane-10,corr_lane,route,func_h,clk_h,-52.0,-69.1,2.2,0,2230,49587,8574,64.6,runs/lane_10.rst
+lane-10,corr_lane,signoff,func_h,clk_h,-52.0,-69.1,3.5,0,2170,49587,8521,,runs/lane_10.rst
