@@ -950,10 +950,14 @@ Global register accesses are answered in the next cycle. A write of
 The result stream takes 128-bit words from four sources, the collector (kind
 1), the decoder (kind 2), the sync unit (kind 3) and the event source (kind
 4). A source offers a word with valid and ready. The arbiter grants the
-sources round-robin into a one-word stage, and the stage loads the output
-register when ``res_data`` is free or is being taken. So the block sends one
-word per cycle while ``res_ready`` stays high, and a source waits at most
-three other words before its own is staged.
+sources round-robin, and the granted word is taken whenever the one-word stage
+is empty. The output register loads when ``res_data`` is free or is being
+taken, from the stage if it holds a word and otherwise from the word being
+taken. The stage and the output register hold at most two words between them.
+A source's ready never depends on ``res_ready``, which reaches only the output
+register and the stage's valid flop. The block sends one word per cycle while
+``res_ready`` stays high, and a source waits at most three other words before
+its own is taken.
 
 
 Memories

@@ -28,11 +28,12 @@ module corr_result_stream #(
   logic                  grant_valid;
   logic [SOURCES-1:0]    rotated;
   logic [INDEX_BITS-1:0] grant_offset;
+  logic                  take;
+  logic                  word_valid;
   logic                  taken;
   logic                  load;
   logic                  load_empty;
   logic                  load_taken;
-  logic                  refill;
 
   // Pick the first valid source at or after the pointer
   assign rotated = SOURCES'({source_valid, source_valid} >> pointer);
@@ -50,9 +51,13 @@ module corr_result_stream #(
 
   assign grant = pointer + grant_offset;
 
+  // Take a word while the stage is free.
+  // The stage is judged from its own flop, so res_ready never reaches a source.
+  assign take = grant_valid & ~staged_valid;
+
   always_comb begin
     source_ready = '0;
-    if (refill && rst_n) begin
+    if (take && rst_n) begin
       source_ready[grant] = 1'b1;
     end
   end
@@ -61,28 +66,33 @@ module corr_result_stream #(
   assign taken = res_valid & res_ready;
   assign empty = ~res_valid;
 
-  // Refill the stage in the cycle that it loads the output register.
-  // res_ready arrives late, so it joins each term through one gate.
-  assign load_empty = staged_valid & ~res_valid & ~hold;
-  assign load_taken = staged_valid & res_valid & ~hold;
+  // Load the output register from the stage, or from the taken word when the stage is free.
+  // res_ready arrives late, so it joins the load through one gate.
+  assign word_valid = staged_valid | take;
+  assign load_empty = word_valid & ~res_valid & ~hold;
+  assign load_taken = word_valid & res_valid & ~hold;
   assign load = load_empty | (load_taken & res_ready);
-  assign refill = grant_valid & (~staged_valid | load_empty | (load_taken & res_ready));
 
-  // Stage the granted word
+  // Keep a taken word that the output register cannot load
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged_valid <= 1'b0;
       pointer <= '0;
-    end else if (refill) begin
-      staged_valid <= 1'b1;
-      pointer <= grant + 1'b1;
-    end else if (load) begin
-      staged_valid <= 1'b0;
+    end else begin
+      if (take) begin
+        pointer <= grant + 1'b1;
+      end
+      if (load) begin
+        staged_valid <= 1'b0;
+      end else if (take) begin
+        staged_valid <= 1'b1;
+      end
     end
   end
 
+  // Capture every taken word, so that the enable stays clear of res_ready
   always_ff @(posedge clk) begin
-    if (refill) begin
+    if (take) begin
       staged_data <= source_data[grant];
     end
   end
@@ -99,7 +109,7 @@ module corr_result_stream #(
 
   always_ff @(posedge clk) begin
     if (load) begin
-      res_data <= staged_data;
+      res_data <= staged_valid ? staged_data : source_data[grant];
     end
   end
 
