@@ -51,7 +51,7 @@ files += design_files("corr_top", args.replace) + design["bench"]["files"]
 # Compile the generated model lightly: the cases are short, and -O2 took 37 minutes on a loaded machine
 command = ["verilator", "--binary", "--timing", "-j", "2", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
            "-Wno-fatal", "-Wno-lint", "-Wno-style",
-           "--timescale", "1ns/1ps", "-Itb", "--top-module", design["bench"]["top"], "-Mdir", str(out / "obj"),
+           "--timescale", "1ns/1ps", "-Itb", "+define+CORR_TOP_CASES", "--top-module", design["bench"]["top"], "-Mdir", str(out / "obj"),
            "-o", "sim", *files]
 binary = out / "obj" / "sim"
 stamp = out / "build.cmd"
