@@ -17,13 +17,6 @@ routing_reserve
 if {$design eq "corr_top"} {
   set_global_routing_layer_adjustment M2-M3 0.1
 }
-
-# Keep the top's clock nets on M6 and M7. On M4 to M7 (run top-16) a few hundred of them, the upper levels of
-# the ungated register tree among them, detoured 150 to 300 um round the collector's congested M2 to M5, while
-# M7 carried 1.5% of its tracks; routed alone they arrived within 37 ps of the placement estimate.
-if {$design eq "corr_top"} {
-  set_routing_layers -signal M2-M7 -clock M6-M7
-}
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
