@@ -122,3 +122,8 @@ top-16,corr_top,grt,func_h,clk_h,-373.9,-439178.2,-131.9,0,,121467,149294,64.8,r
 lane-10,corr_lane,place,func_h,clk_h,-1.3,-1.3,11.8,,,,,,runs/lane_10.rst
 lane-10,corr_lane,route,func_h,clk_h,-52.0,-69.1,2.2,0,2230,49587,8574,64.6,runs/lane_10.rst
 lane-10,corr_lane,signoff,func_h,clk_h,-52.0,-69.1,3.5,0,2170,49587,8521,,runs/lane_10.rst
+trial-2,corr_top,place,func_h,clk_h,-250.5,-119654.6,-107.8,,,,,,runs/top_17.rst
+trial-2,corr_top,cts,func_h,clk_h,-439.2,-169890.3,5.7,,,,,,runs/top_17.rst
+top-17,corr_top,place,func_h,clk_h,-271.1,-98203.7,35.4,,,,,,runs/top_17.rst
+top-17,corr_top,cts,func_h,clk_h,-210.3,-119983.5,5.7,,,,,,runs/top_17.rst
+top-18,corr_top,place,func_h,clk_h,-331.2,-99350.6,39.3,,,,,,runs/top_17.rst

@@ -10,7 +10,9 @@ Liberty views for the lane only, and the top's own are not built. The lane's who
 sign-off run is OPEN on six checks. The lane now ends its back end with a timing ECO on its routed wires
 (`flow/eco.tcl`, run lane-9): its sign-off run reads clk_h setup -52.0 ps on 4 endpoints, against -64.2 ps on
 255, and hold met in every mode and corner. Both levels still miss clk_h setup, insertion delay and skew, and the
-top misses hold.
+top misses hold. The top's RTL has since been repaired for seven faults that port-level tests found (see the end of
+the next section), and the repaired top has been placed and given its clock tree (run top-18) but not routed, so
+every routed figure of the top below comes from the RTL before the repair.
 
 Run top-13 is `make signoff` on a clean clone of commit 6650b65 (RTL of 7d3f1c1): the lane (run lane-6, every figure
 equal to lane-5's) and the top from synthesis to GDS (`runs/top_13.rst`). Its whole sign-off run of the top, made
@@ -36,7 +38,7 @@ estimates with placement or global-route parasitics; routed figures are read fro
 
 | Target (Cluj-CORR requirements) | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -52.0 ps on 4 endpoints after the ECO stage (lane-9, sign-off), -64.2 ps on 255 before it (lane-4 to lane-8); top -405.2 ps routed in top-15 (sign-off, 6,779 endpoints; -90.0 ps at FF), -450.2 ps in top-13 (sign-off), -372.2 ps in top-11; -219.9 ps placed at 35% density; -100.6 ps placed at 60% | lane-9, lane-4 to lane-8, top-15, top-13, top-11, top-4 | missed at both levels |
+| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -52.0 ps on 4 endpoints after the ECO stage (lane-9, sign-off), -64.2 ps on 255 before it (lane-4 to lane-8); top -405.2 ps routed in top-15 (sign-off, 6,779 endpoints; -90.0 ps at FF), -450.2 ps in top-13 (sign-off), -372.2 ps in top-11; -219.9 ps placed at 35% density, -331.2 ps with the repaired RTL (top-18); -100.6 ps placed at 60% | lane-9, lane-4 to lane-8, top-15, top-13, top-11, top-18, top-4 | missed at both levels |
 | Core clock, mode L | 1,629.2 ps | lane +458.1 ps routed (sign-off); top +412.0 ps placed at 60%, +262.5 ps at 35% | lane-4 and lane-5, top-4, top-8 | met in the lane; top met at placement |
 | Hold at SS and FF | no negative slack | lane met after the ECO stage, +3.5 ps worst (lane-9, sign-off), -9.5 ps at FF on 6 endpoints before it (lane-4 to lane-8); top -116.7 ps at SS and -132.3 ps at FF (2,719 endpoints) in top-15 (sign-off), -279.8 ps at FF in top-13 (sign-off); shift timing met in top-15's sign-off run, against -382.6 ps of hold in top-13's | lane-9, lane-4 to lane-8, top-15, top-13 | met in the lane; missed in the top |
 | Insertion delay | 595 ps from the block pin through a lane's mux | top-15 at SS in func_h: 1,006.2 ps through a lane and 949.3 ps to a top register (755.4 and 673.7 ps at FF), by `scripts/clock_tree.tcl` by hand; top-13 912.7 and 1,130.0 ps (`make check-clock-tree`) | top-15, top-13 on lane-6 | missed |
@@ -131,8 +133,9 @@ again in detail. Its earlier forms, which unwired only the touched nets, stopped
 runs, `runs/lane_8.rst`), whose sign-off run is OPEN on the same six checks as lane-4's: setup -52.0 ps on 4
 endpoints, hold met, 2,170 router violations, 212 pins over the slew limit at SS with the worst at 0.707 ns
 (0.459 ns before). Run lane-8 rebuilt the lane on a new machine with the flow of 9faadac and repeated lane-6's
-figures at every stage. The top's build after this commit takes its lane views from lane-9's flow; no top has
-been built on them yet.
+figures at every stage. Run lane-10 rebuilt the lane through its ECO stage on a new machine and repeats lane-9 at every stage and in
+its sign-off run; its tree reads 459.4 ps of insertion and 160.3 ps of skew at SS (`runs/lane_10.rst`). Runs
+top-17 and top-18 placed the repaired top on lane-10's views (`runs/top_17.rst`).
 
 Run top-16 rebuilt the top on lane-8 with the flow of 9faadac, to its global route, and repeated top-15's
 figures at every stage (`runs/top_16.rst`); it was stopped at the end of its global-route stage, whose
