@@ -68,3 +68,7 @@ Notes
 The global-route script's change reached the lane's content stamp too, although it applied to the top only,
 so the lane's routed files were dated again by hand after the change was taken back; lane-10's files were
 made with the script of 6534cb0, whose lane part equals that of 8160237.
+
+``runs/corr_top_18_place.png`` is top-18's placed database drawn by ``scripts/placement_image.py``: the
+lanes along the north edge, the SRAMs dark, and the collector's logic spread between the SRAM columns of the
+south half.
