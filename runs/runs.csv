@@ -127,3 +127,4 @@ trial-2,corr_top,cts,func_h,clk_h,-439.2,-169890.3,5.7,,,,,,runs/top_17.rst
 top-17,corr_top,place,func_h,clk_h,-271.1,-98203.7,35.4,,,,,,runs/top_17.rst
 top-17,corr_top,cts,func_h,clk_h,-210.3,-119983.5,5.7,,,,,,runs/top_17.rst
 top-18,corr_top,place,func_h,clk_h,-331.2,-99350.6,39.3,,,,,,runs/top_17.rst
+top-18,corr_top,cts,func_h,clk_h,-295.0,-155772.4,2.2,,,,,,runs/top_17.rst

@@ -37,15 +37,18 @@ Results
    worst placed endpoint              u_channels.ready[7] u_readout.active    s2_hold_i
    res_ready to a register, placed    +64.4 ps            -43.6 ps            (not read)
                                       (res_data[17])      (source_data[267])
-   res_ready to a register, tree      see below           -152.5 ps           (not read)
-   tree repair, setup / hold          see below           -210.3 / +5.7 ps    -206.0 / +1.6 ps
+   res_ready to a register, tree      -5.6 ps             -152.5 ps           (not read)
+                                      (res_data[23])      (source_data[262])
+   tree repair, setup / hold          -295.0 / +2.2 ps,   -210.3 / +5.7 ps,   -206.0 / +1.6 ps,
+                                      2,601 endpoints     1,767 endpoints     2,012 endpoints
 
 Top-17's worst placed paths are the readout's new cut-off compares (``u_readout.chosen`` to ``active``,
 -271.1 ps, and ``s2_channel`` to ``overrun``, -249.4 ps), each carried over 170 to 210 um of wire by chains of
 four buffers. After the tree repair they read -199.5 and -197.2 ps, behind ``scan_out[1]`` (-210.3 ps). Its
 ``res_ready`` path ran through the stage's refill into a result source's next word: 13 levels and a long
 wire, -43.6 ps placed and -152.5 ps on the tree. Top-18's stream takes a source's word only while its stage
-is empty, and its ``res_ready`` paths end at ``res_data`` with +64.4 ps placed.
+is empty, and its ``res_ready`` paths end at ``res_data``: +64.4 ps placed and -5.6 ps on the tree's
+estimate, where the port's input delay is taken from the result registers' mean clock arrival.
 
 Top-18 places the same logic as top-17 but for the result stream, and its worst path moved to an older one,
 ``u_collector.join_channel`` to the channels' ready flags, with 450 ps of buffered wire before its compare
