@@ -60,8 +60,8 @@ estimates with placement or global-route parasitics; routed figures are read fro
 | Mode switch simulation | 5 switches each way, no runt, results equal to the model | top bench run `workload`: 10 switches at five phases of `clk_l` against `clk_h`, bit-exact after each; the same run with a monitor bound to each of the nine clock muxes (`make check-clock-mux`, outside the sign-off bench, which may not reach inside the design): no phase shorter than 0.407 ns and no high phase longer than 0.814 ns at any mux output; a damaged mux fails it (`make check-clock-mux-fails`) | top bench, `runs/top_bench_clock_mux.rst` | passes at RTL; the mux outputs are not watched in gate-level runs; the three top runs take 29.7 s against 40 s in the sign-off bench check at a machine load of about 8 (29.0 s before the change) |
 | No control output unknown after reset | four-state Icarus run of `corr_top` | 0 unknown in 4,418 samples after the resets (`make check-four-state`) | RTL of 7d3f1c1, in top-13's make checks | met |
 | Scan shift of the routed netlists | every chain flushed, no mismatch | lane: 2 chains of 6,741 flops, 0 mismatches (`make check-scan-shift-corr_lane`); top: 20 chains of 132,620 flops with the lanes', 0 mismatches in 138,320 bits (`make check-scan-shift-corr_top`) | lane-6, top-13 | met |
-| Coverage | 90% lines and branches | lane 99.6% and 99.4%, top 96.1% and 92.9% | signoff coverage | met |
-| Mutants | 85% of 30 drawn, 70% of 20 in control logic | lane 30 of 30 and 20 of 20; top 26 of 30 and 19 of 20 on the bench of 42e74c2 | signoff mutants | met |
+| Coverage | 90% lines and branches | lane 99.6% and 99.4%, top 96.2% and 92.9% on the repaired RTL (merge 80c795e) | signoff coverage | met |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | lane 30 of 30 and 20 of 20; top 26 of 30 and 18 of 20 on the repaired RTL (merge 80c795e), 26 and 19 on the bench of 42e74c2 | signoff mutants | met |
 
 ### `make signoff` from a clean clone
 
