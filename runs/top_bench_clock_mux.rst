@@ -107,3 +107,8 @@ pulse comes half a ``clk_h`` period after the last ``clk_h`` pulse, which no che
 this follows from the mux's timing and was not simulated. No netlist was built with the monitor file: a
 synthesised netlist of the lane (``synth.v``) keeps the mux's signals as flattened names, so the bind attaches
 nothing there. A mux that skips only the wait for ``clk_h`` and keeps both stages was not run.
+
+At commit b6ad15f, with the stream's timing repair and the cases kept out of the sign-off bench's build,
+``make check-clock-mux`` passed its nine monitors (shortest phase 0.407 ns, longest high 0.814 ns over
+124,896 edges) and ``make check-clock-mux-fails`` failed as it must (``runt low phase of 0.109 ns`` at the
+top's mux and at every lane's).
