@@ -159,10 +159,10 @@ logic, and the four-state and latency checks pass again. Run top-12 and the clea
 first form.
 
 The second such change mends seven faults of the top's own RTL that port-level tests found (commits 3b29048 to
-a3374dc, merged at 80c795e): the Viterbi engine leaves the two windows after a pair-phase move unjudged and takes
+a3374dc, merged at 80c795e, and 447bc0a, merged at c41a3b6): the Viterbi engine leaves the two windows after a pair-phase move unjudged and takes
 `INVERT` and `THRESHOLD` once for each pair, the collector cuts off and counts a readout whose buffer reopens and
 keeps each closed buffer's interval count, the event source keeps a pending event and reports every loss, the
-result stream refills its stage in the cycle in which it loads `res_data`, and the AHB bridge issues no access while
+result stream sends one word a cycle after a stall while `res_ready` reaches only its own flops, and the AHB bridge issues no access while
 one abandoned at `ahb_hresetn` is unanswered. Each has a case in `tests/top_cases.txt` that failed on the RTL before
 it and passes after it (`make bench-cases`, `runs/top_repair_cases.rst`). Every figure of the top in this README
 comes from the RTL before this repair: no top built on the repaired RTL has been routed yet.
