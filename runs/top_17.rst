@@ -75,3 +75,4 @@ made with the script of 6534cb0, whose lane part equals that of 8160237.
 ``runs/corr_top_18_place.png`` is top-18's placed database drawn by ``scripts/placement_image.py``: the
 lanes along the north edge, the SRAMs dark, and the collector's logic spread between the SRAM columns of the
 south half.
+``runs/corr_top_18_cts.png`` draws top-18's tree-stage database, its latest, in the same way.
