@@ -2080,7 +2080,7 @@ module corr_top_tb;
 
   int review_e1_chips;
   int review_e5a_chips;
-  localparam int NOISY_CHANNELS[2] = '{4, 17};
+  localparam int NOISY_CHANNELS[3] = '{4, 17, 18};
 
   // Clean signals for the join: E1, E5a and E5b channels, each with a twin that uses hard decisions,
   // and a full-scale E5a data signal with the hold shift at 0. The E1 code of 3 chips brings the
@@ -2110,9 +2110,10 @@ module corr_top_tb;
       plan[c + 12].hard = 1;
     end
 
-    // Add two E1 channels at other code phases and carrier frequencies, whose soft symbols vary from pair
-    // to pair. They use hard decisions, so their short epochs never wait for the decoder's signs.
-    for (int n = 0; n < 2; n++) begin
+    // Add three E1 channels at other code phases and carrier frequencies, whose soft symbols vary from pair
+    // to pair. They use hard decisions, so their short epochs never wait for the decoder's signs. Their
+    // decoded bit words are compared with the model's, so each of their decoder entries must be written.
+    foreach (NOISY_CHANNELS[n]) begin
       plan_channel(NOISY_CHANNELS[n], BAND_E1, review_e1_chips, $urandom);
       plan[NOISY_CHANNELS[n]].satellite = 0;
       plan[NOISY_CHANNELS[n]].hard = 1;
@@ -2122,6 +2123,7 @@ module corr_top_tb;
     end
     plan[NOISY_CHANNELS[0]].carr_freq = 32'h0133_4567;
     plan[NOISY_CHANNELS[1]].carr_freq = 32'hFEDC_BA99;
+    plan[NOISY_CHANNELS[2]].carr_freq = 32'h0097_2B31;
     load_signal_codes();
     place_source(0, 0, 1, 1'b0);
     place_source(1, 1, 1, 1'b0);
@@ -2130,6 +2132,7 @@ module corr_top_tb;
     for (int c = 0; c < 3; c++) plan[c + 12].stream = plan[c].stream;
     plan[NOISY_CHANNELS[0]].stream = 0;
     plan[NOISY_CHANNELS[1]].stream = 2;
+    plan[NOISY_CHANNELS[2]].stream = 1;
     setup_design(16, 8, 8);
 
     // The front end runs 1.5% fast, so the FIFO reaches the programmed skip level again and again
