@@ -29,6 +29,6 @@ corr_top,max_delays_ns,2.4438
 corr_top,period_ns,0.8146
 corr_top,power_mw,118.549
 corr_top,setup_slack_ns,-0.405196
-corr_top,synth_cells,83088
+corr_top,synth_cells,85830
 corr_top,timed_endpoints,186564
 corr_top,wire_length_um,2.1961e+06
