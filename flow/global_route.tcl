@@ -13,9 +13,14 @@ routing_layers
 # Route globally and repair on its estimate, with the reserve of flow/common.tcl. The top keeps the smaller
 # reserve of run top-3 on M2 and M3, where it routed without overflow in 13 minutes on 13% of its tracks: with
 # 0.3 and 0.2 (run top-4) it was still removing overflow after 75 minutes.
+# The top also keeps no reserve on M4 to M7. With the repaired RTL (run top-18) its route overflowed on the
+# horizontal layers beside the SRAM columns at x 330 to 420 um, over which only M6 crosses: a probe of ten
+# congestion iterations left 657 overflows with the reserve of 0.05 (M4 380, M6 182, M2 31) and 338 without it
+# (M4 119, M5 133, M6 46, M7 40, none on M2 and M3).
 routing_reserve
 if {$design eq "corr_top"} {
   set_global_routing_layer_adjustment M2-M3 0.1
+  set_global_routing_layer_adjustment M4-M7 0.0
 }
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
