@@ -80,6 +80,12 @@ modes = ["func_h", "func_l"]
 reason = "a synchronised reset of one domain that also resets the other half of a crossing: the bus bridge half's reset into the core bridge half's reset synchroniser, the FIFO write side's reset into the read side's"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+to = ["u_lane_*.scan_mode"]
+reason = "test mode select, static while the block is in use (doc/integration.rst, Clocks); the lane views time it at each lane's pin against the lane's clock, and inside a lane it reaches only the enables of the clock mux's gates (signoff/corr_lane.toml)"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rate_sel"]
 reason = "mode request from outside, taken by the mode controller's synchroniser"
