@@ -11,8 +11,8 @@ sign-off run is OPEN on six checks. The lane now ends its back end with a timing
 (`flow/eco.tcl`, run lane-9): its sign-off run reads clk_h setup -52.0 ps on 4 endpoints, against -64.2 ps on
 255, and hold met in every mode and corner. Both levels still miss clk_h setup, insertion delay and skew, and the
 top misses hold. The top's RTL has since been repaired for seven faults that port-level tests found (see the end of
-the next section), and the repaired top has been placed and given its clock tree (run top-18) but not routed, so
-every routed figure of the top below comes from the RTL before the repair.
+the next section), and run top-18 routed the repaired top to GDS: the top's figures below are top-18's where it
+has them, and top-15's (the RTL before the repair) are kept beside them.
 
 Run top-13 is `make signoff` on a clean clone of commit 6650b65 (RTL of 7d3f1c1): the lane (run lane-6, every figure
 equal to lane-5's) and the top from synthesis to GDS (`runs/top_13.rst`). Its whole sign-off run of the top, made
@@ -21,13 +21,13 @@ again alone, ended SIGNOFF FAIL with 17 checks passing and the IR drop met. Run 
 buffers it laid for them, and balances the scan clock in shift: in its sign-off run clk_h setup reads -405.2 ps and
 hold -132.3 ps at FF against top-13's -450.2 and -279.8 ps. Its whole sign-off run, made alone with `--record`, ended
 SIGNOFF OPEN with 20 checks passing, the top's first run that is not FAIL, and scan shift passes there. The
-picture below is top-15's routed top.
+picture below is top-18's routed top (`runs/top_18.rst`); top-15's is `runs/corr_top_route.png`.
 
-![corr_top routed, run top-15: lanes along the north edge, SRAMs dark, flops blue, buffers orange, the top's logic spread over the south half](runs/corr_top_route.png)
+![corr_top routed, run top-18: lanes along the north edge, SRAMs dark, flops blue, buffers orange, the top's logic spread over the south half](runs/corr_top_18_route.png)
 
 ## Targets and results
 
-Figures are from the runs named beside them, whose records are in `runs/`. Run lane-10 is `make lane-route THREADS=12` at commit 9ac189a with `flow/global_route.tcl` of 6534cb0, then `make lane-final lane-views THREADS=8`, and equals lane-9 at every stage (`runs/lane_10.rst`). Run top-17 is `make top-cts THREADS=8` on the RTL of merge 80c795e, and run top-18 `make top-place THREADS=8` at d8f5c2a and `make top-cts THREADS=6` at 8160237, both on lane-10's views; top-18's tree-stage database, its latest, is drawn in `runs/corr_top_18_cts.png` (`runs/top_17.rst`). The coverage and mutant figures of the repaired RTL come from `signoff run --only lock,design,bench,coverage,mutants` at merge 80c795e. Run lane-9 is `flow/eco.tcl` and `flow/final.tcl` of commit c35d508 on run lane-8's routed lane (`make top-final THREADS=12` at commit 9faadac), at 8 threads, with its whole sign-off run on its files; lane-9's picture is `runs/corr_lane_9_route.png`. Runs lane-6 and top-13 are `make signoff
+Figures are from the runs named beside them, whose records are in `runs/`. Run lane-10 is `make lane-route THREADS=12` at commit 9ac189a with `flow/global_route.tcl` of 6534cb0, then `make lane-final lane-views THREADS=8`, and equals lane-9 at every stage (`runs/lane_10.rst`). Run top-17 is `make top-cts THREADS=8` on the RTL of merge 80c795e, and run top-18 `make top-place THREADS=8` at d8f5c2a and `make top-cts THREADS=6` at 8160237, both on lane-10's views; top-18's tree-stage database is drawn in `runs/corr_top_18_cts.png` (`runs/top_17.rst`). Run top-18 was then routed by `make top-final THREADS=12` at commit a5d1dec, whose global route keeps no reserve on M4 to M7 at the top, and its sign-off was made as `signoff run --only` runs on commits 4fdd447 (design checks) and a5d1dec (the routed top); its clock-tree figures come from `make check-clock-tree` (`runs/top_18.rst`). The coverage and mutant figures of the repaired RTL come from `signoff run --only lock,design,bench,coverage,mutants,size` at commit 4fdd447. Run lane-9 is `flow/eco.tcl` and `flow/final.tcl` of commit c35d508 on run lane-8's routed lane (`make top-final THREADS=12` at commit 9faadac), at 8 threads, with its whole sign-off run on its files; lane-9's picture is `runs/corr_lane_9_route.png`. Runs lane-6 and top-13 are `make signoff
 THREADS=12 SIGNOFF_JOBS=12` on a clean clone of commit 6650b65, whose RTL is that of 7d3f1c1. Run top-15 is `make
 top-final THREADS=12` at commit a0c5bf4 on lane-6's views, with the same RTL: its flow is that of the committed files
 (later commits change records, and add `flow/cts_split.tcl` outside the build); its whole sign-off run was made alone on its routed database in a checkout
@@ -38,11 +38,11 @@ estimates with placement or global-route parasitics; routed figures are read fro
 
 | Target (Cluj-CORR requirements) | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -52.0 ps on 4 endpoints after the ECO stage (lane-9, sign-off), -64.2 ps on 255 before it (lane-4 to lane-8); top -405.2 ps routed in top-15 (sign-off, 6,779 endpoints; -90.0 ps at FF), -450.2 ps in top-13 (sign-off), -372.2 ps in top-11; -219.9 ps placed at 35% density, -331.2 ps with the repaired RTL (top-18); -100.6 ps placed at 60% | lane-9, lane-4 to lane-8, top-15, top-13, top-11, top-18, top-4 | missed at both levels |
+| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -52.0 ps on 4 endpoints after the ECO stage (lane-9, sign-off), -64.2 ps on 255 before it (lane-4 to lane-8); top -390.8 ps routed in top-18 on the repaired RTL (sign-off, 4,758 of 54,629 endpoints; -193.7 ps at TT, -85.6 ps at FF), -405.2 ps in top-15 (sign-off, 6,779 endpoints; -90.0 ps at FF), -450.2 ps in top-13 (sign-off), -372.2 ps in top-11; -219.9 ps placed at 35% density, -331.2 ps with the repaired RTL (top-18); -100.6 ps placed at 60% | lane-9, lane-4 to lane-8, top-18, top-15, top-13, top-11, top-4 | missed at both levels |
 | Core clock, mode L | 1,629.2 ps | lane +458.1 ps routed (sign-off); top +412.0 ps placed at 60%, +262.5 ps at 35% | lane-4 and lane-5, top-4, top-8 | met in the lane; top met at placement |
-| Hold at SS and FF | no negative slack | lane met after the ECO stage, +3.5 ps worst (lane-9, sign-off), -9.5 ps at FF on 6 endpoints before it (lane-4 to lane-8); top -116.7 ps at SS and -132.3 ps at FF (2,719 endpoints) in top-15 (sign-off), -279.8 ps at FF in top-13 (sign-off); shift timing met in top-15's sign-off run, against -382.6 ps of hold in top-13's | lane-9, lane-4 to lane-8, top-15, top-13 | met in the lane; missed in the top |
-| Insertion delay | 595 ps from the block pin through a lane's mux | top-15 at SS in func_h: 1,006.2 ps through a lane and 949.3 ps to a top register (755.4 and 673.7 ps at FF), by `scripts/clock_tree.tcl` by hand; top-13 912.7 and 1,130.0 ps (`make check-clock-tree`) | top-15, top-13 on lane-6 | missed |
-| Skew | 80 ps in a level, 100 ps lane to top | lane 161.9 ps at SS with derates, routed; top-15 382.9 ps within the top and 439.7 ps lane to top at SS (304.6 and 386.4 ps at FF); top-13 523.5 and 473.2 ps at SS | lane-4 to lane-6, top-15, top-13 | missed |
+| Hold at SS and FF | no negative slack | lane met after the ECO stage, +3.5 ps worst (lane-9, sign-off), -9.5 ps at FF on 6 endpoints before it (lane-4 to lane-8); top -236.2 ps at SS and -280.8 ps at FF (2,439 endpoints at FF) in top-18 (sign-off), at a collector hold register whose gated clock arrives late on detoured wires, with 163 clock pins under their minimum pulse width at SS (-256.8 ps); -116.7 ps at SS and -132.3 ps at FF (2,719 endpoints) in top-15 (sign-off), -279.8 ps at FF in top-13 (sign-off); shift timing met in top-15's sign-off run, against -382.6 ps of hold in top-13's | lane-9, lane-4 to lane-8, top-18, top-15, top-13 | met in the lane; missed in the top |
+| Insertion delay | 595 ps from the block pin through a lane's mux | top-18 at SS in func_h: 859.5 ps through a lane and 1,174.0 ps to a top register (620.2 and 871.9 ps at FF), `make check-clock-tree`, which fails; top-15 1,006.2 and 949.3 ps by `scripts/clock_tree.tcl` by hand; top-13 912.7 and 1,130.0 ps | top-18 on lane-10, top-15 and top-13 on lane-6 | missed |
+| Skew | 80 ps in a level, 100 ps lane to top | lane 160.3 ps at SS and 124.8 ps at FF (lane-10); top-18 604.8 ps within the top and 560.1 ps lane to top at SS (502.4 and 446.9 ps at FF), `make check-clock-tree`; top-15 382.9 and 439.7 ps at SS; top-13 523.5 and 473.2 ps at SS | lane-10, top-18, top-15, top-13 | missed |
 | Outline | 4:1, lanes in one row along north | die 962.3 x 240.8 um (0.232 mm2), 8 lanes of 111.4 x 123.7 um | top-4 | met |
 | Lane utilisation | 58% | 58.31% at floorplan, 64.55% routed (`make check-utilisation-corr_lane`) | lane-4 | met at floorplan |
 | Channels between lanes | at most 12 um | 10 um | top-4 | met |
@@ -53,15 +53,15 @@ estimates with placement or global-route parasitics; routed figures are read fro
 | Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 1.35% on VDD and 1.32% on VSS at 300.28 mW (sign-off, workload with the lanes' own power), 2.34% with the lane's; top-15's run read 0.53% and 0.61% without the lanes' power (its lane views had no lane run of their own); top-11 read 2.17% before the wider M5 straps of top-12 | lane-4 to lane-6, top-13 | met |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
 | Top's own cells | about 18,000 (limit 54,000) | 76,918 counted by sign-off on the routed top, buffers and ties aside; 83,316 at synthesis, with SRAMs and lane instances | top-11, top-4 | over the limit |
-| Flat timing across the hierarchy | no negative slack in any mode at SS and FF | top-15 with eight lane-6 lanes: func_h setup -405.2 ps at SS, hold -136.5 ps at FF inside lane 4; scan_shift hold -145.1 ps at FF (bus domain to core); func_l setup +39.1 ps (`make check-flat-timing`, 76 problems) | top-15 | missed |
+| Flat timing across the hierarchy | no negative slack in any mode at SS and FF | top-18 with eight lane-10 lanes: func_h setup -390.8 ps at SS and -85.6 ps at FF, hold -236.2 ps at SS and -280.8 ps at FF in every mode (a collector hold register); func_l setup +84.0 ps, scan_shift setup +108.9 ps at SS (`make check-flat-timing`, 76 problems); top-15 read -405.2 ps setup and -136.5 ps hold | top-18, top-15 | missed |
 | Sample register to wipe-off | at most 4 cycles, equal in all lanes | 4 cycles in all 8 lanes (`make check-latencies`) | RTL of 7d3f1c1, in top-13's make checks | met |
 | Dump register to sum write | at most 7 cycles | 7 cycles over 48 words (`make check-latencies`) | RTL of 7d3f1c1, in top-13's make checks | met |
 | Sustained throughput | 12 core cycles a sample, no dump lost | 12.000 and 0 (lane bench), 11.99 and 0 (top bench) | lane and top benches | met |
-| Mode switch simulation | 5 switches each way, no runt, results equal to the model | top bench run `workload`: 10 switches at five phases of `clk_l` against `clk_h`, bit-exact after each; the same run with a monitor bound to each of the nine clock muxes (`make check-clock-mux`, outside the sign-off bench, which may not reach inside the design): no phase shorter than 0.407 ns and no high phase longer than 0.814 ns at any mux output; a damaged mux fails it (`make check-clock-mux-fails`) | top bench, `runs/top_bench_clock_mux.rst` | passes at RTL; the mux outputs are not watched in gate-level runs; the three top runs take 29.7 s against 40 s in the sign-off bench check at a machine load of about 8 (29.0 s before the change) |
+| Mode switch simulation | 5 switches each way, no runt, results equal to the model | top bench run `workload`: 10 switches at five phases of `clk_l` against `clk_h`, bit-exact after each; the same run with a monitor bound to each of the nine clock muxes (`make check-clock-mux`, outside the sign-off bench, which may not reach inside the design): no phase shorter than 0.407 ns and no high phase longer than 0.814 ns at any mux output; a damaged mux fails it (`make check-clock-mux-fails`) | top bench, `runs/top_bench_clock_mux.rst` | passes at RTL; the mux outputs are not watched in gate-level runs; the three top runs take 34.0 s against 40 s in the sign-off bench check at a machine load of about 4 and 39.4 s beside two global routes (commit 4fdd447) |
 | No control output unknown after reset | four-state Icarus run of `corr_top` | 0 unknown in 4,418 samples after the resets (`make check-four-state`) | RTL of 7d3f1c1, in top-13's make checks | met |
 | Scan shift of the routed netlists | every chain flushed, no mismatch | lane: 2 chains of 6,741 flops, 0 mismatches (`make check-scan-shift-corr_lane`); top: 20 chains of 132,620 flops with the lanes', 0 mismatches in 138,320 bits (`make check-scan-shift-corr_top`) | lane-6, top-13 | met |
-| Coverage | 90% lines and branches | lane 99.6% and 99.4%, top 96.2% and 92.9% on the repaired RTL (merge 80c795e) | signoff coverage | met |
-| Mutants | 85% of 30 drawn, 70% of 20 in control logic | lane 30 of 30 and 20 of 20; top 26 of 30 and 18 of 20 on the repaired RTL (merge 80c795e), 26 and 19 on the bench of 42e74c2 | signoff mutants | met |
+| Coverage | 90% lines and branches | lane 99.6% and 99.4%, top 96.2% and 93.0% on the repaired RTL (commit 4fdd447) | signoff coverage | met |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | lane 30 of 30 and 20 of 20; top 26 of 30 and 19 of 20 on the repaired RTL with the review run's third noisy channel (commit 4fdd447), 26 and 18 before it (merge 80c795e) | signoff mutants | met |
 
 ### `make signoff` from a clean clone
 
@@ -135,7 +135,8 @@ endpoints, hold met, 2,170 router violations, 212 pins over the slew limit at SS
 (0.459 ns before). Run lane-8 rebuilt the lane on a new machine with the flow of 9faadac and repeated lane-6's
 figures at every stage. Run lane-10 rebuilt the lane through its ECO stage on a new machine and repeats lane-9 at every stage and in
 its sign-off run; its tree reads 459.4 ps of insertion and 160.3 ps of skew at SS (`runs/lane_10.rst`). Runs
-top-17 and top-18 placed the repaired top on lane-10's views (`runs/top_17.rst`).
+top-17 and top-18 placed the repaired top on lane-10's views (`runs/top_17.rst`), and top-18 was routed to GDS
+(`runs/top_18.rst`).
 
 Run top-16 rebuilt the top on lane-8 with the flow of 9faadac, to its global route, and repeated top-15's
 figures at every stage (`runs/top_16.rst`); it was stopped at the end of its global-route stage, whose
@@ -164,8 +165,8 @@ a3374dc, merged at 80c795e, and 447bc0a, merged at c41a3b6): the Viterbi engine 
 keeps each closed buffer's interval count, the event source keeps a pending event and reports every loss, the
 result stream sends one word a cycle after a stall while `res_ready` reaches only its own flops, and the AHB bridge issues no access while
 one abandoned at `ahb_hresetn` is unanswered. Each has a case in `tests/top_cases.txt` that failed on the RTL before
-it and passes after it (`make bench-cases`, `runs/top_repair_cases.rst`). Every figure of the top in this README
-comes from the RTL before this repair: no top built on the repaired RTL has been routed yet.
+it and passes after it (`make bench-cases`, `runs/top_repair_cases.rst`). Run top-18 is the repaired top, routed to
+GDS (`runs/top_18.rst`); the top's figures of runs top-15 and earlier come from the RTL before the repair.
 
 ## Building and testing
 
