@@ -128,3 +128,5 @@ top-17,corr_top,place,func_h,clk_h,-271.1,-98203.7,35.4,,,,,,runs/top_17.rst
 top-17,corr_top,cts,func_h,clk_h,-210.3,-119983.5,5.7,,,,,,runs/top_17.rst
 top-18,corr_top,place,func_h,clk_h,-331.2,-99350.6,39.3,,,,,,runs/top_17.rst
 top-18,corr_top,cts,func_h,clk_h,-295.0,-155772.4,2.2,,,,,,runs/top_17.rst
+top-18,corr_top,grt,func_h,clk_h,-313.6,-268667.5,-237.7,0,,122274,149594,64.9,runs/top_18.rst
+top-18,corr_top,route,func_h,clk_h,-390.8,-348409.1,-274.5,0,7386,122274,149594,64.9,runs/top_18.rst

@@ -24,11 +24,11 @@ corr_top,core_area_um2,230470
 corr_top,die_area_um2,231769
 corr_top,excepted_endpoints,880
 corr_top,exceptions,32
-corr_top,hold_slack_ns,-0.145145
+corr_top,hold_slack_ns,-0.280815
 corr_top,max_delays_ns,2.4438
 corr_top,period_ns,0.8146
 corr_top,power_mw,118.549
-corr_top,setup_slack_ns,-0.405196
+corr_top,setup_slack_ns,-0.390802
 corr_top,synth_cells,85830
-corr_top,timed_endpoints,186564
+corr_top,timed_endpoints,190729
 corr_top,wire_length_um,2.1961e+06

@@ -48,7 +48,7 @@ estimates with placement or global-route parasitics; routed figures are read fro
 | Channels between lanes | at most 12 um | 10 um | top-4 | met |
 | Routing layers | lane M1-M5, top M1-M7 | lane routed on M2-M5 | lane-4 | met |
 | Lane routing | no DRC violation | 2,170 router violations listed by sign-off after the ECO stage's six rounds, 218 shorts in LVS, 64 DRC markers sampled (lane-9); 2,287, 192 and 35 before it (lane-4) | lane-9, lane-4 | missed: the router is capped at six rounds |
-| Top routing | no DRC violation | 3,152 router violations after three rounds in top-15 (sign-off; 866 shorts, 271 in LVS), 3,205 in top-13 | top-15, top-13 | missed: the router is capped at three rounds |
+| Top routing | no DRC violation | 7,386 router violations after three rounds in top-18 (the router's report, 2,052 shorts; its sign-off routing check gave no result); 3,152 in top-15 (sign-off; 866 shorts, 271 in LVS), 3,205 in top-13 | top-18, top-15, top-13 | missed: the router is capped at three rounds |
 | SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`); top with its lanes 13.9% of 486,291 cells (`make check-slvt-corr_top`) | lane-6, top-13 | met |
 | Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 1.35% on VDD and 1.32% on VSS at 300.28 mW (sign-off, workload with the lanes' own power), 2.34% with the lane's; top-15's run read 0.53% and 0.61% without the lanes' power (its lane views had no lane run of their own); top-11 read 2.17% before the wider M5 straps of top-12 | lane-4 to lane-6, top-13 | met |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
@@ -90,6 +90,28 @@ each on a row of `signoff/pending` (routing, drc, lvs, slack, clocks, electrical
 | Electrical | 267 pins over the 0.32 ns slew limit at SS (worst 0.459 ns), 72 at TT, 81 at FF |
 | IR drop, power | 0.99% on VDD and 0.76% on VSS, against 1.5%; 22.66 mW on the workload at TT |
 | Structure, crossings, bench, coverage, mutants, equivalence, gate-level simulation, grid, corners, parasitics, constraints | pass |
+
+### Sign-off of the repaired top (run top-18)
+
+The repaired top was routed by `make top-final THREADS=12` at commit a5d1dec on lane-10's views: its global route
+ended without overflow once the top kept no reserve on M4 to M7, and the detailed router left 7,386 violations after
+its three rounds (`runs/top_18.rst`). Its sign-off was made as `signoff run --only` runs in folders of their own,
+not as one whole run (`signoff/pending`, top_signoff_split):
+
+| Check | Result on top-18 |
+|---|---|
+| Lock, design, bench, coverage, mutants, structure, equivalence, RTL, crossings, goals, parasitics, corners | pass; crossings after a static entry for `scan_mode` into the lanes (commit 5450260) |
+| Slack | 49 of 72: func_h setup -390.8 ps at SS, -85.6 ps at FF; hold -236.2 ps at SS and -280.8 ps at FF in every mode; minimum pulse width -256.8 ps on 163 clock pins; scan_out[1] -261.0 ps |
+| Electrical | 758 pins over the 0.32 ns slew limit at SS, the worst 0.613 ns at a collector hold gate's clock pin |
+| Size | 79,215 of the top's own cells against 54,000 |
+| Gate-level simulation | 4 of 6: the review run from seed 3 fails on both netlists, as at RTL |
+| Levels | no whole run of the lane has judged the lane GDS in the build folder |
+| Clocks | port registers' skew 97.5 ps against 40.7 ps on clk_h; clock slew 582.6 ps at TT against 60 ps on 2,560 of 25,377 pins |
+| Placement, macros, grid, routing, power, IR drop, LVS | no result: the run that held them was killed out of memory at about 07:46, after 77 minutes, while `make check-flat-timing` ran beside it; the detailed router's own report lists 7,386 violations |
+| DRC | open, 3 of 18 rules: 1,177 markers in 485 of 2,425 windows (M4.S.2 408, M4.AUX.3 274, M4.S.1 184, M5.S.2 108, M6.S.2 50, V3.S.2 14, M7.S.2 10 and others); the run took 2 hours |
+The hold misses, the pulse-width misses and the slew misses share one cause: the collector's gated hold branches
+are clocked late, with clock slews up to 260 ps at the registers, on wires detoured round the collector's
+congested layers.
 
 ### Whole sign-off run of the top (run top-15)
 
