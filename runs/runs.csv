@@ -130,3 +130,4 @@ top-18,corr_top,place,func_h,clk_h,-331.2,-99350.6,39.3,,,,,,runs/top_17.rst
 top-18,corr_top,cts,func_h,clk_h,-295.0,-155772.4,2.2,,,,,,runs/top_17.rst
 top-18,corr_top,grt,func_h,clk_h,-313.6,-268667.5,-237.7,0,,122274,149594,64.9,runs/top_18.rst
 top-18,corr_top,route,func_h,clk_h,-390.8,-348409.1,-274.5,0,7386,122274,149594,64.9,runs/top_18.rst
+top-18,corr_top,signoff,func_h,clk_h,-390.8,-347100.0,-236.2,,,122274,149594,64.9,runs/top_18.rst

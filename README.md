@@ -52,7 +52,7 @@ estimates with placement or global-route parasitics; routed figures are read fro
 | SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`); top with its lanes 13.9% of 486,291 cells (`make check-slvt-corr_top`) | lane-6, top-13 | met |
 | Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 1.35% on VDD and 1.32% on VSS at 300.28 mW (sign-off, workload with the lanes' own power), 2.34% with the lane's; top-15's run read 0.53% and 0.61% without the lanes' power (its lane views had no lane run of their own); top-11 read 2.17% before the wider M5 straps of top-12 | lane-4 to lane-6, top-13 | met |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
-| Top's own cells | about 18,000 (limit 54,000) | 76,918 counted by sign-off on the routed top, buffers and ties aside; 83,316 at synthesis, with SRAMs and lane instances | top-11, top-4 | over the limit |
+| Top's own cells | about 18,000 (limit 54,000) | 79,215 counted by sign-off on the repaired RTL's synthesised netlist, buffers and ties aside, and 85,830 at synthesis with SRAMs and lane instances (commit 4fdd447); 76,918 on the routed top of top-11 | top-18, top-11 | over the limit |
 | Flat timing across the hierarchy | no negative slack in any mode at SS and FF | top-18 with eight lane-10 lanes: func_h setup -390.8 ps at SS and -85.6 ps at FF, hold -236.2 ps at SS and -280.8 ps at FF in every mode (a collector hold register); func_l setup +84.0 ps, scan_shift setup +108.9 ps at SS (`make check-flat-timing`, 76 problems); top-15 read -405.2 ps setup and -136.5 ps hold | top-18, top-15 | missed |
 | Sample register to wipe-off | at most 4 cycles, equal in all lanes | 4 cycles in all 8 lanes (`make check-latencies`) | RTL of 7d3f1c1, in top-13's make checks | met |
 | Dump register to sum write | at most 7 cycles | 7 cycles over 48 words (`make check-latencies`) | RTL of 7d3f1c1, in top-13's make checks | met |
