@@ -15,7 +15,7 @@ CORNERS := SS TT FF
 # The lane database that the top's views and clock figures come from
 LANE_VIEW_DB ?= final.odb
 
-.PHONY: bench-cases bench-cases-fails check-clock-tree check-clock-tree-fails signoff ci-steps lane-cts lane-route lane-eco lane-final top-cts top-route top-final model-test all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
+.PHONY: bench-cases bench-cases-fails result-port check-clock-tree check-clock-tree-fails signoff ci-steps lane-cts lane-route lane-eco lane-final top-cts top-route top-final model-test all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
         ci check-design-files check-floorplan check-floorplan-fails early early-lane early-top signoff-design clean FORCE
 
 all: lane top
@@ -94,7 +94,8 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.stamp
 
 # Clock tree, repair on the tree, routing, final files and GDS
 CTS_INPUTS = $(FLOW_BACKEND) flow/cts.tcl flow/scan_restitch.tcl $(wildcard sdc/$(1)*.sdc) \
-  $(wildcard flow/$(1)_cts.tcl flow/$(1)_trunk.tcl flow/$(1)_gates.tcl flow/$(1)_balance.tcl flow/$(1)_scan_balance.tcl)
+  $(wildcard flow/$(1)_cts.tcl flow/$(1)_trunk.tcl flow/$(1)_gates.tcl flow/$(1)_balance.tcl flow/$(1)_scan_balance.tcl) \
+  $(if $(wildcard flow/$(1)_gate_split.tcl),flow/$(1)_gate_split.tcl flow/lane_gate_split.tcl)
 REPAIR_INPUTS = $(FLOW_BACKEND) flow/cts_repair.tcl flow/scan_enable.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
 GRT_INPUTS = $(FLOW_BACKEND) flow/global_route.tcl flow/scan_enable.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
 ROUTE_INPUTS = $(FLOW_BACKEND) flow/route.tcl $(wildcard sdc/$(1)*.sdc)
@@ -159,6 +160,13 @@ LANE_CLOCK_TREE := $(foreach case,$(CLOCK_TREE_CASES),$(LANE)/clock_tree_$(case)
 TOP_CLOCK_TREE := $(foreach case,$(CLOCK_TREE_CASES),$(TOP)/clock_tree_$(case).txt)
 check-clock-tree: $(LANE_CLOCK_TREE) $(TOP_CLOCK_TREE)
 	$(PYTHON) scripts/checks/clock_tree_limits.py --lane $(LANE_CLOCK_TREE) --top $(TOP_CLOCK_TREE)
+
+# Clock arrival at the result port registers and the slack from res_ready, for the integration notes
+$(TOP)/result_port_%.txt: $(TOP)/final.odb scripts/result_port.tcl
+	$(TOP_ENV) MODE=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)) CORNER=$(word 3,$(subst _, ,$*)) REPORT=$@ \
+	  $(OPENROAD) -log $(TOP)/result_port_$*.log scripts/result_port.tcl > /dev/null
+result-port: $(foreach case,$(CLOCK_TREE_CASES),$(TOP)/result_port_$(case).txt)
+	@cat $^
 
 # A lane report whose skew is made 200 ps wider
 check-clock-tree-fails: $(LANE)/clock_tree_func_h_SS.txt

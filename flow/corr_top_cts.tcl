@@ -56,8 +56,10 @@ proc place_gates_at_sinks {} {
     [expr {$total / $moved / [$block getDbUnitsPerMicron]}]]
 }
 
-# Lay the lane trunks by hand, on fast mux and gate cells
+# Lay the lane trunks by hand, on fast mux and gate cells, with the clock gates split by their registers' places
 speed_clock_cells
+source flow/corr_top_gate_split.tcl
+split_top_clock_gates 16 50.0
 place_gates_at_sinks
 detailed_placement
 source flow/corr_top_trunk.tcl

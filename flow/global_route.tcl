@@ -9,6 +9,13 @@ read_mode func_h
 set_parasitics
 dont_use_cells
 routing_layers
+# The top's clock nets may take M2 and M3 as well. Held to M4 to M7, the collector's gated branches on run
+# top-18's tree detoured round the SRAM columns, where those layers carry the overflow; a probe of the global
+# route on that tree with M2 to M7 for the clock read hold at SS at -166.7 ps against -232.1 ps with M4 to M7,
+# and setup at -435.4 against -477.4 ps, on the global route's estimate before repair (runs/top_19.rst).
+if {$design eq "corr_top"} {
+  set_routing_layers -signal M2-M7 -clock M2-M7
+}
 
 # Route globally and repair on its estimate, with the reserve of flow/common.tcl. The top keeps the smaller
 # reserve of run top-3 on M2 and M3, where it routed without overflow in 13 minutes on 13% of its tracks: with
