@@ -127,15 +127,44 @@ The ``res_*`` ports run on the block's core clock and are timed against the
 mean clock arrival at the block's result port registers, not against the clock
 pins. The clock reaches those registers through the block's clock trunk and
 the top's own mux. The budget for that delay is 550 ps, most of a cycle in
-mode H. On the routed top of run ``top-15`` (``runs/top_15.rst``) the latest
-clock arrival at a top register in mode H is 949.3 ps at SS and 673.7 ps at
-FF.
-Against the pin, the 367 ps output budget could not be met.
+mode H. On the routed top of run ``top-19`` (``runs/top_19.rst``), read by
+``make result-port`` on its extracted SPEF, the clock reaches the 126 result
+port registers (4 of the 130 result outputs are constant) at these times from
+the block's clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Earliest
+     - Mean
+     - Latest
+   * - H at SS
+     - 731.7 ps
+     - 752.8 ps
+     - 777.0 ps
+   * - H at FF
+     - 483.2 ps
+     - 502.8 ps
+     - 525.2 ps
+   * - L at SS
+     - 729.6 ps
+     - 750.7 ps
+     - 774.9 ps
+   * - L at FF
+     - 482.0 ps
+     - 501.7 ps
+     - 524.0 ps
+
+These exceed the 550 ps budget at SS. Against the pin, the 367 ps output
+budget could not be met.
 
 You must therefore clock the receiver of ``res_*`` with a clock whose arrival
 at the receiver's registers matches the block's insertion delay to its result
-port registers, in each mode and at each corner. The block's Liberty views
-carry that latency in the clock-to-output arcs of the result ports. Take the
+port registers, in each mode and at each corner. The block's own Liberty
+views, which are to carry that latency in the clock-to-output arcs of the
+result ports, are not yet built (``signoff/pending``, ``top_views``): until
+they are, take the table above. Take the
 receiver's clock from the same PLL output that drives the block's clock pin,
 and balance the receiver's tree so that its registers see the clock as late as
 the block's result registers do. Any difference between the two latencies adds
