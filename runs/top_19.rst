@@ -145,6 +145,25 @@ clock arrives at 421.4 ps, of which 138.2 ps is the leaf buffer ``clkbuf_leaf_68
 ``BUFx16f`` repeater (``wire42737``) that drives 48.0 fF. The long leaf wire of the sample domain's tree is
 slower routed than the placement estimate that the hold repair read.
 
+Flat timing
+~~~~~~~~~~~
+
+``make check-flat-timing`` on the routed top with eight lane-10 lanes ran beside the sign-off run (two
+OpenSTA sessions of about 8 GB at a time, started with an out-of-memory score that gives them up first) and
+fails in about 45 minutes with 76 problems:
+
+.. code-block:: text
+
+   mode        corner    setup ps   hold ps     worst hold at
+   func_h      SS          -249.9     -87.5     u_sample_fifo.input_word[4] from smp_data[4]
+   func_h      FF           -13.7     -90.4     the same
+   func_l      SS           103.5     -87.5     the same
+   func_l      FF           300.9     -90.4     the same
+   scan_shift  SS           128.5     -89.2     the same
+   scan_shift  FF           312.1     -90.4     u_collector.g_bank[2].u_sums.u_macro/wd_in[59]
+
+top-18 read setup -390.8 ps and hold -236.2 ps at SS and -280.8 ps at FF, top-15 -405.2 and -136.5 ps.
+
 Sign-off
 --------
 
