@@ -167,5 +167,74 @@ top-18 read setup -390.8 ps and hold -236.2 ps at SS and -280.8 ps at FF, top-15
 Sign-off
 --------
 
-``signoff run signoff/corr_top.toml --record -j 8`` started at 11:58 on the routed top, alone but for
-``make check-clock-tree`` and ``make result-port`` at two threads. Its result is added here when it ends.
+``signoff run signoff/corr_top.toml --record -j 8`` ran from 11:58 on the routed top (whole run, default
+folder), beside ``make check-clock-tree`` and ``make result-port`` at two threads and, from 12:58,
+``make check-flat-timing``. After 3 hours 20 minutes it had judged every check but routing, levels,
+goals and record, and was still in its routing check (OpenROAD sessions on strips of the die, run again in
+parts) when this record was written: it has no verdict and wrote no figures to ``runs/signoff.csv``. The
+figures below are the checks' own lines in its log.
+
+.. code-block:: text
+
+   check        top-19 (whole run)                                    top-18 (--only runs)
+   lock, design, structure, equiv, bench, coverage, rtl, mutants, crossings, grid, placement, power,
+   macros, parasitics, corners, ir
+                pass (equiv 6 of 6 with the split gates; crossings    pass (placement, grid,
+                17 of 17; ir 2 of 2)                                  power, ir, macros: no
+                                                                      result)
+   size         open: 79,215 of the top's own cells against 54,000    the same
+   gatesim      open, 4 of 6: the review run from seed 3 fails on     the same
+                both netlists, as at RTL
+   slack        open, 55 of 72: func_h setup -249.9 ps at SS (5,384   49 of 72: -390.8 ps;
+                of 57,259 endpoints, transfer_hold to cfg_valid[1]),  hold -236.2 ps at SS,
+                -57.7 ps at TT (154), met at FF; scan_out[1] output   -280.8 ps at FF; pulse
+                setup -175.5 ps at SS; hold -87.5 ps at SS (98        width -256.8 ps on 163
+                endpoints), -84.6 ps at TT, -90.4 ps at FF (2,053     pins
+                in func_h, 2,244 in func_l), from smp_data[4] to
+                the sample FIFO; removal -4.3 ps at SS in
+                scan_shift from ahb_hresetn
+   electrical   open, 10 of 19: 2,880 pins over 0.32 ns at SS,        758, 362, 350 pins,
+                2,409 at TT, 2,399 at FF; worst 5.151 ns at the       worst 0.613 ns
+                split gate copies' test-enable pins (SE)
+   lvs          open, 6 of 7: 68 shorts, no open                      no result (top-15: 271)
+   drc          open, 3 of 10 rules: 88 markers in 485 of 2,425      1,177 markers
+                windows (M4.AUX.3 28, M4.S.2 26, M4.S.1 22, V3.S.2
+                6, M5.S.2 4, V4.S.1-2-3 1, V5.S.1-2-3 1), at x 378
+                to 464 um
+   clocks       open, 21 of 27: port registers' skew 67.5 ps at SS    97.5 ps (126 over);
+                against 40.7 ps (17 of 135 over, a Viterbi metric     582.6 ps at TT on
+                register the latest), 60.9 ps at TT, 57.7 ps at FF;   2,560 pins
+                clock slew 148.3 ps at TT on 21 of 25,377 pins
+   sdc, constrained, exceptions
+                pass                                                  pass
+   routing      no result yet (still running)                         no result
+   levels, goals, record
+                not yet run                                           levels open, goals pass
+
+The electrical misses come from the gate split: each copy takes its gate's test-enable net, and the repairs
+after the split left those nets as they were. An odb session on the routed database found the ICGs' 3,536 SE
+pins on 127 buffered nets laid at placement, up to 214 pins on 1.1 mm of wire behind one BUFx16f.
+
+Notes
+-----
+
+* ``flow/global_route.tcl`` is an input of both levels' global-route stamps, and its change here is in the
+  top's branch only: the lane's stamp was written again and lane-10's routed files and views dated again by
+  hand at 10:06, so that make took up the top at its tree stage. Lane-10's files were made with the lane's
+  branch of that script as it stands.
+* The lane's whole run in the default folder repeats lane-10's whole run: SIGNOFF OPEN on routing, drc, lvs,
+  slack, clocks and electrical, 20 checks passing, and the same figures in ``runs/signoff.csv``.
+* CI (``.ci/run`` on a clean clone of commit 19f53db with an empty ``HOME``) passed in about 46 minutes at
+  10:57 to 11:43, beside the detailed route.
+* The probes' scripts ran outside the repository and are not kept; the figures above name what each read.
+
+Open
+----
+
+* The split gates' test-enable nets: repair them (``repair_design`` with the test enable freed, as
+  ``free_scan_enable`` frees ``scan_en``) after the split in the tree stage.
+* Hold from ``smp_data`` and setup from ``res_ready``: a repair on the routed wires (the lane's ECO stage,
+  ``flow/eco.tcl``, has not run at the top), or margins at the tree stage for the sample domain's inputs.
+* The latest sink is the Viterbi row gate's copy ``u_icg_split2`` with two registers, already late on the
+  tree stage's estimate: the balance of ``flow/corr_top_gates.tcl`` brings early gates to the ungated
+  registers, and nothing brings a late copy forward.

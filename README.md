@@ -11,8 +11,11 @@ sign-off run is OPEN on six checks. The lane now ends its back end with a timing
 (`flow/eco.tcl`, run lane-9): its sign-off run reads clk_h setup -52.0 ps on 4 endpoints, against -64.2 ps on
 255, and hold met in every mode and corner. Both levels still miss clk_h setup, insertion delay and skew, and the
 top misses hold. The top's RTL has since been repaired for seven faults that port-level tests found (see the end of
-the next section), and run top-18 routed the repaired top to GDS: the top's figures below are top-18's where it
-has them, and top-15's (the RTL before the repair) are kept beside them.
+the next section). Run top-19 is the repaired top laid out with its clock gates split by their registers' places
+and its clock nets allowed on M2 and M3, routed to GDS and put through one whole sign-off run, whose routing
+check had not ended when this README was written: the top's figures below
+are top-19's where it has them, with top-18's (the repaired RTL on the earlier tree) and top-15's (the RTL before
+the repair) beside them.
 
 Run top-13 is `make signoff` on a clean clone of commit 6650b65 (RTL of 7d3f1c1): the lane (run lane-6, every figure
 equal to lane-5's) and the top from synthesis to GDS (`runs/top_13.rst`). Its whole sign-off run of the top, made
@@ -21,13 +24,14 @@ again alone, ended SIGNOFF FAIL with 17 checks passing and the IR drop met. Run 
 buffers it laid for them, and balances the scan clock in shift: in its sign-off run clk_h setup reads -405.2 ps and
 hold -132.3 ps at FF against top-13's -450.2 and -279.8 ps. Its whole sign-off run, made alone with `--record`, ended
 SIGNOFF OPEN with 20 checks passing, the top's first run that is not FAIL, and scan shift passes there. The
-picture below is top-18's routed top (`runs/top_18.rst`); top-15's is `runs/corr_top_route.png`.
+picture below is top-19's routed top (`runs/top_19.rst`); top-18's is `runs/corr_top_18_route.png` and top-15's
+`runs/corr_top_route.png`.
 
-![corr_top routed, run top-18: lanes along the north edge, SRAMs dark, flops blue, buffers orange, the top's logic spread over the south half](runs/corr_top_18_route.png)
+![corr_top routed, run top-19: lanes along the north edge, SRAMs dark, flops blue, buffers orange, the top's logic spread over the south half](runs/corr_top_19_route.png)
 
 ## Targets and results
 
-Figures are from the runs named beside them, whose records are in `runs/`. Run lane-10 is `make lane-route THREADS=12` at commit 9ac189a with `flow/global_route.tcl` of 6534cb0, then `make lane-final lane-views THREADS=8`, and equals lane-9 at every stage (`runs/lane_10.rst`). Run top-17 is `make top-cts THREADS=8` on the RTL of merge 80c795e, and run top-18 `make top-place THREADS=8` at d8f5c2a and `make top-cts THREADS=6` at 8160237, both on lane-10's views; top-18's tree-stage database is drawn in `runs/corr_top_18_cts.png` (`runs/top_17.rst`). Run top-18 was then routed by `make top-final THREADS=12` at commit a5d1dec, whose global route keeps no reserve on M4 to M7 at the top, and its sign-off was made as `signoff run --only` runs on commits 4fdd447 (design checks) and a5d1dec (the routed top); its clock-tree figures come from `make check-clock-tree` (`runs/top_18.rst`). The coverage and mutant figures of the repaired RTL come from `signoff run --only lock,design,bench,coverage,mutants,size` at commit 4fdd447. Run lane-9 is `flow/eco.tcl` and `flow/final.tcl` of commit c35d508 on run lane-8's routed lane (`make top-final THREADS=12` at commit 9faadac), at 8 threads, with its whole sign-off run on its files; lane-9's picture is `runs/corr_lane_9_route.png`. Runs lane-6 and top-13 are `make signoff
+Figures are from the runs named beside them, whose records are in `runs/`. Run lane-10 is `make lane-route THREADS=12` at commit 9ac189a with `flow/global_route.tcl` of 6534cb0, then `make lane-final lane-views THREADS=8`, and equals lane-9 at every stage (`runs/lane_10.rst`). Run top-17 is `make top-cts THREADS=8` on the RTL of merge 80c795e, and run top-18 `make top-place THREADS=8` at d8f5c2a and `make top-cts THREADS=6` at 8160237, both on lane-10's views; top-18's tree-stage database is drawn in `runs/corr_top_18_cts.png` (`runs/top_17.rst`). Run top-18 was then routed by `make top-final THREADS=12` at commit a5d1dec, whose global route keeps no reserve on M4 to M7 at the top, and its sign-off was made as `signoff run --only` runs on commits 4fdd447 (design checks) and a5d1dec (the routed top); its clock-tree figures come from `make check-clock-tree` (`runs/top_18.rst`). Run top-19 is `make top-final THREADS=12` at commit 19f53db on top-18's placement and lane-10's views, put through one whole sign-off run (`signoff run --record -j 8 signoff/corr_top.toml`, beside `make check-clock-tree`, `make result-port` and `make check-flat-timing`), which had not ended its routing check when this README was written, after the lane's whole run on lane-10 (`signoff run --record -j 4 signoff/corr_lane.toml`, with lane-10's figures) (`runs/top_19.rst`). The coverage and mutant figures of the repaired RTL come from `signoff run --only lock,design,bench,coverage,mutants,size` at commit 4fdd447. Run lane-9 is `flow/eco.tcl` and `flow/final.tcl` of commit c35d508 on run lane-8's routed lane (`make top-final THREADS=12` at commit 9faadac), at 8 threads, with its whole sign-off run on its files; lane-9's picture is `runs/corr_lane_9_route.png`. Runs lane-6 and top-13 are `make signoff
 THREADS=12 SIGNOFF_JOBS=12` on a clean clone of commit 6650b65, whose RTL is that of 7d3f1c1. Run top-15 is `make
 top-final THREADS=12` at commit a0c5bf4 on lane-6's views, with the same RTL: its flow is that of the committed files
 (later commits change records, and add `flow/cts_split.tcl` outside the build); its whole sign-off run was made alone on its routed database in a checkout
@@ -38,22 +42,22 @@ estimates with placement or global-route parasitics; routed figures are read fro
 
 | Target (Cluj-CORR requirements) | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -52.0 ps on 4 endpoints after the ECO stage (lane-9, sign-off), -64.2 ps on 255 before it (lane-4 to lane-8); top -390.8 ps routed in top-18 on the repaired RTL (sign-off, 4,758 of 54,629 endpoints; -193.7 ps at TT, -85.6 ps at FF), -405.2 ps in top-15 (sign-off, 6,779 endpoints; -90.0 ps at FF), -450.2 ps in top-13 (sign-off), -372.2 ps in top-11; -219.9 ps placed at 35% density, -331.2 ps with the repaired RTL (top-18); -100.6 ps placed at 60% | lane-9, lane-4 to lane-8, top-18, top-15, top-13, top-11, top-4 | missed at both levels |
+| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -52.0 ps on 4 endpoints after the ECO stage (lane-9, sign-off), -64.2 ps on 255 before it (lane-4 to lane-8); top -249.9 ps routed in top-19 (sign-off, 5,384 of 57,259 endpoints; -57.7 ps at TT, met at FF), -390.8 ps in top-18 and -405.2 ps in top-15 (sign-off), -450.2 ps in top-13 (sign-off), -372.2 ps in top-11; -219.9 ps placed at 35% density, -331.2 ps with the repaired RTL (top-18); -100.6 ps placed at 60% | lane-9, lane-4 to lane-8, top-19, top-18, top-15, top-13, top-11, top-4 | missed at both levels |
 | Core clock, mode L | 1,629.2 ps | lane +458.1 ps routed (sign-off); top +412.0 ps placed at 60%, +262.5 ps at 35% | lane-4 and lane-5, top-4, top-8 | met in the lane; top met at placement |
-| Hold at SS and FF | no negative slack | lane met after the ECO stage, +3.5 ps worst (lane-9, sign-off), -9.5 ps at FF on 6 endpoints before it (lane-4 to lane-8); top -236.2 ps at SS and -280.8 ps at FF (2,439 endpoints at FF) in top-18 (sign-off), at a collector hold register whose gated clock arrives late on detoured wires, with 163 clock pins under their minimum pulse width at SS (-256.8 ps); -116.7 ps at SS and -132.3 ps at FF (2,719 endpoints) in top-15 (sign-off), -279.8 ps at FF in top-13 (sign-off); shift timing met in top-15's sign-off run, against -382.6 ps of hold in top-13's | lane-9, lane-4 to lane-8, top-18, top-15, top-13 | met in the lane; missed in the top |
-| Insertion delay | 595 ps from the block pin through a lane's mux | top-18 at SS in func_h: 859.5 ps through a lane and 1,174.0 ps to a top register (620.2 and 871.9 ps at FF), `make check-clock-tree`, which fails; top-15 1,006.2 and 949.3 ps by `scripts/clock_tree.tcl` by hand; top-13 912.7 and 1,130.0 ps | top-18 on lane-10, top-15 and top-13 on lane-6 | missed |
-| Skew | 80 ps in a level, 100 ps lane to top | lane 160.3 ps at SS and 124.8 ps at FF (lane-10); top-18 604.8 ps within the top and 560.1 ps lane to top at SS (502.4 and 446.9 ps at FF), `make check-clock-tree`; top-15 382.9 and 439.7 ps at SS; top-13 523.5 and 473.2 ps at SS | lane-10, top-18, top-15, top-13 | missed |
+| Hold at SS and FF | no negative slack | lane met after the ECO stage, +3.5 ps worst (lane-9, sign-off), -9.5 ps at FF on 6 endpoints before it (lane-4 to lane-8); top -87.5 ps at SS and -90.4 ps at FF (2,053 endpoints at FF) in top-19 (sign-off), the worst at the sample FIFO's input registers from `smp_data`, no minimum-pulse-width miss; -236.2 and -280.8 ps in top-18 (sign-off), with 163 clock pins under their minimum pulse width; -116.7 ps at SS and -132.3 ps at FF (2,719 endpoints) in top-15 (sign-off), -279.8 ps at FF in top-13 (sign-off); shift timing met in top-15's sign-off run, against -382.6 ps of hold in top-13's | lane-9, lane-4 to lane-8, top-19, top-18, top-15, top-13 | met in the lane; missed in the top |
+| Insertion delay | 595 ps from the block pin through a lane's mux | top-19 at SS in func_h: 846.0 ps through a lane and 927.0 ps to a top register (607.6 and 644.3 ps at FF), `make check-clock-tree`, which fails; the latest sink is a Viterbi metric register behind a split copy of its row gate; top-18 859.5 and 1,174.0 ps (620.2 and 871.9 ps at FF); top-15 1,006.2 and 949.3 ps by `scripts/clock_tree.tcl` by hand; top-13 912.7 and 1,130.0 ps | top-19 and top-18 on lane-10, top-15 and top-13 on lane-6 | missed |
+| Skew | 80 ps in a level, 100 ps lane to top | lane 160.3 ps at SS and 124.8 ps at FF (lane-10); top-19 341.3 ps within the top and 307.3 ps lane to top at SS (267.7 and 231.0 ps at FF), `make check-clock-tree`; top-18 604.8 and 560.1 ps at SS; top-15 382.9 and 439.7 ps at SS; top-13 523.5 and 473.2 ps at SS | lane-10, top-19, top-18, top-15, top-13 | missed |
 | Outline | 4:1, lanes in one row along north | die 962.3 x 240.8 um (0.232 mm2), 8 lanes of 111.4 x 123.7 um | top-4 | met |
 | Lane utilisation | 58% | 58.31% at floorplan, 64.55% routed (`make check-utilisation-corr_lane`) | lane-4 | met at floorplan |
 | Channels between lanes | at most 12 um | 10 um | top-4 | met |
 | Routing layers | lane M1-M5, top M1-M7 | lane routed on M2-M5 | lane-4 | met |
 | Lane routing | no DRC violation | 2,170 router violations listed by sign-off after the ECO stage's six rounds, 218 shorts in LVS, 64 DRC markers sampled (lane-9); 2,287, 192 and 35 before it (lane-4) | lane-9, lane-4 | missed: the router is capped at six rounds |
-| Top routing | no DRC violation | 7,386 router violations after three rounds in top-18 (the router's report, 2,052 shorts; its sign-off routing check gave no result); 3,152 in top-15 (sign-off; 866 shorts, 271 in LVS), 3,205 in top-13 | top-18, top-15, top-13 | missed: the router is capped at three rounds |
+| Top routing | no DRC violation | 793 router violations after three rounds in top-19 (the router's report; 136 shorts), 68 shorts in LVS and 88 DRC markers in 485 sampled windows (sign-off); 7,386 router violations and 1,177 markers in top-18; 3,152 in top-15 (sign-off; 866 shorts, 271 in LVS), 3,205 in top-13 | top-19, top-18, top-15, top-13 | missed: the router is capped at three rounds |
 | SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`); top with its lanes 13.9% of 486,291 cells (`make check-slvt-corr_top`) | lane-6, top-13 | met |
 | Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 1.35% on VDD and 1.32% on VSS at 300.28 mW (sign-off, workload with the lanes' own power), 2.34% with the lane's; top-15's run read 0.53% and 0.61% without the lanes' power (its lane views had no lane run of their own); top-11 read 2.17% before the wider M5 straps of top-12 | lane-4 to lane-6, top-13 | met |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
 | Top's own cells | about 18,000 (limit 54,000) | 79,215 counted by sign-off on the repaired RTL's synthesised netlist, buffers and ties aside, and 85,830 at synthesis with SRAMs and lane instances (commit 4fdd447); 76,918 on the routed top of top-11 | top-18, top-11 | over the limit |
-| Flat timing across the hierarchy | no negative slack in any mode at SS and FF | top-18 with eight lane-10 lanes: func_h setup -390.8 ps at SS and -85.6 ps at FF, hold -236.2 ps at SS and -280.8 ps at FF in every mode (a collector hold register); func_l setup +84.0 ps, scan_shift setup +108.9 ps at SS (`make check-flat-timing`, 76 problems); top-15 read -405.2 ps setup and -136.5 ps hold | top-18, top-15 | missed |
+| Flat timing across the hierarchy | no negative slack in any mode at SS and FF | top-19 with eight lane-10 lanes: func_h setup -249.9 ps at SS and -13.7 ps at FF; hold -87.5 ps at SS and -90.4 ps at FF in every mode, at the sample FIFO's input registers (and a sum SRAM's write pins in shift); func_l setup +103.5 ps, scan_shift setup +128.5 ps at SS (`make check-flat-timing`, 76 problems); top-18 read -390.8 ps setup and -280.8 ps hold, top-15 -405.2 and -136.5 ps | top-19, top-18, top-15 | missed |
 | Sample register to wipe-off | at most 4 cycles, equal in all lanes | 4 cycles in all 8 lanes (`make check-latencies`) | RTL of 7d3f1c1, in top-13's make checks | met |
 | Dump register to sum write | at most 7 cycles | 7 cycles over 48 words (`make check-latencies`) | RTL of 7d3f1c1, in top-13's make checks | met |
 | Sustained throughput | 12 core cycles a sample, no dump lost | 12.000 and 0 (lane bench), 11.99 and 0 (top bench) | lane and top benches | met |
@@ -91,27 +95,40 @@ each on a row of `signoff/pending` (routing, drc, lvs, slack, clocks, electrical
 | IR drop, power | 0.99% on VDD and 0.76% on VSS, against 1.5%; 22.66 mW on the workload at TT |
 | Structure, crossings, bench, coverage, mutants, equivalence, gate-level simulation, grid, corners, parasitics, constraints | pass |
 
-### Sign-off of the repaired top (run top-18)
+### Whole sign-off run of the repaired top (run top-19)
 
-The repaired top was routed by `make top-final THREADS=12` at commit a5d1dec on lane-10's views: its global route
-ended without overflow once the top kept no reserve on M4 to M7, and the detailed router left 7,386 violations after
-its three rounds (`runs/top_18.rst`). Its sign-off was made as `signoff run --only` runs in folders of their own,
-not as one whole run (`signoff/pending`, top_signoff_split):
+`signoff run --record -j 8 signoff/corr_top.toml` ran on the routed top of run top-19 (commit 19f53db) from 11:58,
+alone but for `make check-clock-tree`, `make result-port` and `make check-flat-timing` beside it. After 3 hours
+20 minutes it had judged every check but routing, levels, goals and record, and was still in its routing check
+when this README was written, so it has no verdict and has written no figures (`runs/top_19.rst`,
+`signoff/pending`, top_signoff_split). The lane's whole run on lane-10 (`signoff run --record -j 4 signoff/corr_lane.toml`,
+32 minutes, in the default folder, where the top's levels check reads it) ended SIGNOFF OPEN on the same six
+checks as lane-10's, with the same figures.
 
-| Check | Result on top-18 |
-|---|---|
-| Lock, design, bench, coverage, mutants, structure, equivalence, RTL, crossings, goals, parasitics, corners | pass; crossings after a static entry for `scan_mode` into the lanes (commit 5450260) |
-| Slack | 49 of 72: func_h setup -390.8 ps at SS, -85.6 ps at FF; hold -236.2 ps at SS and -280.8 ps at FF in every mode; minimum pulse width -256.8 ps on 163 clock pins; scan_out[1] -261.0 ps |
-| Electrical | 758 pins over the 0.32 ns slew limit at SS, the worst 0.613 ns at a collector hold gate's clock pin |
-| Size | 79,215 of the top's own cells against 54,000 |
-| Gate-level simulation | 4 of 6: the review run from seed 3 fails on both netlists, as at RTL |
-| Levels | no whole run of the lane has judged the lane GDS in the build folder |
-| Clocks | port registers' skew 97.5 ps against 40.7 ps on clk_h; clock slew 582.6 ps at TT against 60 ps on 2,560 of 25,377 pins |
-| Placement, macros, grid, routing, power, IR drop, LVS | no result: the run that held them was killed out of memory at about 07:46, after 77 minutes, while `make check-flat-timing` ran beside it; the detailed router's own report lists 7,386 violations |
-| DRC | open, 3 of 18 rules: 1,177 markers in 485 of 2,425 windows (M4.S.2 408, M4.AUX.3 274, M4.S.1 184, M5.S.2 108, M6.S.2 50, V3.S.2 14, M7.S.2 10 and others); the run took 2 hours |
-The hold misses, the pulse-width misses and the slew misses share one cause: the collector's gated hold branches
-are clocked late, with clock slews up to 260 ps at the registers, on wires detoured round the collector's
-congested layers.
+| Check | Result on top-19 | top-18 (`--only` runs) | top-15 (whole run) |
+|---|---|---|---|
+| Lock, design, structure, equivalence, bench, coverage, RTL, mutants, crossings, grid, placement, power, macros, parasitics, corners, IR drop, SDC, constraints, exceptions | pass (equivalence 6 of 6 with the split clock gates) | pass where run; placement, grid, power, macros and IR drop gave no result | pass |
+| Slack | 55 of 72: func_h setup -249.9 ps at SS, -57.7 ps at TT, met at FF; hold -87.5 ps at SS and -90.4 ps at FF (2,053 endpoints), the worst at the sample FIFO's input registers; no minimum-pulse-width miss; scan_out[1] output setup -175.5 ps at SS; removal -4.3 ps at SS in shift | 49 of 72: setup -390.8 ps; hold -236.2 and -280.8 ps; pulse width -256.8 ps on 163 pins | 53 of 72: -405.2 ps; -116.7 and -132.3 ps |
+| Clocks | 21 of 27: port registers' skew 67.5 ps at SS against 40.7 ps (17 of 135 over); clock slew 148.3 ps at TT against 60 ps on 21 pins | 97.5 ps (126 over); 582.6 ps on 2,560 pins | 112.0 ps; 230.5 ps on 333 pins |
+| Electrical | 10 of 19: 2,880 pins over the 0.32 ns slew limit at SS, the worst 5.151 ns at a split clock gate's test-enable pin | 758 pins, worst 0.613 ns | 667 pins, worst 0.873 ns |
+| Routing | no result yet: the check was still running; the detailed router's report lists 793 violations (136 shorts) | no result (7,386 router violations) | 3,152 violations |
+| DRC | 3 of 10 rules: 88 markers in 485 of 2,425 windows (M4.AUX.3 28, M4.S.2 26, M4.S.1 22, V3.S.2 6, M5.S.2 4, V4 and V5 1 each) | 1,177 markers | about 557 |
+| LVS | 6 of 7: 68 shorts, no open | no result | 271 shorts |
+| Size | 79,215 of the top's own cells against 54,000 | the same | 76,730 |
+| Gate-level simulation | 4 of 6: the review run from seed 3 fails on both netlists, as at RTL | the same | the same |
+| Levels | not yet judged; the lane's whole run in the default folder is SIGNOFF OPEN | no whole lane run in the build folder | the lane's run was not on the copy read |
+
+The top's tree now splits each clock gate by its registers' places (`flow/corr_top_gate_split.tcl`): on top-18 a
+collector channel's hold registers spanned x 281 to 466 um across three SRAM columns, and the gated branches
+detoured round them. With the split, hold, clock slew, port skew, insertion and tree skew read better than top-15's
+figures, and the pulse-width misses are gone. But the split gave each of the 2,630 copies its gate's test-enable net, which the repairs
+after the split did not take up: those nets reach 5.151 ns of slew at SS, and the electrical check counts 2,880
+pins over the limit, against top-15's 667. The path from `res_ready` misses its 326 ps budget by 100.6 ps at SS
+(`make result-port`), through two hold buffers that the tree stage's repair put on the input, and the sample
+FIFO's input registers miss hold by up to 90.4 ps, behind a slow leaf of the sample clock's tree (the flow's
+reading was -100.0 ps on 27 endpoints, against top-15's -20.6 ps on 2). Each is a row of `signoff/pending`;
+meeting them needs a next layout, with the test-enable nets repaired after the split and hold and setup
+repair on the routed wires.
 
 ### Whole sign-off run of the top (run top-15)
 
@@ -206,6 +223,7 @@ ran the lane's synthesis and placement twice at once in one folder, where one pl
 | `make lane-final`, `make top-final` | One level through the clock tree, repair, global and detailed routing (and, for the lane, the ECO stage), the final files (netlist, DEF, SPEF) and GDS. The top takes the routed lane's abstract and timing views; `LANE_VIEW_DB=4_cts.odb` lets it start on the lane's tree-stage views instead. |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then `make checks`. It takes hours and runs outside CI. |
 | `make checks`, `make checks-fails` | The project's own checks (four-state simulation, fixed latencies, SLVT share, utilisation and layers, scan shift, flat timing, insertion delay and skew), and each one's run on a damaged input, which must fail. |
+| `make result-port` | Reads the clock arrival at the routed top's result port registers and the slack from `res_ready`, in both functional modes at SS and FF (`scripts/result_port.tcl`), for the integration notes. |
 | `make bench-cases` | Builds the top testbench as the bench check does and runs each case of `tests/top_cases.txt`, the port-level cases of the faults that the RTL has been mended for. `make bench-cases-fails` gives it a list with an unknown test, which must fail. |
 
 ## Repository
