@@ -9,7 +9,8 @@
 # halving the registers at the median of the longer side of their box, and each copy is put at its group's
 # centre. Every copy takes the same clock, enable and test-enable nets as the gate, so the registers see the
 # same enable as before; the tree builder then reaches each copy as one sink of the lane's one tree, and builds nothing below
-# the copies (flow/cts_split.tcl). Sourced by flow/cts_split.tcl, which is not a stage of the build.
+# the copies (flow/cts_split.tcl). Sourced by flow/cts_split.tcl, which is not a stage of the build, and by the
+# top's tree stage (flow/corr_top_gate_split.tcl), which takes gate_sink_groups alone.
 # Run lane-7 found the detailed router's violations in the same region with the gates split (4,692 after six
 # rounds, against 2,324), so the gates' cluster is not their main cause (runs/lane_7.rst).
 
