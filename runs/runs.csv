@@ -134,3 +134,4 @@ top-18,corr_top,signoff,func_h,clk_h,-390.8,-347100.0,-236.2,,,122274,149594,64.
 top-19,corr_top,cts,func_h,clk_h,-303.5,-245823.6,1.4,,,,,,runs/top_19.rst
 top-19,corr_top,grt,func_h,clk_h,-234.0,-360932.4,-95.7,0,,135731,152494,66.2,runs/top_19.rst
 top-19,corr_top,route,func_h,clk_h,-249.9,-353304.8,-92.3,0,793,135731,152494,66.2,runs/top_19.rst
+top-19,corr_top,signoff,func_h,clk_h,-249.9,-353800.0,-87.5,,697,135731,152494,66.2,runs/top_19.rst

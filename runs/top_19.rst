@@ -169,10 +169,10 @@ Sign-off
 
 ``signoff run signoff/corr_top.toml --record -j 8`` ran from 11:58 on the routed top (whole run, default
 folder), beside ``make check-clock-tree`` and ``make result-port`` at two threads and, from 12:58,
-``make check-flat-timing``. After 3 hours 20 minutes it had judged every check but routing, levels,
-goals and record, and was still in its routing check (OpenROAD sessions on strips of the die, run again in
-parts) when this record was written: it has no verdict and wrote no figures to ``runs/signoff.csv``. The
-figures below are the checks' own lines in its log.
+``make check-flat-timing``, and ended at 15:04 (3 hours 6 minutes) SIGNOFF OPEN: 20 checks pass, and
+gatesim, size, routing, drc, lvs, slack, clocks, electrical and levels are open. It wrote 17 top figures to
+``runs/signoff.csv`` (setup -0.24992 ns, hold -0.11582 ns, the worst being scan_shift at SS, 201,249 timed
+endpoints, 313.88 mW).
 
 .. code-block:: text
 
@@ -191,8 +191,9 @@ figures below are the checks' own lines in its log.
                 setup -175.5 ps at SS; hold -87.5 ps at SS (98        width -256.8 ps on 163
                 endpoints), -84.6 ps at TT, -90.4 ps at FF (2,053     pins
                 in func_h, 2,244 in func_l), from smp_data[4] to
-                the sample FIFO; removal -4.3 ps at SS in
-                scan_shift from ahb_hresetn
+                the sample FIFO; in scan_shift hold -115.8 ps at
+                SS and removal -83.0 ps at FF at the bus bridge's
+                core reset synchroniser
    electrical   open, 10 of 19: 2,880 pins over 0.32 ns at SS,        758, 362, 350 pins,
                 2,409 at TT, 2,399 at FF; worst 5.151 ns at the       worst 0.613 ns
                 split gate copies' test-enable pins (SE)
@@ -207,9 +208,12 @@ figures below are the checks' own lines in its log.
                 clock slew 148.3 ps at TT on 21 of 25,377 pins
    sdc, constrained, exceptions
                 pass                                                  pass
-   routing      no result yet (still running)                         no result
-   levels, goals, record
-                not yet run                                           levels open, goals pass
+   routing      open, 4 of 26: 697 violations in the routed database  no result
+                (end-of-line keep-outs, spacing and shorts on M2 to
+                M5, cut spacing on V2 to V5), 127 shorts traced
+   levels       open: the lane's whole run in the default folder      open
+                says SIGNOFF OPEN
+   goals        pass                                                  pass
 
 The electrical misses come from the gate split: each copy takes its gate's test-enable net, and the repairs
 after the split left those nets as they were. An odb session on the routed database found the ICGs' 3,536 SE
@@ -221,7 +225,8 @@ Notes
 * ``flow/global_route.tcl`` is an input of both levels' global-route stamps, and its change here is in the
   top's branch only: the lane's stamp was written again and lane-10's routed files and views dated again by
   hand at 10:06, so that make took up the top at its tree stage. Lane-10's files were made with the lane's
-  branch of that script as it stands.
+  branch of that script as it stands. Commit 6b754a1 changes a comment of ``flow/lane_gate_split.tcl``, an
+  input of the top's tree-stage stamp; top-19's files were dated again after that stamp in the same way.
 * The lane's whole run in the default folder repeats lane-10's whole run: SIGNOFF OPEN on routing, drc, lvs,
   slack, clocks and electrical, 20 checks passing, and the same figures in ``runs/signoff.csv``.
 * CI (``.ci/run`` on a clean clone of commit 19f53db with an empty ``HOME``) passed in about 46 minutes at

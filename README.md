@@ -12,8 +12,8 @@ sign-off run is OPEN on six checks. The lane now ends its back end with a timing
 255, and hold met in every mode and corner. Both levels still miss clk_h setup, insertion delay and skew, and the
 top misses hold. The top's RTL has since been repaired for seven faults that port-level tests found (see the end of
 the next section). Run top-19 is the repaired top laid out with its clock gates split by their registers' places
-and its clock nets allowed on M2 and M3, routed to GDS and put through one whole sign-off run, whose routing
-check had not ended when this README was written: the top's figures below
+and its clock nets allowed on M2 and M3, routed to GDS and put through one whole sign-off run, which ended
+SIGNOFF OPEN with 20 checks passing: the top's figures below
 are top-19's where it has them, with top-18's (the repaired RTL on the earlier tree) and top-15's (the RTL before
 the repair) beside them.
 
@@ -31,7 +31,7 @@ picture below is top-19's routed top (`runs/top_19.rst`); top-18's is `runs/corr
 
 ## Targets and results
 
-Figures are from the runs named beside them, whose records are in `runs/`. Run lane-10 is `make lane-route THREADS=12` at commit 9ac189a with `flow/global_route.tcl` of 6534cb0, then `make lane-final lane-views THREADS=8`, and equals lane-9 at every stage (`runs/lane_10.rst`). Run top-17 is `make top-cts THREADS=8` on the RTL of merge 80c795e, and run top-18 `make top-place THREADS=8` at d8f5c2a and `make top-cts THREADS=6` at 8160237, both on lane-10's views; top-18's tree-stage database is drawn in `runs/corr_top_18_cts.png` (`runs/top_17.rst`). Run top-18 was then routed by `make top-final THREADS=12` at commit a5d1dec, whose global route keeps no reserve on M4 to M7 at the top, and its sign-off was made as `signoff run --only` runs on commits 4fdd447 (design checks) and a5d1dec (the routed top); its clock-tree figures come from `make check-clock-tree` (`runs/top_18.rst`). Run top-19 is `make top-final THREADS=12` at commit 19f53db on top-18's placement and lane-10's views, put through one whole sign-off run (`signoff run --record -j 8 signoff/corr_top.toml`, beside `make check-clock-tree`, `make result-port` and `make check-flat-timing`), which had not ended its routing check when this README was written, after the lane's whole run on lane-10 (`signoff run --record -j 4 signoff/corr_lane.toml`, with lane-10's figures) (`runs/top_19.rst`). The coverage and mutant figures of the repaired RTL come from `signoff run --only lock,design,bench,coverage,mutants,size` at commit 4fdd447. Run lane-9 is `flow/eco.tcl` and `flow/final.tcl` of commit c35d508 on run lane-8's routed lane (`make top-final THREADS=12` at commit 9faadac), at 8 threads, with its whole sign-off run on its files; lane-9's picture is `runs/corr_lane_9_route.png`. Runs lane-6 and top-13 are `make signoff
+Figures are from the runs named beside them, whose records are in `runs/`. Run lane-10 is `make lane-route THREADS=12` at commit 9ac189a with `flow/global_route.tcl` of 6534cb0, then `make lane-final lane-views THREADS=8`, and equals lane-9 at every stage (`runs/lane_10.rst`). Run top-17 is `make top-cts THREADS=8` on the RTL of merge 80c795e, and run top-18 `make top-place THREADS=8` at d8f5c2a and `make top-cts THREADS=6` at 8160237, both on lane-10's views; top-18's tree-stage database is drawn in `runs/corr_top_18_cts.png` (`runs/top_17.rst`). Run top-18 was then routed by `make top-final THREADS=12` at commit a5d1dec, whose global route keeps no reserve on M4 to M7 at the top, and its sign-off was made as `signoff run --only` runs on commits 4fdd447 (design checks) and a5d1dec (the routed top); its clock-tree figures come from `make check-clock-tree` (`runs/top_18.rst`). Run top-19 is `make top-final THREADS=12` at commit 19f53db on top-18's placement and lane-10's views, put through one whole sign-off run (`signoff run --record -j 8 signoff/corr_top.toml`, beside `make check-clock-tree`, `make result-port` and `make check-flat-timing`), which ended SIGNOFF OPEN, after the lane's whole run on lane-10 (`signoff run --record -j 4 signoff/corr_lane.toml`, with lane-10's figures) (`runs/top_19.rst`). The coverage and mutant figures of the repaired RTL come from `signoff run --only lock,design,bench,coverage,mutants,size` at commit 4fdd447. Run lane-9 is `flow/eco.tcl` and `flow/final.tcl` of commit c35d508 on run lane-8's routed lane (`make top-final THREADS=12` at commit 9faadac), at 8 threads, with its whole sign-off run on its files; lane-9's picture is `runs/corr_lane_9_route.png`. Runs lane-6 and top-13 are `make signoff
 THREADS=12 SIGNOFF_JOBS=12` on a clean clone of commit 6650b65, whose RTL is that of 7d3f1c1. Run top-15 is `make
 top-final THREADS=12` at commit a0c5bf4 on lane-6's views, with the same RTL: its flow is that of the committed files
 (later commits change records, and add `flow/cts_split.tcl` outside the build); its whole sign-off run was made alone on its routed database in a checkout
@@ -52,7 +52,7 @@ estimates with placement or global-route parasitics; routed figures are read fro
 | Channels between lanes | at most 12 um | 10 um | top-4 | met |
 | Routing layers | lane M1-M5, top M1-M7 | lane routed on M2-M5 | lane-4 | met |
 | Lane routing | no DRC violation | 2,170 router violations listed by sign-off after the ECO stage's six rounds, 218 shorts in LVS, 64 DRC markers sampled (lane-9); 2,287, 192 and 35 before it (lane-4) | lane-9, lane-4 | missed: the router is capped at six rounds |
-| Top routing | no DRC violation | 793 router violations after three rounds in top-19 (the router's report; 136 shorts), 68 shorts in LVS and 88 DRC markers in 485 sampled windows (sign-off); 7,386 router violations and 1,177 markers in top-18; 3,152 in top-15 (sign-off; 866 shorts, 271 in LVS), 3,205 in top-13 | top-19, top-18, top-15, top-13 | missed: the router is capped at three rounds |
+| Top routing | no DRC violation | 697 violations in top-19's routed database after three rounds (sign-off; 127 shorts traced, 68 in LVS) and 88 DRC markers in 485 sampled windows; 7,386 router violations and 1,177 markers in top-18; 3,152 in top-15 (sign-off; 866 shorts, 271 in LVS), 3,205 in top-13 | top-19, top-18, top-15, top-13 | missed: the router is capped at three rounds |
 | SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`); top with its lanes 13.9% of 486,291 cells (`make check-slvt-corr_top`) | lane-6, top-13 | met |
 | Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 1.35% on VDD and 1.32% on VSS at 300.28 mW (sign-off, workload with the lanes' own power), 2.34% with the lane's; top-15's run read 0.53% and 0.61% without the lanes' power (its lane views had no lane run of their own); top-11 read 2.17% before the wider M5 straps of top-12 | lane-4 to lane-6, top-13 | met |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
@@ -98,25 +98,25 @@ each on a row of `signoff/pending` (routing, drc, lvs, slack, clocks, electrical
 ### Whole sign-off run of the repaired top (run top-19)
 
 `signoff run --record -j 8 signoff/corr_top.toml` ran on the routed top of run top-19 (commit 19f53db) from 11:58,
-alone but for `make check-clock-tree`, `make result-port` and `make check-flat-timing` beside it. After 3 hours
-20 minutes it had judged every check but routing, levels, goals and record, and was still in its routing check
-when this README was written, so it has no verdict and has written no figures (`runs/top_19.rst`,
-`signoff/pending`, top_signoff_split). The lane's whole run on lane-10 (`signoff run --record -j 4 signoff/corr_lane.toml`,
+alone but for `make check-clock-tree`, `make result-port` and `make check-flat-timing` beside it, and ended
+SIGNOFF OPEN after 3 hours 6 minutes with 20 checks passing and nine open (gatesim, size, routing, drc, lvs,
+slack, clocks, electrical, levels), each on its row in `signoff/pending`; it wrote its figures to
+`runs/signoff.csv` (`runs/top_19.rst`). The lane's whole run on lane-10 (`signoff run --record -j 4 signoff/corr_lane.toml`,
 32 minutes, in the default folder, where the top's levels check reads it) ended SIGNOFF OPEN on the same six
 checks as lane-10's, with the same figures.
 
 | Check | Result on top-19 | top-18 (`--only` runs) | top-15 (whole run) |
 |---|---|---|---|
 | Lock, design, structure, equivalence, bench, coverage, RTL, mutants, crossings, grid, placement, power, macros, parasitics, corners, IR drop, SDC, constraints, exceptions | pass (equivalence 6 of 6 with the split clock gates) | pass where run; placement, grid, power, macros and IR drop gave no result | pass |
-| Slack | 55 of 72: func_h setup -249.9 ps at SS, -57.7 ps at TT, met at FF; hold -87.5 ps at SS and -90.4 ps at FF (2,053 endpoints), the worst at the sample FIFO's input registers; no minimum-pulse-width miss; scan_out[1] output setup -175.5 ps at SS; removal -4.3 ps at SS in shift | 49 of 72: setup -390.8 ps; hold -236.2 and -280.8 ps; pulse width -256.8 ps on 163 pins | 53 of 72: -405.2 ps; -116.7 and -132.3 ps |
+| Slack | 55 of 72: func_h setup -249.9 ps at SS, -57.7 ps at TT, met at FF; hold -87.5 ps at SS and -90.4 ps at FF (2,053 endpoints), the worst at the sample FIFO's input registers; no minimum-pulse-width miss; scan_out[1] output setup -175.5 ps at SS; in shift hold -115.8 ps at SS (the same registers) and removal -83.0 ps at FF at a reset synchroniser | 49 of 72: setup -390.8 ps; hold -236.2 and -280.8 ps; pulse width -256.8 ps on 163 pins | 53 of 72: -405.2 ps; -116.7 and -132.3 ps |
 | Clocks | 21 of 27: port registers' skew 67.5 ps at SS against 40.7 ps (17 of 135 over); clock slew 148.3 ps at TT against 60 ps on 21 pins | 97.5 ps (126 over); 582.6 ps on 2,560 pins | 112.0 ps; 230.5 ps on 333 pins |
 | Electrical | 10 of 19: 2,880 pins over the 0.32 ns slew limit at SS, the worst 5.151 ns at a split clock gate's test-enable pin | 758 pins, worst 0.613 ns | 667 pins, worst 0.873 ns |
-| Routing | no result yet: the check was still running; the detailed router's report lists 793 violations (136 shorts) | no result (7,386 router violations) | 3,152 violations |
+| Routing | 4 of 26: 697 violations in the routed database, 127 shorts traced, in the collector | no result (7,386 router violations) | 3,152 violations |
 | DRC | 3 of 10 rules: 88 markers in 485 of 2,425 windows (M4.AUX.3 28, M4.S.2 26, M4.S.1 22, V3.S.2 6, M5.S.2 4, V4 and V5 1 each) | 1,177 markers | about 557 |
 | LVS | 6 of 7: 68 shorts, no open | no result | 271 shorts |
 | Size | 79,215 of the top's own cells against 54,000 | the same | 76,730 |
 | Gate-level simulation | 4 of 6: the review run from seed 3 fails on both netlists, as at RTL | the same | the same |
-| Levels | not yet judged; the lane's whole run in the default folder is SIGNOFF OPEN | no whole lane run in the build folder | the lane's run was not on the copy read |
+| Levels | 0 of 1: the lane's whole run in the default folder is SIGNOFF OPEN | no whole lane run in the build folder | the lane's run was not on the copy read |
 
 The top's tree now splits each clock gate by its registers' places (`flow/corr_top_gate_split.tcl`): on top-18 a
 collector channel's hold registers spanned x 281 to 466 um across three SRAM columns, and the gated branches
