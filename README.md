@@ -54,7 +54,7 @@ estimates with placement or global-route parasitics; routed figures are read fro
 | Lane routing | no DRC violation | 2,170 router violations listed by sign-off after the ECO stage's six rounds, 218 shorts in LVS, 64 DRC markers sampled (lane-9); 2,287, 192 and 35 before it (lane-4) | lane-9, lane-4 | missed: the router is capped at six rounds |
 | Top routing | no DRC violation | 697 violations in top-19's routed database after three rounds (sign-off; 127 shorts traced, 68 in LVS) and 88 DRC markers in 485 sampled windows; 7,386 router violations and 1,177 markers in top-18; 3,152 in top-15 (sign-off; 866 shorts, 271 in LVS), 3,205 in top-13 | top-19, top-18, top-15, top-13 | missed: the router is capped at three rounds |
 | SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`); top with its lanes 13.9% of 486,291 cells (`make check-slvt-corr_top`) | lane-6, top-13 | met |
-| Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 1.35% on VDD and 1.32% on VSS at 300.28 mW (sign-off, workload with the lanes' own power), 2.34% with the lane's; top-15's run read 0.53% and 0.61% without the lanes' power (its lane views had no lane run of their own); top-11 read 2.17% before the wider M5 straps of top-12 | lane-4 to lane-6, top-13 | met |
+| Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 1.36% on VDD and 1.32% on VSS at 313.88 mW in top-19's whole run (sign-off, workload with the lanes' own power); top-13 read 1.35% and 1.32% at 300.28 mW, 2.34% with the lane's; top-11 read 2.17% before the wider M5 straps of top-12 | lane-4 to lane-6, top-19, top-13 | met |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
 | Top's own cells | about 18,000 (limit 54,000) | 79,215 counted by sign-off on the repaired RTL's synthesised netlist, buffers and ties aside, and 85,830 at synthesis with SRAMs and lane instances (commit 4fdd447); 76,918 on the routed top of top-11 | top-18, top-11 | over the limit |
 | Flat timing across the hierarchy | no negative slack in any mode at SS and FF | top-19 with eight lane-10 lanes: func_h setup -249.9 ps at SS and -13.7 ps at FF; hold -87.5 ps at SS and -90.4 ps at FF in every mode, at the sample FIFO's input registers (and a sum SRAM's write pins in shift); func_l setup +103.5 ps, scan_shift setup +128.5 ps at SS (`make check-flat-timing`, 76 problems); top-18 read -390.8 ps setup and -280.8 ps hold, top-15 -405.2 and -136.5 ps | top-19, top-18, top-15 | missed |
