@@ -284,7 +284,8 @@ check-design-files:
 ci:
 	$(MAKE) ci-steps LANE_VIEW_DB=3_place.odb
 
-ci-steps: model-test check-design-files signoff-design bench-cases bench-cases-fails lane-place check-floorplan check-floorplan-fails early
+ci-steps: model-test check-design-files signoff-design bench-cases bench-cases-fails check-metal-spacing-fails lane-place \
+  check-floorplan check-floorplan-fails early
 
 clean:
 	rm -rf $(LANE) $(TOP)

@@ -25,13 +25,15 @@ level_database = $(if $(filter corr_top,$(1)),$(TOP_DATABASE),$(LANE_DATABASE) $
 
 CHECK_TARGETS := check-four-state check-latencies check-slvt-corr_lane check-slvt-corr_top \
                  check-utilisation-corr_lane check-utilisation-corr_top check-scan-shift-corr_lane \
-                 check-scan-shift-corr_top check-flat-timing check-clock-mux check-clock-tree
+                 check-scan-shift-corr_top check-flat-timing check-clock-mux check-clock-tree \
+                 check-metal-spacing-corr_lane check-metal-spacing-corr_top
 CHECK_FAIL_TARGETS := check-four-state-fails check-latencies-fails check-slvt-fails check-utilisation-fails \
-                      check-scan-shift-fails check-flat-timing-fails check-clock-mux-fails check-clock-tree-fails
+                      check-scan-shift-fails check-flat-timing-fails check-clock-mux-fails check-clock-tree-fails \
+                      check-metal-spacing-fails
 
 # The per-level targets come from pattern rules, which make skips for phony targets, so they are left out here
 .PHONY: checks checks-fails check-four-state check-latencies check-flat-timing check-clock-mux $(CHECK_FAIL_TARGETS) check-slvt \
-        check-utilisation check-scan-shift
+        check-utilisation check-scan-shift check-metal-spacing
 
 # Every check, each one run even when an earlier one fails
 checks checks-fails:
@@ -139,6 +141,31 @@ check-scan-shift-fails:
 	    --out $(CHECKS)/scan_shift_damaged/corr_lane > $(CHECKS)/scan_shift_damaged/check.log 2>&1
 	grep -q "mismatch at cycle" $(CHECKS)/scan_shift_damaged/check.log
 	@echo "check-scan-shift-fails: the damaged copy failed as expected"
+
+# Spacing of M1, M2 and M3 under 18 nm at any edge length, on the whole die of a level's GDS (KLayout). The
+# flow's deck, which sign-off's drc check runs on sampled windows, leaves gaps beside edges of 36 nm or less out
+# of rules M1.S.1 to M3.S.1 (scripts/checks/metal_spacing.py).
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+check-metal-spacing: check-metal-spacing-$(LEVEL)
+check-metal-spacing-%:
+	mkdir -p $(CHECKS)/metal_spacing
+	$(GDS_PYTHON) scripts/checks/metal_spacing.py build/$*/final.gds $(CHECKS)/metal_spacing/$*.txt
+
+# Wire ends 16 and 17 nm apart, one pair only between two instances of a cell, must fail on their layers; the
+# same layout with 18 nm gaps must pass
+check-metal-spacing-fails:
+	$(GDS_PYTHON) tests/cases/damage_spacing.py $(CHECKS)/metal_spacing_damaged
+	$(GDS_PYTHON) scripts/checks/metal_spacing.py $(CHECKS)/metal_spacing_damaged/good.gds \
+	    $(CHECKS)/metal_spacing_damaged/good.txt > $(CHECKS)/metal_spacing_damaged/good.log 2>&1
+	! $(GDS_PYTHON) scripts/checks/metal_spacing.py $(CHECKS)/metal_spacing_damaged/bad.gds \
+	    $(CHECKS)/metal_spacing_damaged/bad.txt > $(CHECKS)/metal_spacing_damaged/check.log 2>&1
+	grep -q "^FAIL  M1 spacing under 18 nm at 2 places" $(CHECKS)/metal_spacing_damaged/check.log
+	grep -q "^FAIL  M2 spacing under 18 nm at 1 places" $(CHECKS)/metal_spacing_damaged/check.log
+	grep -q "^FAIL  M3 spacing under 18 nm at 2 places" $(CHECKS)/metal_spacing_damaged/check.log
+	! $(GDS_PYTHON) scripts/checks/metal_spacing.py $(CHECKS)/metal_spacing_damaged/missing.gds \
+	    $(CHECKS)/metal_spacing_damaged/missing.txt > $(CHECKS)/metal_spacing_damaged/missing.log 2>&1
+	grep -q "^FAIL  cannot read" $(CHECKS)/metal_spacing_damaged/missing.log
+	@echo "check-metal-spacing-fails: the damaged layout and the missing file failed as expected"
 
 # Setup and hold across the hierarchy in every mode at SS and FF (OpenSTA)
 FLAT_LEVEL ?= corr_top
