@@ -15,7 +15,7 @@ CORNERS := SS TT FF
 # The lane database that the top's views and clock figures come from
 LANE_VIEW_DB ?= final.odb
 
-.PHONY: bench-cases bench-cases-fails result-port check-clock-tree check-clock-tree-fails signoff ci-steps lane-cts lane-route lane-eco lane-final top-cts top-route top-final model-test all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
+.PHONY: bench-cases bench-cases-fails result-port check-clock-tree check-clock-tree-fails signoff ci-steps lane-cts lane-route lane-eco lane-clean lane-final top-cts top-route top-clean top-final model-test all lane top lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place \
         ci check-design-files check-floorplan check-floorplan-fails early early-lane early-top signoff-design clean FORCE
 
 all: lane top
@@ -98,8 +98,9 @@ CTS_INPUTS = $(FLOW_BACKEND) flow/cts.tcl flow/scan_restitch.tcl $(wildcard sdc/
   $(if $(wildcard flow/$(1)_gate_split.tcl),flow/$(1)_gate_split.tcl flow/lane_gate_split.tcl)
 REPAIR_INPUTS = $(FLOW_BACKEND) flow/cts_repair.tcl flow/scan_enable.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
 GRT_INPUTS = $(FLOW_BACKEND) flow/global_route.tcl flow/scan_enable.tcl flow/report.tcl $(wildcard sdc/$(1)*.sdc)
-ROUTE_INPUTS = $(FLOW_BACKEND) flow/route.tcl $(wildcard sdc/$(1)*.sdc)
-ECO_INPUTS = $(FLOW_BACKEND) flow/eco.tcl flow/scan_enable.tcl $(wildcard sdc/$(1)*.sdc)
+ROUTE_INPUTS = $(FLOW_BACKEND) flow/route.tcl flow/route_report.tcl $(wildcard sdc/$(1)*.sdc)
+ECO_INPUTS = $(FLOW_BACKEND) flow/eco.tcl flow/route_report.tcl flow/scan_enable.tcl $(wildcard sdc/$(1)*.sdc)
+CLEAN_INPUTS = $(FLOW_BACKEND) flow/route_clean.tcl flow/route_report.tcl $(wildcard sdc/$(1)*.sdc)
 FINAL_INPUTS = $(FLOW_BACKEND) flow/final.tcl flow/report.tcl flow/gds.sh $(wildcard sdc/$(1)*.sdc)
 
 build/%/cts.stamp: FORCE
@@ -112,6 +113,8 @@ build/%/route.stamp: FORCE
 	@$(STAMP) $@ $(call ROUTE_INPUTS,$*)
 build/%/eco.stamp: FORCE
 	@$(STAMP) $@ $(call ECO_INPUTS,$*)
+build/%/clean.stamp: FORCE
+	@$(STAMP) $@ $(call CLEAN_INPUTS,$*)
 build/%/final.stamp: FORCE
 	@$(STAMP) $@ $(call FINAL_INPUTS,$*)
 
@@ -129,12 +132,18 @@ $(LANE)/5_1_grt.odb: $(LANE)/4_cts.odb $(LANE)/grt.stamp
 	@grep "^timing:" $(LANE)/grt.log
 $(LANE)/5_route.odb: $(LANE)/5_1_grt.odb $(LANE)/route.stamp
 	$(LANE_ENV) $(OPENROAD) -log $(LANE)/route.log flow/route.tcl > /dev/null
+	@grep "^route:" $(LANE)/route.log
 # The lane's last setup and hold misses are repaired on its extracted wires, and every net is routed again
 $(LANE)/5_3_eco.odb: $(LANE)/5_route.odb $(LANE)/eco.stamp
 	$(LANE_ENV) $(OPENROAD) -log $(LANE)/eco.log flow/eco.tcl > /dev/null
-	@grep "^eco:" $(LANE)/eco.log
-$(LANE)/final.odb: $(LANE)/5_3_eco.odb $(LANE)/final.stamp
-	$(LANE_ENV) FINAL_SOURCE=5_3_eco.odb $(OPENROAD) -log $(LANE)/final.log flow/final.tcl > /dev/null
+	@grep -E "^(eco|route):" $(LANE)/eco.log
+# The nets of any violation that the ECO's route left are routed again (flow/route_clean.tcl)
+$(LANE)/5_4_clean.odb: $(LANE)/5_3_eco.odb $(LANE)/clean.stamp
+	$(LANE_ENV) CLEAN_SOURCE=5_3_eco.odb CLEAN_REPORT=5_3_eco_drc.rpt $(OPENROAD) -log $(LANE)/clean.log \
+	  flow/route_clean.tcl > /dev/null
+	@grep -E "^(route_clean|route):" $(LANE)/clean.log
+$(LANE)/final.odb: $(LANE)/5_4_clean.odb $(LANE)/final.stamp
+	$(LANE_ENV) FINAL_SOURCE=5_4_clean.odb $(OPENROAD) -log $(LANE)/final.log flow/final.tcl > /dev/null
 	@grep "^timing:" $(LANE)/final.log
 $(LANE)/final.gds: $(LANE)/final.odb
 	flow/gds.sh corr_lane $(LANE)
@@ -142,6 +151,7 @@ $(LANE)/final.gds: $(LANE)/final.odb
 lane-cts: $(LANE)/4_cts.odb
 lane-route: $(LANE)/5_route.odb
 lane-eco: $(LANE)/5_3_eco.odb
+lane-clean: $(LANE)/5_4_clean.odb
 lane-final: $(LANE)/final.gds
 
 # Lane clock tree figures, one mode and corner a session; the top balances to the slow func_h mean.
@@ -191,14 +201,20 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP)/grt.stamp
 	@grep "^timing:" $(TOP)/grt.log
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(TOP)/route.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/route.log flow/route.tcl > /dev/null
-$(TOP)/final.odb: $(TOP)/5_route.odb $(TOP)/final.stamp
-	$(TOP_ENV) $(OPENROAD) -log $(TOP)/final.log flow/final.tcl > /dev/null
+	@grep "^route:" $(TOP)/route.log
+$(TOP)/5_4_clean.odb: $(TOP)/5_route.odb $(TOP)/clean.stamp
+	$(TOP_ENV) CLEAN_SOURCE=5_route.odb CLEAN_REPORT=5_route_drc.rpt $(OPENROAD) -log $(TOP)/clean.log \
+	  flow/route_clean.tcl > /dev/null
+	@grep -E "^(route_clean|route):" $(TOP)/clean.log
+$(TOP)/final.odb: $(TOP)/5_4_clean.odb $(TOP)/final.stamp
+	$(TOP_ENV) FINAL_SOURCE=5_4_clean.odb $(OPENROAD) -log $(TOP)/final.log flow/final.tcl > /dev/null
 	@grep "^timing:" $(TOP)/final.log
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds
 	BLOCK_GDS=$(LANE)/final.gds flow/gds.sh corr_top $(TOP) $(realpath $(LANE))/corr_lane.lef
 
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
+top-clean: $(TOP)/5_4_clean.odb
 top-final: $(TOP)/final.gds
 
 # Timing of the second functional mode

@@ -14,6 +14,7 @@
 # Input $out/5_route.odb, output $out/5_3_eco.odb with its own report (stage eco, before the final stage).
 
 source flow/backend.tcl
+source flow/route_report.tcl
 source flow/scan_enable.tcl
 
 read_db $out/5_route.odb
@@ -84,9 +85,15 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed cells new, moved or resized; $unwired nets unwired"
 
-# The same rounds as the route stage (flow/route.tcl)
-set rounds [expr {$design eq "corr_top" ? 3 : 6}]
+# These wires are the level's, so the router runs for 30 rounds, and flow/route_clean.tcl routes again the nets
+# of any violation left (flow/route.tcl says why). In run lane-11 the violations fell from 36,234 after the
+# first pass to 606 after round 10, 111 after round 15 and 7 after round 29, and stayed at 7 through round 40
+# (about 1 to 4 minutes a round on 12 threads); round 41, one over the whole lane, had not ended after 28
+# minutes. ROUTE_ROUNDS caps the rounds for a run by hand; the build leaves it unset.
+set rounds 30
+if {[info exists ::env(ROUTE_ROUNDS)]} { set rounds $::env(ROUTE_ROUNDS) }
 detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $rounds -verbose 1
+route_violations $out/5_3_eco_drc.rpt
 
 set filler_cells [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 filler_placement $filler_cells

@@ -1,6 +1,7 @@
 # Detailed routing
 
 source flow/backend.tcl
+source flow/route_report.tcl
 
 read_db $out/5_1_grt.odb
 read_slow_fast
@@ -9,16 +10,18 @@ read_mode func_h
 set_parasitics
 routing_layers
 
-# Route in detail. The router stops after 6 rounds and leaves what is left in the report, so that a level that
-# does not route clean still reaches GDS and sign-off, which count its violations, within a working session. On
-# the lane (run lane-3) the rounds took 6 to 13 minutes each and slowed as the violations fell: 35,646 after the
-# first pass, 3,811 after round 5, 1,425 after round 9 and 306 after round 14, with 2 of 9 threads busy by then.
-# The top, with about four times the lane's instances, is capped at 3 rounds: run top-5's first pass alone took
-# 33 minutes on 11 threads and left 98,057 violations, and six rounds would not end within a working session.
-# ROUTE_ROUNDS overrides the cap for a run by hand that must end sooner; the build leaves it unset.
-set rounds [expr {$design eq "corr_top" ? 3 : 6}]
+# Route in detail. A route that ends with violations leaves metal that breaks the kit's rules in the GDS:
+# gaps under 18 nm beside wire ends on M1 to M3, which the flow's KLayout deck does not measure
+# (scripts/checks/metal_spacing.py does; on run lane-11's route stage each of its 224 gaps lay on one of the
+# router's Metal Spacing markers), shorts and cut spacing. Where this route gives the level's wires, on the
+# top, the router runs for 30 rounds, and flow/route_clean.tcl then routes again the nets of any violation
+# left. On the lane this route is only the wiring that the ECO stage extracts; that stage takes every wire off
+# and routes the lane again in the same way (flow/eco.tcl), so the lane stops here after 6 rounds and leaves
+# what is left in the report. ROUTE_ROUNDS caps the rounds for a run by hand; the build leaves it unset.
+set rounds [expr {$design eq "corr_top" ? 30 : 6}]
 if {[info exists ::env(ROUTE_ROUNDS)]} { set rounds $::env(ROUTE_ROUNDS) }
 detailed_route -output_drc $out/5_route_drc.rpt -droute_end_iter $rounds -verbose 1
+route_violations $out/5_route_drc.rpt
 write_db $out/5_2_route.odb
 
 # Fill the rows and connect supplies. The placer fills a gap beside a cell only with a filler of the cell's own
