@@ -333,6 +333,8 @@ every run that covers it has passed.
        and 5% above, and the lane's clocks may use M2 and M3: the global
        route has no overflow at that reserve, and the first pass left 35,646
        violations, 306 after 14 rounds, which took 2 hours 26 minutes. The
-       router now stops after 10 rounds. Status: open, the lane does not
-       route clean in the time of a run.
-     - Runs lane-2 (attempts 2 and 3) and lane-3.
+       lane's route stage now stops after 6 rounds, and its ECO stage routes
+       for 30: in run lane-11 that left 7 violations, all against the supply
+       grid, and routing their nets again left 6. Status: open, the lane
+       does not route clean.
+     - Runs lane-2 (attempts 2 and 3), lane-3 and lane-11.

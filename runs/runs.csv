@@ -135,3 +135,6 @@ top-19,corr_top,cts,func_h,clk_h,-303.5,-245823.6,1.4,,,,,,runs/top_19.rst
 top-19,corr_top,grt,func_h,clk_h,-234.0,-360932.4,-95.7,0,,135731,152494,66.2,runs/top_19.rst
 top-19,corr_top,route,func_h,clk_h,-249.9,-353304.8,-92.3,0,793,135731,152494,66.2,runs/top_19.rst
 top-19,corr_top,signoff,func_h,clk_h,-249.9,-353800.0,-87.5,,697,135731,152494,66.2,runs/top_19.rst
+lane-11,corr_lane,grt,func_h,clk_h,-7.6,-7.6,3.3,0,,,,,runs/lane_11.rst
+lane-11,corr_lane,route,func_h,clk_h,,,,0,2324,,,,runs/lane_11.rst
+lane-11,corr_lane,eco,func_h,clk_h,,,,0,7,,,,runs/lane_11.rst

@@ -5,7 +5,13 @@ corner (0.63 V, 100 C). It correlates four 4-bit I/Q sample streams against 96 t
 partitions (`corr_lane`, 12 channel slots each), and the top level (`corr_top`) reduces the lanes' dumps to coherent sums
 and Viterbi-decoded symbols in 15 SRAMs. It runs in two rate modes (H on `clk_h`, L on `clk_l` at half the rate) and in
 scan shift. The design is not signed off, and `signoff/pending` lists every open item. Both levels are routed to
-GDS, with routers capped at six rounds (lane) and three (top), which leave rule violations. The Makefile writes LEF and
+GDS. The detailed router's unrepaired violations leave gaps under 18 nm beside wire ends on M1 to M3 in the GDS,
+which the flow's KLayout deck, and so sign-off's drc check, does not measure; `make check-metal-spacing-LEVEL`
+measures them on the whole die. The flow now routes each level for 30 rounds and then routes the nets of any
+violation left again: in run lane-11 that left the lane 6 violations against the supply straps and one M3 gap,
+against 2,324 violations and 224 gaps after the six rounds of the earlier flow (`runs/lane_11.rst`); the lane's
+final files and sign-off run, and the top, have not been built with it. The top's figures below are those of run
+top-19, routed for three rounds. The Makefile writes LEF and
 Liberty views for the lane only, and the top's own are not built. The lane's whole
 sign-off run is OPEN on six checks. The lane now ends its back end with a timing ECO on its routed wires
 (`flow/eco.tcl`, run lane-9): its sign-off run reads clk_h setup -52.0 ps on 4 endpoints, against -64.2 ps on
@@ -51,8 +57,8 @@ estimates with placement or global-route parasitics; routed figures are read fro
 | Lane utilisation | 58% | 58.31% at floorplan, 64.55% routed (`make check-utilisation-corr_lane`) | lane-4 | met at floorplan |
 | Channels between lanes | at most 12 um | 10 um | top-4 | met |
 | Routing layers | lane M1-M5, top M1-M7 | lane routed on M2-M5 | lane-4 | met |
-| Lane routing | no DRC violation | 2,170 router violations listed by sign-off after the ECO stage's six rounds, 218 shorts in LVS, 64 DRC markers sampled (lane-9); 2,287, 192 and 35 before it (lane-4) | lane-9, lane-4 | missed: the router is capped at six rounds |
-| Top routing | no DRC violation | 697 violations in top-19's routed database after three rounds (sign-off; 127 shorts traced, 68 in LVS) and 88 DRC markers in 485 sampled windows; 7,386 router violations and 1,177 markers in top-18; 3,152 in top-15 (sign-off; 866 shorts, 271 in LVS), 3,205 in top-13 | top-19, top-18, top-15, top-13 | missed: the router is capped at three rounds |
+| Lane routing | no DRC violation | 7 router violations after the ECO stage's 30 rounds (5 shorts and 2 spacing, each against VDD or VSS, six at the M5 VDD strap's via stacks), 6 after routing their nets again; gaps under 18 nm on the whole die (`scripts/checks/metal_spacing.py` on probe streams): 0 on M1 and M2 and 1 on M3 after 30 rounds, against 36, 72 and 116 after six (lane-11, no sign-off run); 2,170 router violations listed by sign-off after six rounds, 218 shorts in LVS, 64 DRC markers sampled (lane-9) | lane-11, lane-9 | missed: the router stalls at the supply strap's via stacks |
+| Top routing | no DRC violation | 697 violations in top-19's routed database after three rounds (sign-off; 127 shorts traced, 68 in LVS) and 88 DRC markers in 485 sampled windows; 7,386 router violations and 1,177 markers in top-18; 3,152 in top-15 (sign-off; 866 shorts, 271 in LVS), 3,205 in top-13; the top's GDS has not been measured for gaps under 18 nm | top-19, top-18, top-15, top-13 | missed: top-19 was routed for three rounds; the flow now routes for 30 and routes the nets of any violation left again, which has not run at the top |
 | SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`); top with its lanes 13.9% of 486,291 cells (`make check-slvt-corr_top`) | lane-6, top-13 | met |
 | Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 1.36% on VDD and 1.32% on VSS at 313.88 mW in top-19's whole run (sign-off, workload with the lanes' own power); top-13 read 1.35% and 1.32% at 300.28 mW, 2.34% with the lane's; top-11 read 2.17% before the wider M5 straps of top-12 | lane-4 to lane-6, top-19, top-13 | met |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
@@ -173,7 +179,11 @@ runs, `runs/lane_8.rst`), whose sign-off run is OPEN on the same six checks as l
 endpoints, hold met, 2,170 router violations, 212 pins over the slew limit at SS with the worst at 0.707 ns
 (0.459 ns before). Run lane-8 rebuilt the lane on a new machine with the flow of 9faadac and repeated lane-6's
 figures at every stage. Run lane-10 rebuilt the lane through its ECO stage on a new machine and repeats lane-9 at every stage and in
-its sign-off run; its tree reads 459.4 ps of insertion and 160.3 ps of skew at SS (`runs/lane_10.rst`). Runs
+its sign-off run; its tree reads 459.4 ps of insertion and 160.3 ps of skew at SS (`runs/lane_10.rst`). Run lane-11
+rebuilt the lane on a new machine with the ECO's route raised from six rounds to 30: the violations fell from
+36,234 after the first pass to 7 after round 29 and stayed there, with the router's own limit of 64 rounds a round
+over the whole lane ran for over 28 minutes at round 41, and routing the seven nets again
+(`flow/route_clean.tcl`) left six (`runs/lane_11.rst`). Runs
 top-17 and top-18 placed the repaired top on lane-10's views (`runs/top_17.rst`), and top-18 was routed to GDS
 (`runs/top_18.rst`).
 
@@ -210,19 +220,20 @@ GDS (`runs/top_18.rst`); the top's figures of runs top-15 and earlier come from 
 ## Building and testing
 
 You need the `signoff` command installed on the machine (the project's sign-off), Yosys with `read_slang`, OpenROAD and
-OpenSTA, Verilator 5, Icarus Verilog, Python 3.11 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
+OpenSTA, Verilator 5, Icarus Verilog, Python 3.11 with pytest and KLayout's Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`. Make `build/` a link to a scratch folder if you want runs to survive a clean checkout. Run the back-end targets
 without `-j`: the top's floorplan stamp builds the lane's abstract in a make of its own, and `make -j 2 top-final`
 ran the lane's synthesis and placement twice at once in one folder, where one placement failed (`runs/lane_8.rst`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's tests, the top testbench cases (`make bench-cases` and its failing list), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement, the floorplan and scan check (and its planted failure), and `signoff run --early` on both levels. `.ci/run` calls it. |
+| `make ci` | The test command: the model's tests, the top testbench cases (`make bench-cases` and its failing list), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the metal spacing check's planted failures (`make check-metal-spacing-fails`), the lane's flow through placement, the floorplan and scan check (and its planted failure), and `signoff run --early` on both levels. `.ci/run` calls it. |
 | `make` | Builds the lane through its ECO stage and final files and writes its abstract and timing views from them, then synthesises and places the top on those views. |
 | `make lane-place`, `make top-place` | One level through placement; every stage saves a database under `build/LEVEL/`. |
-| `make lane-final`, `make top-final` | One level through the clock tree, repair, global and detailed routing (and, for the lane, the ECO stage), the final files (netlist, DEF, SPEF) and GDS. The top takes the routed lane's abstract and timing views; `LANE_VIEW_DB=4_cts.odb` lets it start on the lane's tree-stage views instead. |
+| `make lane-final`, `make top-final` | One level through the clock tree, repair, global and detailed routing (and, for the lane, the ECO stage), the route of the nets of any violation left (`make lane-clean`, `make top-clean`), the final files (netlist, DEF, SPEF) and GDS. The top takes the routed lane's abstract and timing views; `LANE_VIEW_DB=4_cts.odb` lets it start on the lane's tree-stage views instead. |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then `make checks`. It takes hours and runs outside CI. |
-| `make checks`, `make checks-fails` | The project's own checks (four-state simulation, fixed latencies, SLVT share, utilisation and layers, scan shift, flat timing, insertion delay and skew), and each one's run on a damaged input, which must fail. |
+| `make checks`, `make checks-fails` | The project's own checks (four-state simulation, fixed latencies, SLVT share, utilisation and layers, scan shift, flat timing, insertion delay and skew, M1 to M3 spacing in the GDS), and each one's run on a damaged input, which must fail. |
+| `make check-metal-spacing-corr_lane`, `make check-metal-spacing-corr_top` | Measures every gap between facing M1, M2 or M3 edges on the whole die of a level's GDS against the design rule manual's 18 nm (rules M1.S.1 to M3.S.1), at any edge length (`scripts/checks/metal_spacing.py`, KLayout). It stands in where sign-off's drc check cannot: that check runs the flow's KLayout deck on sampled windows, and the deck's S.1 rules leave out every shape with an edge of 36 nm or less, so a gap beside a wire end or a via landing is reported by no rule (`signoff/pending`, drc_wire_end_spacing). |
 | `make result-port` | Reads the clock arrival at the routed top's result port registers and the slack from `res_ready`, in both functional modes at SS and FF (`scripts/result_port.tcl`), for the integration notes. |
 | `make bench-cases` | Builds the top testbench as the bench check does and runs each case of `tests/top_cases.txt`, the port-level cases of the faults that the RTL has been mended for. `make bench-cases-fails` gives it a list with an unknown test, which must fail. |
 
