@@ -6,8 +6,8 @@
 # where violations remain, it repeats with the nets then named, up to three times. It ends with the count of
 # violations left ("route: N violations left") and their report, $out/5_4_clean_drc.rpt. Supply nets keep their
 # wires: the signal net beside them is the one routed again. In run lane-11 its first pass took 20 minutes
-# and cleared one of the seven; the six left lie where the supply grid's via stacks meet the cells' pins, which
-# a route of the nets alone does not move (runs/lane_11.rst).
+# and cleared one of the seven; the six left lie at the supply grid's via stacks, and routing the same nets
+# again put them back in the same places (runs/lane_11.rst).
 #
 # Input $out/$CLEAN_SOURCE with its report $out/$CLEAN_REPORT (the lane: 5_3_eco.odb, the top: 5_route.odb),
 # output $out/5_4_clean.odb.

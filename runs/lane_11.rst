@@ -78,14 +78,24 @@ and M4 at each crossing of the M2 rails: shorts of _10082_, _11211_ and _12504_ 
 _33690_ on M4, and the spacing of _11266_ on M4, each against VDD or VSS.
 The seventh is net3390 against VSS on M3 at (26.34, 67.50) um. Routed again alone, the seven nets came back
 to six of the same places after 20 rounds (174 violations after the first pass, 6 from round 5 on), so the
-router finds no other way out of the cells' pins there; moving those cells off the strap's via stack is the
-next step, and has not been tried.
+router finds no other way there. The stage's second pass, on the six nets, read 175, 44, 13 and 12 violations
+after its first four rounds and was stopped at 20:19 to free the machine for the probe below.
+
+A probe then tried moving the cells instead: a copy of ``flow/route_clean.tcl`` (outside the build) that moves
+each cell of a named net whose outline lies within 1 um of a violation 1.08 um sideways, away from it,
+legalises the moved cells alone, and takes the wires off every net of a moved cell before routing them again
+(12 threads, on a copy of ``5_3_eco.odb``, from 20:20). It moved 3 cells (_52329_, _52327_ and _56339_), so
+the other violations have no pin within 1 um, and unwired 5 nets. Its route read 659 violations after its first
+pass, then 165, 78, 44 and 43 after round 4 at 20:45, about two minutes a round, and had not ended when this
+record was written. Neither form clears the lane within a working session; the cells beside the strap's via
+stacks, or the stacks themselves, are the cause to work on next.
 
 Not run
 -------
 
-The clean stage's second and third passes, the final stage, the GDS of the clean stage's database, the lane's
-views and its sign-off run had not ended when this record was written, and the top was not built: its figures
+The clean stage's second and third passes did not end (stopped, above), so the final stage, the GDS of the
+clean stage's database, the lane's views and its sign-off run have not run on this flow, and the top was not
+built: its figures
 remain those of run top-19, routed for three rounds (``runs/top_19.rst``). The top's GDS has not been measured by
 the spacing check. ``flow/route.tcl`` now routes the top for 30 rounds and ``flow/route_clean.tcl`` follows it
 there too; neither has run at the top.
