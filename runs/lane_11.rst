@@ -99,3 +99,6 @@ built: its figures
 remain those of run top-19, routed for three rounds (``runs/top_19.rst``). The top's GDS has not been measured by
 the spacing check. ``flow/route.tcl`` now routes the top for 30 rounds and ``flow/route_clean.tcl`` follows it
 there too; neither has run at the top.
+
+``runs/corr_lane_11_eco.png`` draws the ECO stage's database (``5_3_eco.odb``, 30 rounds) by
+``scripts/placement_image.py``.

@@ -37,7 +37,7 @@ picture below is top-19's routed top (`runs/top_19.rst`); top-18's is `runs/corr
 
 ## Targets and results
 
-Figures are from the runs named beside them, whose records are in `runs/`. Run lane-10 is `make lane-route THREADS=12` at commit 9ac189a with `flow/global_route.tcl` of 6534cb0, then `make lane-final lane-views THREADS=8`, and equals lane-9 at every stage (`runs/lane_10.rst`). Run top-17 is `make top-cts THREADS=8` on the RTL of merge 80c795e, and run top-18 `make top-place THREADS=8` at d8f5c2a and `make top-cts THREADS=6` at 8160237, both on lane-10's views; top-18's tree-stage database is drawn in `runs/corr_top_18_cts.png` (`runs/top_17.rst`). Run top-18 was then routed by `make top-final THREADS=12` at commit a5d1dec, whose global route keeps no reserve on M4 to M7 at the top, and its sign-off was made as `signoff run --only` runs on commits 4fdd447 (design checks) and a5d1dec (the routed top); its clock-tree figures come from `make check-clock-tree` (`runs/top_18.rst`). Run top-19 is `make top-final THREADS=12` at commit 19f53db on top-18's placement and lane-10's views, put through one whole sign-off run (`signoff run --record -j 8 signoff/corr_top.toml`, beside `make check-clock-tree`, `make result-port` and `make check-flat-timing`), which ended SIGNOFF OPEN, after the lane's whole run on lane-10 (`signoff run --record -j 4 signoff/corr_lane.toml`, with lane-10's figures) (`runs/top_19.rst`). The coverage and mutant figures of the repaired RTL come from `signoff run --only lock,design,bench,coverage,mutants,size` at commit 4fdd447. Run lane-9 is `flow/eco.tcl` and `flow/final.tcl` of commit c35d508 on run lane-8's routed lane (`make top-final THREADS=12` at commit 9faadac), at 8 threads, with its whole sign-off run on its files; lane-9's picture is `runs/corr_lane_9_route.png`. Runs lane-6 and top-13 are `make signoff
+Figures are from the runs named beside them, whose records are in `runs/`. Run lane-11 is `make build/corr_lane/5_route.odb THREADS=12` on a new machine with the flow of commit 6c91fc1 (its route stage's comments aside), then the ECO stage of commit 98bd6ba (`make build/corr_lane/5_3_eco.odb THREADS=12`, 30 rounds) and the first pass of its clean stage, with gaps measured by `scripts/checks/metal_spacing.py` of commit 09bf8c7 on probe streams; its ECO-stage database is drawn in `runs/corr_lane_11_eco.png` (`runs/lane_11.rst`). Run lane-10 is `make lane-route THREADS=12` at commit 9ac189a with `flow/global_route.tcl` of 6534cb0, then `make lane-final lane-views THREADS=8`, and equals lane-9 at every stage (`runs/lane_10.rst`). Run top-17 is `make top-cts THREADS=8` on the RTL of merge 80c795e, and run top-18 `make top-place THREADS=8` at d8f5c2a and `make top-cts THREADS=6` at 8160237, both on lane-10's views; top-18's tree-stage database is drawn in `runs/corr_top_18_cts.png` (`runs/top_17.rst`). Run top-18 was then routed by `make top-final THREADS=12` at commit a5d1dec, whose global route keeps no reserve on M4 to M7 at the top, and its sign-off was made as `signoff run --only` runs on commits 4fdd447 (design checks) and a5d1dec (the routed top); its clock-tree figures come from `make check-clock-tree` (`runs/top_18.rst`). Run top-19 is `make top-final THREADS=12` at commit 19f53db on top-18's placement and lane-10's views, put through one whole sign-off run (`signoff run --record -j 8 signoff/corr_top.toml`, beside `make check-clock-tree`, `make result-port` and `make check-flat-timing`), which ended SIGNOFF OPEN, after the lane's whole run on lane-10 (`signoff run --record -j 4 signoff/corr_lane.toml`, with lane-10's figures) (`runs/top_19.rst`). The coverage and mutant figures of the repaired RTL come from `signoff run --only lock,design,bench,coverage,mutants,size` at commit 4fdd447. Run lane-9 is `flow/eco.tcl` and `flow/final.tcl` of commit c35d508 on run lane-8's routed lane (`make top-final THREADS=12` at commit 9faadac), at 8 threads, with its whole sign-off run on its files; lane-9's picture is `runs/corr_lane_9_route.png`. Runs lane-6 and top-13 are `make signoff
 THREADS=12 SIGNOFF_JOBS=12` on a clean clone of commit 6650b65, whose RTL is that of 7d3f1c1. Run top-15 is `make
 top-final THREADS=12` at commit a0c5bf4 on lane-6's views, with the same RTL: its flow is that of the committed files
 (later commits change records, and add `flow/cts_split.tcl` outside the build); its whole sign-off run was made alone on its routed database in a checkout
