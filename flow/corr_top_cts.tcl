@@ -160,5 +160,22 @@ source flow/corr_top_scan_balance.tcl
 
 # Chain the scan flops again by clock leaf
 source flow/scan_restitch.tcl
+
+# Repair the nets that the gate split spread over the copies. Each copy takes its gate's enable (ENA) and
+# test-enable (SE) nets, so a net laid out at placement for one gate pin now reaches every copy. The test
+# enable is the scan_en tree, which the functional mode holds at 0 and which a repair leaves alone as a
+# constant; the timing repair of flow/cts_repair.tcl frees it only after its slew repair. Routed without this
+# repair (run top-19), the copies' SE pins hung on 127 nets laid out for 898 pins and now reaching 3,536, up to
+# 214 on 1.1 mm of wire behind one BUFx16f, and sign-off's electrical check read 2,880 pins over the 0.32 ns
+# limit at SS, the worst 5.151 ns. scan_en is freed here as at placement (flow/place.tcl).
+proc slew_misses {label} {
+  puts [format "cts: %s: %d pins over their slew limit with scan_en free" $label [sta::max_slew_violation_count]]
+}
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+slew_misses "after the gate split"
+repair_design
+slew_misses "after the repair of the split gates' nets"
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 write_db $out/4_1_tree.odb

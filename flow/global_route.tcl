@@ -33,10 +33,18 @@ global_route -congestion_iterations 50 -congestion_report_file $out/congestion.r
 estimate_parasitics -global_routing
 global_route -start_incremental
 # Mend the slew and load limits on the global route's wires before timing repair: the lane of run lane-3 was
-# routed with 461 pins over the slew limit at sign-off
-repair_design
+# routed with 461 pins over the slew limit at sign-off. The top frees scan_en for this repair as well: its
+# split clock gates' test-enable pins hang on the scan_en tree, which the functional mode holds at 0 and a
+# repair leaves alone as a constant (flow/corr_top_cts.tcl). The lane's clock gates are not split, and its
+# scan_en tree is repaired at placement (flow/place.tcl).
 source flow/scan_enable.tcl
-free_scan_enable
+if {$design eq "corr_top"} {
+  free_scan_enable
+  repair_design
+} else {
+  repair_design
+  free_scan_enable
+}
 # The top repairs its worst path only, as at placement: a full pass over its misses, which come from the RTL,
 # had not ended after an hour on run top-3
 if {$design eq "corr_top"} {
