@@ -138,3 +138,6 @@ top-19,corr_top,signoff,func_h,clk_h,-249.9,-353800.0,-87.5,,697,135731,152494,6
 lane-11,corr_lane,grt,func_h,clk_h,-7.6,-7.6,3.3,0,,,,,runs/lane_11.rst
 lane-11,corr_lane,route,func_h,clk_h,,,,0,2324,,,,runs/lane_11.rst
 lane-11,corr_lane,eco,func_h,clk_h,,,,0,7,,,,runs/lane_11.rst
+lane-12,corr_lane,clean,func_h,clk_h,,,,0,6,,,,runs/lane_12.rst
+lane-12,corr_lane,final,func_h,clk_h,-51.6,-76.6,0.5,,6,,,,runs/lane_12.rst
+lane-12,corr_lane,signoff,func_h,clk_h,-51.6,-76.6,2.5,,6,,,,runs/lane_12.rst

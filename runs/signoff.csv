@@ -7,14 +7,14 @@ corr_lane,core_area_um2,13272.9
 corr_lane,die_area_um2,13776
 corr_lane,excepted_endpoints,62
 corr_lane,exceptions,16
-corr_lane,hold_slack_ns,0.003461
+corr_lane,hold_slack_ns,0.002477
 corr_lane,max_delays_ns,0.8146
 corr_lane,period_ns,0.8146
-corr_lane,power_mw,22.6901
-corr_lane,setup_slack_ns,-0.051997
+corr_lane,power_mw,22.6967
+corr_lane,setup_slack_ns,-0.051637
 corr_lane,synth_cells,43358
 corr_lane,timed_endpoints,95585
-corr_lane,wire_length_um,471866
+corr_lane,wire_length_um,472111
 corr_top,bench_cycles_per_sample,11.99
 corr_top,bench_dumps_lost,0
 corr_top,bench_workload_end_ns,40256
