@@ -335,6 +335,7 @@ every run that covers it has passed.
        violations, 306 after 14 rounds, which took 2 hours 26 minutes. The
        lane's route stage now stops after 6 rounds, and its ECO stage routes
        for 30: in run lane-11 that left 7 violations, all against the supply
-       grid, and routing their nets again left 6. Status: open, the lane
+       grid, and routing their nets again left 6 (run lane-12), each at a
+       via stack of the grid under the M5 straps. Status: open, the lane
        does not route clean.
-     - Runs lane-2 (attempts 2 and 3), lane-3 and lane-11.
+     - Runs lane-2 (attempts 2 and 3), lane-3, lane-11 and lane-12.

@@ -141,3 +141,8 @@ lane-11,corr_lane,eco,func_h,clk_h,,,,0,7,,,,runs/lane_11.rst
 lane-12,corr_lane,clean,func_h,clk_h,,,,0,6,,,,runs/lane_12.rst
 lane-12,corr_lane,final,func_h,clk_h,-51.6,-76.6,0.5,,6,,,,runs/lane_12.rst
 lane-12,corr_lane,signoff,func_h,clk_h,-51.6,-76.6,2.5,,6,,,,runs/lane_12.rst
+top-20,corr_top,place,func_h,clk_h,-303.1,-98887.2,38.3,,,,,,runs/top_20.rst
+top-20,corr_top,cts,func_h,clk_h,-282.6,-328110.5,0.1,,,,,,runs/top_20.rst
+top-20,corr_top,grt,func_h,clk_h,-185.2,-238494.4,-55.1,0,,135641,152512,66.2,runs/top_20.rst
+top-20,corr_top,route,func_h,clk_h,-241.3,-241686.6,-55.6,0,0,135641,152512,66.2,runs/top_20.rst
+top-20,corr_top,signoff,func_h,clk_h,-241.3,-240400.0,-52.9,,,135641,152512,66.2,runs/top_20.rst

@@ -5,23 +5,23 @@ corner (0.63 V, 100 C). It correlates four 4-bit I/Q sample streams against 96 t
 partitions (`corr_lane`, 12 channel slots each), and the top level (`corr_top`) reduces the lanes' dumps to coherent sums
 and Viterbi-decoded symbols in 15 SRAMs. It runs in two rate modes (H on `clk_h`, L on `clk_l` at half the rate) and in
 scan shift. The design is not signed off, and `signoff/pending` lists every open item. Both levels are routed to
-GDS. The detailed router's unrepaired violations leave gaps under 18 nm beside wire ends on M1 to M3 in the GDS,
-which the flow's KLayout deck, and so sign-off's drc check, does not measure; `make check-metal-spacing-LEVEL`
-measures them on the whole die. The flow now routes each level for 30 rounds and then routes the nets of any
-violation left again: in run lane-11 that left the lane 6 violations against the supply straps and one M3 gap,
-against 2,324 violations and 224 gaps after the six rounds of the earlier flow (`runs/lane_11.rst`); the lane's
-final files and sign-off run, and the top, have not been built with it. The top's figures below are those of run
-top-19, routed for three rounds. The Makefile writes LEF and
-Liberty views for the lane only, and the top's own are not built. The lane's whole
-sign-off run is OPEN on six checks. The lane now ends its back end with a timing ECO on its routed wires
-(`flow/eco.tcl`, run lane-9): its sign-off run reads clk_h setup -52.0 ps on 4 endpoints, against -64.2 ps on
-255, and hold met in every mode and corner. Both levels still miss clk_h setup, insertion delay and skew, and the
-top misses hold. The top's RTL has since been repaired for seven faults that port-level tests found (see the end of
-the next section). Run top-19 is the repaired top laid out with its clock gates split by their registers' places
-and its clock nets allowed on M2 and M3, routed to GDS and put through one whole sign-off run, which ended
-SIGNOFF OPEN with 20 checks passing: the top's figures below
-are top-19's where it has them, with top-18's (the repaired RTL on the earlier tree) and top-15's (the RTL before
-the repair) beside them.
+GDS. The flow routes each level for 30 rounds (the lane in its ECO stage) and then routes the nets of any
+violation left again, keeping the pass with the fewest (`flow/route_clean.tcl`). The lane of run lane-12 ends with
+6 router violations, all at the supply grid's via stacks under its M5 straps, and one M3 gap under 18 nm, at
+(26.338, 67.500) um between net3390 and VSS; the top of run top-20 was routed to no violation, and its GDS holds
+no M1 to M3 gap of its own, only the lane's one gap in each of its eight lane instances (`make
+check-metal-spacing-LEVEL`, which measures every gap on the whole die, where the flow's KLayout deck and so
+sign-off's drc check leave out gaps beside short edges; `runs/lane_12.rst`, `runs/top_20.rst`). The lane's whole
+sign-off run is SIGNOFF OPEN with 21 checks passing (routing, lvs, slack, clocks and electrical open). The top's
+tree stage now repairs the nets that its clock gate split spreads over the copies, with scan_en free, which the
+earlier flow left unrepaired (run top-19: 2,880 pins over the slew limit at SS, the worst 5.151 ns at the copies'
+test-enable pins). Run top-20 is the top laid out again with both changes, on lane-12; it has had `signoff run
+--only` runs of its LVS, timing, clock and electrical checks, and no whole sign-off run; its routing check and its
+drc check with seed 2 were stopped unfinished. The Makefile writes LEF and Liberty views for the lane only, and the top's own are not built.
+Both levels still miss clk_h setup, insertion delay and skew, and the top misses hold. The top's RTL has been
+repaired for seven faults that port-level tests found (see the end of the next section). The figures below
+are top-20's where it has them, with top-19's (the same RTL, the gates split but their test-enable nets not
+repaired, routed for three rounds) and top-15's (the RTL before the repair) beside them.
 
 Run top-13 is `make signoff` on a clean clone of commit 6650b65 (RTL of 7d3f1c1): the lane (run lane-6, every figure
 equal to lane-5's) and the top from synthesis to GDS (`runs/top_13.rst`). Its whole sign-off run of the top, made
@@ -30,14 +30,15 @@ again alone, ended SIGNOFF FAIL with 17 checks passing and the IR drop met. Run 
 buffers it laid for them, and balances the scan clock in shift: in its sign-off run clk_h setup reads -405.2 ps and
 hold -132.3 ps at FF against top-13's -450.2 and -279.8 ps. Its whole sign-off run, made alone with `--record`, ended
 SIGNOFF OPEN with 20 checks passing, the top's first run that is not FAIL, and scan shift passes there. The
-picture below is top-19's routed top (`runs/top_19.rst`); top-18's is `runs/corr_top_18_route.png` and top-15's
-`runs/corr_top_route.png`.
+picture below is top-20's routed top (`runs/top_20.rst`); top-19's is `runs/corr_top_19_route.png`, top-18's
+`runs/corr_top_18_route.png` and top-15's `runs/corr_top_route.png`. The routed lane of run lane-12 is drawn in
+`runs/corr_lane_12_route.png`.
 
-![corr_top routed, run top-19: lanes along the north edge, SRAMs dark, flops blue, buffers orange, the top's logic spread over the south half](runs/corr_top_19_route.png)
+![corr_top routed, run top-20: lanes along the north edge, SRAMs dark, flops blue, buffers orange, the top's logic spread over the south half](runs/corr_top_20_route.png)
 
 ## Targets and results
 
-Figures are from the runs named beside them, whose records are in `runs/`. Run lane-11 is `make build/corr_lane/5_route.odb THREADS=12` on a new machine with the flow of commit 6c91fc1 (its route stage's comments aside), then the ECO stage of commit 98bd6ba (`make build/corr_lane/5_3_eco.odb THREADS=12`, 30 rounds) and the first pass of its clean stage, with gaps measured by `scripts/checks/metal_spacing.py` of commit 09bf8c7 on probe streams; its ECO-stage database is drawn in `runs/corr_lane_11_eco.png` (`runs/lane_11.rst`). Run lane-10 is `make lane-route THREADS=12` at commit 9ac189a with `flow/global_route.tcl` of 6534cb0, then `make lane-final lane-views THREADS=8`, and equals lane-9 at every stage (`runs/lane_10.rst`). Run top-17 is `make top-cts THREADS=8` on the RTL of merge 80c795e, and run top-18 `make top-place THREADS=8` at d8f5c2a and `make top-cts THREADS=6` at 8160237, both on lane-10's views; top-18's tree-stage database is drawn in `runs/corr_top_18_cts.png` (`runs/top_17.rst`). Run top-18 was then routed by `make top-final THREADS=12` at commit a5d1dec, whose global route keeps no reserve on M4 to M7 at the top, and its sign-off was made as `signoff run --only` runs on commits 4fdd447 (design checks) and a5d1dec (the routed top); its clock-tree figures come from `make check-clock-tree` (`runs/top_18.rst`). Run top-19 is `make top-final THREADS=12` at commit 19f53db on top-18's placement and lane-10's views, put through one whole sign-off run (`signoff run --record -j 8 signoff/corr_top.toml`, beside `make check-clock-tree`, `make result-port` and `make check-flat-timing`), which ended SIGNOFF OPEN, after the lane's whole run on lane-10 (`signoff run --record -j 4 signoff/corr_lane.toml`, with lane-10's figures) (`runs/top_19.rst`). The coverage and mutant figures of the repaired RTL come from `signoff run --only lock,design,bench,coverage,mutants,size` at commit 4fdd447. Run lane-9 is `flow/eco.tcl` and `flow/final.tcl` of commit c35d508 on run lane-8's routed lane (`make top-final THREADS=12` at commit 9faadac), at 8 threads, with its whole sign-off run on its files; lane-9's picture is `runs/corr_lane_9_route.png`. Runs lane-6 and top-13 are `make signoff
+Figures are from the runs named beside them, whose records are in `runs/`. Run lane-12 is `make lane-clean lane-final THREADS=12` at commit b94d1a1 on lane-11's ECO-stage database, then the lane's views and clock-tree files, `make check-metal-spacing-corr_lane` and the lane's whole sign-off run (`signoff run --record -j 3 signoff/corr_lane.toml`, default folder) with `signoff run --only drc --seed 3` beside it (`runs/lane_12.rst`). Run top-20 is `make top-final THREADS=12` at commit b28149f on lane-12's files and views, from synthesis kept from an earlier build, with `signoff run --only routing,lvs,parasitics,slack,clocks,electrical -j 8` and `signoff run --only drc --seed 2 -j 3` in folders of their own, `make check-metal-spacing-corr_top` and `make check-clock-tree`; it has no whole sign-off run, and `make result-port` and `make check-flat-timing` have not run on it (`runs/top_20.rst`). Run lane-11 is `make build/corr_lane/5_route.odb THREADS=12` on a new machine with the flow of commit 6c91fc1 (its route stage's comments aside), then the ECO stage of commit 98bd6ba (`make build/corr_lane/5_3_eco.odb THREADS=12`, 30 rounds) and the first pass of its clean stage, with gaps measured by `scripts/checks/metal_spacing.py` of commit 09bf8c7 on probe streams; its ECO-stage database is drawn in `runs/corr_lane_11_eco.png` (`runs/lane_11.rst`). Run lane-10 is `make lane-route THREADS=12` at commit 9ac189a with `flow/global_route.tcl` of 6534cb0, then `make lane-final lane-views THREADS=8`, and equals lane-9 at every stage (`runs/lane_10.rst`). Run top-17 is `make top-cts THREADS=8` on the RTL of merge 80c795e, and run top-18 `make top-place THREADS=8` at d8f5c2a and `make top-cts THREADS=6` at 8160237, both on lane-10's views; top-18's tree-stage database is drawn in `runs/corr_top_18_cts.png` (`runs/top_17.rst`). Run top-18 was then routed by `make top-final THREADS=12` at commit a5d1dec, whose global route keeps no reserve on M4 to M7 at the top, and its sign-off was made as `signoff run --only` runs on commits 4fdd447 (design checks) and a5d1dec (the routed top); its clock-tree figures come from `make check-clock-tree` (`runs/top_18.rst`). Run top-19 is `make top-final THREADS=12` at commit 19f53db on top-18's placement and lane-10's views, put through one whole sign-off run (`signoff run --record -j 8 signoff/corr_top.toml`, beside `make check-clock-tree`, `make result-port` and `make check-flat-timing`), which ended SIGNOFF OPEN, after the lane's whole run on lane-10 (`signoff run --record -j 4 signoff/corr_lane.toml`, with lane-10's figures) (`runs/top_19.rst`). The coverage and mutant figures of the repaired RTL come from `signoff run --only lock,design,bench,coverage,mutants,size` at commit 4fdd447. Run lane-9 is `flow/eco.tcl` and `flow/final.tcl` of commit c35d508 on run lane-8's routed lane (`make top-final THREADS=12` at commit 9faadac), at 8 threads, with its whole sign-off run on its files; lane-9's picture is `runs/corr_lane_9_route.png`. Runs lane-6 and top-13 are `make signoff
 THREADS=12 SIGNOFF_JOBS=12` on a clean clone of commit 6650b65, whose RTL is that of 7d3f1c1. Run top-15 is `make
 top-final THREADS=12` at commit a0c5bf4 on lane-6's views, with the same RTL: its flow is that of the committed files
 (later commits change records, and add `flow/cts_split.tcl` outside the build); its whole sign-off run was made alone on its routed database in a checkout
@@ -48,17 +49,17 @@ estimates with placement or global-route parasitics; routed figures are read fro
 
 | Target (Cluj-CORR requirements) | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -52.0 ps on 4 endpoints after the ECO stage (lane-9, sign-off), -64.2 ps on 255 before it (lane-4 to lane-8); top -249.9 ps routed in top-19 (sign-off, 5,384 of 57,259 endpoints; -57.7 ps at TT, met at FF), -390.8 ps in top-18 and -405.2 ps in top-15 (sign-off), -450.2 ps in top-13 (sign-off), -372.2 ps in top-11; -219.9 ps placed at 35% density, -331.2 ps with the repaired RTL (top-18); -100.6 ps placed at 60% | lane-9, lane-4 to lane-8, top-19, top-18, top-15, top-13, top-11, top-4 | missed at both levels |
+| Core clock, mode H, setup at SS with 5% OCV | 814.6 ps (1,227.6 MHz), 24.4 ps uncertainty | lane -51.6 ps on 7 endpoints after the ECO stage (lane-12, sign-off), -52.0 ps on 4 in lane-9, -64.2 ps on 255 before it (lane-4 to lane-8); top -241.3 ps routed in top-20 (sign-off, 4,279 of 57,249 endpoints; -51.5 ps at TT), -249.9 ps routed in top-19 (sign-off, 5,384 of 57,259 endpoints; -57.7 ps at TT, met at FF), -390.8 ps in top-18 and -405.2 ps in top-15 (sign-off), -450.2 ps in top-13 (sign-off), -372.2 ps in top-11; -219.9 ps placed at 35% density, -331.2 ps with the repaired RTL (top-18); -100.6 ps placed at 60% | lane-12, lane-9, lane-4 to lane-8, top-20, top-19, top-18, top-15, top-13, top-11, top-4 | missed at both levels |
 | Core clock, mode L | 1,629.2 ps | lane +458.1 ps routed (sign-off); top +412.0 ps placed at 60%, +262.5 ps at 35% | lane-4 and lane-5, top-4, top-8 | met in the lane; top met at placement |
-| Hold at SS and FF | no negative slack | lane met after the ECO stage, +3.5 ps worst (lane-9, sign-off), -9.5 ps at FF on 6 endpoints before it (lane-4 to lane-8); top -87.5 ps at SS and -90.4 ps at FF (2,053 endpoints at FF) in top-19 (sign-off), the worst at the sample FIFO's input registers from `smp_data`, no minimum-pulse-width miss; -236.2 and -280.8 ps in top-18 (sign-off), with 163 clock pins under their minimum pulse width; -116.7 ps at SS and -132.3 ps at FF (2,719 endpoints) in top-15 (sign-off), -279.8 ps at FF in top-13 (sign-off); shift timing met in top-15's sign-off run, against -382.6 ps of hold in top-13's | lane-9, lane-4 to lane-8, top-19, top-18, top-15, top-13 | met in the lane; missed in the top |
-| Insertion delay | 595 ps from the block pin through a lane's mux | top-19 at SS in func_h: 846.0 ps through a lane and 927.0 ps to a top register (607.6 and 644.3 ps at FF), `make check-clock-tree`, which fails; the latest sink is a Viterbi metric register behind a split copy of its row gate; top-18 859.5 and 1,174.0 ps (620.2 and 871.9 ps at FF); top-15 1,006.2 and 949.3 ps by `scripts/clock_tree.tcl` by hand; top-13 912.7 and 1,130.0 ps | top-19 and top-18 on lane-10, top-15 and top-13 on lane-6 | missed |
-| Skew | 80 ps in a level, 100 ps lane to top | lane 160.3 ps at SS and 124.8 ps at FF (lane-10); top-19 341.3 ps within the top and 307.3 ps lane to top at SS (267.7 and 231.0 ps at FF), `make check-clock-tree`; top-18 604.8 and 560.1 ps at SS; top-15 382.9 and 439.7 ps at SS; top-13 523.5 and 473.2 ps at SS | lane-10, top-19, top-18, top-15, top-13 | missed |
+| Hold at SS and FF | no negative slack | lane met after the ECO stage, +2.5 ps worst (lane-12, sign-off), +3.5 ps in lane-9, -9.5 ps at FF on 6 endpoints before it (lane-4 to lane-8); top -36.9 ps at SS (14 endpoints, from `smp_data`) and -52.9 ps at FF (2,228 endpoints) in top-20 (sign-off); -87.5 ps at SS and -90.4 ps at FF (2,053 endpoints at FF) in top-19 (sign-off), the worst at the sample FIFO's input registers from `smp_data`, no minimum-pulse-width miss; -236.2 and -280.8 ps in top-18 (sign-off), with 163 clock pins under their minimum pulse width; -116.7 ps at SS and -132.3 ps at FF (2,719 endpoints) in top-15 (sign-off), -279.8 ps at FF in top-13 (sign-off); shift timing met in top-15's sign-off run, against -382.6 ps of hold in top-13's | lane-12, lane-9, lane-4 to lane-8, top-20, top-19, top-18, top-15, top-13 | met in the lane; missed in the top |
+| Insertion delay | 595 ps from the block pin through a lane's mux | top-20 at SS in func_h: 847.2 ps through a lane and 890.9 ps to a top register (609.6 and 608.5 ps at FF), `make check-clock-tree`, which fails; top-19 846.0 and 927.0 ps (607.6 and 644.3 ps at FF); in both the latest sink is a metric register of Viterbi butterfly 2, behind a split copy of its row gate in top-19; top-18 859.5 and 1,174.0 ps (620.2 and 871.9 ps at FF); top-15 1,006.2 and 949.3 ps by `scripts/clock_tree.tcl` by hand; top-13 912.7 and 1,130.0 ps | top-20 on lane-12, top-19 and top-18 on lane-10, top-15 and top-13 on lane-6 | missed |
+| Skew | 80 ps in a level, 100 ps lane to top | lane 162.3 ps at SS and 125.7 ps at FF (lane-12), 160.3 and 124.8 ps (lane-10); top-20 305.2 ps within the top and 267.5 ps lane to top at SS (231.7 and 232.7 ps at FF); top-19 341.3 ps within the top and 307.3 ps lane to top at SS (267.7 and 231.0 ps at FF), `make check-clock-tree`; top-18 604.8 and 560.1 ps at SS; top-15 382.9 and 439.7 ps at SS; top-13 523.5 and 473.2 ps at SS | lane-12, lane-10, top-20, top-19, top-18, top-15, top-13 | missed |
 | Outline | 4:1, lanes in one row along north | die 962.3 x 240.8 um (0.232 mm2), 8 lanes of 111.4 x 123.7 um | top-4 | met |
 | Lane utilisation | 58% | 58.31% at floorplan, 64.55% routed (`make check-utilisation-corr_lane`) | lane-4 | met at floorplan |
 | Channels between lanes | at most 12 um | 10 um | top-4 | met |
 | Routing layers | lane M1-M5, top M1-M7 | lane routed on M2-M5 | lane-4 | met |
-| Lane routing | no DRC violation | 7 router violations after the ECO stage's 30 rounds (5 shorts and 2 spacing, each against VDD or VSS, six at the M5 VDD strap's via stacks), 6 after routing their nets again; gaps under 18 nm on the whole die (`scripts/checks/metal_spacing.py` on probe streams): 0 on M1 and M2 and 1 on M3 after 30 rounds, against 36, 72 and 116 after six (lane-11, no sign-off run); 2,170 router violations listed by sign-off after six rounds, 218 shorts in LVS, 64 DRC markers sampled (lane-9) | lane-11, lane-9 | missed: the router stalls at the supply strap's via stacks |
-| Top routing | no DRC violation | 697 violations in top-19's routed database after three rounds (sign-off; 127 shorts traced, 68 in LVS) and 88 DRC markers in 485 sampled windows; 7,386 router violations and 1,177 markers in top-18; 3,152 in top-15 (sign-off; 866 shorts, 271 in LVS), 3,205 in top-13; the top's GDS has not been measured for gaps under 18 nm | top-19, top-18, top-15, top-13 | missed: top-19 was routed for three rounds; the flow now routes for 30 and routes the nets of any violation left again, which has not run at the top |
+| Lane routing | no DRC violation | 6 router violations after the ECO stage's 30 rounds and the clean stage's best pass, all at the supply grid's via stacks under the M5 straps (4 shorts, 2 spacing; sign-off's routing check lists the same 6, its LVS 2 shorts); gaps under 18 nm on the whole die of the final GDS: 0 on M1 and M2, 1 on M3 at (26.338, 67.500) um (`make check-metal-spacing-corr_lane`), against 36, 72 and 116 after six rounds (lane-11); sign-off's drc check gives no marker in its default windows and 4 M4.AUX.3 markers at the VDD stacks with `--seed 3` (lane-12); 2,170 router violations, 218 shorts in LVS and 64 DRC markers after six rounds (lane-9) | lane-12, lane-11, lane-9 | missed: the router stalls at the supply grid's via stacks |
+| Top routing | no DRC violation | 0 router violations after seven rounds of top-20's detailed route, and no short or open in sign-off's LVS; no M1 to M3 gap under 18 nm in the top's own layout, and 8 on M3 that are the lane's one gap in each lane instance (`make check-metal-spacing-corr_top`); sign-off's routing and drc checks have no result on top-20 (stopped unfinished); 697 violations in top-19's routed database after three rounds (sign-off; 68 shorts in LVS) and 88 DRC markers in 485 sampled windows; 3,152 in top-15 | top-20, top-19, top-15 | missed through the lanes' gap; the top's own routing is clean in the router's report and in LVS, and sign-off's routing and drc checks have not judged it |
 | SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`); top with its lanes 13.9% of 486,291 cells (`make check-slvt-corr_top`) | lane-6, top-13 | met |
 | Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 1.36% on VDD and 1.32% on VSS at 313.88 mW in top-19's whole run (sign-off, workload with the lanes' own power); top-13 read 1.35% and 1.32% at 300.28 mW, 2.34% with the lane's; top-11 read 2.17% before the wider M5 straps of top-12 | lane-4 to lane-6, top-19, top-13 | met |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
@@ -101,6 +102,33 @@ each on a row of `signoff/pending` (routing, drc, lvs, slack, clocks, electrical
 | IR drop, power | 0.99% on VDD and 0.76% on VSS, against 1.5%; 22.66 mW on the workload at TT |
 | Structure, crossings, bench, coverage, mutants, equivalence, gate-level simulation, grid, corners, parasitics, constraints | pass |
 
+### Sign-off checks of the top of run top-20
+
+Run top-20 is the top laid out again with the split gates' test-enable nets repaired at the tree stage and
+routed for 30 rounds, on lane-12 (`runs/top_20.rst`). Its detailed route reached no violation in seven rounds,
+and the clean stage had nothing to route again. It has had no whole sign-off run; `signoff run --only
+routing,lvs,parasitics,slack,clocks,electrical -j 8` ran in a folder of its own:
+
+| Check | top-20 | top-19 (whole run) |
+|---|---|---|
+| LVS | no short, no open; the check fails only on its pending row, now removed | 68 shorts |
+| Electrical | 10 of 19: 737 pins over the 0.32 ns slew limit at SS, 385 at TT, 439 at FF; the worst 0.499 ns at SS and 0.512 ns at FF at a split gate copy's test-enable pin; 387 of the 737 are the copies' SE pins and 118 their ENA pins | 2,880 pins, worst 5.151 ns |
+| Slack | 54 of 72: func_h setup -241.3 ps at SS (4,279 endpoints), -51.5 ps at TT; hold -36.9 ps at SS, -40.4 ps at TT, -52.9 ps at FF (2,228 endpoints); scan_out[15] output setup -220.5 ps at SS; shift removal -14.5 ps at SS | 55 of 72: -249.9 ps; hold -87.5 and -90.4 ps; scan_out -175.5 ps; removal -83.0 ps at FF |
+| Parasitics | pass | pass |
+| Clocks | 21 of 27: port registers' skew 74.2 ps at SS against 40.7 ps (79 of 135 over); clock slew 94.0 ps at TT against 60 ps on 5 pins | 21 of 27: 67.5 ps (17 over); 148.3 ps on 21 pins |
+| Routing | no result: the check was still running when the run was stopped at the session's end; the router's own report lists no violation | 4 of 26: 697 violations |
+| DRC | no result: `--only drc --seed 2` was stopped after about 300 of its 485 windows | 88 markers in 485 of 2,425 windows |
+
+`make check-metal-spacing-corr_top` finds no M1 to M3 gap under 18 nm in the top's own layout, and 8 on M3, each the
+lane's own gap at (26.338, 67.500) um in one of the eight lane instances. `make check-clock-tree` reads 847.2 ps of
+insertion through a lane and 890.9 ps to a top register at SS, 305.2 ps of skew within the top and 267.5 ps
+between lane and top (top-19: 846.0, 927.0, 341.3 and 307.3 ps). The electrical figure is better than top-19's
+by a factor of four in count and ten in the worst slew, and its worst pin lies within top-15's listed 0.873 ns,
+but its count is 70 pins over top-15's listed 667: the tree stage's repair cleared the copies' nets on the
+placement estimate (4,598 pins to 0), a probe read none over on the global route's estimate, and the extracted
+wires of the collector's gate copies read slower than both. A repair of those nets on the routed wires, or a slew
+margin in the repairs before routing, is the next step.
+
 ### Whole sign-off run of the repaired top (run top-19)
 
 `signoff run --record -j 8 signoff/corr_top.toml` ran on the routed top of run top-19 (commit 19f53db) from 11:58,
@@ -127,14 +155,13 @@ checks as lane-10's, with the same figures.
 The top's tree now splits each clock gate by its registers' places (`flow/corr_top_gate_split.tcl`): on top-18 a
 collector channel's hold registers spanned x 281 to 466 um across three SRAM columns, and the gated branches
 detoured round them. With the split, hold, clock slew, port skew, insertion and tree skew read better than top-15's
-figures, and the pulse-width misses are gone. But the split gave each of the 2,630 copies its gate's test-enable net, which the repairs
-after the split did not take up: those nets reach 5.151 ns of slew at SS, and the electrical check counts 2,880
-pins over the limit, against top-15's 667. The path from `res_ready` misses its 326 ps budget by 100.6 ps at SS
+figures, and the pulse-width misses are gone. In top-19 the split gave each of the 2,630 copies its gate's test-enable net, which no repair
+after the split took up: 2,880 pins over the slew limit at SS, the worst 5.151 ns. The tree stage now repairs
+those nets (run top-20, above). The path from `res_ready` misses its 326 ps budget by 100.6 ps at SS
 (`make result-port`), through two hold buffers that the tree stage's repair put on the input, and the sample
 FIFO's input registers miss hold by up to 90.4 ps, behind a slow leaf of the sample clock's tree (the flow's
 reading was -100.0 ps on 27 endpoints, against top-15's -20.6 ps on 2). Each is a row of `signoff/pending`;
-meeting them needs a next layout, with the test-enable nets repaired after the split and hold and setup
-repair on the routed wires.
+meeting them needs hold and setup repair on the routed wires.
 
 ### Whole sign-off run of the top (run top-15)
 
