@@ -69,8 +69,10 @@ holds a gap now.
 Sign-off's checks on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run --only routing,lvs,parasitics,slack,clocks,electrical -j 8`` from 02:08, in its own folder
-(``build/signoff_top20``); the timing sessions ran one mode and corner at a time, from 02:13 to 03:26.
+``signoff run --only routing,lvs,parasitics,slack,clocks,electrical -j 8`` from 02:08 to 04:24 (2 hours 16
+minutes), in its own folder (``build/signoff_top20``); the timing sessions ran one mode and corner at a time, from
+02:13 to 03:26. It ended SIGNOFF FAIL only on the pending rows of routing and lvs, which both pass and whose rows
+are removed; slack, clocks and electrical are open.
 
 .. code-block:: text
 
@@ -92,8 +94,13 @@ Sign-off's checks on the routed top
                 output setup -220.5 ps at SS from u_lane_7's
                 scan_out[1] (15 of 181), -111.7 ps at TT, -50.7 ps
                 at FF; scan_shift removal -14.5 ps at SS at the bus
-                bridge's core reset synchroniser; six more items in
-                the run's report
+                bridge's core reset synchroniser (-54.3 ps at TT,
+                -83.6 ps at FF); shift hold -62.4 ps at SS (25
+                endpoints), -43.9 ps at TT, -52.9 ps at FF; shift
+                output hold -5.7 ps at FF at ahb_irq (7 of 181)
+   routing      pass (6 of 7; fails only on its pending row, now        4 of 26: 697 violations
+                removed): 0 violations, 0 shorts, 0 opens on
+                121,564 signal nets, 2,068,283 um of wire
 
 Of the 737 pins over the slew limit at SS, 387 are SE pins and 118 ENA pins of the split gate copies, the worst
 on the collector's hold1 gate copies; the other 232 are data pins (worst 0.460 ns). The tree stage's repair
@@ -128,9 +135,8 @@ top-19's listed figure, on a new placement of the same RTL.
 Not finished or not run
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* Sign-off's routing check had not printed a result when the runs were stopped at 04:15, to land within the
-  session; its timing sessions had run one mode and corner at a time. The drc check with seed 2 was stopped with
-  about 300 of its 485 windows run. Neither has a result on top-20.
+* The drc check with seed 2 was stopped at 04:27 with about 300 of its 485 windows run, to land within the
+  session, and has no result on top-20.
 * No whole sign-off run of the top, so no verdict and no figures in ``runs/signoff.csv`` for top-20.
 * ``make result-port`` and ``make check-flat-timing`` have not run on top-20.
 
@@ -141,5 +147,6 @@ Open
   the placement and global-route estimates on which the repairs ran. A slew repair on the routed wires (as the
   lane's ECO stage does) or a slew margin in the tree and global-route repairs is the next step.
 * The port registers' skew (74.2 ps against 40.7 ps), setup (-241.3 ps at SS) and hold (-52.9 ps at FF) of the
-  top, and scan_out[15]'s output setup (-220.5 ps at SS).
+  top, scan_out[15]'s output setup (-220.5 ps at SS, 45.0 ps worse than top-19's), the shift removal at the bus
+  bridge's reset synchroniser (-83.6 ps at FF, 0.6 ps worse) and the shift output hold at ahb_irq (-5.7 ps).
 * The lane's one M3 gap, which every lane instance of the top carries.

@@ -16,8 +16,8 @@ sign-off run is SIGNOFF OPEN with 21 checks passing (routing, lvs, slack, clocks
 tree stage now repairs the nets that its clock gate split spreads over the copies, with scan_en free, which the
 earlier flow left unrepaired (run top-19: 2,880 pins over the slew limit at SS, the worst 5.151 ns at the copies'
 test-enable pins). Run top-20 is the top laid out again with both changes, on lane-12; it has had `signoff run
---only` runs of its LVS, timing, clock and electrical checks, and no whole sign-off run; its routing check and its
-drc check with seed 2 were stopped unfinished. The Makefile writes LEF and Liberty views for the lane only, and the top's own are not built.
+--only` runs of its LVS, timing, clock and electrical checks, and no whole sign-off run; its routing check passes, and its
+drc check with seed 2 was stopped unfinished. The Makefile writes LEF and Liberty views for the lane only, and the top's own are not built.
 Both levels still miss clk_h setup, insertion delay and skew, and the top misses hold. The top's RTL has been
 repaired for seven faults that port-level tests found (see the end of the next section). The figures below
 are top-20's where it has them, with top-19's (the same RTL, the gates split but their test-enable nets not
@@ -59,7 +59,7 @@ estimates with placement or global-route parasitics; routed figures are read fro
 | Channels between lanes | at most 12 um | 10 um | top-4 | met |
 | Routing layers | lane M1-M5, top M1-M7 | lane routed on M2-M5 | lane-4 | met |
 | Lane routing | no DRC violation | 6 router violations after the ECO stage's 30 rounds and the clean stage's best pass, all at the supply grid's via stacks under the M5 straps (4 shorts, 2 spacing; sign-off's routing check lists the same 6, its LVS 2 shorts); gaps under 18 nm on the whole die of the final GDS: 0 on M1 and M2, 1 on M3 at (26.338, 67.500) um (`make check-metal-spacing-corr_lane`), against 36, 72 and 116 after six rounds (lane-11); sign-off's drc check gives no marker in its default windows and 4 M4.AUX.3 markers at the VDD stacks with `--seed 3` (lane-12); 2,170 router violations, 218 shorts in LVS and 64 DRC markers after six rounds (lane-9) | lane-12, lane-11, lane-9 | missed: the router stalls at the supply grid's via stacks |
-| Top routing | no DRC violation | 0 router violations after seven rounds of top-20's detailed route, and no short or open in sign-off's LVS; no M1 to M3 gap under 18 nm in the top's own layout, and 8 on M3 that are the lane's one gap in each lane instance (`make check-metal-spacing-corr_top`); sign-off's routing and drc checks have no result on top-20 (stopped unfinished); 697 violations in top-19's routed database after three rounds (sign-off; 68 shorts in LVS) and 88 DRC markers in 485 sampled windows; 3,152 in top-15 | top-20, top-19, top-15 | missed through the lanes' gap; the top's own routing is clean in the router's report and in LVS, and sign-off's routing and drc checks have not judged it |
+| Top routing | no DRC violation | 0 router violations after seven rounds of top-20's detailed route, and no short or open in sign-off's LVS; no M1 to M3 gap under 18 nm in the top's own layout, and 8 on M3 that are the lane's one gap in each lane instance (`make check-metal-spacing-corr_top`); sign-off's routing check passes (0 violations, shorts and opens), and its drc check has no result on top-20 (stopped unfinished); 697 violations in top-19's routed database after three rounds (sign-off; 68 shorts in LVS) and 88 DRC markers in 485 sampled windows; 3,152 in top-15 | top-20, top-19, top-15 | missed through the lanes' gap; the top's own routing passes sign-off's routing and LVS checks, and its drc check has not judged it |
 | SLVT share | at most 32% of cells | lane 13.8% routed (`make check-slvt-corr_lane`); top with its lanes 13.9% of 486,291 cells (`make check-slvt-corr_top`) | lane-6, top-13 | met |
 | Static IR drop | 1.5% lane plus 1.5% top | lane 0.99% on VDD, 0.76% on VSS (sign-off); top 1.36% on VDD and 1.32% on VSS at 313.88 mW in top-19's whole run (sign-off, workload with the lanes' own power); top-13 read 1.35% and 1.32% at 300.28 mW, 2.34% with the lane's; top-11 read 2.17% before the wider M5 straps of top-12 | lane-4 to lane-6, top-19, top-13 | met |
 | Cells a lane | about 26,000 | 43,358 at synthesis (TAPS = 4) | lane-1 | over the plan |
@@ -113,10 +113,10 @@ routing,lvs,parasitics,slack,clocks,electrical -j 8` ran in a folder of its own:
 |---|---|---|
 | LVS | no short, no open; the check fails only on its pending row, now removed | 68 shorts |
 | Electrical | 10 of 19: 737 pins over the 0.32 ns slew limit at SS, 385 at TT, 439 at FF; the worst 0.499 ns at SS and 0.512 ns at FF at a split gate copy's test-enable pin; 387 of the 737 are the copies' SE pins and 118 their ENA pins | 2,880 pins, worst 5.151 ns |
-| Slack | 54 of 72: func_h setup -241.3 ps at SS (4,279 endpoints), -51.5 ps at TT; hold -36.9 ps at SS, -40.4 ps at TT, -52.9 ps at FF (2,228 endpoints); scan_out[15] output setup -220.5 ps at SS; shift removal -14.5 ps at SS | 55 of 72: -249.9 ps; hold -87.5 and -90.4 ps; scan_out -175.5 ps; removal -83.0 ps at FF |
+| Slack | 54 of 72: func_h setup -241.3 ps at SS (4,279 endpoints), -51.5 ps at TT; hold -36.9 ps at SS, -40.4 ps at TT, -52.9 ps at FF (2,228 endpoints); scan_out[15] output setup -220.5 ps at SS; in shift hold -62.4 ps at SS, removal -83.6 ps at FF, output hold -5.7 ps at FF at `ahb_irq` | 55 of 72: -249.9 ps; hold -87.5 and -90.4 ps; scan_out -175.5 ps; removal -83.0 ps at FF |
 | Parasitics | pass | pass |
 | Clocks | 21 of 27: port registers' skew 74.2 ps at SS against 40.7 ps (79 of 135 over); clock slew 94.0 ps at TT against 60 ps on 5 pins | 21 of 27: 67.5 ps (17 over); 148.3 ps on 21 pins |
-| Routing | no result: the check was still running when the run was stopped at the session's end; the router's own report lists no violation | 4 of 26: 697 violations |
+| Routing | pass: 0 violations, 0 shorts and 0 opens on 121,564 signal nets; the check fails only on its pending row, now removed | 4 of 26: 697 violations |
 | DRC | no result: `--only drc --seed 2` was stopped after about 300 of its 485 windows | 88 markers in 485 of 2,425 windows |
 
 `make check-metal-spacing-corr_top` finds no M1 to M3 gap under 18 nm in the top's own layout, and 8 on M3, each the
